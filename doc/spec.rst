@@ -1,0 +1,250 @@
+.. ============================================================================
+.. spec.rst
+.. KAVA-RBE block specification and implementation plan
+.. ============================================================================
+
+=====================================
+KAVA-RBE Block Specification
+=====================================
+
+1. Design
+=========
+
+KAVA-RBE is the double-erasure rebuild prioritizer and reconstruction engine
+of a RAID controller. It scans two bitmaps of a 16,384-stripe window for
+stripes that lost one or two chunks, queues the most critical of them, requests
+the surviving chunks from the drive fabric, folds every survivor beat into the
+P and Q syndromes of its segment and solves the lost beats from the syndromes.
+The controller carries two instances, one for each drive-side fabric half, so
+the block is closed as one hard macro that can be placed twice, mirrored or
+not.
+
+The block is closed flat on ASAP7 at 1.0 GHz, with about 50,000 standard cells
+and seven SRAM macros. The level and top module are ``kava_rbe``. The ports,
+formats, registers and resets are specified in the interface specification
+(KAVA-RBE Interface Specification), which this document does not repeat.
+
+2. Clocks, resets and modes
+===========================
+
+The clocks are listed in the table below.
+
+========== ========= ===================================================
+Clock      Period    Use
+========== ========= ===================================================
+core_clk   1.000 ns  every unit except the register front end
+cfg_clk    4.000 ns  register front end, asynchronous to core_clk
+========== ========= ===================================================
+
+The modes are set by case analysis on ``scan_en`` and ``test_mode``.
+
+========= =========== ========= ========== ==================================
+Mode      test_mode   scan_en   core_clk   cfg_clk
+========= =========== ========= ========== ==================================
+func      0           0         1.0 ns     4.0 ns, asynchronous
+shift     1           1         10 ns      10 ns, same tester source
+capture   1           0         10 ns      10 ns, same tester source
+========= =========== ========= ========== ==================================
+
+The only crossing is the register request and acknowledge handshake. It uses
+two-flop synchronizers in each direction, and the held address, data and write
+enable are qualified by it. The crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns with ``set_false_path
+-hold``, in ``func`` only, never by clock groups. In the test modes both
+clocks come from one source, so the crossing is timed as an ordinary path and
+a scan chain that changes domain passes through a lockup latch.
+
+Each reset is synchronized in its own domain by a two-flop synchronizer and
+then acts synchronously, since no ASAP7 scan flop has an asynchronous reset.
+In ``test_mode`` the synchronizer is bypassed so that the tester controls the
+reset directly. The minimum reset length of 16 ns covers the synchronizer
+(two cycles of either clock), the core's own pipelines, which a single
+synchronous reset cycle clears, and the time the other domain needs to see the
+reset through its synchronizer (three ``cfg_clk`` cycles, 12 ns).
+
+3. Data flow and units
+======================
+
+The units are listed in data-flow order. Every unit is in the core domain
+except the front end of the register port.
+
+================= ============================================= ===============
+Module            Function                                      Storage
+================= ============================================= ===============
+rbe_regport       request and acknowledge crossing, register    flops
+                  file, interrupt
+rbe_scanner       bitmap reads, find-first-set, read-modify-    2 x
+                  write updates and completion clears,          fakeram_256x64
+                  set-bit counters
+rbe_layout        lost positions and pattern of a stripe        logic
+rbe_issue_queue   16 descriptors, class and age order,          flops
+                  request builder, staging slot allocation
+rbe_staging       survivor input registers, tag checks, four    4 x
+                  banks, slot records                           fakeregfile_
+                                                                128x64
+rbe_lane (x2)     bank read, GF multiply by the survivor        flops
+                  coefficient
+rbe_accumulator   ACC_ENTRIES x 128 bits, two merge ports and   flops
+                  one read port, segment ring
+rbe_recon         coefficient read, four GF multiplies,         fakeram7_
+                  output buffer, completion                     256x32
+================= ============================================= ===============
+
+3.1 Scanner and queue
+---------------------
+
+The scanner reads a bitmap word (cycle 0), masks the stripes already held by
+descriptors or in its own stages 1 to 3 and finds the first set bit (1). The
+layout stage computes the lost positions and the pattern (2), and the
+descriptor is written (3). The queue selects it (4), the request builder
+allocates a staging slot and registers the request word (5), and ``rq_valid``
+rises (6), which is the seven-cycle start that the architecture fixes.
+
+The bitmap SRAMs are single-port. Each update and each completion clear is a
+read-modify-write that holds the port for two cycles, so two never
+interleave. The set-bit counters follow every write from the old and new
+values of the bit.
+
+Requests are issued a group at a time. Class and age choose a descriptor only
+at a group boundary, because a double-loss stripe that took over in mid-group
+would fill staging with beats that have no accumulator entry while the ring
+head waits for bursts that are never requested.
+
+3.2 Staging and lanes
+---------------------
+
+Stream 0 fills banks 0 and 1 and stream 1 fills banks 2 and 3. Each bank has
+16 slots of eight beats. The stream of a request follows the parity of a
+running request count and the bank a running count within the stream, so both
+streams and all four banks carry equal shares for odd N too. A request is sent
+only when a slot of its stream is free.
+
+Lane s reads only the banks of stream s, so the two lanes never meet on a
+bank, and each bank takes one write and one read per cycle. A lane takes the
+slots of its stream in allocation order, which is the ring order. A lane runs
+four stages: select and bank read (L0), bank data and bank mux (L1), the
+product of the beat and the survivor's coefficient (L2), and the accumulator
+read, merge and write-back in one cycle (L3).
+
+3.3 Accumulator and reconstruction
+----------------------------------
+
+Segments take entries as a ring in request order, so the entry of a segment is
+its sequence number modulo ``ACC_ENTRIES``, and a lane merges only into the
+window of ``ACC_ENTRIES`` segments that starts at the ring head. When both
+lanes hit one entry in a cycle, both beats merge through one write port. An
+entry is complete when N beats have merged.
+
+The reconstruction lane reads the coefficient word of the head entry's pattern,
+then the entry through the third read port, forms both lost beats with four
+byte-wise GF(2^8) multiplies and queues them for the East port. A stripe
+completes when its last beat is accepted, its bitmap bit is then cleared, and
+its descriptor is freed only after that write.
+
+4. Memories
+===========
+
+Each memory sits behind a wrapper with the macro's pins, and each has a
+behavioural model of the project's own, because the shipped models are
+missing or wrong.
+
+=================== ======================= ===== ============ ===============
+Use                 Macro                   Count Size (um)    Ports
+=================== ======================= ===== ============ ===============
+double and single   fakeram_256x64          2     16.72 x 42.0 one read or
+bitmaps                                                        write
+staging banks       fakeregfile_128x64      4     8.36 x 33.6  one read and
+                                                               one write
+coefficients        fakeram7_256x32         1     8.36 x 42.0  one read or
+                                                               write
+=================== ======================= ===== ============ ===============
+
+The macros have one typical view, so sign-off derates them by 10% and every
+figure that rests on them is an estimate.
+
+5. Throughput
+=============
+
+A 16+2 stripe with two losses reads 16 x 512 = 8,192 survivor beats. At two
+beats per cycle the lanes need 4,096 cycles. A stripe that starts with the
+engine idle adds the 7-cycle start, the fabric latency of the workload (40
+cycles), the lane and drain pipelines (about 10 cycles) and the output of its
+last segment, about 4,160 cycles in all, against the requirement of 4,200. In
+back-to-back operation successive stripes complete every 4,096 cycles.
+
+Staging holds 64 slots of eight beats, 512 beats in all, which covers a fabric
+latency of up to 256 cycles at full rate. A double loss with N of 3 or less is
+limited by the single East stream, which carries two beats for every N
+survivor beats.
+
+6. Timing budgets
+=================
+
+The port budgets of the specification leave the internal share of each path
+given in the table below, at 1,000 ps with 30 ps of setup uncertainty.
+
+========================== =========== ===================================
+Interface                  Outside     Left inside the block
+========================== =========== ===================================
+survivor data (in)         400 ps      570 ps to the first register
+bitmap updates (in)        500 ps      470 ps to the first register
+reconstructed data (out)   450 ps      520 ps from the last register
+read requests (out)        550 ps      420 ps from the last register
+register port (cfg_clk)    1,800 ps    2,170 ps of the 4,000 ps period
+========================== =========== ===================================
+
+Every port is registered at the block edge, so each of these paths is one
+flop, its wire to the pin and the pin's buffer.
+
+7. Clock gating and power
+=========================
+
+Idle standard-cell power must stay within 15% of sustained-rebuild power. One
+clock gate per unit sits near the clock root, enabled by a registered busy
+signal, and the accumulator and queue have one more gate per entry, of at most
+32 flops each, which is the leaf driver. Every gate enable includes the
+synchronized reset, so a reset reaches every flop, and the handshake flops of
+each port stay ungated with ready low while their unit is stopped. Gates are
+``ICGx*_ASAP7_75t_L`` with the test enable on ``scan_en``, and clock buffers
+are LVT.
+
+8. Floorplan
+============
+
+The first outline is about 160 x 107 um, from about 6,000 um2 of cells and
+2,880 um2 of macros at 53% utilization and an aspect ratio of 3:2. The die is
+fixed at RTL freeze from the synthesized area.
+
+========== ===================================================================
+Region     Contents
+========== ===================================================================
+south      staging banks as two mirrored pairs, with the survivor pins under
+           each pair's channel
+centre     the two lanes, the accumulator between and above them
+east       reconstruction lane and output buffer by the ``rc_*`` pins, with
+           the coefficient SRAM on the east edge
+north      the bitmap SRAMs as a mirrored pair over the scanner, the ``bu_*``
+           pins above it, the issue queue and ``rq_*`` pins to its east
+west       register port by the ``rp_*`` pins, clock, reset and scan pins at
+           mid height
+========== ===================================================================
+
+Macros sit flush with the core edge and are never turned by 90 degrees. Rails
+run on M1 and M2, straps on M5 and M6, and the top straps on M8 and M9, which
+carry the block's supply pins. Signals route on M1 to M7.
+
+9. Test
+=======
+
+Full scan uses 16 chains, balanced within 10%, stitched by placement after
+global placement. ``scan_in`` and ``scan_out`` are declared in the RTL, and the
+scan outputs are tied low there until the chains are stitched. No chain ends
+on the first stage of a synchronizer.
+
+10. Size
+========
+
+The estimate at 16 entries is about 33,000 logic cells and 5,500 flops before
+buffering, near 50,000 cells after scan, clock tree and repair. Each
+accumulator entry adds about 640 cells. ``ACC_ENTRIES`` is set after the first
+synthesis within 12 to 24 to come nearest 50,000 cells.
