@@ -1,0 +1,52 @@
+# ==============================================================================
+# floorplan.tcl
+# Core outline from the synthesized area
+# ==============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+# ------------------------------------------------------------------ area
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# ------------------------------------------------------------------ outline
+set site_width 0.054
+set row_height 0.270
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set width  $::env(CORE_WIDTH)
+    set height $::env(CORE_HEIGHT)
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
+    set width  [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
+    set height [expr {$core_area / $width}]
+}
+set width  [expr {round($width / $site_width) * $site_width}]
+set height [expr {round($height / $row_height) * $row_height}]
+set margin $::env(CORE_MARGIN)
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------ report
+set report [open $reports/2_1_floorplan.rpt w]
+puts $report [format "%-18s %10.1f um2" cell_area   $cell_area]
+puts $report [format "%-18s %10.1f um2" macro_area  $macro_area]
+puts $report [format "%-18s %10.3f um"  core_width  $width]
+puts $report [format "%-18s %10.3f um"  core_height $height]
+puts $report [format "%-18s %10.3f"     utilization [expr {($cell_area + $macro_area) / ($width * $height)}]]
+close $report
+
+save_stage 2_1_floorplan
