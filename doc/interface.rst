@@ -363,11 +363,13 @@ block drops ``rp_ack``. The host holds the request fields until it sees
 
 Each reset is asynchronous at its pin, synchronized in its own clock domain
 and acts synchronously. Each must be held low for at least 16 ns with both
-clocks running. While a domain is in reset its ports accept no transfer:
-``sv0_tready``, ``sv1_tready``, ``bu_ready``, ``rq_valid`` and ``rc_tvalid``
-are low during a core reset, and ``rp_ack`` and ``rp_irq`` are low during a
-configuration reset. The ports return to operation within four cycles of their
-clock after the reset pin rises.
+clocks running. While a domain is in reset its ports accept no transfer.
+From the third rising edge of its clock after the reset pin falls until the
+reset ends, ``sv0_tready``, ``sv1_tready``, ``bu_ready``, ``rq_valid`` and
+``rc_tvalid`` are low during a core reset, and ``rp_ack`` and ``rp_irq`` are
+low during a configuration reset. Before that edge, as at power-up, these
+outputs are undefined and the environment must ignore them. The ports return
+to operation within four cycles of their clock after the reset pin rises.
 
 8.1 Core reset
 --------------
