@@ -1,0 +1,310 @@
+.. ============================================================================
+.. verification.rst
+.. KAVA-RBE testbench and test plan
+.. ============================================================================
+
+=====================================
+KAVA-RBE Verification
+=====================================
+
+1. Testbench
+============
+
+The block is verified by a self-checking top-level testbench that is written
+from the KAVA-RBE Interface Specification alone and checks the design through
+its ports. It runs in Verilator (``--binary --timing``) from the repository
+root, one run per plusargs entry of ``design.json``, and prints ``BENCH PASS``
+as its last line only when every check of the run has passed. The first failed
+check prints ``BENCH FAIL`` with the reason and ends the run.
+
+The testbench consists of the modules below.
+
+=========================== ==================================================
+Module                      Function
+=========================== ==================================================
+``kava_rbe_tb``             clocks, resets, register host on ``cfg_clk``,
+                            bitmap updates, firmware steps and the runs
+``kava_rbe_tb_fabric``      drive fabric: answers read requests after a set
+                            latency on the stream that the request names
+``kava_rbe_tb_scoreboard``  request, East, bitmap and port checks against the
+                            model
+``kava_rbe_tb_pkg``         GF(2^8), layout, survivor order and chunk data
+=========================== ==================================================
+
+Chunk data is a fixed function of stripe, position and beat. Data chunks hold
+a 64-bit mix of the three numbers, and P and Q are computed from the data
+chunks of the stripe, so every East beat has one correct value that the
+scoreboard knows without storing any stripe.
+
+The core clock takes its period from ``+period_ns`` (1.0 ns by default). The
+configuration clock runs at 4.0 ns with a start phase drawn from ``+seed``, so
+different seeds place the two clocks differently. Every random choice comes
+from ``$urandom`` seeded by ``+seed``. A watchdog ends a run after 1 ms of
+simulated time, and every wait for the design has its own limit, so a hang
+fails the run with a message. Inputs driven by test tasks change 0.1 ns (core)
+or 0.2 ns (configuration) after the clock edge, because the simulator lets a
+task that resumes on an edge change an input before the block samples it.
+
+2. Reference model and cases
+============================
+
+The reference model (``model/kava_rbe_model.py``) holds GF(2^8) arithmetic
+with polynomial 0x11D and generator 2, the layout and lost positions, the
+survivor order, the pattern numbers and the 171 coefficient words, the queue
+order rules, the East order and a throughput estimate. Its unit tests
+(``python3 model/test_kava_rbe_model.py``) check hand-computed values such as
+2 x 0x80 = 0x1D and 0x80 x 0x80 = 0x13, every inverse, and the rebuild of every
+pattern at N of 2, 3, 15 and 16.
+
+``model/gen_cases.py`` writes the cases that the testbench reads with
+``$readmemh``. They are committed, and each file starts with a line that names
+its generator.
+
+======================== ====================================================
+File                     Contents
+======================== ====================================================
+``stripes.hex``          one 128-bit record per stripe of a scenario: layout,
+                         failed drives, stripe, bitmap, expected mismatch,
+                         lost positions, pattern and the signature of the
+                         stripe's East beats
+``coefficients.hex``     the 256 coefficient words, 171 of them used
+``estimates.hex``        model estimates of the first stripe, the stripe
+                         spacing and beats per cycle at N of 16 and 15
+======================== ====================================================
+
+The cases hold every loss class (one data chunk, P, Q, two data chunks, data
+and P, data and Q, P and Q) and every higher lost position from 0 to 17. The
+testbench recomputes the lost positions and pattern of every record and fails
+if they differ from the model. At each completion it compares the fold
+of the stripe's East beats with the model's signature.
+
+3. Checks
+=========
+
+The checks below run in every run. Section numbers refer to the KAVA-RBE
+Interface Specification.
+
+============================================== ================================
+Check                                          Specification
+============================================== ================================
+Request fields: drive = (stripe + k) mod G,    3.1, 3.2, 4.1
+tag position and epoch, slot bit 5 = port
+Stream alternates with the request count       5.2
+since the run bit was set
+Slot of a new request has no beats still due   5.2
+Survivors of each group in ascending order,    4.2, 5.2
+N requests of a group in a row, groups of a
+stripe in order 0 to 63
+No single-loss group starts while a            5.2
+double-loss stripe has a group left
+A stripe starts only with its bit set, never   5.1, 5.4, 5.5
+while it is held (no stripe held twice), and
+a descriptor is reused only after completion
+East beat identity, data bit-exact and         3.4, 4.3, 4.4, 5.4
+``rc_tlast``, in the order the groups were
+requested, lost0 before lost1
+Stripe signature against the model             4.3, 4.4
+Bitmap bit cleared only at completion, kept    5.4, 5.5
+when set again while held (bitmap model,
+``DOUBLE_COUNT``, ``SINGLE_COUNT``,
+``DONE_COUNT`` read with East held)
+Valid and payload held until taken on ``rq``   1, 5.6
+and ``rc``
+``sv0_tready`` and ``sv1_tready`` high out of  5.3, 8
+reset, core ports closed in a core reset,
+``rp_ack`` and ``rp_irq`` low in a
+configuration reset
+Acknowledge within 24 ``cfg_clk`` cycles       7
+(BITMAP_CMD within 100), never without a
+request
+============================================== ================================
+
+4. Runs
+=======
+
+The runs are listed below with what each covers. All of them together take
+about 15 seconds in the simulator, against a limit of 40 seconds.
+
+================================ ===================================================== ===========
+Run                              Coverage                                              Sections
+================================ ===================================================== ===========
+``+test=workload``               five back-to-back 16+2 double-loss stripes, latency   4, 5.2, 5.4
+                                 40, throughput and power window figures, idle
+                                 window of 2,000 cycles, then a bitmap update after
+                                 idle
+``+test=n15``                    four 15+2 double-loss stripes at latency 40 with      5.2, 5.5
+                                 ``beats_per_cycle``, then single-loss updates 0 to
+                                 11 cycles after the previous completion (scanner
+                                 stopping)
+``+test=mixed +seed=1``          double-loss bit set at each of the 16 request         5.1, 5.2,
+                                 positions of a single-loss group, dense bitmap row    5.4, 5.5
+                                 with updates and commands, set and clear of held
+                                 stripes, other bitmap, updates from 3 cycles before
+                                 to 3 after a completion, double-loss stripe meeting
+                                 a queue full of single-loss stripes
+``+test=backpressure +seed=2``   four layouts (N 5, 2, 12, 14; G 16 and 64), random   1, 3.2, 5.2
+``+test=backpressure +seed=3``   ``rq`` and ``rc`` back pressure, random latency,      5.4
+                                 interleaved and reordered bursts, gaps
+``+test=errors +seed=4``         register map, reserved bits, unmapped addresses,      5.1, 5.3,
+                                 coefficient window, refused writes, interrupt         6
+                                 masking, layout mismatches (no loss, one loss in
+                                 the double bitmap, two in the single), bad tags,
+                                 stale epoch, early and missing ``tlast``, error
+                                 counters held at their maximum
+``+test=core_reset +seed=5``     core reset of 16 ns in three traffic phases and in    8, 8.1
+``+test=core_reset +seed=10``
+                                 the bitmap clear, first access and first update
+                                 after it, stale beats, SRAM kept, access in flight,
+                                 held run-bit write not replayed
+``+test=cfg_reset +seed=6``      configuration reset of 16 ns in traffic and at 14     8, 8.2
+                                 offsets into a transfer, request dropped or held,
+                                 registers old or new and nothing else changed
+``+test=both_resets +seed=7``    both resets in random order and overlap in traffic,   8.3
+``+test=both_resets +seed=9``    and at 14 offsets into a coefficient write
+``+test=drive_failure +seed=8``  second drive failure during single-loss rebuilds,     5.1, 5.6
+                                 early double-loss updates, run bit cleared and set
+================================ ===================================================== ===========
+
+5. Figures
+==========
+
+The workload run prints the figures below, and the N = 15 run prints
+``beats_per_cycle`` as well.
+
+======================== ===================================================
+Figure                   Definition
+======================== ===================================================
+``stripe_cycles``        largest of the first stripe's cycles from its first
+                         request to its last East beat and the cycles between
+                         the last East beats of successive stripes
+``beats_per_cycle``      survivor beats accepted in the 4,096 cycles after
+                         the first stripe's first beat, divided by 4,096
+``sustained_start_ns``   completion of the first stripe
+``sustained_end_ns``     completion of the fourth stripe
+``idle_start_ns``        start of the idle window, run bit set, nothing
+                         pending
+``idle_end_ns``          end of the idle window, 2,000 cycles later
+======================== ===================================================
+
+The model's estimate of the first stripe (4,155 cycles) and of the spacing
+(4,096 cycles) is printed beside the figures.
+
+6. Review findings
+==================
+
+Each finding of the design review that a simulation can show has the run or
+check listed below.
+
+====================================================== =========================================
+Finding                                                Run or check
+====================================================== =========================================
+Deadlock when a double-loss stripe arrives in          ``mixed``, group order checks
+mid-group
+Stripe figure definition                               ``workload``
+Odd N below two beats per cycle                        ``n15``
+Stripe queued twice                                    no stripe held twice, descriptor reuse
+                                                       check, dense row and updates at
+                                                       completion in ``mixed``
+Clock gates keep out resets and updates                update after the idle window
+                                                       (``workload``), updates as the scanner
+                                                       stops (``n15``)
+Core reset leaves stale state                          ``core_reset``
+Layout and bitmap class disagree                       ``errors``
+Queued stripes still read a dead drive after a second  ``drive_failure``
+failure
+Class mismatch deletes double-loss stripes             ``drive_failure``, ``errors``
+Completion clear erases a newer set                    ``mixed`` (set while held, set around
+                                                       completion)
+Core reset replays an acknowledged write               ``core_reset`` (held run-bit write)
+Configuration reset changes held address and data      ``cfg_reset``, ``both_resets``
+====================================================== =========================================
+
+7. Not covered
+==============
+
+The testbench does not saturate ``MISMATCH_COUNT`` or ``DONE_COUNT``, which
+would take thousands of stripes, and does not cover scan shift or the
+clock-tree findings, which the flow scripts cover. A configuration reset that clears the
+held address and data bit by bit cannot be seen in RTL simulation, where all
+bits change together, so the reset runs check only that a register ends with
+its old or its new value.
+
+8. Checks beside the sign-off command
+=====================================
+
+Some targets of the specification are not measured by the sign-off command.
+``make signoff-own`` measures them on the final layout under
+``build/kava_rbe/final``, or on the placed design with ``OWN_STAGE=place``.
+``OWN_NETLIST``, ``OWN_DEF`` and ``OWN_SPEF`` name other files. Each check
+prints one line with its verdict and figure, and exits non-zero on a miss, on
+a missing file or tool, and on a log or report that it cannot read. Misses
+stand in ``signoff/pending``. The checks are listed below.
+
+===================== ======================= ===============================================
+Target                Make target and script  Method
+===================== ======================= ===============================================
+scan shift            ``own-scan``            Four-state simulation of the netlist at
+                      ``scan_shift_tb.sv``    100 MHz with ``scan_en`` and ``test_mode``
+                                              high. A random pattern is shifted through all
+                                              16 chains and compared at ``scan_out`` after
+                                              the length of each chain, inverted for an odd
+                                              length.
+outputs after reset   ``own-reset``           RTL and netlist from X, with both resets held
+                      ``reset_x_tb.sv``       for 16 ns and both clocks running. The nine
+                                              control outputs are checked in every cycle
+                                              from the third clock edge of the reset on.
+clock insertion and   ``own-clock``           Arrival of ``core_clk`` and ``cfg_clk`` at
+skew                  ``clock_tree.tcl``      every flop, latch and SRAM clock pin, with
+                                              propagated clocks and extracted parasitics,
+                                              at SS, TT and FF, without the OCV derates.
+                                              Where the constraints limit the slew on
+                                              clock paths, the slew at every pin of the
+                                              tree is held to it.
+SLVT share            ``own-slvt``            SLVT instances over all standard cells of the
+                      ``slvt_share.py``       routed netlist. Fill, tap and decap cells are
+                                              left out.
+idle power            ``own-power``           The workload run on the final netlist dumps
+                      ``power_ratio.tcl``     its nets. Standard-cell power at TT with
+                                              extracted parasitics is read over the idle
+                                              and sustained windows that the run prints.
+                                              The SRAM macros are left out.
+utilization and       ``own-floorplan``       Synthesized cell and SRAM area over the core
+outline               ``floorplan_target.py`` rows of the floorplan DEF (53% within one
+                                              point), and the core aspect ratio (1.5 within
+                                              5%).
+===================== ======================= ===============================================
+
+The kit's cell models are copied under ``build/own`` for the L, R and SL
+flavours by ``cell_models.py``, with 10 ps on each flop and latch output.
+Without that delay, a flop many buffers down the zero-delay clock tree takes
+the new value of a flop nearer the root, and a chain skips a stage. The power
+run starts its registers at zero, because from X the workload stops at
+757.5 ns with a slot reused while beats are still due, in RTL as well. SRAM
+power rests on the typical view of the macros, and the ratio leaves it out.
+
+Each check was seen to fail on the inputs listed below.
+
+===================== ============================================ =================================
+Check                 Failing input                                Result
+===================== ============================================ =================================
+scan shift            chain 3 given 524 flops, one more than       FAIL at cycle 524
+                      stitched
+scan shift            netlist of global placement, before          FAIL at cycle 522 on chain 0
+                      stitching
+scan shift            no chain report                              FAIL
+outputs after reset   the design as it stands                      FAIL on ``rc_tlast`` and
+                                                                   ``scan_out``
+clock insertion and   placed DEF without a clock tree              FAIL, 10,060 ps insertion and
+skew                                                               9,907 ps skew at SS
+clock insertion and   missing DEF                                  error
+skew
+clock insertion and   constraints with a clock-path slew limit of  FAIL, 73.7 ps at SS
+skew                  50 ps
+SLVT share            final netlist with every RVT cell renamed    FAIL, 76.8%
+                      SLVT
+SLVT share            missing or empty netlist                     FAIL
+idle power            log of a workload run that stopped with      error, no window figures read
+                      BENCH FAIL
+utilization and       final netlist, fill cells included, in       FAIL, 93.4%
+outline               place of the synthesized one
+===================== ============================================ =================================
