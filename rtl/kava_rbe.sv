@@ -68,19 +68,23 @@ module kava_rbe #(
   rbe_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
     .rst       (core_rst)
   );
 
   rbe_reset_sync u_cfg_reset (
     .clk       (cfg_clk),
     .rst_n     (cfg_rst_n),
-    .test_mode (test_mode),
     .rst       (cfg_rst)
   );
 
   // scan chains are stitched in layout
   assign scan_out = '0;
+
+  // Clock gates pass every edge in both test modes, so that a capture
+  // clocks every register whatever the enables hold.
+  logic gate_test;
+
+  assign gate_test = scan_en | test_mode;
 
   // ---------------------------------------------------------------- internal nets
   logic                cfg_run;
@@ -184,7 +188,7 @@ module kava_rbe #(
     .cfg_rst         (cfg_rst),
     .clk             (core_clk),
     .rst             (core_rst),
-    .scan_en         (scan_en),
+    .scan_en         (gate_test),
     .rp_req          (rp_req),
     .rp_we           (rp_we),
     .rp_addr         (rp_addr),
@@ -228,7 +232,7 @@ module kava_rbe #(
   rbe_scanner u_scanner (
     .clk               (core_clk),
     .rst               (core_rst),
-    .scan_en           (scan_en),
+    .scan_en           (gate_test),
     .cfg_run           (cfg_run),
     .cfg_n             (cfg_n),
     .cfg_group_log2    (cfg_group_log2),
@@ -273,7 +277,7 @@ module kava_rbe #(
   rbe_issue_queue u_issue_queue (
     .clk               (core_clk),
     .rst               (core_rst),
-    .scan_en           (scan_en),
+    .scan_en           (gate_test),
     .cfg_run           (cfg_run),
     .cfg_epoch         (cfg_epoch),
     .cfg_n             (cfg_n),
@@ -323,7 +327,7 @@ module kava_rbe #(
   ) u_staging (
     .clk            (core_clk),
     .rst            (core_rst),
-    .scan_en        (scan_en),
+    .scan_en        (gate_test),
     .cfg_run        (cfg_run),
     .cfg_epoch      (cfg_epoch),
     .run_flush      (run_flush),
@@ -364,7 +368,7 @@ module kava_rbe #(
     rbe_lane u_lane (
       .clk         (core_clk),
       .rst         (core_rst),
-      .scan_en     (scan_en),
+      .scan_en     (gate_test),
       .run_flush   (run_flush),
       .rd_valid    (rd_valid[s]),
       .rd_bank     (rd_bank[s]),
@@ -390,7 +394,7 @@ module kava_rbe #(
   ) u_accumulator (
     .clk          (core_clk),
     .rst          (core_rst),
-    .scan_en      (scan_en),
+    .scan_en      (gate_test),
     .run_flush    (run_flush),
     .cfg_n        (cfg_n),
     .m0_valid     (m_valid[0]),
@@ -420,7 +424,7 @@ module kava_rbe #(
   rbe_recon u_recon (
     .clk          (core_clk),
     .rst          (core_rst),
-    .scan_en      (scan_en),
+    .scan_en      (gate_test),
     .run_flush    (run_flush),
     .head_valid   (head_valid),
     .head_p       (head_p),

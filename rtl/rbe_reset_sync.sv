@@ -1,12 +1,11 @@
 // ------------------------------------------------------------------------------
 // rbe_reset_sync.sv
-// Reset synchronizer with test-mode bypass
+// Two-flop reset synchronizer
 // ------------------------------------------------------------------------------
 
 module rbe_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  input  logic test_mode,
   output logic rst
 );
 
@@ -18,7 +17,8 @@ module rbe_reset_sync (
     held  <= stage;
   end
 
-  // capture mode takes reset straight from the pin
-  assign rst = test_mode ? ~rst_n : ~held;
+  // The tester sets the reset through the scan chain, so the pin never
+  // bypasses the synchronizer and reaches no other register.
+  assign rst = ~held;
 
 endmodule
