@@ -41,7 +41,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # ------------------------------------------------------------------ build
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/1_synth_stages
 report_results
 write_netlist $results/1_synth.v
 
