@@ -11,46 +11,105 @@ RTL_LIST = $(RESULTS_DIR)/rtl_files.txt
 $(shell mkdir -p $(RESULTS_DIR) && echo '$(RTL_FILES) $(ACC_ENTRIES)' | cmp -s - $(RTL_LIST) \
 	|| echo '$(RTL_FILES) $(ACC_ENTRIES)' > $(RTL_LIST))
 
+# Stages compare the checksums of their inputs, not their dates. A sum file
+# is written again only when its input's content has changed, so its date
+# moves only then.
+SUMS_DIR = $(CURDIR)/build/flow/sums
+sums = $(patsubst $(CURDIR)/%,$(SUMS_DIR)/%.md5,$(abspath $(1)))
+
+.PHONY: FORCE
+$(SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
 include tools/tools.mk
 
 STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
 COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE)
+INPUTS = $(call sums,$(1) $(COMMON))
+MODE_SDCS = $(foreach mode,$(TEST_MODES),$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
-.PHONY: synth floorplan place check clean
-synth:     $(RESULTS_DIR)/1_synth.v
+.PHONY: synth floorplan place cts route final gds picture check clean
+synth:     $(RESULTS_DIR)/1_synth.v $(BLOCK_DIR)/synth/synth.v
 floorplan: $(RESULTS_DIR)/2_5_scan_swap.odb
 place:     $(RESULTS_DIR)/3_3_place.odb
+cts:       $(RESULTS_DIR)/4_cts.odb
+route:     $(RESULTS_DIR)/5_2_route.odb
+final:     $(BLOCK_DIR)/final/final.def $(BLOCK_DIR)/synth/synth.v
+gds:       $(BLOCK_DIR)/final/final.gds
+picture:   $(CURDIR)/doc/layout.png
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
 
 # ------------------------------------------------------------------ floorplan
-$(RESULTS_DIR)/2_1_floorplan.odb: $(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call INPUTS,$(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl)
 	$(call STAGE,floorplan,2_1_floorplan)
 
-$(RESULTS_DIR)/2_2_macros.odb: $(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl $(COMMON)
+$(RESULTS_DIR)/2_2_macros.odb: $(call INPUTS,$(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl)
 	$(call STAGE,macros,2_2_macros)
 
-$(RESULTS_DIR)/2_3_pins.odb: $(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/pins.tcl $(COMMON)
+$(RESULTS_DIR)/2_3_pins.odb: $(call INPUTS,$(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/pins.tcl)
 	$(call STAGE,pins,2_3_pins)
 
-$(RESULTS_DIR)/2_4_power.odb: $(RESULTS_DIR)/2_3_pins.odb $(FLOW_DIR)/power.tcl $(COMMON)
+$(RESULTS_DIR)/2_4_power.odb: $(call INPUTS,$(RESULTS_DIR)/2_3_pins.odb $(FLOW_DIR)/power.tcl)
 	$(call STAGE,power,2_4_power)
 
-$(RESULTS_DIR)/2_5_scan_swap.odb: $(RESULTS_DIR)/2_4_power.odb $(FLOW_DIR)/scan_swap.tcl $(COMMON)
+$(RESULTS_DIR)/2_5_scan_swap.odb: $(call INPUTS,$(RESULTS_DIR)/2_4_power.odb $(FLOW_DIR)/scan_swap.tcl)
 	$(call STAGE,scan_swap,2_5_scan_swap)
 
 # ------------------------------------------------------------------ placement
-$(RESULTS_DIR)/3_1_global_place.odb: $(RESULTS_DIR)/2_5_scan_swap.odb $(FLOW_DIR)/global_place.tcl $(COMMON)
+$(RESULTS_DIR)/3_1_global_place.odb: $(call INPUTS,$(RESULTS_DIR)/2_5_scan_swap.odb $(FLOW_DIR)/global_place.tcl)
 	$(call STAGE,global_place,3_1_global_place)
 
-$(RESULTS_DIR)/3_2_scan_stitch.odb: $(RESULTS_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stitch.tcl $(COMMON)
+$(RESULTS_DIR)/3_2_scan_stitch.odb: $(call INPUTS,$(RESULTS_DIR)/3_1_global_place.odb $(FLOW_DIR)/scan_stitch.tcl)
 	$(call STAGE,scan_stitch,3_2_scan_stitch)
 
-$(RESULTS_DIR)/3_3_place.odb: $(RESULTS_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/detail_place.tcl $(COMMON)
+$(RESULTS_DIR)/3_3_place.odb: $(call INPUTS,$(RESULTS_DIR)/3_2_scan_stitch.odb $(FLOW_DIR)/detail_place.tcl)
 	$(call STAGE,detail_place,3_3_place)
+
+# ------------------------------------------------------------------ clock tree
+$(RESULTS_DIR)/4_cts.odb: $(call INPUTS,$(RESULTS_DIR)/3_3_place.odb $(FLOW_DIR)/cts.tcl $(MODE_SDCS))
+	$(call STAGE,cts,4_cts)
+
+# ------------------------------------------------------------------ routing
+$(RESULTS_DIR)/5_1_global_route.odb: $(call INPUTS,$(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(MODE_SDCS))
+	$(call STAGE,global_route,5_1_global_route)
+
+$(RESULTS_DIR)/5_2_route.odb: $(call INPUTS,$(RESULTS_DIR)/5_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(MODE_SDCS))
+	$(call STAGE,detail_route,5_2_route)
+
+$(RESULTS_DIR)/5_3_eco.odb: $(call INPUTS,$(RESULTS_DIR)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(MODE_SDCS))
+	$(call STAGE,eco,5_3_eco)
+
+# ------------------------------------------------------------------ final
+# The final stage writes the sign-off copies of the layout under
+# build/kava_rbe/final beside its own checkpoint.
+$(RESULTS_DIR)/6_final.odb: $(call INPUTS,$(RESULTS_DIR)/5_3_eco.odb $(FLOW_DIR)/final.tcl $(MODE_SDCS))
+	$(call STAGE,final,6_final)
+
+$(BLOCK_DIR)/final/final.def: $(RESULTS_DIR)/6_final.odb
+	test -s $@
+
+$(BLOCK_DIR)/synth/synth.v: $(call sums,$(RESULTS_DIR)/1_synth.v)
+	mkdir -p $(@D)
+	cp $(RESULTS_DIR)/1_synth.v $@
+
+GDS_INPUTS = $(BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk
+$(BLOCK_DIR)/final/final.gds: $(call sums,$(GDS_INPUTS))
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(BLOCK_DIR)/final/final.def $@ > $(LOGS_DIR)/6_gds.log 2>&1 \
+		|| { tail -30 $(LOGS_DIR)/6_gds.log; exit 1; }
+
+# ------------------------------------------------------------------ picture
+# The picture is drawn by OpenROAD from the final DEF, off screen.
+$(CURDIR)/doc/layout.png: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.tcl)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BLOCK_DIR)/final/final.def LAYOUT_PNG=$@ \
+		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/picture.tcl \
+		> $(LOGS_DIR)/6_picture.log 2>&1 || { tail -30 $(LOGS_DIR)/6_picture.log; exit 1; }
+	test -s $@
 
 # ------------------------------------------------------------------ checks
 export CHECK_FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_1_floorplan.def
@@ -61,4 +120,9 @@ check: $(RESULTS_DIR)/3_3_place.odb
 	$(OPENROAD_CMD) $(FLOW_DIR)/check_placement.tcl
 
 clean:
-	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR)
+	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(SUMS_DIR) $(BLOCK_DIR)
+
+include signoff/own.mk
+
+# ------------------------------------------------------------------ continuous integration
+include .ci/ci.mk

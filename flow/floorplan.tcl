@@ -22,7 +22,6 @@ foreach inst [$block getInsts] {
 
 # ------------------------------------------------------------------ outline
 set site_width 0.054
-set row_height 0.270
 if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
     set width  $::env(CORE_WIDTH)
     set height $::env(CORE_HEIGHT)
@@ -32,12 +31,18 @@ if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
     set height [expr {$core_area / $width}]
 }
 set width  [expr {round($width / $site_width) * $site_width}]
-set height [expr {round($height / $row_height) * $row_height}]
-set margin $::env(CORE_MARGIN)
+# The SRAM pins are 24 nm squares on M4, reached only along an M4 track.
+# The core's lower edge and height are whole multiples of 2.16 um, the common
+# period of the rows (0.27 um) and the M4 tracks (0.048 um), so that an SRAM
+# flush with either edge has its pins on track.
+set track_period 2.16
+set height [expr {round($height / $track_period) * $track_period}]
+set margin   $::env(CORE_MARGIN)
+set margin_y $::env(CORE_MARGIN_Y)
 
 initialize_floorplan -site asap7sc7p5t \
-    -die_area  [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+    -die_area  [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin_y}]] \
+    -core_area [list $margin $margin_y [expr {$width + $margin}] [expr {$height + $margin_y}]]
 source $platform/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------ report

@@ -39,6 +39,11 @@ proc macro_size {name} {
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
+# Vertical positions go on the M4 track period, where the pins can be reached.
+proc snap_track {y} {
+    expr {round($y / 0.048) * 0.048}
+}
+
 proc snap {x} {
     expr {round($x / $::site_width) * $::site_width}
 }
@@ -73,7 +78,7 @@ place_pair $bitmaps [expr {$::env(BITMAP_PAIR_CENTER) * $core_width}] $::env(BIT
 set coefficients [macros_of fakeram7_256x32 1]
 lassign [macro_size $coefficients] width height
 place_macro -macro_name $coefficients -orientation R0 -exact \
-    -location [list [expr {$core_ux - $width}] [expr {$core_ly + $::env(COEFFICIENT_CENTER) * $core_height - $height / 2}]]
+    -location [list [expr {$core_ux - $width}] [snap_track [expr {$core_ly + $::env(COEFFICIENT_CENTER) * $core_height - $height / 2}]]]
 
 # ------------------------------------------------------------------ report
 set report [open $reports/2_2_macros.rpt w]

@@ -11,6 +11,7 @@ export CONSTRAINTS_DIR  = $(CURDIR)/constraints
 export RESULTS_DIR      = $(CURDIR)/build/flow/results
 export REPORTS_DIR      = $(CURDIR)/build/flow/reports
 export LOGS_DIR         = $(CURDIR)/build/flow/logs
+export BLOCK_DIR        = $(CURDIR)/build/$(DESIGN_TOP)
 
 # ------------------------------------------------------------------ design
 # The RTL list is taken from rtl/ once the top is there, else from the
@@ -24,6 +25,7 @@ endif
 
 export ACC_ENTRIES     ?= 16
 export SDC_FILE         = $(CONSTRAINTS_DIR)/kava_rbe_func.sdc
+export TEST_MODES       = shift capture
 
 # ------------------------------------------------------------------ synthesis
 export SYNTH_EFFORT     ?= 2
@@ -34,6 +36,7 @@ export SLVT_SHARE_LIMIT  = 0.28
 export CORE_UTILIZATION  = 0.53
 export CORE_ASPECT       = 1.5
 export CORE_MARGIN       = 1.08
+export CORE_MARGIN_Y     = 2.16
 # CORE_WIDTH and CORE_HEIGHT, in um, fix the core once the RTL is frozen.
 export CORE_WIDTH       ?=
 export CORE_HEIGHT      ?=
@@ -67,3 +70,22 @@ export LOCKUP_LATCH      = DLLx1_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export SIGNAL_LAYERS     = M2-M7
 export CLOCK_LAYERS      = M5-M7
+
+# ------------------------------------------------------------------ clock tree
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_SINK_SLEW        = 70
+export CTS_MAX_SKEW         = 40
+export CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
+export CTS_CLOCK_BALANCE    = 20
+export HOLD_SLACK_MARGIN    = 10
+
+# ------------------------------------------------------------------ routing
+export ROUTE_ADJUSTMENT     = 0.25
+export DETAIL_ROUTE_SECONDS = 3600
+
+# ------------------------------------------------------------------ ECO and final
+export ECO_ROUNDS           = 4
+export FILL_CELLS           = FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*

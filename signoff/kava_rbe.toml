@@ -14,15 +14,15 @@ gds   = "build/kava_rbe/final/final.gds"
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/kava_rbe_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/kava_rbe_shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/kava_rbe_capture.sdc"]
 
 # ---------------------------------------------------------------- macros
 [[macro]]

@@ -1,0 +1,128 @@
+.. ============================================================================
+.. runs.rst
+.. Implementation runs of KAVA-RBE
+.. ============================================================================
+
+=====================================
+KAVA-RBE Implementation Runs
+=====================================
+
+1. Runs
+=======
+
+Each run that decided something is listed below with the last stage it
+reached. Slacks are in ps at the slow corner for setup and over both corners
+for hold, from the flow's own timer (placement and global-route estimates,
+extracted wires after detailed routing), and from sign-off over every mode
+and corner for the runs named ``signoff``. Overflow is that of the final global
+route, in tracks. DRC is the router's violation count. Cells count every
+instance but the fillers, well taps included. Area is the standard cell and
+SRAM area with its share of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - placement
+     - placement
+     - 47,128
+     - +44.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 10,177 (58.9%)
+   * - ``cts_leaf_pins``
+     - clock tree
+     - 53,979
+     - -14.1
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - ``cts_sram_buffers``
+     - clock tree
+     - 51,348
+     - -4.9
+     - -19.7
+     - +10.0
+     - not routed
+     - not routed
+     - 10,145 (60%)
+   * - ``route_pin_access``
+     - detailed route (stopped)
+     - 52,436
+     - -21.6
+     - -503.9
+     - +10.0
+     - 0
+     - no access to 983 SRAM pins
+     - 10,274 (61%)
+   * - ``route_pin_column``
+     - detailed route
+     - 52,173
+     - +9.5
+     - 0
+     - +7.6
+     - 0
+     - 411, then 0
+     - 10,252 (61%)
+   * - ``signoff_func_only``
+     - final, sign-off timing
+     - 52,173
+     - +30.2
+     - 0
+     - -23.3
+     - 0
+     - 0
+     - 10,252 (61%)
+   * - ``signoff_all_modes``
+     - final, sign-off timing
+     - 52,111
+     - +25.6
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,239 (61%)
+   * - ``final_no_bypass``
+     - final, sign-off timing
+     - 51,729
+     - +89.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,225 (61%)
+
+The RTL changed between runs, so the cell counts move with it as well as with
+the flow. Run ``final_no_bypass`` is the first on RTL whose reset synchronizers
+have no test-mode bypass. On it the clock tree measured, without OCV derates,
+233 to 281 ps of insertion and 48 ps of skew at SS, and 138 to 167 ps and
+29 ps at FF, SRAM clock pins included. Sign-off read a mean register arrival
+of 258 ps, 23 ps of clock skew, 13 ps of port skew and 24.6 ps of clock slew
+at TT. The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the cell
+counts below for the entry counts that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACC_ENTRIES``
+     - Synthesized cells
+   * - 12
+     - 40,404
+   * - 16
+     - 43,773
+   * - 20
+     - 46,743
+   * - 24
+     - 50,136
