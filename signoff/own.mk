@@ -1,0 +1,120 @@
+# ==============================================================================
+# own.mk
+# Project checks beside the sign-off command
+# ==============================================================================
+
+include tools/own.mk
+
+# ------------------------------------------------------------------ layout
+# OWN_STAGE = place runs the checks on the placed design, before a clock
+# tree and parasitics exist.
+OWN_STAGE ?= final
+ifeq ($(OWN_STAGE),place)
+OWN_NETLIST ?= $(RESULTS_DIR)/3_3_place.v
+OWN_DEF     ?= $(RESULTS_DIR)/3_3_place.def
+OWN_SPEF    ?=
+else
+OWN_NETLIST ?= $(BLOCK_DIR)/final/final.v
+OWN_DEF     ?= $(BLOCK_DIR)/final/final.def
+OWN_SPEF    ?= $(RESULTS_DIR)/6_final.spef
+endif
+
+OWN_DIR        = $(CURDIR)/build/own
+OWN_CELLS      = $(OWN_DIR)/cells.v
+OWN_MACROS     = $(CURDIR)/models/fakeram_256x64.sv $(CURDIR)/models/fakeregfile_128x64.sv \
+                 $(CURDIR)/models/fakeram7_256x32.sv
+OWN_BENCH      = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+OWN_CHAINS     = $(REPORTS_DIR)/3_2_scan_chains.rpt
+OWN_FLOORPLAN  = $(RESULTS_DIR)/2_1_floorplan.def
+OWN_SYNTH      = $(BLOCK_DIR)/synth/synth.v
+OWN_LEFS       = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+OWN_TIMER_ENV  = OWN_SIGNOFF_DIR=$(CURDIR)/signoff OWN_THREADS=$(OWN_THREADS) OWN_DEF=$(OWN_DEF) \
+                 OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(CONSTRAINTS_DIR)/kava_rbe_func.sdc
+
+# A check passes only with exit status 0 and its PASS line. Anything else,
+# a crash or a missing line, prints a FAIL line and stops.
+define own_verdict
+status=$$?; line=$$(grep -h -o "$(1) \(PASS\|FAIL\).*" $(2) | tail -1); \
+echo "$${line:-$(1) FAIL no verdict, see $(2)}"; \
+case "$$line" in "$(1) PASS"*) test $$status -eq 0 ;; *) false ;; esac
+endef
+
+OWN_CHECKS = own-scan own-reset own-clock own-slvt own-power own-floorplan
+.PHONY: signoff-own $(OWN_CHECKS)
+
+# Every check runs, and the target fails if one of them failed.
+signoff-own:
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+$(OWN_CELLS): $(CURDIR)/signoff/cell_models.py
+	@mkdir -p $(@D)
+	python3 $< $(PLATFORM_DIR)/verilog/stdcell $@
+
+# ------------------------------------------------------------------ scan shift
+own-scan: $(OWN_CELLS)
+	@$(OWN_TOOLS_CHECK)
+	@mkdir -p $(OWN_DIR)/scan
+	@test -s $(OWN_NETLIST) || { echo "SCAN SHIFT FAIL netlist not found: $(OWN_NETLIST)"; exit 1; }
+	@test -s $(OWN_CHAINS) || { echo "SCAN SHIFT FAIL chain report not found: $(OWN_CHAINS)"; exit 1; }
+	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(OWN_NETLIST) $(CURDIR)/signoff/scan_shift_tb.sv \
+		> $(OWN_DIR)/scan/files.f
+	@lengths=$$(awk '/^[0-9]+ +[0-9]+ /{printf "+length%d=%d ", $$1, $$2}' $(OWN_CHAINS)); \
+	$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/scan/files.f $(OWN_SIM_TOP) scan_shift_tb \
+		$$lengths +design=$(notdir $(OWN_NETLIST)) > $(OWN_DIR)/scan/scan.log 2>&1; \
+	$(call own_verdict,SCAN SHIFT,$(OWN_DIR)/scan/scan.log)
+
+# ------------------------------------------------------------------ outputs after reset
+own-reset: $(OWN_CELLS)
+	@$(OWN_TOOLS_CHECK)
+	@mkdir -p $(OWN_DIR)/reset
+	@test -s $(OWN_NETLIST) || { echo "RESET X FAIL netlist not found: $(OWN_NETLIST)"; exit 1; }
+	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(RTL_FILES) $(CURDIR)/signoff/reset_x_tb.sv \
+		> $(OWN_DIR)/reset/rtl.f
+	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(OWN_NETLIST) $(CURDIR)/signoff/reset_x_tb.sv \
+		> $(OWN_DIR)/reset/netlist.f
+	@$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/reset/rtl.f $(OWN_SIM_TOP) reset_x_tb +design=RTL \
+		> $(OWN_DIR)/reset/rtl.log 2>&1; \
+	$(call own_verdict,RESET X,$(OWN_DIR)/reset/rtl.log); rtl=$$?; \
+	$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/reset/netlist.f $(OWN_SIM_TOP) reset_x_tb \
+		+design=$(notdir $(OWN_NETLIST)) > $(OWN_DIR)/reset/netlist.log 2>&1; \
+	$(call own_verdict,RESET X,$(OWN_DIR)/reset/netlist.log); netlist=$$?; \
+	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# ------------------------------------------------------------------ clock trees
+own-clock:
+	@$(OWN_TOOLS_CHECK)
+	@mkdir -p $(OWN_DIR)/clock
+	@failed=0; for corner in SS TT FF; do \
+		$(OWN_TIMER_ENV) OWN_CORNER=$$corner $(OWN_TIMER) $(CURDIR)/signoff/clock_tree.tcl \
+			> $(OWN_DIR)/clock/$$corner.log 2>&1; \
+		$(call own_verdict,CLOCK TREE,$(OWN_DIR)/clock/$$corner.log) || failed=1; \
+	done; test $$failed -eq 0
+
+# ------------------------------------------------------------------ SLVT share
+own-slvt:
+	@python3 $(CURDIR)/signoff/slvt_share.py $(OWN_NETLIST)
+
+# ------------------------------------------------------------------ idle power
+# The workload run starts its registers at zero, because from X it stops
+# early, and the power needs the activity of a passing run.
+own-power: $(OWN_CELLS)
+	@$(OWN_TOOLS_CHECK)
+	@mkdir -p $(OWN_DIR)/power
+	@test -s $(OWN_NETLIST) || { echo "POWER RATIO FAIL netlist not found: $(OWN_NETLIST)"; exit 1; }
+	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(OWN_NETLIST) $(OWN_BENCH) $(CURDIR)/signoff/power_dump.sv \
+		> $(OWN_DIR)/power/files.f
+	@rm -f $(OWN_DIR)/power/workload.vcd
+	@$(OWN_SIM) $(OWN_SIM_ZERO) $(OWN_SIM_FILES) $(OWN_DIR)/power/files.f \
+		$(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) power_dump +test=workload \
+		+dump=$(OWN_DIR)/power/workload.vcd > $(OWN_DIR)/power/workload.log 2>&1 \
+		|| { echo "POWER RATIO FAIL the workload run stopped, see $(OWN_DIR)/power/workload.log"; exit 1; }
+	@$(OWN_TIMER_ENV) OWN_POWER_HOOK=$(OWN_POWER_HOOK) OWN_POWER_LOG=$(OWN_DIR)/power/workload.log \
+		OWN_POWER_VCD=$(OWN_DIR)/power/workload.vcd \
+		$(OWN_TIMER) $(CURDIR)/signoff/power_ratio.tcl > $(OWN_DIR)/power/power.log 2>&1; \
+	$(call own_verdict,POWER RATIO,$(OWN_DIR)/power/power.log)
+
+# ------------------------------------------------------------------ outline
+own-floorplan:
+	@python3 $(CURDIR)/signoff/floorplan_target.py $(OWN_FLOORPLAN) $(OWN_SYNTH) $(OWN_LEFS)
