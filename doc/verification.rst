@@ -123,7 +123,7 @@ request
 =======
 
 The runs are listed below with what each covers. All of them together take
-about 15 seconds in the simulator, against a limit of 40 seconds.
+about 16 seconds in the simulator, against a limit of 40 seconds.
 
 ================================ ===================================================== ===========
 Run                              Coverage                                              Sections
@@ -132,10 +132,12 @@ Run                              Coverage                                       
                                  40, throughput and power window figures, idle
                                  window of 2,000 cycles, then a bitmap update after
                                  idle
-``+test=n15``                    four 15+2 double-loss stripes at latency 40 with      5.2, 5.5
-                                 ``beats_per_cycle``, then single-loss updates 0 to
+``+test=n15``                    four 15+2 double-loss stripes at latency 40 with      5.1, 5.2,
+                                 ``beats_per_cycle``, then single-loss updates 0 to    5.5
                                  11 cycles after the previous completion (scanner
-                                 stopping)
+                                 stopping), three 16+2 stripes at latency 240, and
+                                 drops of the youngest single-loss descriptor in
+                                 two queue fills (section 4.2)
 ``+test=mixed +seed=1``          double-loss bit set at each of the 16 request         5.1, 5.2,
                                  positions of a single-loss group, dense bitmap row    5.4, 5.5
                                  with updates and commands, set and clear of held
@@ -161,9 +163,42 @@ Run                              Coverage                                       
                                  registers old or new and nothing else changed
 ``+test=both_resets +seed=7``    both resets in random order and overlap in traffic,   8.3
 ``+test=both_resets +seed=9``    and at 14 offsets into a coefficient write
-``+test=drive_failure +seed=8``  second drive failure during single-loss rebuilds,     5.1, 5.6
-                                 early double-loss updates, run bit cleared and set
+``+test=drive_failure +seed=8``  second drive failure during single-loss rebuilds,     5.1, 5.5,
+                                 early double-loss updates, run bit cleared and set,   5.6
+                                 then descriptor reuse at N = 2 (section 4.1)
 ================================ ===================================================== ===========
+
+4.1 Descriptor reuse
+--------------------
+
+The drive failure run ends with 48 stripes at N = 2 over 16 drives, with
+drives 0 and 1 failed, so that both classes occur and every descriptor holds
+several stripes in turn. Each stripe, once its first request is seen, has its
+bit in the other bitmap set and cleared again, and its own bit must still be
+cleared at completion. The run bit is cleared while descriptor 13 is part-way
+through a stripe and then set again, so a descriptor that took part of a
+stripe is used afresh and must start at group 0. Coefficient words are
+read through the register port throughout and compared with the loaded
+values, which covers reads that meet the fetch of a new pattern. The run
+prints the number of stripes that each descriptor held (from tag bits 9:6)
+and fails when one held fewer than two.
+
+4.2 Drops and long latency
+--------------------------
+
+The drop test uses the same layout. One single-loss stripe is started, then
+requests are held while 15 more are set 200 cycles apart, so that they are
+admitted in that order and none has sent a request. Twelve double-loss stripes
+follow. Once requests resume, every double-loss stripe must start before the
+started stripe completes and before any other single-loss stripe starts, and
+the three single-loss stripes that were not dropped must start next in
+admission order. Fourteen more double-loss stripes then meet the dropped
+stripes, which were queued again in another age order, with the same checks.
+
+The spacing of successive 16+2 stripes at a fabric latency of 240 cycles must
+stay within 16 cycles of 4,096, because staging covers 256 cycles of latency
+at two beats per cycle. At this latency every slot of a bank is in use, so a
+free slot that the request builder misses shows as a longer spacing.
 
 5. Figures
 ==========
@@ -224,7 +259,10 @@ Configuration reset changes held address and data      ``cfg_reset``, ``both_res
 
 The testbench does not saturate ``MISMATCH_COUNT`` or ``DONE_COUNT``, which
 would take thousands of stripes, and does not cover scan shift or the
-clock-tree findings, which the flow scripts cover. A configuration reset that clears the
+clock-tree findings, which the flow scripts cover. An accumulator entry always
+takes beats from both lanes, because the requests of a group alternate
+streams, so a fault in the metadata write of a beat from lane 1 alone cannot
+be seen at the ports. A configuration reset that clears the
 held address and data bit by bit cannot be seen in RTL simulation, where all
 bits change together, so the reset runs check only that a register ends with
 its old or its new value.

@@ -31,6 +31,7 @@ module kava_rbe_tb;
 
   localparam int ACK_CYCLES     = 25;
   localparam int COMMAND_CYCLES = 100;
+  localparam int ADMIT_CYCLES   = 200;
 
   // ---------------------------------------------------------------------------
   // Ports of the block
@@ -718,6 +719,164 @@ module kava_rbe_tb;
     end
     wait_done(4000);
     check_counts("updates as the scanner stops");
+
+    test_long_latency();
+    test_drop_order();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long fabric latency
+  // ---------------------------------------------------------------------------
+
+  // Staging covers a fabric latency of 256 cycles at two beats per cycle, so
+  // successive 16+2 stripes must still complete 4,096 cycles apart. At this
+  // latency every slot of a bank is in use, and the last free slot of a bank
+  // must be found.
+  task automatic test_long_latency();
+    longint spacing;
+    int     first;
+    int     latency;
+    if (!$value$plusargs("long_latency=%d", latency)) latency = 240;
+    stop_run();
+    scenario_layout(SC_WORKLOAD);
+    fabric.latency_min = latency;
+    fabric.latency_max = latency;
+    for (int i = 0; i < 3; i++) mark(scenario_stripe(SC_WORKLOAD, i), 1'b0, 1'b1, MARK_UPDATE);
+    first = board.completion_cycle.size();
+    start_run();
+    wait_done(40000);
+    check_counts("long latency");
+    spacing = board.completion_cycle[first + 2] - board.completion_cycle[first + 1];
+    $display("latency %0d: stripes complete %0d cycles apart", latency, spacing);
+    if (spacing > 4096 + 16)
+      fail($sformatf("stripes complete %0d cycles apart at a fabric latency of %0d", spacing, latency));
+    fabric.latency_min = 40;
+    fabric.latency_max = 40;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Small layout with stripes of both classes
+  // ---------------------------------------------------------------------------
+
+  // N = 2 over 16 drives with drives 0 and 1 failed: of every 16 stripes,
+  // three lose two chunks and two lose one.
+  task automatic small_layout(output int singles [$], output int doubles [$],
+                              output int patterns [$]);
+    int count;
+    int lost0;
+    int lost1;
+    int pattern;
+    if (running) stop_run();
+    fw_layout(2, 4);
+    fw_failed(0, 7'h40);
+    fw_failed(1, 7'h41);
+    for (int s = 0; s < STRIPES; s++) board.signature_known[s] = 1'b0;
+    singles.delete();
+    doubles.delete();
+    patterns.delete();
+    for (int s = 256; s < 512; s++) begin
+      lost_of(s, 2, 16, board.failed0, board.failed1, count, lost0, lost1);
+      if (count == 0) continue;
+      pattern = pattern_of(count, lost0, lost1);
+      if (!(pattern inside {patterns})) patterns.push_back(pattern);
+      load_coefficient(pattern);
+      if (count == 1) singles.push_back(s);
+      else doubles.push_back(s);
+    end
+  endtask
+
+  function automatic bit started(int stripe);
+    return board.active[stripe] || board.rebuilds[stripe] > 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Drop of the youngest single-loss descriptor
+  // ---------------------------------------------------------------------------
+
+  // Single-loss stripes are admitted one at a time with requests held, so
+  // that the first one has sent a request and the other 15 have sent none.
+  // Each double-loss stripe then takes the place of the youngest of them.
+  task automatic fill_and_drop(input int held, input int singles [$], input int doubles [$],
+                               input string what);
+    int  first_start;
+    bit  all_started;
+    int  waited;
+    fabric.rq_hold = 1'b1;
+    foreach (singles[i]) begin
+      mark(singles[i], 1'b1, 1'b1, MARK_UPDATE);
+      repeat (ADMIT_CYCLES) @(posedge core_clk);
+    end
+    first_start = board.start_order.size();
+    foreach (doubles[i]) begin
+      mark(doubles[i], 1'b0, 1'b1, MARK_UPDATE);
+      repeat (ADMIT_CYCLES) @(posedge core_clk);
+    end
+    fabric.rq_hold = 1'b0;
+
+    // every double-loss stripe starts while the held stripe is unfinished
+    // and before any other single-loss stripe
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      all_started = 1'b1;
+      foreach (doubles[i]) if (!started(doubles[i])) all_started = 1'b0;
+      if (!board.active[held])
+        fail($sformatf("%s: stripe %0d completed while a double-loss stripe waits", what, held));
+      for (int i = first_start; i < board.start_order.size(); i++)
+        if (!board.double_class[board.start_order[i]])
+          fail($sformatf("%s: single-loss stripe %0d starts while a double-loss stripe waits", what,
+                         board.start_order[i]));
+      if (waited > 100000) fail($sformatf("%s: double-loss stripes not started", what));
+    end while (!all_started);
+  endtask
+
+  task automatic test_drop_order();
+    int singles [$];
+    int doubles [$];
+    int patterns [$];
+    int kept [$];
+    int order [$];
+    int first_start;
+    int waited;
+
+    small_layout(singles, doubles, patterns);
+    fabric.interleave  = 1'b0;
+    fabric.latency_min = 40;
+    fabric.latency_max = 40;
+    start_run();
+
+    // twelve drops into a queue filled in order
+    mark(singles[0], 1'b1, 1'b1, MARK_UPDATE);
+    while (!board.active[singles[0]]) @(posedge core_clk);
+    first_start = board.start_order.size();
+    fill_and_drop(singles[0], singles[1:15], doubles[0:11], "first fill");
+
+    // The three oldest unstarted stripes keep their descriptors and start
+    // next, in age order. The dropped twelve are queued again behind them.
+    waited = 0;
+    while (order.size() < 3) begin
+      @(posedge core_clk);
+      order.delete();
+      for (int i = first_start; i < board.start_order.size(); i++)
+        if (!board.double_class[board.start_order[i]]) order.push_back(board.start_order[i]);
+      waited++;
+      if (waited > 100000) fail("single-loss stripes do not resume after the drops");
+    end
+    for (int i = 0; i < 3; i++)
+      if (order[i] != singles[i + 1])
+        fail($sformatf("single-loss stripe %0d starts in place %0d, expected stripe %0d", order[i], i,
+                       singles[i + 1]));
+
+    // Descriptors freed by the double-loss stripes now hold the dropped
+    // stripes in another age order. Fourteen more double-loss stripes meet
+    // them once the third kept stripe runs.
+    while (!board.active[singles[3]]) @(posedge core_clk);
+    fill_and_drop(singles[3], kept, doubles[12:25], "second fill");
+    wait_done(200000);
+    check_counts("drops");
+    foreach (singles[i]) if (i < 16 && board.rebuilds[singles[i]] == 0)
+      fail($sformatf("dropped stripe %0d never rebuilt", singles[i]));
   endtask
 
   function automatic bit case_single_of(int id, int index);
@@ -1581,6 +1740,88 @@ module kava_rbe_tb;
     for (int i = 0; i < scenario_size(SC_FAILURE_AFTER); i++)
       if (board.rebuilds[scenario_stripe(SC_FAILURE_AFTER, i)] == 0)
         fail($sformatf("stripe %0d never rebuilt", scenario_stripe(SC_FAILURE_AFTER, i)));
+
+    test_descriptor_reuse();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Descriptor reuse, other bitmap of every descriptor, coefficient reads
+  // ---------------------------------------------------------------------------
+
+  bit reads_on;
+
+  // Coefficient reads while stripes change pattern. A read that meets the
+  // fetch of a new pattern must return its own word.
+  task automatic coefficient_reads(input int patterns [$]);
+    int index;
+    index = 0;
+    while (reads_on) begin
+      reg_expect(REG_COEFFICIENT + 12'(4 * patterns[index]), coefficients[patterns[index]],
+                 "coefficient read while running");
+      index = (index + 1) % patterns.size();
+      repeat ($urandom_range(0, 3)) @(posedge cfg_clk);
+    end
+  endtask
+
+  task automatic test_descriptor_reuse();
+    int singles [$];
+    int doubles [$];
+    int patterns [$];
+    int handled;
+    int stripe;
+    bit restarted;
+    longint start;
+
+    small_layout(singles, doubles, patterns);
+    fabric.interleave  = 1'b1;
+    fabric.latency_min = 20;
+    fabric.latency_max = 60;
+    for (int i = 0; i < 24; i++) mark(doubles[i], 1'b0, 1'b1, MARK_UPDATE);
+    for (int i = 0; i < 24; i++) mark(singles[i], 1'b1, 1'b1, MARK_MIXED);
+    for (int d = 0; d < 16; d++) board.descriptor_uses[d] = 0;
+    handled   = board.start_order.size();
+    restarted = 1'b0;
+    start_run();
+    reads_on = 1'b1;
+    fork
+      coefficient_reads(patterns);
+    join_none
+
+    start = board.cycle;
+    while (board.pending() || !fabric.empty()) begin
+      @(posedge core_clk);
+
+      // each stripe once it holds a descriptor: its bit of the other bitmap
+      // set and cleared again
+      while (handled < board.start_order.size()) begin
+        stripe = board.start_order[handled];
+        handled++;
+        if (board.active[stripe]) begin
+          mark(stripe, board.double_class[stripe], 1'b1, MARK_UPDATE);
+          mark(stripe, board.double_class[stripe], 1'b0, MARK_UPDATE);
+        end
+      end
+
+      // run bit cleared while descriptor 13 is part-way through a stripe
+      if (!restarted && board.owner[13] >= 0 && board.next_group[board.owner[13]] >= 3) begin
+        restarted = 1'b1;
+        stop_run();
+        start_run();
+        handled = board.start_order.size();
+      end
+
+      if (board.cycle - board.last_activity > 5000) fail("no progress in the descriptor reuse test");
+      if (board.cycle - start > 300000) fail("descriptor reuse test not finished in time");
+    end
+    reads_on = 1'b0;
+    check_counts("descriptor reuse");
+    if (!restarted) fail("descriptor 13 never part-way through a stripe");
+
+    $write("descriptor uses:");
+    for (int d = 0; d < 16; d++) $write(" %0d", board.descriptor_uses[d]);
+    $write("\n");
+    for (int d = 0; d < 16; d++)
+      if (board.descriptor_uses[d] < 2) fail($sformatf("descriptor %0d held fewer than two stripes", d));
   endtask
 
   // ---------------------------------------------------------------------------

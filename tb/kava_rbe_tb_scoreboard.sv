@@ -65,6 +65,8 @@ module kava_rbe_tb_scoreboard
   bit          double_class [STRIPES];
   int          rebuilds [STRIPES];
   int          owner [16];
+  int          descriptor_uses [16];
+  int          start_order [$];
 
   int double_count;
   int single_count;
@@ -161,6 +163,7 @@ module kava_rbe_tb_scoreboard
     rc_data_q           = 64'd0;
     rc_user_q           = 28'd0;
     rc_last_q           = 1'b0;
+    for (int d = 0; d < 16; d++) descriptor_uses[d] = 0;
     for (int s = 0; s < STRIPES; s++) begin
       signature_known[s]    = 1'b0;
       signature_expected[s] = 64'd0;
@@ -313,6 +316,8 @@ module kava_rbe_tb_scoreboard
       signature[stripe]     = 64'd0;
       next_group[stripe]    = 0;
       active_count++;
+      descriptor_uses[descriptor]++;
+      start_order.push_back(stripe);
       if (count == 2) doubles_left++;
       if (first_request_cycle < 0 && figure_armed) first_request_cycle = cycle;
     end else begin
