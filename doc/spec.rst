@@ -172,8 +172,10 @@ cycles), the lane and drain pipelines (about 10 cycles) and the output of its
 last segment, about 4,160 cycles in all, against the requirement of 4,200. In
 back-to-back operation successive stripes complete every 4,096 cycles.
 
-Staging holds 64 slots of eight beats, 512 beats in all, which covers a fabric
-latency of up to 256 cycles at full rate. A double loss with N of 3 or less is
+Staging holds 64 slots of eight beats, 512 beats in all, or 256 cycles of
+survivor data at full rate. The request and lane pipelines take part of that,
+so full rate holds for a fabric latency of up to about 240 cycles (4,096
+cycles between stripes at 240, 4,208 at 250). A double loss with N of 3 or less is
 limited by the single East stream, which carries two beats for every N
 survivor beats.
 

@@ -121,6 +121,7 @@ module kava_rbe_tb;
 
   kava_rbe_tb_fabric fabric (
     .clk        (core_clk),
+    .core_rst_n (core_rst_n),
     .rq_valid   (rq_valid),
     .rq_ready   (rq_ready),
     .rq_data    (rq_data),

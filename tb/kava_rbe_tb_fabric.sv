@@ -9,6 +9,7 @@ module kava_rbe_tb_fabric
   import kava_rbe_tb_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_rst_n,
   input  logic        rq_valid,
   output logic        rq_ready,
   input  logic [47:0] rq_data,
@@ -310,9 +311,10 @@ module kava_rbe_tb_fabric
     ready[0] = sv0_tready;
     ready[1] = sv1_tready;
     cycle++;
-    if (rq_valid && rq_ready) accept_request();
+    // outputs are undefined until the reset has acted, so take nothing then
+    if (core_rst_n && rq_valid && rq_ready) accept_request();
     for (int s = 0; s < 2; s++) begin
-      if (valid_q[s] && ready[s]) finish_beat(s);
+      if (core_rst_n && valid_q[s] && ready[s]) finish_beat(s);
       if (!presenting[s]) present(s);
     end
     rq_ready <= !rq_hold && ($urandom_range(0, 99) < rq_ready_pct);
