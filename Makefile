@@ -24,6 +24,13 @@ $(SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
 
 include tools/tools.mk
 
+VIEWS_DIR    = $(BLOCK_DIR)/views
+VIEW_CORNERS = SS TT FF
+VIEW_MODES   = func $(TEST_MODES)
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+
 STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
@@ -31,7 +38,7 @@ COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE)
 INPUTS = $(call sums,$(1) $(COMMON))
 MODE_SDCS = $(foreach mode,$(TEST_MODES),$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
-.PHONY: synth floorplan place cts route final gds picture check clean
+.PHONY: synth floorplan place cts route final gds views picture check clean
 synth:     $(RESULTS_DIR)/1_synth.v $(BLOCK_DIR)/synth/synth.v
 floorplan: $(RESULTS_DIR)/2_5_scan_swap.odb
 place:     $(RESULTS_DIR)/3_3_place.odb
@@ -40,6 +47,7 @@ route:     $(RESULTS_DIR)/5_2_route.odb
 final:     $(BLOCK_DIR)/final/final.def $(BLOCK_DIR)/synth/synth.v
 gds:       $(BLOCK_DIR)/final/final.gds
 picture:   $(CURDIR)/doc/layout.png
+views:     $(VIEWS)
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
@@ -103,6 +111,41 @@ $(BLOCK_DIR)/final/final.gds: $(call sums,$(GDS_INPUTS))
 	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(BLOCK_DIR)/final/final.def $@ > $(LOGS_DIR)/6_gds.log 2>&1 \
 		|| { tail -30 $(LOGS_DIR)/6_gds.log; exit 1; }
 
+# ------------------------------------------------------------------ hand-off views
+$(VIEWS_DIR):
+	mkdir -p $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BLOCK_DIR)/final/final.gds | $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).v: $(BLOCK_DIR)/final/final.def | $(VIEWS_DIR)
+	cp $(BLOCK_DIR)/final/final.v $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(CONSTRAINTS_DIR)/$(DESIGN_TOP)_%.sdc | $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/abstract.tcl) | $(VIEWS_DIR)
+	test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }
+	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_CMD) $(FLOW_DIR)/abstract.tcl > $(LOGS_DIR)/7_abstract.log 2>&1 \
+		|| { tail -30 $(LOGS_DIR)/7_abstract.log; exit 1; }
+	test -s $@
+
+# The timing models are written from functional constraints without
+# set_driving_cell, since the model would count the driver into every arc.
+VIEW_SDC = $(CURDIR)/build/flow/views/$(DESIGN_TOP)_func.sdc
+$(VIEW_SDC): $(SDC_FILE)
+	mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@
+	! grep -q set_driving_cell $@
+
+VIEW_INPUTS = $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(SDC_FILE))
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) $(VIEW_SDC) | $(VIEWS_DIR)
+	test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEW_SDC) TEST_MODES= \
+		$(OPENROAD_CMD) $(FLOW_DIR)/views.tcl > $(LOGS_DIR)/7_views_$*.log 2>&1 \
+		|| { tail -30 $(LOGS_DIR)/7_views_$*.log; exit 1; }
+	test -s $(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib -a -s $(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef
+
 # ------------------------------------------------------------------ picture
 # The picture is drawn by OpenROAD from the final DEF, off screen.
 $(CURDIR)/doc/layout.png: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.tcl)
@@ -126,3 +169,16 @@ include signoff/own.mk
 
 # ------------------------------------------------------------------ continuous integration
 include .ci/ci.mk
+
+# ------------------------------------------------------------------ sign-off
+# The block is rebuilt to GDS first. The sign-off command and the own checks
+# then run one after the other under -k, so both run whatever the other
+# gives, and either one failing fails the target.
+.PHONY: signoff signoff-command
+signoff: final gds
+	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+signoff-command:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)

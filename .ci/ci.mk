@@ -9,8 +9,7 @@ CI_DIR          = $(CURDIR)/build/ci
 CI_STAGE        = $(RESULTS_DIR)/3_2_scan_stitch
 CI_MODES        = func shift capture
 
-# Mutants join this list once the testbench passes.
-CI_FUNCTION    ?= lock,design,bench
+CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 

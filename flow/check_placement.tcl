@@ -240,7 +240,7 @@ verdict supply_pins [expr {[llength $supply_pins] && [lsort -unique $supply_pins
 
 # ------------------------------------------------------------------ scan chains
 # Walk each chain back from its scan output to its scan input through
-# buffers, inverters and lockup latches.
+# buffers, inverters, lockup latches and the output gate.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
@@ -263,6 +263,8 @@ proc chain_step {net} {
             incr ::lockups
             set net [[$inst findITerm D] getNet]
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match scan_out_gate_* [$inst getName]] && [string match AND2* $master]} {
             set net [[$inst findITerm A] getNet]
         } else {
             return NULL

@@ -64,7 +64,8 @@ proc read_modes {} {
     set_propagated_clock [all_clocks]
 }
 
-set ::flow_scan_en_free 1
+# A stage leaves scan_en free unless its script holds it first.
+if {![info exists ::flow_scan_en_free]} { set ::flow_scan_en_free 1 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     read_modes
 } else {

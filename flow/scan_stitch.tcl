@@ -172,6 +172,23 @@ proc sweep {net} {
 
 set lockup_master [$db findMaster $::env(LOCKUP_LATCH)]
 set lockups 0
+
+# The RTL ties scan_out low, so each chain leaves through an AND with
+# test_mode. The last flop of most chains has no reset, and scan_out would
+# otherwise be unknown after reset in operation.
+set gate_master [$db findMaster $::env(SCAN_OUT_GATE)]
+if {$gate_master eq "NULL"} { error "no cell $::env(SCAN_OUT_GATE) for the scan outputs" }
+set test_mode_port [$block findBTerm test_mode]
+if {$test_mode_port eq "NULL" || [$test_mode_port getNet] eq "NULL"} {
+    error "the design has no connected test_mode port"
+}
+set test_mode [$test_mode_port getNet]
+
+# buffer_ports skips an output that case analysis holds constant, as the
+# functional constraints hold scan_out, so each gets its port buffer here.
+set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
+if {$buffer_master eq "NULL"} { error "no cell $::env(SCAN_OUT_BUFFER) for the scan outputs" }
+
 set report [open $reports/3_2_scan_chains.rpt w]
 puts $report [format "%-6s %7s %7s  %-28s %s" chain length lockups first last]
 
@@ -213,7 +230,24 @@ foreach members $chain_list {
         $scan_out disconnect
         sweep $tied
     }
-    $scan_out connect [output_net $previous QN]
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect [output_net $previous QN]
+    [$gate findITerm B] connect $test_mode
+    set net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+    [$gate findITerm Y] connect $net
+    lassign [$previous getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+    [$buffer findITerm Y] connect $net
+    $scan_out connect $net
+    set pin [$scan_out getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     incr lockups $chain_lockups
     puts $report [format "%-6d %7d %7d  %-28s %s" $chain [llength $members] $chain_lockups \
@@ -228,5 +262,5 @@ puts $report [format "%-14s %6d flops" first_stages [dict size $first_stage]]
 close $report
 global_connect
 
-puts "scan chains: $chains chains, $total flops, $lockups lockup latches"
+puts "scan chains: $chains chains, $total flops, $lockups lockup latches, $chains output gates"
 save_stage 3_2_scan_stitch

@@ -37,9 +37,10 @@ export CORE_UTILIZATION  = 0.53
 export CORE_ASPECT       = 1.5
 export CORE_MARGIN       = 1.08
 export CORE_MARGIN_Y     = 2.16
-# CORE_WIDTH and CORE_HEIGHT, in um, fix the core once the RTL is frozen.
-export CORE_WIDTH       ?=
-export CORE_HEIGHT      ?=
+# The core is fixed at RTL freeze: 8,959.5 um2 of cells and SRAMs at 53.2%
+# and 3:2.
+export CORE_WIDTH       ?= 159.246
+export CORE_HEIGHT      ?= 105.840
 
 # ------------------------------------------------------------------ macros
 # Centres as shares of the core width, channels and halos in um.
@@ -67,6 +68,8 @@ export PLACE_DENSITY     = 0.62
 export SCAN_CHAINS       = 16
 export SCAN_BALANCE      = 0.10
 export LOCKUP_LATCH      = DLLx1_ASAP7_75t_L
+export SCAN_OUT_GATE     = AND2x2_ASAP7_75t_R
+export SCAN_OUT_BUFFER   = BUFx2_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 0
 export SIGNAL_LAYERS     = M2-M7
 export CLOCK_LAYERS      = M5-M7

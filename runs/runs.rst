@@ -103,15 +103,36 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,225 (61%)
+   * - ``signoff_full``
+     - final, whole sign-off
+     - 51,682
+     - +75.8
+     - 0
+     - +9.8
+     - not kept
+     - 0
+     - 10,208 (61%)
+   * - ``scan_out_buffers``
+     - final, whole sign-off
+     - 51,462
+     - +77.7
+     - 0
+     - +9.8
+     - 1
+     - 0
+     - 10,203 (61%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
-the flow. Run ``final_no_bypass`` is the first on RTL whose reset synchronizers
-have no test-mode bypass. On it the clock tree measured, without OCV derates,
-233 to 281 ps of insertion and 48 ps of skew at SS, and 138 to 167 ps and
-29 ps at FF, SRAM clock pins included. Sign-off read a mean register arrival
-of 258 ps, 23 ps of clock skew, 13 ps of port skew and 24.6 ps of clock slew
-at TT. The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the cell
-counts below for the entry counts that the specification allows.
+the flow. Run ``final_no_bypass`` is the first on RTL whose reset
+synchronizers have no test-mode bypass. On it the clock tree measured, without
+OCV derates, 233 to 281 ps of insertion and 48 ps of skew at SS, and 138 to
+167 ps and 29 ps at FF, SRAM clock pins included. Sign-off read a mean
+register arrival of 258 ps, 23 ps of clock skew, 13 ps of port skew and 24.6
+ps of clock slew at TT. Runs ``signoff_full`` and ``scan_out_buffers`` are the
+first with a gate on every scan output, and the second also buffers those
+ports. Their record gives the failures of the first whole sign-off and the
+fixes. The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
+cell counts below for the entry counts that the specification allows.
 
 .. list-table::
    :header-rows: 1

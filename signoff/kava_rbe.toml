@@ -3,8 +3,9 @@
 # Sign-off configuration of the KAVA-RBE block
 # ------------------------------------------------------------------------------
 
-include = "signoff/kava_rbe.limits.toml"
-design  = "design.json"
+include  = "signoff/kava_rbe.limits.toml"
+design   = "design.json"
+patience = 3                    # 52,000 cells and seven SRAMs, flat
 
 [files]
 synth = "build/kava_rbe/synth/synth.v"
@@ -43,3 +44,54 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by placement after global placement"
+
+# ---------------------------------------------------------------- crossings
+# The register port's handshake is the only crossing between core_clk and
+# cfg_clk. Each toggle and flag passes a two-flop synchronizer of rbe_sync.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.request_toggle*", "u_regport.cfg_up*"]
+to     = ["u_regport.u_request_sync.stage*", "u_regport.u_up_sync.stage*"]
+reason = "request toggle and port-up flag of cfg_clk, synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.acknowledge_toggle*", "u_regport.core_ready*", "u_regport.u_regfile.irq_core*"]
+to     = ["u_regport.u_ack_sync.stage*", "u_regport.u_ready_sync.stage*", "u_regport.u_irq_sync.stage*"]
+reason = "acknowledge toggle, core-ready flag and interrupt of core_clk, synchronized into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.held_we*", "u_regport.held_addr*", "u_regport.held_wdata*"]
+reason = "held access fields, loaded only on an accepted request and taken by core_clk only once the synchronized request toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.u_regfile.access_rdata*"]
+reason = "read data, held until the access completes and taken by cfg_clk only once the synchronized acknowledge toggle matches the request"
+
+# The test modes time both resets as inputs on the tester's clock.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by u_core_reset and u_cfg_reset"
+
+# ---------------------------------------------------------------- netlist exceptions
+[[allow]]
+what   = "unread_input"
+names  = ["bu_data[16]", "bu_data[17]", "bu_data[18]", "bu_data[19]",
+          "bu_data[20]", "bu_data[21]", "bu_data[22]", "bu_data[23]",
+          "bu_data[24]", "bu_data[25]", "bu_data[26]", "bu_data[27]",
+          "bu_data[28]", "bu_data[29]", "bu_data[30]", "bu_data[31]"]
+reason = "bits 31:16 of a bitmap update word are ignored by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rp_addr[0]", "rp_addr[1]"]
+reason = "registers sit at word-aligned byte addresses, so the interface specification ignores bits 1:0"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch placed by scan stitching where a chain passes from one clock to the other"
