@@ -254,15 +254,21 @@ module rbe_recon (
     end
   end
 
-  // The data follow the register whenever it is free, since rc_tvalid
-  // qualifies them. rc_tlast is loaded only with a beat, so that it is
-  // never unknown after reset.
+  // the data follow the register whenever it is free, since rc_tvalid qualifies them
   always_ff @(posedge clk) begin
     if (out_ready) begin
       rc_tdata <= out_half ? pair_lost1[pair_read] : pair_lost0[pair_read];
       rc_tuser <= {pair_stripe[pair_read], out_half ? pair_pos1[pair_read] : pair_pos0[pair_read], pair_beat[pair_read]};
-      rc_tlast <= out_load & pair_last[pair_read] & (~head_double | out_half);
       out_desc <= pair_desc[pair_read];
+    end
+  end
+
+  // rc_tlast is reset with rc_tvalid, so no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rc_tlast <= 1'b0;
+    end else if (out_ready) begin
+      rc_tlast <= out_load & pair_last[pair_read] & (~head_double | out_half);
     end
   end
 
