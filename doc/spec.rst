@@ -56,8 +56,9 @@ a scan chain that changes domain passes through a lockup latch.
 
 Each reset is synchronized in its own domain by a two-flop synchronizer and
 then acts synchronously, since no ASAP7 scan flop has an asynchronous reset.
-In ``test_mode`` the synchronizer is bypassed so that the tester controls the
-reset directly. The minimum reset length of 16 ns covers the synchronizer
+The reset pin reaches only its synchronizer. In the test modes the tester sets
+the internal reset through the scan chain, and ``test_mode`` holds every clock
+gate open so that a capture clocks every register. The minimum reset length of 16 ns covers the synchronizer
 (two cycles of either clock), the core's own pipelines, which a single
 synchronous reset cycle clears, and the time the other domain needs to see the
 reset through its synchronizer (three ``cfg_clk`` cycles, 12 ns).
@@ -68,27 +69,25 @@ reset through its synchronizer (three ``cfg_clk`` cycles, 12 ns).
 The units are listed in data-flow order. Every unit is in the core domain
 except the front end of the register port.
 
-================= ============================================= ===============
-Module            Function                                      Storage
-================= ============================================= ===============
-rbe_regport       request and acknowledge crossing, register    flops
-                  file, interrupt
-rbe_scanner       bitmap reads, find-first-set, read-modify-    2 x
-                  write updates and completion clears,          fakeram_256x64
-                  set-bit counters
-rbe_layout        lost positions and pattern of a stripe        logic
-rbe_issue_queue   16 descriptors, class and age order,          flops
-                  request builder, staging slot allocation
-rbe_staging       survivor input registers, tag checks, four    4 x
-                  banks, slot records                           fakeregfile_
-                                                                128x64
-rbe_lane (x2)     bank read, GF multiply by the survivor        flops
-                  coefficient
-rbe_accumulator   ACC_ENTRIES x 128 bits, two merge ports and   flops
-                  one read port, segment ring
-rbe_recon         coefficient read, four GF multiplies,         fakeram7_
-                  output buffer, completion                     256x32
-================= ============================================= ===============
+====================== ====================================================
+Module                 Function and storage
+====================== ====================================================
+rbe_regport            request and acknowledge crossing, register file,
+                       interrupt, in flops
+rbe_scanner            bitmap reads, find-first-set, read-modify-write
+                       updates and completion clears, set-bit counters,
+                       with two ``fakeram_256x64``
+rbe_layout             lost positions and pattern of a stripe
+rbe_issue_queue        16 descriptors, class and age order, request builder,
+                       staging slot allocation, in flops
+rbe_staging            survivor input registers, tag checks, slot records,
+                       with four ``fakeregfile_128x64`` banks
+rbe_lane (two)         bank read, GF multiply by the survivor coefficient
+rbe_accumulator        ACC_ENTRIES x 128 bits in flops, two merge ports and
+                       one read port, segment ring
+rbe_recon              coefficient read, four GF multiplies, output buffer,
+                       completion, with one ``fakeram7_256x32``
+====================== ====================================================
 
 3.1 Scanner and queue
 ---------------------
@@ -240,13 +239,40 @@ carry the block's supply pins. Signals route on M1 to M7.
 
 Full scan uses 16 chains, balanced within 10%, stitched by placement after
 global placement. ``scan_in`` and ``scan_out`` are declared in the RTL, and the
-scan outputs are tied low there until the chains are stitched. No chain ends
-on the first stage of a synchronizer.
+scan outputs are tied low there. The stitching drives each scan output through
+an AND gate with ``test_mode`` and a port buffer, so the outputs stay low in
+operation as the RTL has them. A chain that changes clock domain passes a
+lockup latch, and no chain ends on the first stage of a synchronizer.
 
 10. Size
 ========
 
-The estimate at 16 entries is about 33,000 logic cells and 5,500 flops before
-buffering, near 50,000 cells after scan, clock tree and repair. Each
-accumulator entry adds about 640 cells. ``ACC_ENTRIES`` is set after the first
-synthesis within 12 to 24 to come nearest 50,000 cells.
+The plan estimated about 33,000 logic cells and 5,500 flops at 16 entries
+before buffering, and about 50,000 cells after scan, clock tree and repair.
+The first synthesis of the full RTL gave the counts in the table below for the
+entry counts that the specification allows, about 840 cells an entry.
+
+============== ==================
+ACC_ENTRIES    Synthesized cells
+============== ==================
+12             40,404
+16             43,773
+20             46,743
+24             50,136
+============== ==================
+
+At 16 entries the routed block holds about 52,000 cells, scan, clock tree and
+repair included, which is nearest the planned 50,000, so ``ACC_ENTRIES`` is
+16. The block has about 8,900 flops, more than planned, because staging keeps
+its slot records and allocation order in flops (about 2,500).
+
+11. RTL freeze
+==============
+
+The RTL is frozen at 16 accumulator entries. Synthesis gives 42,487 cells
+(6,080 um2) and the seven SRAMs take 2,879 um2. At 53% utilization and 3:2
+this fixes the core at 159.246 x 105.840 um and the die at 161.406 x 110.160
+um, with the core 1.08 um inside the die on the west and east and 2.16 um on
+the south and north, so that SRAM pins flush with an edge lie on the M4
+tracks. Later RTL changes need a reason from a report, a review or a failing
+test.

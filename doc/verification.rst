@@ -144,8 +144,9 @@ Run                              Coverage                                       
                                  stripes, other bitmap, updates from 3 cycles before
                                  to 3 after a completion, double-loss stripe meeting
                                  a queue full of single-loss stripes
-``+test=backpressure +seed=2``   four layouts (N 5, 2, 12, 14; G 16 and 64), random   1, 3.2, 5.2
-``+test=backpressure +seed=3``   ``rq`` and ``rc`` back pressure, random latency,      5.4
+``+test=backpressure +seed=2``   four layouts (N 5, 2, 12, 14; G 16 and 64),           1, 3.2, 5.2
+``+test=backpressure +seed=3``   random ``rq`` and ``rc`` back pressure, random        5.4
+                                 latency,
                                  interleaved and reordered bursts, gaps
 ``+test=errors +seed=4``         register map, reserved bits, unmapped addresses,      5.1, 5.3,
                                  coefficient window, refused writes, interrupt         6

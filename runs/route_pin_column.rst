@@ -3,9 +3,9 @@
 .. SRAM pin access in detailed routing
 .. ============================================================================
 
-=====================================
+==========================================
 Runs route_pin_access and route_pin_column
-=====================================
+==========================================
 
 1. Cause
 ========

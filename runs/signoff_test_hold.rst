@@ -3,9 +3,9 @@
 .. Hold of the test modes in the flow
 .. ============================================================================
 
-=====================================
+============================================
 Runs signoff_func_only and signoff_all_modes
-=====================================
+============================================
 
 1. Cause
 ========
