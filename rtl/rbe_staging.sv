@@ -373,8 +373,12 @@ module rbe_staging #(
       end
     end
 
-    count_follow : assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> beat_count == slot_count[check_slot]);
-    count_copy : assert property (@(posedge clk) disable iff (rst !== 1'b0) cur_valid |-> cur_count == slot_count[cur_slot]);
+    // The reset synchronizer powers up unknown and can show no reset for the first two edges,
+    // so each count check also waits until rst has been low for two edges.
+    count_follow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      accept && $past(rst === 1'b0, 2) |-> beat_count == slot_count[check_slot]);
+    count_copy : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      cur_valid && $past(rst === 1'b0, 2) |-> cur_count == slot_count[cur_slot]);
 
     // -------------------------------------------------------------- slot state
     for (genvar i = 0; i < 32; i++) begin : g_slot
