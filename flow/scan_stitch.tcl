@@ -122,12 +122,34 @@ foreach domain [lsort -command {apply {{a b} {
     }
 }
 
+# A synchronizer's second stage follows its first stage in the chain, so that
+# the first stage feeds one flop and nothing else in the scan path too.
+set second_of {}
+foreach inst [concat {*}[dict values $flops]] {
+    lassign [data_source [$inst findITerm D]] kind source
+    if {$kind eq "flop" && [dict exists $first_stage $source] && $domain_of($source) eq $domain_of($inst)} {
+        dict set second_of $source $inst
+    }
+}
+set seconds [dict values $second_of]
+set paired {}
+foreach inst $order {
+    if {$inst in $seconds} { continue }
+    lappend paired $inst
+    if {[dict exists $second_of $inst]} { lappend paired [dict get $second_of $inst] }
+}
+set order $paired
+
 # ------------------------------------------------------------------ cut into chains
 set chain_list {}
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last  [expr {($chain + 1) * $total / $chains - 1}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    if {$chain < $chains - 1 && [dict exists $second_of [lindex $order $last]]} {
+        incr last
+    }
     set members [lrange $order $first $last]
+    set first [expr {$last + 1}]
 
     # No chain ends on a synchronizer's first stage.
     set end [expr {[llength $members] - 1}]
