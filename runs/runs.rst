@@ -121,6 +121,24 @@ SRAM area with its share of the core.
      - 1
      - 0
      - 10,203 (61%)
+   * - ``frozen_record``
+     - final, whole sign-off
+     - 52,025
+     - +83.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,159 (60%)
+   * - ``frozen_signoff``
+     - final, whole sign-off, PASS
+     - 52,025
+     - +83.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,159 (60%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -131,7 +149,15 @@ register arrival of 258 ps, 23 ps of clock skew, 13 ps of port skew and 24.6
 ps of clock slew at TT. Runs ``signoff_full`` and ``scan_out_buffers`` are the
 first with a gate on every scan output, and the second also buffers those
 ports. Their record gives the failures of the first whole sign-off and the
-fixes. The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
+fixes. Run ``frozen_record`` is the frozen RTL (``rc_tlast`` reset) on the
+fixed core, with each synchronizer's two stages kept adjacent in its scan
+chain. Its first attempt failed the crossing check, because the configuration
+reset's first stage fed a lockup latch as well as its second stage
+(``stage 1 of 2 (u_cfg_reset.stage) must feed one flip-flop of its own clock
+and nothing else``). After the stitching fix every check passed, and the run
+wrote runs/signoff.csv. The project's own checks on the same layout read 282.8
+ps of insertion and 44.4 ps of skew at SS, 1.2% SLVT cells, an idle ratio of
+8.3% and 53.2% starting utilization. The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
 
 .. list-table::
