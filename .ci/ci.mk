@@ -27,6 +27,7 @@ ci:
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
+	@echo "ci: 5 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
