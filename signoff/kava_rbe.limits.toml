@@ -107,3 +107,8 @@ max    = 4200
 [[goal]]
 figure = "bench_beats_per_cycle"  # survivor beats accepted per cycle, sustained workload
 min    = 2.0
+
+# ---------------------------------------------------------------- outline
+[[goal]]
+figure = "die_area_um2"         # frozen outline: 53% utilization, 3:2, 161.406 x 110.160 um
+max    = 17781
