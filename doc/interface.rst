@@ -200,12 +200,23 @@ them.
 5.1 Queueing
 ------------
 
-The block scans the double-loss bitmap first. A single-loss stripe is admitted
-only while every set double-loss bit is already held by a descriptor. The issue
-queue holds 16 descriptors. When a double-loss stripe is found with all 16
-descriptors busy, the youngest single-loss descriptor that has sent no request
-is dropped, and its bitmap bit stays set. The order in which the set bits of
-one bitmap are admitted is free.
+The block scans the double-loss bitmap first. A double-loss stripe is waiting
+while its bit is set and no descriptor holds the stripe. While a double-loss
+stripe is waiting, no single-loss stripe is admitted and no single-loss
+descriptor starts a group. A group already started still sends all its
+requests. A set of a double-loss bit moves the scan of that bitmap to the bit's
+word, so the stripe is found without a pass over the bitmap.
+
+The issue queue holds 16 descriptors. When a double-loss stripe is found with
+all 16 descriptors busy, the youngest single-loss descriptor that has sent no
+request is dropped, and its bitmap bit stays set. The order in which the set
+bits of one bitmap are admitted is free.
+
+A single-loss stripe whose double-loss bit is set while its descriptor holds
+it is not waiting, since it is held. Its rebuild goes on as a single loss
+(section 5.5), and the double-loss bit is found once the stripe completes.
+While admission is stopped by a mismatch (below), waiting double-loss stripes
+do not hold back the descriptors already queued.
 
 Before a stripe is queued its lost positions are computed from the layout. A
 stripe from the double-loss bitmap must have two lost positions and one from
@@ -222,8 +233,9 @@ Requests are issued a group at a time. Once the first request of a group is
 sent, the other N - 1 requests of that group follow before any request of
 another stripe. At each group boundary the queue picks the descriptor with a
 group left that has the highest class (double before single) and, within a
-class, the oldest. Single-loss descriptors issue only when no double-loss
-descriptor has a group left. Groups of one stripe go in order 0 to 63, and a
+class, the oldest. Single-loss descriptors start a group only when no
+double-loss descriptor has a group left and no double-loss stripe is waiting
+(section 5.1). Groups of one stripe go in order 0 to 63, and a
 stripe may be interleaved with others at group boundaries.
 
 The stream of each request alternates with a count of all requests since
