@@ -14,7 +14,6 @@ OWN_PIN      = taskset -c $(OWN_CPUS)
 # Four-state, from X unless a check asks otherwise. The kit's cell models run
 # without their specify blocks.
 OWN_SIM       = $(OWN_PIN) $(POPPY_EXE) sim --threads $(OWN_THREADS) --timescale 1ns/1ps -nospecify
-OWN_SIM_ZERO  = --x-initial 0
 OWN_SIM_TOP   = --top
 OWN_SIM_FILES = -f
 
