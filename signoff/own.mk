@@ -97,8 +97,6 @@ own-slvt:
 	@python3 $(CURDIR)/signoff/slvt_share.py $(OWN_NETLIST)
 
 # ------------------------------------------------------------------ idle power
-# The workload run starts its registers at zero, because from X it stops
-# early, and the power needs the activity of a passing run.
 own-power: $(OWN_CELLS)
 	@$(OWN_TOOLS_CHECK)
 	@mkdir -p $(OWN_DIR)/power
@@ -106,7 +104,7 @@ own-power: $(OWN_CELLS)
 	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(OWN_NETLIST) $(OWN_BENCH) $(CURDIR)/signoff/power_dump.sv \
 		> $(OWN_DIR)/power/files.f
 	@rm -f $(OWN_DIR)/power/workload.vcd
-	@$(OWN_SIM) $(OWN_SIM_ZERO) $(OWN_SIM_FILES) $(OWN_DIR)/power/files.f \
+	@$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/power/files.f \
 		$(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) power_dump +test=workload \
 		+dump=$(OWN_DIR)/power/workload.vcd > $(OWN_DIR)/power/workload.log 2>&1 \
 		|| { echo "POWER RATIO FAIL the workload run stopped, see $(OWN_DIR)/power/workload.log"; exit 1; }
