@@ -125,7 +125,7 @@ Every scan output is now known after reset. ``rc_tlast`` is still unknown for
 one core cycle, the first edge at which the synchronized reset acts, since it
 loads through ``out_load`` before that edge resets ``pair_count``. This is a
 matter of the RTL and stays on the pending list. Equivalence of the stitched
-netlist with the RTL (eqcheck, scan_en held at 0) and the placement rules
+netlist with the RTL (the equivalence checker, scan_en held at 0) and the placement rules
 passed on both layouts.
 
 4. Unchecked
