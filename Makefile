@@ -112,39 +112,66 @@ $(BLOCK_DIR)/final/final.gds: $(call sums,$(GDS_INPUTS))
 		|| { tail -30 $(LOGS_DIR)/6_gds.log; exit 1; }
 
 # ------------------------------------------------------------------ hand-off views
-$(VIEWS_DIR):
+VIEWS_WORK = $(CURDIR)/build/flow/views
+
+$(VIEWS_DIR) $(VIEWS_WORK):
 	mkdir -p $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(BLOCK_DIR)/final/final.gds | $(VIEWS_DIR)
-	cp $< $@
+VIEW_TOOL = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNERS="$(VIEW_CORNERS)" $(2) \
+	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(3).log 2>&1 || { tail -30 $(LOGS_DIR)/$(3).log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_TOP).v: $(BLOCK_DIR)/final/final.def | $(VIEWS_DIR)
-	cp $(BLOCK_DIR)/final/final.v $@
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(call sums,$(BLOCK_DIR)/final/final.gds) | $(VIEWS_DIR)
+	cp $(BLOCK_DIR)/final/final.gds $@
 
-$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(CONSTRAINTS_DIR)/$(DESIGN_TOP)_%.sdc | $(VIEWS_DIR)
-	cp $< $@
+# The netlist leaves out the fill and tap cells. The chain table is traced in
+# the same database.
+VIEW_CHAINS = $(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt
+$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_CHAINS) &: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/scan_chains.tcl) | $(VIEWS_DIR)
+	$(call VIEW_TOOL,scan_chains,,7_scan_chains)
+	test -s $(VIEWS_DIR)/$(DESIGN_TOP).v -a -s $(VIEW_CHAINS)
 
 $(VIEWS_DIR)/$(DESIGN_TOP).lef: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/abstract.tcl) | $(VIEWS_DIR)
-	test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }
-	VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD_CMD) $(FLOW_DIR)/abstract.tcl > $(LOGS_DIR)/7_abstract.log 2>&1 \
-		|| { tail -30 $(LOGS_DIR)/7_abstract.log; exit 1; }
+	$(call VIEW_TOOL,abstract,,7_abstract)
 	test -s $@
 
 # The timing models are written from functional constraints without
 # set_driving_cell, since the model would count the driver into every arc.
-VIEW_SDC = $(CURDIR)/build/flow/views/$(DESIGN_TOP)_func.sdc
-$(VIEW_SDC): $(SDC_FILE)
-	mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@
+VIEW_SDC = $(VIEWS_WORK)/$(DESIGN_TOP)_func.sdc
+$(VIEW_SDC): $(call sums,$(SDC_FILE)) | $(VIEWS_WORK)
+	sed '/^ *set_driving_cell /d' $(SDC_FILE) > $@
 	! grep -q set_driving_cell $@
 
 VIEW_INPUTS = $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(SDC_FILE))
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) $(VIEW_SDC) | $(VIEWS_DIR)
-	test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEW_SDC) TEST_MODES= \
-		$(OPENROAD_CMD) $(FLOW_DIR)/views.tcl > $(LOGS_DIR)/7_views_$*.log 2>&1 \
-		|| { tail -30 $(LOGS_DIR)/7_views_$*.log; exit 1; }
+	$(call VIEW_TOOL,views,VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC) TEST_MODES=,7_views_$*)
 	test -s $(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib -a -s $(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef
+
+# Each mode's constraints are read in the routed block and written out with
+# the port budgets resolved, for a reader without the sign-off helper.
+HANDOFF_INPUTS = $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/handoff_sdc.tcl $(SDC_FILE) $(MODE_SDCS))
+VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+$(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_INPUTS) $(VIEW_SPEFS) | $(VIEWS_DIR) $(VIEWS_WORK)
+	$(call VIEW_TOOL,handoff_sdc,HANDOFF_MODE=$*,7_sdc_$*)
+	test -s $@
+
+# The view check reads the views in fresh sessions with the kit alone. Its
+# report is kept only when every item passes.
+VIEW_CHECK = $(REPORTS_DIR)/7_view_check.rpt
+$(VIEW_CHECK): $(VIEWS) $(VIEW_CHAINS) $(call sums,$(BLOCK_DIR)/final/final.def \
+		$(CURDIR)/signoff/view_check.py $(CURDIR)/signoff/view_check.tcl) | $(REPORTS_DIR) $(LOGS_DIR)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }
+	rm -f $@
+	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" VIEW_TIMER="$(OWN_TIMER)" \
+		$(PYTHON_EXE) $(CURDIR)/signoff/view_check.py $(VIEWS_DIR) $(BLOCK_DIR)/final/final.def \
+		$(VIEWS_WORK)/check > $(LOGS_DIR)/7_view_check.log 2>&1; status=$$?; \
+		grep -E '^(PASS|FAIL|VIEW CHECK) ' $(LOGS_DIR)/7_view_check.log; \
+		test $$status -eq 0 && grep -q '^VIEW CHECK PASS' $(LOGS_DIR)/7_view_check.log \
+		|| { echo "VIEW CHECK FAIL, see $(LOGS_DIR)/7_view_check.log"; exit 1; }
+	cp $(LOGS_DIR)/7_view_check.log $@
+
+views: $(VIEW_CHAINS) $(VIEW_CHECK)
 
 # ------------------------------------------------------------------ picture
 # The picture is drawn by OpenROAD from the final DEF, off screen.
