@@ -174,11 +174,38 @@ $(VIEW_CHECK): $(VIEWS) $(VIEW_CHAINS) $(call sums,$(BLOCK_DIR)/final/final.def 
 views: $(VIEW_CHAINS) $(VIEW_CHECK)
 
 # ------------------------------------------------------------------ picture
-# The picture is drawn by OpenROAD from the final DEF, off screen.
-$(CURDIR)/doc/layout.png: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.tcl)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BLOCK_DIR)/final/final.def LAYOUT_PNG=$@ \
-		openroad -no_init -no_splash -threads $(THREADS) -exit $(FLOW_DIR)/picture.tcl \
+# The picture is drawn by KLayout from the final DEF, with the cells
+# coloured by unit and the routing left out.
+$(CURDIR)/doc/layout.png: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.py) | $(LOGS_DIR)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(BLOCK_DIR)/final/final.def $@ \
 		> $(LOGS_DIR)/6_picture.log 2>&1 || { tail -30 $(LOGS_DIR)/6_picture.log; exit 1; }
+	test -s $@
+
+# ------------------------------------------------------------------ worst paths
+# Worst paths, port slacks and route usage of the final layout, with the
+# sign-off parasitics, one corner per session. The tables land in
+# build/flow/reports/paths.
+PATHS_DIR       = $(REPORTS_DIR)/paths
+PATHS_SPEF_DIR ?= $(CURDIR)/build/signoff/$(DESIGN_TOP)/parasitics
+PATHS_CHECKS_SS = setup usage
+PATHS_CHECKS_FF = hold
+PATHS_ROUTE_LOG = $(LOGS_DIR)/5_1_global_route.log
+PATHS_INPUTS    = $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/paths.tcl $(SDC_FILE) $(MODE_SDCS))
+
+.PHONY: paths
+paths: $(PATHS_DIR)/paths_SS.rst $(PATHS_DIR)/paths_FF.rst
+
+$(PATHS_DIR)/paths_%.rst: $(PATHS_INPUTS) $(PATHS_SPEF_DIR)/%.spef | $(LOGS_DIR)
+	test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }
+	test $(PATHS_SPEF_DIR)/$*.spef -nt $(BLOCK_DIR)/final/final.def \
+		|| { echo "$(PATHS_SPEF_DIR)/$*.spef is older than the final DEF"; exit 1; }
+	mkdir -p $(PATHS_DIR)
+	PATHS_CORNER=$* PATHS_CHECKS="$(PATHS_CHECKS_$*)" PATHS_DIR=$(PATHS_DIR) \
+		PATHS_SPEF=$(PATHS_SPEF_DIR)/$*.spef LAYOUT_DEF=$(BLOCK_DIR)/final/final.def \
+		PATHS_ROUTE_LOG=$(PATHS_ROUTE_LOG) \
+		$(OPENROAD_CMD) $(FLOW_DIR)/paths.tcl > $(LOGS_DIR)/8_paths_$*.log 2>&1 \
+		|| { tail -30 $(LOGS_DIR)/8_paths_$*.log; exit 1; }
 	test -s $@
 
 # ------------------------------------------------------------------ checks
