@@ -205,11 +205,23 @@ while its bit is set and no descriptor holds the stripe. While a double-loss
 stripe is waiting, no single-loss stripe is admitted and no single-loss
 descriptor starts a group. A group already started still sends all its
 requests. A set of a double-loss bit moves the scan of that bitmap to the bit's
-word, so the stripe is found without a pass over the bitmap.
+word, so the stripe is found without a pass over the bitmap. When an update
+sets the bit of a double-loss stripe while no other double-loss stripe waits or
+has a group left, with a descriptor free or droppable, free slots, ``rq_ready``
+high and no other update or command pending, the stripe's first request follows
+within 11 cycles of the update, or within 2 cycles of the last request of a
+single-loss group whose first request came at most 6 cycles after the update,
+whichever is later.
 
-The issue queue holds 16 descriptors. When a double-loss stripe is found with
-all 16 descriptors busy, the youngest single-loss descriptor that has sent no
-request is dropped, and its bitmap bit stays set. The order in which the set
+A group starts with its first request on ``rq_valid``. A single-loss group
+whose first request comes within 6 cycles of the update was chosen before the
+bitmap write that makes the stripe waiting, and is allowed.
+
+The issue queue holds 16 descriptors. When a double-loss stripe that passes
+the layout check (below) is found with all 16 descriptors busy, the youngest
+single-loss descriptor that has not been chosen for a group is dropped, and
+its bitmap bit stays set. A descriptor is chosen before its first request is
+presented, so a presented request is never dropped. The order in which the set
 bits of one bitmap are admitted is free.
 
 A single-loss stripe whose double-loss bit is set while its descriptor holds
@@ -224,7 +236,10 @@ the single-loss bitmap must have one. On a mismatch the stripe is not queued,
 its bit stays set, ``MISMATCH`` records it, ``MISMATCH_COUNT`` counts it,
 ``ERROR.MISMATCH`` is set and admission stops. Admission resumes when firmware
 clears ``ERROR.MISMATCH`` or sets ``CTRL.RUN`` again. Descriptors already
-queued go on.
+queued go on. Firmware must clear or correct the recorded stripe's bit before
+it clears ``ERROR.MISMATCH``. A double-loss bit left set would be waiting,
+would be found again and would stop admission again, so no single-loss stripe
+is admitted until it is cleared.
 
 5.2 Requests
 ------------

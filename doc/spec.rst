@@ -63,6 +63,86 @@ gate open so that a capture clocks every register. The minimum reset length of 1
 synchronous reset cycle clears, and the time the other domain needs to see the
 reset through its synchronizer (three ``cfg_clk`` cycles, 12 ns).
 
+2.1 Registers without reset
+---------------------------
+
+The core and configuration resets clear every valid bit, state machine,
+counter, pointer and handshake flop, and the busy flags that open the unit
+clock gates take the reset as a set. The registers in the table below take no
+reset. Each is written before it is read, or is read only under a valid bit
+that the reset clears, so no value from before the reset is ever used.
+
+=================== ============================== ============================
+Group               Registers                      Reason
+=================== ============================== ============================
+bitmap operations   update word, read-modify-write read only while
+                    row, bit, map, set and clear,  ``bu_pending``, ``w_valid``
+                    set-again descriptor           or the set-again valid bit
+                                                   is set
+scanner stages      stage 1 row, map and mask,     read only under the stage
+                    stage 2 and 3 stripe and map,  valid bits, or under the
+                    stage 3 flags, layout results, mismatch valid bit
+                    mismatch stripe and map
+layout constants    N + 2, group mask, failed      loaded every cycle from the
+                    drives                         configuration registers,
+                                                   also during the reset
+descriptor fields   stripe, lost positions,        written at admission, read
+                    pattern, class, survivors,     only for valid descriptors,
+                    group number, age order        and the age bit of a pair is
+                                                   written when the younger
+                                                   entry is admitted
+request builder     descriptor, stripe, group,     read only while
+                    position, chunk and survivors  ``b_active`` is set, and the
+                    of the group in progress,      free slots are loaded every
+                    lowest free slot of each bank  cycle
+request word        output and spare request       read only under
+                                                   ``out_valid`` and
+                                                   ``spare_valid``
+completion clear    descriptor, stripe and class   loaded while no clear is
+                    of the next clear              active, read only under
+                                                   ``clr_active``
+staging input       survivor data, tag and last    read only under
+                    flag, tag check stage,         ``in_valid``,
+                    allocation register            ``check_valid`` and
+                                                   ``new_valid``
+staging slots       descriptor, position, beat     written at allocation, read
+                    count, sequence, ring entry    only while the slot is busy
+                    and group of each slot,        or the entry is queued
+                    allocation order entries
+staging read        current and next slot, beat,   read only under
+registers           ring entry, beat-count copy,   ``cur_valid``,
+                    window flag, bank read fields  ``next_valid`` and
+                                                   ``rd_valid``
+lane pipeline data  bank data, coefficient and     read only under
+                    entry fields of L1 and L2      ``l1_valid`` and
+                                                   ``m_valid``
+accumulator data    P' and Q' halves, descriptor   an entry reads as zero until
+                    and group of every entry       its started bit is set, and
+                                                   its identity is read only
+                                                   when it is full
+reconstruction      segment register, coefficient  read only under
+                    tag and word, output pairs,    ``seg_valid``,
+                    East data and identity,        ``coef_valid``, the pair
+                    completed descriptor           count, ``rc_tvalid`` and
+                                                   ``done_valid``
+held register-port  held write enable, address and read only under the request
+fields              data, their core copies,       toggle, ``access_start``,
+                    bitmap command, coefficient    ``bmc_valid``, ``coef_req``
+                    access and read data, mismatch or the mismatch event, and
+                    word                           the held fields keep their
+                                                   value through a
+                                                   configuration reset
+synchronizers       both stages of the request,    follow their source within
+                    port-up, acknowledge, ready    two cycles, and every user
+                    and interrupt synchronizers,   waits for them (settle
+                    and of the reset               count, port-up flag, armed
+                    synchronizers                  flag)
+=================== ============================== ============================
+
+A reset of a synchronizer stage would show a false value for two cycles
+whenever only the other domain is reset, so the stages follow their source
+instead. The reset synchronizers take the reset pin as their data.
+
 3. Data flow and units
 ======================
 
@@ -108,6 +188,28 @@ Requests are issued a group at a time. Class and age choose a descriptor only
 at a group boundary, because a double-loss stripe that took over in mid-group
 would fill staging with beats that have no accumulator entry while the ring
 head waits for bursts that are never requested.
+
+A double-loss stripe waits while its bit is set and no descriptor holds it.
+Every descriptor carries a flag that follows the double-loss bit of its stripe,
+whatever its class. The flag is set when a double-loss stripe is admitted and
+changes in the cycle of every write of that bit while the stripe is held, so
+the registered count of flagged descriptors moves in the same cycle as the
+double-loss set-bit counter, and a stripe is waiting while the counter exceeds
+that count.
+Both counts show a change two cycles late, so a set of a stripe that is not
+held, and a descriptor freed or dropped while its stripe keeps the bit, are
+taken as waiting at once.
+
+While a stripe waits, the scanner reads the double-loss bitmap, a single-loss
+stripe found in stage 2 is not admitted and keeps its bit, and the queue starts
+no single-loss group. The hold acts from the cycle after the bitmap write,
+which is the third cycle after the update is accepted, or the fifth when a
+completion clear takes the port first. It is lifted while admission is stopped
+by a mismatch. The hold cannot deadlock the queue. Single-loss stripes start
+their groups oldest first, so at most one started single-loss descriptor has
+groups left. In a full queue every other descriptor is of the double-loss
+class, which is never held back, or has sent all its groups and completes, or
+has sent none and can be dropped, so the waiting stripe gets a descriptor.
 
 3.2 Staging and lanes
 ---------------------
@@ -276,3 +378,17 @@ um, with the core 1.08 um inside the die on the west and east and 2.16 um on
 the south and north, so that SRAM pins flush with an edge lie on the M4
 tracks. Later RTL changes need a reason from a report, a review or a failing
 test.
+
+The RTL was changed after freeze for the requirement that double-loss stripes
+go first and single-loss stripes go only when none remain. A double-loss
+stripe whose bit is set and which no descriptor holds now stops single-loss
+admission and the start of single-loss groups (section 3.1). The change lies
+in the scanner, the issue queue and the top level that connects them. Two
+smaller changes came with it. The queue clocks once more after a flush,
+because a flush that emptied a full queue with nothing else active kept the
+free-entry choice of the full table, so that no stripe was admitted after the
+run bit was set again. The busy flags of staging, the lanes, the accumulator
+and the reconstruction lane take the reset like those of the other units
+(section 2.1). With the flow's synthesis script the changed RTL gives 42,577
+cells (6,035 um2) against 42,709 cells (6,027 um2) for the frozen RTL, so the
+outline stays as frozen.

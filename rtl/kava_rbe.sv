@@ -128,6 +128,7 @@ module kava_rbe #(
   logic                iq_free;
   logic                iq_droppable;
   logic [4:0]          held_double_count;
+  logic                released_double;
   logic                adm_valid;
   logic [13:0]         adm_stripe;
   logic                adm_double;
@@ -135,8 +136,12 @@ module kava_rbe #(
   logic [4:0]          adm_lost1;
   logic [7:0]          adm_pattern;
   logic                adm_again;
+  logic                adm_double_bit;
   logic                again_valid;
   logic [3:0]          again_desc;
+  logic [15:0]         bit_write;
+  logic                bit_value;
+  logic                single_hold;
   logic                clr_valid;
   logic [13:0]         clr_stripe;
   logic                clr_double;
@@ -257,6 +262,7 @@ module kava_rbe #(
     .iq_free           (iq_free),
     .iq_droppable      (iq_droppable),
     .held_double_count (held_double_count),
+    .released_double   (released_double),
     .adm_valid         (adm_valid),
     .adm_stripe        (adm_stripe),
     .adm_double        (adm_double),
@@ -264,8 +270,12 @@ module kava_rbe #(
     .adm_lost1         (adm_lost1),
     .adm_pattern       (adm_pattern),
     .adm_again         (adm_again),
+    .adm_double_bit    (adm_double_bit),
     .again_valid       (again_valid),
     .again_desc        (again_desc),
+    .bit_write         (bit_write),
+    .bit_value         (bit_value),
+    .single_hold       (single_hold),
     .clr_valid         (clr_valid),
     .clr_stripe        (clr_stripe),
     .clr_double        (clr_double),
@@ -290,8 +300,12 @@ module kava_rbe #(
     .adm_lost1         (adm_lost1),
     .adm_pattern       (adm_pattern),
     .adm_again         (adm_again),
+    .adm_double_bit    (adm_double_bit),
     .again_valid       (again_valid),
     .again_desc        (again_desc),
+    .bit_write         (bit_write),
+    .bit_value         (bit_value),
+    .single_hold       (single_hold),
     .desc_valid        (desc_valid),
     .desc_stripe       (desc_stripe),
     .desc_double       (desc_double),
@@ -301,6 +315,7 @@ module kava_rbe #(
     .iq_free           (iq_free),
     .iq_droppable      (iq_droppable),
     .held_double_count (held_double_count),
+    .released_double   (released_double),
     .clr_valid         (clr_valid),
     .clr_stripe        (clr_stripe),
     .clr_double        (clr_double),

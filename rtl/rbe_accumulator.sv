@@ -58,7 +58,7 @@ module rbe_accumulator #(
   );
 
   always_ff @(posedge clk) begin
-    busy_q <= any_count | m0_valid | m1_valid;
+    busy_q <= rst | any_count | m0_valid | m1_valid;
   end
 
   assign acc_busy = busy_q;

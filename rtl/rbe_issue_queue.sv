@@ -21,8 +21,12 @@ module rbe_issue_queue (
   input  logic [4:0]       adm_lost1,
   input  logic [7:0]       adm_pattern,
   input  logic             adm_again,
+  input  logic             adm_double_bit,
   input  logic             again_valid,
   input  logic [3:0]       again_desc,
+  input  logic [15:0]      bit_write,
+  input  logic             bit_value,
+  input  logic             single_hold,
 
   output logic [15:0]      desc_valid,
   output logic [16*14-1:0] desc_stripe,
@@ -33,6 +37,7 @@ module rbe_issue_queue (
   output logic             iq_free,
   output logic             iq_droppable,
   output logic [4:0]       held_double_count,
+  output logic             released_double,
 
   output logic             clr_valid,
   output logic [13:0]      clr_stripe,
@@ -106,6 +111,7 @@ module rbe_issue_queue (
   logic [15:0]  started;
   logic [15:0]  finished;
   logic [15:0]  again;
+  logic [15:0]  double_bit;
   logic [15:0]  left;
   logic [15:0]  fresh;
   logic [5:0]   group [16];
@@ -274,18 +280,22 @@ module rbe_issue_queue (
   // written last cycle is younger than every other, so it wins only as the
   // first of its class. No select follows another within two cycles, since a
   // group holds at least two requests. A drop in this cycle may overwrite the
-  // winner, so the select waits a cycle then.
+  // winner, so the select waits a cycle then. A single-loss winner waits
+  // while the scanner holds single-loss groups back.
   logic        select;
   logic        take_fresh;
+  logic        chosen_double;
   logic [15:0] chosen;
   logic [13:0] win_stripe;
   logic [4:0]  win_first;
   logic [17:0] win_rest;
   logic [5:0]  win_group;
 
-  assign take_fresh = fresh_any & (~win_any | (fresh_double & ~win_double));
-  assign chosen     = take_fresh ? fresh : win;
-  assign select     = ~b_active & (win_any | fresh_any) & cfg_run & ~run_flush & ~(admit & ~iq_free);
+  assign take_fresh    = fresh_any & (~win_any | (fresh_double & ~win_double));
+  assign chosen        = take_fresh ? fresh : win;
+  assign chosen_double = win_double | (fresh_any & fresh_double);
+  assign select        = ~b_active & (win_any | fresh_any) & cfg_run & ~run_flush & ~(admit & ~iq_free)
+                       & (chosen_double | ~single_hold);
 
   always_comb begin
     win_stripe = 14'd0;
@@ -468,6 +478,12 @@ module rbe_issue_queue (
   assign clr_valid = clr_active;
   assign clr_skip  = |(again & clr_onehot);
 
+  // A stripe let go by a clear or a drop waits at once if its double-loss bit
+  // stays set. A completion clear of the double-loss bitmap clears that bit
+  // unless the stripe was set again.
+  assign released_double = (clr_active & clr_done & |(clr_onehot & double_bit) & ~(clr_double & ~clr_skip))
+                         | (admit & ~iq_free & |(drop_pick & double_bit));
+
   // --------------------------------------------------------------------------
   // Descriptor state
   // --------------------------------------------------------------------------
@@ -476,6 +492,7 @@ module rbe_issue_queue (
   logic [15:0] started_next;
   logic [15:0] finished_next;
   logic [15:0] again_next;
+  logic [15:0] double_bit_next;
   logic [15:0] left_next;
   logic [15:0] done_onehot;
   logic [15:0] again_onehot;
@@ -488,38 +505,42 @@ module rbe_issue_queue (
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       if (write[i]) begin
-        valid_next[i]    = 1'b1;
-        started_next[i]  = 1'b0;
-        finished_next[i] = 1'b0;
-        again_next[i]    = adm_again;
-        left_next[i]     = 1'b1;
+        valid_next[i]      = 1'b1;
+        started_next[i]    = 1'b0;
+        finished_next[i]   = 1'b0;
+        again_next[i]      = adm_again;
+        double_bit_next[i] = adm_double_bit;
+        left_next[i]       = 1'b1;
       end else begin
-        finished_next[i] = (finished[i] | done_onehot[i]) & valid[i] & ~freed[i];
-        valid_next[i]    = valid[i] & ~freed[i] & ~(run_flush & ~finished_next[i]);
-        started_next[i]  = started[i] | (select & chosen[i]);
-        again_next[i]    = again[i] | (again_onehot[i] & ~fresh[i]);
-        left_next[i]     = left[i] & ~(select & chosen[i] & group[i] == 6'd63);
+        finished_next[i]   = (finished[i] | done_onehot[i]) & valid[i] & ~freed[i];
+        valid_next[i]      = valid[i] & ~freed[i] & ~(run_flush & ~finished_next[i]);
+        started_next[i]    = started[i] | (select & chosen[i]);
+        again_next[i]      = again[i] | (again_onehot[i] & ~fresh[i]);
+        double_bit_next[i] = bit_write[i] ? bit_value : double_bit[i];
+        left_next[i]       = left[i] & ~(select & chosen[i] & group[i] == 6'd63);
       end
     end
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      valid    <= 16'd0;
-      started  <= 16'd0;
-      finished <= 16'd0;
-      again    <= 16'd0;
-      left     <= 16'd0;
-      fresh    <= 16'd0;
+      valid        <= 16'd0;
+      started      <= 16'd0;
+      finished     <= 16'd0;
+      again        <= 16'd0;
+      double_bit   <= 16'd0;
+      left         <= 16'd0;
+      fresh        <= 16'd0;
       fresh_any    <= 1'b0;
       fresh_double <= 1'b0;
     end else begin
-      valid    <= valid_next;
-      started  <= started_next;
-      finished <= finished_next;
-      again    <= again_next;
-      left     <= left_next;
-      fresh    <= write;
+      valid        <= valid_next;
+      started      <= started_next;
+      finished     <= finished_next;
+      again        <= again_next;
+      double_bit   <= double_bit_next;
+      left         <= left_next;
+      fresh        <= write;
       fresh_any    <= admit;
       fresh_double <= adm_double;
     end
@@ -598,11 +619,12 @@ module rbe_issue_queue (
     end
   end
 
-  // Held double-loss entries steer the scanner between the maps.
+  // Held stripes whose double-loss bit is set steer the scanner between the
+  // maps and hold single-loss groups back.
   logic [15:0] held_double;
   logic [2:0]  quad_total [4];
 
-  assign held_double = valid & d_double;
+  assign held_double = valid & double_bit;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -636,8 +658,11 @@ module rbe_issue_queue (
   // Busy
   // --------------------------------------------------------------------------
 
+  // A flush can empty the table with nothing else active. The clock then runs
+  // one more cycle, so that the free entries and winners are chosen again from
+  // the empty table instead of being kept from the full one.
   always_ff @(posedge clk) begin
-    busy_q <= rst | |valid_next | b_active | select | out_valid_next | spare_valid_next | clr_active;
+    busy_q <= rst | run_flush | |valid_next | b_active | select | out_valid_next | spare_valid_next | clr_active;
   end
 
 endmodule

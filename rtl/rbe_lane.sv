@@ -42,7 +42,7 @@ module rbe_lane (
   );
 
   always_ff @(posedge clk) begin
-    busy_q <= rd_valid | l1_valid;
+    busy_q <= rst | rd_valid | l1_valid;
   end
 
   assign lane_busy = busy_q;

@@ -62,7 +62,7 @@ module rbe_recon (
   );
 
   always_ff @(posedge clk) begin
-    busy_q <= busy_next | head_valid | coef_req;
+    busy_q <= rst | busy_next | head_valid | coef_req;
   end
 
   // ---------------------------------------------------------------- segment register

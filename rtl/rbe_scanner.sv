@@ -36,6 +36,7 @@ module rbe_scanner (
   input  logic           iq_free,
   input  logic           iq_droppable,
   input  logic [4:0]     held_double_count,
+  input  logic           released_double,
 
   output logic           adm_valid,
   output logic [13:0]    adm_stripe,
@@ -44,9 +45,13 @@ module rbe_scanner (
   output logic [4:0]     adm_lost1,
   output logic [7:0]     adm_pattern,
   output logic           adm_again,
+  output logic           adm_double_bit,
 
   output logic           again_valid,
   output logic [3:0]     again_desc,
+  output logic [15:0]    bit_write,
+  output logic           bit_value,
+  output logic           single_hold,
 
   input  logic           clr_valid,
   input  logic [13:0]    clr_stripe,
@@ -132,6 +137,8 @@ module rbe_scanner (
   logic        s3_map;
   logic [13:0] s3_stripe;
   logic        s3_again;
+  logic        s3_double_bit;
+  logic        s3_op_same;
 
   logic        stopped;
 
@@ -313,26 +320,36 @@ module rbe_scanner (
   // reached stage 2, stage 3 or a descriptor.
   logic [13:0] update_stripe;
   logic        set_check;
+  logic        double_write;
+  logic        set_new;
+  logic [15:0] desc_same;
   logic [15:0] desc_hit;
+  logic        s2_same;
+  logic        s3_same;
   logic        s2_hit;
   logic        s3_hit;
   logic [3:0]  hit_index;
 
   assign update_stripe = {w_row, w_bit};
   assign set_check     = w_valid & ~w_clear & w_set;
+  assign double_write  = w_valid & ~w_clear & ~w_map;
 
   always_comb begin
     hit_index = 4'd0;
     for (int i = 0; i < 16; i++) begin
-      desc_hit[i] = desc_valid[i] & desc_double[i] == ~w_map & desc_stripe[i*14 +: 14] == update_stripe;
+      desc_same[i] = desc_valid[i] & desc_stripe[i*14 +: 14] == update_stripe;
+      desc_hit[i]  = desc_same[i] & desc_double[i] == ~w_map;
       if (desc_hit[i]) begin
         hit_index = hit_index | i[3:0];
       end
     end
   end
 
-  assign s2_hit = s2_valid & s2_map == w_map & s2_stripe == update_stripe;
-  assign s3_hit = s3_valid & s3_map == w_map & s3_stripe == update_stripe;
+  assign s2_same = s2_valid & s2_stripe == update_stripe;
+  assign s3_same = s3_valid & s3_op_same;
+  assign s2_hit  = s2_same & s2_map == w_map;
+  assign s3_hit  = s3_same & s3_map == w_map;
+  assign set_new = set_check & ~|desc_same;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -347,20 +364,44 @@ module rbe_scanner (
   end
 
   // --------------------------------------------------------------------------
+  // Double-loss bit of held stripes
+  // --------------------------------------------------------------------------
+
+  // Each descriptor flags whether the double-loss bit of its stripe is set,
+  // whatever its class. The flag follows the write, so the queue's registered
+  // count of flags moves in the same cycle as the set-bit counter.
+  assign bit_write = {16{double_write}} & desc_same;
+  assign bit_value = w_set;
+
+  // --------------------------------------------------------------------------
   // Scan choice
   // --------------------------------------------------------------------------
 
+  // A double-loss stripe waits while set bits outnumber the held stripes
+  // whose double-loss bit is set. Both counts show a change two cycles late,
+  // so a set of a stripe that is not held, or a freed or dropped descriptor
+  // whose stripe keeps its bit, is taken as waiting at once. The map choice
+  // doubles as the hold on single-loss groups, lifted while admission is
+  // stopped.
   logic double_waiting;
+  logic new_waiting;
+  logic waiting_next;
+  logic recent_waiting;
 
   assign double_waiting = double_count > {10'd0, held_double_count};
+  assign new_waiting    = (set_new & ~w_map) | released_double;
+  assign waiting_next   = double_waiting | new_waiting | recent_waiting;
+  assign single_hold    = ~scan_map & admit_allowed;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      scan_want <= 1'b0;
-      scan_map  <= 1'b0;
+      recent_waiting <= 1'b0;
+      scan_want      <= 1'b0;
+      scan_map       <= 1'b0;
     end else begin
-      scan_want <= double_waiting ? (iq_free | iq_droppable) : (single_count != 15'd0 & iq_free);
-      scan_map  <= ~double_waiting;
+      recent_waiting <= new_waiting;
+      scan_want      <= waiting_next ? (iq_free | iq_droppable) : (single_count != 15'd0 & iq_free);
+      scan_map       <= ~waiting_next;
     end
   end
 
@@ -475,6 +516,7 @@ module rbe_scanner (
 
   logic layout_mismatch;
   logic mismatch_now;
+  logic single_stop;
 
   rbe_layout u_layout (
     .clk            (gclk),
@@ -492,22 +534,32 @@ module rbe_scanner (
 
   assign mismatch_now = s2_valid & layout_mismatch & admit_allowed;
 
+  // A single-loss stripe is not admitted while a double-loss stripe waits,
+  // including one that starts to wait in this cycle, which may be the stripe
+  // itself. Its bit stays set and a later scan finds it.
+  assign single_stop = s2_map & (~scan_map | new_waiting);
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       s3_valid       <= 1'b0;
       mismatch_valid <= 1'b0;
       stopped        <= 1'b0;
     end else begin
-      s3_valid       <= s2_valid & ~layout_mismatch & admit_allowed;
+      s3_valid       <= s2_valid & ~layout_mismatch & admit_allowed & ~single_stop;
       mismatch_valid <= mismatch_now;
       stopped        <= mismatch_now | (stopped & cfg_run & ~halted);
     end
   end
 
+  // Stage 3 is compared with an operation in the cycle the operation takes
+  // the port, when the stripe is still in stage 2. This keeps the compare
+  // off the wide fan-out of the stage 3 stripe in the write cycle.
   always_ff @(posedge gclk) begin
-    s3_map    <= s2_map;
-    s3_stripe <= s2_stripe;
-    s3_again  <= set_check & s2_hit;
+    s3_map        <= s2_map;
+    s3_stripe     <= s2_stripe;
+    s3_again      <= set_check & s2_hit;
+    s3_double_bit <= double_write & s2_same ? w_set : ~s2_map;
+    s3_op_same    <= s2_stripe == {op_row, op_bit};
   end
 
   always_ff @(posedge gclk) begin
@@ -525,6 +577,8 @@ module rbe_scanner (
   assign adm_stripe = s3_stripe;
   assign adm_double = ~s3_map;
   assign adm_again  = s3_again | (set_check & s3_hit);
+
+  assign adm_double_bit = double_write & s3_same ? w_set : s3_double_bit;
 
   // --------------------------------------------------------------------------
   // Busy

@@ -71,7 +71,7 @@ module rbe_staging #(
   );
 
   always_ff @(posedge clk) begin
-    busy_q <= (|stream_active) | new_valid | (|in_valid);
+    busy_q <= rst | (|stream_active) | new_valid | (|in_valid);
   end
 
   assign staging_busy = busy_q;
