@@ -202,7 +202,9 @@ taken as waiting at once.
 
 While a stripe waits, the scanner reads the double-loss bitmap, a single-loss
 stripe found in stage 2 is not admitted and keeps its bit, and the queue starts
-no single-loss group. The hold acts from the cycle after the bitmap write,
+no single-loss group. The queue chooses a group only while a slot is free for
+its first request, so that a chosen group presents that request at once and
+no chosen single-loss group waits for a slot while a stripe becomes waiting. The hold acts from the cycle after the bitmap write,
 which is the third cycle after the update is accepted, or the fifth when a
 completion clear takes the port first. It is lifted while admission is stopped
 by a mismatch. The hold cannot deadlock the queue. Single-loss stripes start
@@ -383,7 +385,9 @@ The RTL was changed after freeze for the requirement that double-loss stripes
 go first and single-loss stripes go only when none remain. A double-loss
 stripe whose bit is set and which no descriptor holds now stops single-loss
 admission and the start of single-loss groups (section 3.1). The change lies
-in the scanner, the issue queue and the top level that connects them. Two
+in the scanner, the issue queue and the top level that connects them. A group
+is chosen only with a slot free for its first request, since a chosen group
+that waited for a slot could start after the stripe became waiting. Two
 smaller changes came with it. The queue clocks once more after a flush,
 because a flush that emptied a full queue with nothing else active kept the
 free-entry choice of the full table, so that no stripe was admitted after the

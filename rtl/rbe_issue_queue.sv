@@ -281,7 +281,10 @@ module rbe_issue_queue (
   // first of its class. No select follows another within two cycles, since a
   // group holds at least two requests. A drop in this cycle may overwrite the
   // winner, so the select waits a cycle then. A single-loss winner waits
-  // while the scanner holds single-loss groups back.
+  // while the scanner holds single-loss groups back. A group is chosen only
+  // with a slot free for its first request, so that a chosen group never
+  // waits for a slot while a double-loss stripe becomes waiting behind it.
+  logic [1:0]  quarter;
   logic        select;
   logic        take_fresh;
   logic        chosen_double;
@@ -295,7 +298,7 @@ module rbe_issue_queue (
   assign chosen        = take_fresh ? fresh : win;
   assign chosen_double = win_double | (fresh_any & fresh_double);
   assign select        = ~b_active & (win_any | fresh_any) & cfg_run & ~run_flush & ~(admit & ~iq_free)
-                       & (chosen_double | ~single_hold);
+                       & (chosen_double | ~single_hold) & quarter_any[quarter];
 
   always_comb begin
     win_stripe = 14'd0;
@@ -314,7 +317,6 @@ module rbe_issue_queue (
   // Request builder
   // --------------------------------------------------------------------------
 
-  logic [1:0]  quarter;
   logic        issue;
   logic [5:0]  drive;
   logic [5:0]  slot;
