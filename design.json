@@ -70,7 +70,11 @@
       "+test=cfg_reset +seed=6",
       "+test=both_resets +seed=7",
       "+test=both_resets +seed=9",
-      "+test=drive_failure +seed=8"
+      "+test=drive_failure +seed=8",
+      "+test=double_first +seed=11",
+      "+test=drop_rounds +seed=12",
+      "+test=test_mode +seed=13",
+      "+test=chosen_group +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

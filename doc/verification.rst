@@ -97,6 +97,9 @@ N requests of a group in a row, groups of a
 stripe in order 0 to 63
 No single-loss group starts while a            5.2
 double-loss stripe has a group left
+No single-loss group starts from 7 cycles      5.1, 5.2
+after the handshake of a watched double-loss
+set to the stripe's first request
 A stripe starts only with its bit set, never   5.1, 5.4, 5.5
 while it is held (no stripe held twice), and
 a descriptor is reused only after completion
@@ -123,7 +126,8 @@ request
 =======
 
 The runs are listed below with what each covers. All of them together take
-about 16 seconds in the simulator, against a limit of 40 seconds.
+about 17 seconds in Verilator (15.7 to 17.7 seconds in the sign-off bench runs
+made with the present RTL), against a limit of 40 seconds.
 
 ================================ ===================================================== ===========
 Run                              Coverage                                              Sections
@@ -167,6 +171,17 @@ Run                              Coverage                                       
 ``+test=drive_failure +seed=8``  second drive failure during single-loss rebuilds,     5.1, 5.5,
                                  early double-loss updates, run bit cleared and set,   5.6
                                  then descriptor reuse at N = 2 (section 4.1)
+``+test=double_first +seed=11``  double-loss sets on an idle block and behind the      5.1, 5.2,
+                                 scan after each request of a single-loss group        5.5
+                                 at N = 8, wait limits and figure, double-loss
+                                 bits of held single-loss stripes (section 4.3)
+``+test=drop_rounds +seed=12``   a drop at a full queue with the youngest single-loss  5.1, 5.2,
+                                 stripe at each descriptor, run bit cleared with       5.6
+                                 stripes part-way (section 4.4)
+``+test=test_mode +seed=13``     ``scan_en`` and ``test_mode`` raised between          2
+                                 rebuilds, without a reset (section 4.5)
+``+test=chosen_group +seed=14``  double-loss sets while every slot is full and a       5.1, 5.2
+                                 single-loss group has sent nothing (section 4.3)
 ================================ ===================================================== ===========
 
 4.1 Descriptor reuse
@@ -201,11 +216,140 @@ stay within 16 cycles of 4,096, because staging covers 256 cycles of latency
 at two beats per cycle. At this latency every slot of a bank is in use, so a
 free slot that the request builder misses shows as a longer spacing.
 
+4.3 Double-loss stripes first
+-----------------------------
+
+The double-first run uses N = 8 over 16 drives with drives 0 and 1 failed, so
+that 9 of every 16 stripes lose two chunks and 2 lose one. A double-loss
+stripe in row 250 of the map is set on an idle block and rebuilt first, which
+leaves the scan of the double-loss map above the rows used next. Its first
+request must come within 11 cycles of the handshake. Each later double-loss
+stripe is set through the North port three rows below the one before, from row
+120 down, so that it lies in a word that the scan has passed. Each set follows
+1 to 8 requests of a single-loss group (each count twice), 0 to 2 cycles after
+the request.
+
+From the handshake of each set to the first request of its stripe, no
+single-loss group may start, except one whose first request comes at most 6
+cycles after the update (KAVA-RBE Interface Specification, section 5.1). Such
+groups are printed. The requests left of a group already started may go
+between.
+
+The run has two parts. In the first, three single-loss stripes are set on an
+idle block and the set follows a request of group 0 or group 2 of the first,
+so that slots are free and the figure of the specification's section 5.1
+applies. The first request must then come within 11 cycles of the handshake,
+or within 2 cycles of the last single-loss request before it, whichever is
+later. The run bit is cleared after each set and the bits are cleared. In the
+second part, four single-loss stripes are kept set with one running, so that
+every slot is in use, and that figure does not apply. The wait is then held to
+15 + 4N cycles (47 at N = 8). This bound adds 5 cycles for the update to reach
+the bitmap port behind an operation in progress and a completion clear, 3
+cycles for its read, its write and the read of its word, the 7 cycles from
+that read to the request (specification, section 5.2), and 4 cycles for each
+of the N - 1 requests left in the started group and for the stripe's first
+request, because two streams of one beat per cycle free one slot every 4
+cycles. The run prints each wait and the largest of the second part as
+``double_wait_cycles``.
+
+The double-first run ends with two single-loss stripes whose double-loss bits
+are set while descriptors hold them, one queued and one running at group 8,
+between two other single-loss stripes. All four must complete within 40,000
+cycles, and a stall of 3,000 cycles without a request or East beat fails the
+run. The first of the two then meets a layout mismatch, since drive 1 has not
+been recorded. Firmware clears the run bit, records drive 1, clears the error
+and sets the run bit again, after which both stripes must be rebuilt as double
+losses.
+
+The chosen-group run holds survivor beats, so that the 64 slots fill with the
+first 8 groups of a single-loss stripe and its ninth group can send nothing. A
+double-loss stripe is then set, and beats resume 0, 10 or 20 cycles later, in
+three rounds. The ninth group has sent no request, so it must not start before
+the double-loss stripe. The RTL first written for the waiting rule failed this
+run. It chose the group before a slot was free and sent its first request 15
+cycles after the set, once beats resumed. The same cause showed in a Verilator
+run of the double-first test with ``+seed=4`` (a single-loss group starting 8
+cycles after the set). The queue now chooses a group only with a slot free for
+its first request, and both runs pass.
+
+4.4 Drops at every descriptor
+-----------------------------
+
+The drop run uses the layout of section 4.1 in 30 rounds. Each round starts
+one single-loss stripe, holds requests, and fills the queue with 14 unstarted
+single-loss stripes and one double-loss stripe, which is admitted after 1 to
+15 of them. Requests then resume, and once the double-loss stripe completes a
+last single-loss stripe takes its descriptor as the youngest, while the
+started stripe goes on. A second double-loss stripe is set. It must take that
+same descriptor, since the youngest single-loss descriptor that has not been
+chosen for a group is dropped, and it must start before any single-loss group
+(the check of section 3). The run bit is then cleared with the started stripe
+and the second double-loss stripe part-way, and the round's bits are cleared.
+
+Each admission point is used in two rounds in a row, so that the descriptor
+left part-way by the first round holds the first double-loss stripe of the
+second, which must start at group 0. The run prints the drops and the
+restarts after a part-way stripe by descriptor. It fails unless every
+descriptor but the started stripe's took a drop and every descriptor started
+a stripe after holding one part-way across a run-bit clear. Which descriptor
+an admission point reaches depends on the block's choice of a free
+descriptor, so this coverage check would fail, and not pass silently, if that
+choice changed.
+
+4.5 Test mode between rebuilds
+------------------------------
+
+The interface requires ``scan_en`` and ``test_mode`` low in operation, and in
+RTL they only open the clock gates (the scan chains are stitched in layout).
+The test-mode run rebuilds three stripes of the layout of section 4.1, then
+raises ``scan_en`` and ``test_mode`` with the block idle and the run bit set,
+and lowers them again. This is done four times: both for 64 cycles, each
+alone for 64 cycles, and both for one cycle. Every gated register then takes
+the edges of its idle state, so an accumulator entry that held a segment
+restarts from zero. The rebuilds that follow, without a reset, must stay
+bit-exact, with no tag error, and ``STATUS.BUSY`` must fall at the end. The
+run checks the test clocking of the RTL and no rule of the interface. It does
+not apply to the netlist, where ``scan_en`` shifts the chains.
+
+4.6 Failing designs
+-------------------
+
+Each run of sections 4.3 to 4.5 was seen to fail on the designs below, in
+four-state simulation from X. The copies were made for this purpose and are not
+kept. Those marked as older were made from the RTL before the rule on waiting
+double-loss stripes, and the runs on them had the group check of section 4.3
+relaxed, so that only the fault of the copy shows.
+
+============== ============================================= ==================================================
+Run            Design                                        Result
+============== ============================================= ==================================================
+double_first   RTL before the rule on waiting double-loss    FAIL, a single-loss group starts 10 cycles after
+               stripes                                       the set
+double_first   copy without the scan jump on a set           FAIL, wait 131 cycles against a limit of 11
+double_first   copy that counts only double-loss             FAIL, no request or East beat for 3,000 cycles
+               descriptors as holding a double-loss bit      with the double-loss bits of two held
+                                                             single-loss stripes set
+drop_rounds    RTL before the rule on waiting double-loss    FAIL, a single-loss group starts 13 cycles after
+               stripes                                       the set
+chosen_group   RTL with the waiting rule but without the     FAIL, a single-loss group starts 15 cycles after
+               slot condition of the group choice, and the   the set
+               RTL before the rule
+drop_rounds    older copy with the age bit of descriptors 11 FAIL, the second double-loss stripe takes
+               and 9 inverted in the drop rule               descriptor 0, not descriptor 11
+drop_rounds    older copies with the age bits of 5 and 12,   FAIL in each
+               14 and 3, 2 and 1, 15 and 7 inverted
+drop_rounds    older copy without the group reset of         FAIL, descriptor 13 sends a request for a stripe
+               descriptor 13                                 without its bit set
+test_mode      older copy with the test enable of one data   FAIL, East data of a stripe wrong in its upper
+               clock gate of accumulator entry 13 held low   32 bits
+============== ============================================= ==================================================
+
 5. Figures
 ==========
 
-The workload run prints the figures below, and the N = 15 run prints
-``beats_per_cycle`` as well.
+The workload run prints the figures below. The N = 15 run prints
+``beats_per_cycle`` as well, and the double-first run prints
+``double_wait_cycles``.
 
 ======================== ===================================================
 Figure                   Definition
@@ -220,6 +364,9 @@ Figure                   Definition
 ``idle_start_ns``        start of the idle window, run bit set, nothing
                          pending
 ``idle_end_ns``          end of the idle window, 2,000 cycles later
+``double_wait_cycles``   largest number of cycles from the handshake of a
+                         double-loss set to the stripe's first request, with
+                         every slot in use (section 4.3)
 ======================== ===================================================
 
 The model's estimate of the first stripe (4,155 cycles) and of the spacing
@@ -260,13 +407,36 @@ Configuration reset changes held address and data      ``cfg_reset``, ``both_res
 
 The testbench does not saturate ``MISMATCH_COUNT`` or ``DONE_COUNT``, which
 would take thousands of stripes, and does not cover scan shift or the
-clock-tree findings, which the flow scripts cover. An accumulator entry always
-takes beats from both lanes, because the requests of a group alternate
-streams, so a fault in the metadata write of a beat from lane 1 alone cannot
-be seen at the ports. A configuration reset that clears the
-held address and data bit by bit cannot be seen in RTL simulation, where all
-bits change together, so the reset runs check only that a register ends with
-its old or its new value.
+clock-tree findings, which the flow scripts cover. A configuration reset that
+clears the held address and data bit by bit cannot be seen in RTL
+simulation, where all bits change together, so the reset runs check only
+that a register ends with its old or its new value.
+
+Some faults of the RTL cannot be seen at the ports at all, for the reasons
+below.
+
+- An accumulator entry always takes beats from both lanes, because the
+  requests of a group alternate streams. The lane 0 beat writes the same
+  descriptor and group as the lane 1 beat, before the entry completes, so a
+  fault in the metadata write of a beat from lane 1 alone changes nothing.
+- The row of a bitmap read-modify-write is read only in the write cycle that
+  follows the taking of the operation, and every take loads it. Loading the
+  row in other cycles changes nothing.
+- A busy term of the scanner's clock gate that keeps the gate open in more
+  cycles leaves every result in place. The first request after an update to
+  an idle block then comes one cycle later (10 cycles after a double-loss set
+  instead of 9), still within the 11 cycles that the interface allows, and
+  the clock activity rises, which only the idle power check measures.
+- A descriptor is never chosen for a group in the cycle that writes it. A new
+  descriptor is chosen at the earliest a cycle after its write, the choice
+  waits in the cycle of a drop, and a write into a free descriptor meets a
+  choice among held ones. A probe in a copy of the RTL saw no such cycle in
+  any run. Which of the group reset and the group step wins in that cycle
+  therefore cannot be seen. The drop run of section 4.4 checks the
+  reset itself through the restarts after a part-way stripe.
+- Outside test mode a clock gate's test enable is low, so a fault that holds
+  it low shows only in test mode. The run of section 4.5 shows it for the
+  data gates of the accumulator entries.
 
 8. Checks beside the sign-off command
 =====================================
@@ -311,15 +481,31 @@ utilization and       ``own-floorplan``       Synthesized cell and SRAM area ove
 outline               ``floorplan_target.py`` rows of the floorplan DEF (53% within one
                                               point), and the core aspect ratio (1.5 within
                                               5%).
+hand-off views        ``views``               The views read in fresh sessions with the kit
+                      ``view_check.py``       alone. LEF size and pins against the final
+                                              DEF and GDS, netlist ports against the LEF
+                                              and each Liberty model, each model's setup,
+                                              hold and clock-to-output at the ports
+                                              against flat timing of the netlist with its
+                                              SPEF within 5 ps, and each mode's SDC read
+                                              back with no warning or unmatched object.
 ===================== ======================= ===============================================
 
 The kit's cell models are copied under ``build/own`` for the L, R and SL
 flavours by ``cell_models.py``, with 10 ps on each flop and latch output.
 Without that delay, a flop many buffers down the zero-delay clock tree takes
-the new value of a flop nearer the root, and a chain skips a stage. The power
-run starts its registers at zero, because from X the workload stops at
-757.5 ns with a slot reused while beats are still due, in RTL as well. SRAM
+the new value of a flop nearer the root, and a chain skips a stage. SRAM
 power rests on the typical view of the macros, and the ratio leaves it out.
+
+The power run starts from X and takes the reset, as the other runs do. From X
+the workload once stopped at 757.5 ns with a slot reused while beats were
+still due. The cause was the testbench's fabric model, which took a request
+that the block showed in the two core cycles before the reset synchronizer
+asserts the internal reset, when the outputs are undefined (KAVA-RBE Interface
+Specification, section 8). The fabric model now ignores handshakes until the
+reset has acted. The workload then passes in four-state RTL simulation from X,
+and its gate-level runs passed in the second whole sign-off run (Runs
+signoff_full and scan_out_buffers, section 1).
 
 Each check was seen to fail on the inputs listed below.
 
@@ -346,4 +532,15 @@ idle power            log of a workload run that stopped with      error, no win
                       BENCH FAIL
 utilization and       final netlist, fill cells included, in       FAIL, 93.4%
 outline               place of the synthesized one
+view check            LEF with ``sv0_tvalid`` moved 0.096 um east  FAIL on the LEF against the DEF
+                                                                   and the GDS
+view check            TT Liberty with the setup table of           FAIL on Liberty timing at TT,
+                      ``sv0_tvalid`` raised by 20 ps               888.9 ps in the model against
+                                                                   906.0 ps flat
+view check            func SDC naming ``rq_ready_n`` for           FAIL on the SDC read-back, a
+                      ``rq_ready``                                 warning and an unmatched object
+view check            FF SPEF missing                              FAIL on the view files
+view check            the project's func constraints given as the  FAIL on the machine-path item,
+                      view                                         and on Liberty and insertion
+view check            timer command naming no program              FAIL on all six timer items
 ===================== ============================================ =================================

@@ -1826,6 +1826,473 @@ module kava_rbe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Layouts over 16 drives
+  // ---------------------------------------------------------------------------
+
+  // Loss classes repeat every 16 stripes, so the patterns of stripes 0 to 15
+  // are all that a layout needs.
+  task automatic drive_layout(input int n, input logic [6:0] failed0, input logic [6:0] failed1);
+    int count;
+    int lost0;
+    int lost1;
+    if (running) stop_run();
+    fw_layout(n, 4);
+    fw_failed(0, failed0);
+    fw_failed(1, failed1);
+    for (int s = 0; s < STRIPES; s++) board.signature_known[s] = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      lost_of(s, n, 16, failed0, failed1, count, lost0, lost1);
+      if (count > 0) load_coefficient(pattern_of(count, lost0, lost1));
+    end
+  endtask
+
+  function automatic int loss_count(int stripe, logic [6:0] failed1);
+    int count;
+    int lost0;
+    int lost1;
+    lost_of(stripe, board.layout_n, board.group_size, board.failed0, failed1, count, lost0, lost1);
+    return count;
+  endfunction
+
+  // First stripe at or above `from` that loses `count` chunks now and
+  // `later` chunks once drive `failed1` has failed as well.
+  function automatic int stripe_of_class(int from, int count, int later, logic [6:0] failed1);
+    for (int s = from; s < STRIPES; s++)
+      if (loss_count(s, board.failed1) == count && loss_count(s, failed1) == later) return s;
+    return -1;
+  endfunction
+
+  task automatic wait_start(input int stripe, input int limit);
+    int waited;
+    waited = 0;
+    while (!board.active[stripe]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) fail($sformatf("stripe %0d not started within %0d cycles", stripe, limit));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: double-loss stripes ahead of single-loss groups
+  // ---------------------------------------------------------------------------
+
+  // Bound on the cycles from the handshake of a double-loss set to the
+  // stripe's first request while every slot is in use. The update reaches
+  // the port within 5 cycles (a read-modify-write in progress and a
+  // completion clear ahead of it), its own read and write and the read of
+  // its word take 3, and the request follows that read within 7. Each of the
+  // N - 1 requests left in a started group and the stripe's first may wait 4
+  // cycles for a slot, since two streams of one beat per cycle free one slot
+  // every 4 cycles.
+  function automatic int steady_bound();
+    return 5 + 3 + 7 + 4 * board.layout_n;
+  endfunction
+
+  function automatic int singles_waiting(int singles [$]);
+    int count;
+    count = 0;
+    foreach (singles[i]) if (board.single_map[singles[i]]) count++;
+    return count;
+  endfunction
+
+  // Waits until a single-loss group other than the last one used has sent
+  // `sent` of its requests, then sets a double-loss bit and returns the
+  // cycles to the stripe's first request.
+  task automatic double_set_at(input int sent, input int group_from, input int stripe,
+                               inout int last_stripe, inout int last_group, output longint wait_cycles);
+    int waited;
+    waited = 0;
+    while (!(board.current_count == 1 && board.current_rank == sent && board.current_group >= group_from &&
+             (board.current_stripe != last_stripe || board.current_group != last_group))) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("no single-loss group at request %0d", sent));
+    end
+    last_stripe = board.current_stripe;
+    last_group  = board.current_group;
+    repeat ($urandom_range(0, 2)) @(posedge core_clk);
+    board.watch_stripe = stripe;
+    mark(stripe, 1'b0, 1'b1, MARK_UPDATE);
+    waited = 0;
+    while (board.watch_stripe >= 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("double-loss stripe %0d not started 2000 cycles after its set", stripe));
+    end
+    wait_cycles = board.watch_wait;
+  endtask
+
+  task automatic test_double_first();
+    int     singles [$];
+    int     next_single;
+    int     stripe;
+    int     row;
+    int     sent;
+    int     last_stripe;
+    int     last_group;
+    int     worst;
+    int     limit;
+    longint wait_cycles;
+
+    drive_layout(8, 7'h40, 7'h41);
+    fabric.latency_min = 40;
+    fabric.latency_max = 40;
+    start_run();
+
+    // A double-loss stripe near the top of the map, set on an idle block,
+    // takes the scan past the rows of the sets below.
+    stripe = stripe_of_class(250 * 64, 2, 2, board.failed1);
+    board.watch_stripe = stripe;
+    mark(stripe, 1'b0, 1'b1, MARK_UPDATE);
+    wait_start(stripe, 2000);
+    $display("double-loss set on an idle block: wait %0d cycles, limit 11", board.watch_wait);
+    if (board.watch_wait > 11) fail($sformatf("double-loss stripe %0d waits %0d cycles on an idle block", stripe,
+                                             board.watch_wait));
+    wait_done(10000);
+    next_single = 160 * 64;
+    row         = 120;
+    worst       = 0;
+
+    // Slots free: three single-loss stripes set on an idle block, and a
+    // double-loss set after `sent` requests of group 0 or 2 of the first.
+    // The first request must come within 11 cycles of the set, or 2 cycles
+    // after the last single-loss request, whichever is later.
+    for (int trial = 0; trial < 2 * board.layout_n; trial++) begin
+      singles.delete();
+      for (int i = 0; i < 3; i++) begin
+        stripe      = stripe_of_class(next_single, 1, 1, board.failed1);
+        next_single = stripe + 1;
+        singles.push_back(stripe);
+        mark(stripe, 1'b1, 1'b1, MARK_UPDATE);
+      end
+      sent        = trial % board.layout_n + 1;
+      last_stripe = -1;
+      last_group  = -1;
+      stripe      = stripe_of_class(row * 64 + $urandom_range(0, 47), 2, 2, board.failed1);
+      row        -= 3;
+      double_set_at(sent, 2 * (trial / board.layout_n), stripe, last_stripe, last_group, wait_cycles);
+      limit = 11;
+      if (board.watch_single_end >= 0 && board.watch_single_end - board.watch_cycle + 2 > limit)
+        limit = int'(board.watch_single_end - board.watch_cycle) + 2;
+      $display("double-loss set after request %0d of group %0d with slots free: wait %0d cycles, limit %0d",
+               sent, last_group, wait_cycles, limit);
+      if (wait_cycles > limit)
+        fail($sformatf("double-loss stripe %0d waits %0d cycles, limit %0d", stripe, wait_cycles, limit));
+      stop_run();
+      foreach (singles[i]) mark(singles[i], 1'b1, 1'b0, MARK_UPDATE);
+      mark(stripe, 1'b0, 1'b0, MARK_UPDATE);
+      start_run();
+    end
+
+    // Every slot in use: one single-loss stripe running and several queued,
+    // and a double-loss set after `sent` requests of a group.
+    singles.delete();
+    last_stripe = -1;
+    last_group  = -1;
+    for (int trial = 0; trial < 2 * board.layout_n; trial++) begin
+      while (singles_waiting(singles) < 4) begin
+        stripe      = stripe_of_class(next_single, 1, 1, board.failed1);
+        next_single = stripe + 1;
+        singles.push_back(stripe);
+        mark(stripe, 1'b1, 1'b1, MARK_UPDATE);
+      end
+      sent   = trial % board.layout_n + 1;
+      stripe = stripe_of_class(row * 64 + $urandom_range(0, 47), 2, 2, board.failed1);
+      row   -= 3;
+      double_set_at(sent, 8, stripe, last_stripe, last_group, wait_cycles);
+      $display("double-loss set after request %0d of group %0d in steady state: wait %0d cycles, bound %0d",
+               sent, last_group, wait_cycles, steady_bound());
+      if (wait_cycles > steady_bound())
+        fail($sformatf("double-loss stripe %0d waits %0d cycles, bound %0d", stripe, wait_cycles,
+                       steady_bound()));
+      if (wait_cycles > worst) worst = int'(wait_cycles);
+    end
+    $display("double-loss wait at most %0d cycles in steady state, bound %0d at N = %0d", worst,
+             steady_bound(), board.layout_n);
+    $display("FIGURE double_wait_cycles %0d", worst);
+    wait_done(100000);
+    check_counts("double-loss stripes first");
+
+    held_single_set();
+  endtask
+
+  // Stripes held as single losses have their double-loss bits set, as after
+  // a second drive failure that the controller reports before firmware has
+  // heard of it. One is queued and one is running at its set. Both must
+  // finish as single losses with the other single-loss stripes, then the
+  // first meets a layout mismatch, and both are rebuilt as double losses
+  // once firmware records the failure.
+  task automatic held_single_set();
+    int          first;
+    int          queued;
+    int          running_set;
+    int          last;
+    bit          set_done;
+    longint      start;
+
+    drive_layout(8, 7'h40, 7'h00);
+    first       = stripe_of_class(200 * 64, 1, 1, 7'h41);
+    queued      = stripe_of_class(first + 1, 1, 2, 7'h41);
+    running_set = stripe_of_class(queued + 1, 1, 2, 7'h41);
+    last        = stripe_of_class(running_set + 1, 1, 1, 7'h41);
+    start_run();
+    mark(first, 1'b1, 1'b1, MARK_UPDATE);
+    wait_start(first, 2000);
+    mark(queued, 1'b1, 1'b1, MARK_UPDATE);
+    mark(running_set, 1'b1, 1'b1, MARK_UPDATE);
+    mark(last, 1'b1, 1'b1, MARK_UPDATE);
+    repeat (ADMIT_CYCLES) @(posedge core_clk);
+    mark(queued, 1'b0, 1'b1, MARK_UPDATE);
+    board.park(queued);
+
+    set_done = 1'b0;
+    start    = board.cycle;
+    while (board.rebuilds[first] == 0 || board.rebuilds[queued] == 0 || board.rebuilds[running_set] == 0 ||
+           board.rebuilds[last] == 0) begin
+      @(posedge core_clk);
+      if (!set_done && board.active[running_set] && board.next_group[running_set] >= 8) begin
+        mark(running_set, 1'b0, 1'b1, MARK_UPDATE);
+        board.park(running_set);
+        set_done = 1'b1;
+      end
+      if (board.cycle - board.last_activity > 3000)
+        fail($sformatf("deadlock with the double-loss bits of held stripes %0d and %0d set", queued,
+                       running_set));
+      if (board.cycle - start > 40000) fail("held single-loss stripes not finished in time");
+    end
+    if (board.double_class[queued] || board.double_class[running_set])
+      fail("held stripe rebuilt as a double loss before the layout changed");
+    wait_mismatch(queued, 1'b0, 1, "double-loss bit of a held single-loss stripe");
+    check_counts("held single-loss stripes done");
+
+    // firmware records the failure of drive 1 and restarts
+    drive_layout(8, 7'h40, 7'h41);
+    clear_errors();
+    board.unpark(queued);
+    board.unpark(running_set);
+    start_run();
+    wait_done(20000);
+    check_counts("held stripes rebuilt");
+    if (board.rebuilds[queued] != 2 || board.rebuilds[running_set] != 2 || !board.double_class[queued] ||
+        !board.double_class[running_set])
+      fail("held stripes not rebuilt as double losses");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: a drop at every descriptor, descriptors restarted part-way
+  // ---------------------------------------------------------------------------
+
+  localparam int FILL_CYCLES = 24;
+
+  // One round. A started single-loss stripe and 14 unstarted ones fill the
+  // queue around a double-loss stripe, which is admitted after `place` of
+  // them. Once it completes, one more single-loss stripe takes its
+  // descriptor as the youngest, while the started stripe goes on. A second
+  // double-loss stripe must drop exactly that one, so it takes the same
+  // descriptor, and start before any single-loss group. The run bit is then
+  // cleared with two stripes part-way.
+  task automatic drop_round(input int place, input int singles [$], input int filler, input int arrival,
+                            output int descriptor, output int started_descriptor);
+    int started_one;
+    int youngest;
+    int index;
+    int waited;
+    int first_start;
+
+    started_one = singles[0];
+    youngest    = singles[15];
+    fabric.rq_hold = 1'b0;
+    mark(started_one, 1'b1, 1'b1, MARK_UPDATE);
+    wait_start(started_one, 2000);
+    fabric.rq_hold = 1'b1;
+    started_descriptor = board.descriptor_of[started_one];
+    first_start = board.start_order.size();
+    index = 1;
+    for (int entry = 1; entry < 16; entry++) begin
+      if (entry == place) begin
+        mark(filler, 1'b0, 1'b1, MARK_UPDATE);
+      end else begin
+        mark(singles[index], 1'b1, 1'b1, MARK_UPDATE);
+        index++;
+      end
+      repeat (FILL_CYCLES) @(posedge core_clk);
+    end
+
+    // the filler runs to its end, then the started stripe goes on
+    fabric.rq_hold = 1'b0;
+    wait_start(filler, 20000);
+    descriptor = board.descriptor_of[filler];
+    waited = 0;
+    while (board.active[filler]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("double-loss stripe %0d does not complete", filler));
+    end
+
+    // the youngest takes the freed descriptor and is dropped for the arrival
+    mark(youngest, 1'b1, 1'b1, MARK_UPDATE);
+    repeat (FILL_CYCLES) @(posedge core_clk);
+    if (!board.active[started_one]) fail($sformatf("stripe %0d completed before the drop", started_one));
+    board.watch_stripe = arrival;
+    mark(arrival, 1'b0, 1'b1, MARK_UPDATE);
+    waited = 0;
+    while (board.watch_stripe >= 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) fail($sformatf("double-loss stripe %0d not started at a full queue", arrival));
+    end
+    if (board.descriptor_of[arrival] != descriptor)
+      fail($sformatf("double-loss stripe %0d took descriptor %0d, not descriptor %0d of the youngest single-loss stripe",
+                     arrival, board.descriptor_of[arrival], descriptor));
+    for (int i = first_start; i < board.start_order.size(); i++)
+      if (board.start_order[i] != filler && board.start_order[i] != arrival)
+        fail($sformatf("stripe %0d starts in a drop round", board.start_order[i]));
+
+    // stop part-way and clear the round's bits
+    while (board.next_group[arrival] < 2) @(posedge core_clk);
+    stop_run();
+    foreach (singles[i]) if (board.single_map[singles[i]]) mark(singles[i], 1'b1, 1'b0, MARK_UPDATE);
+    mark(arrival, 1'b0, 1'b0, MARK_UPDATE);
+  endtask
+
+  task automatic test_drop_rounds();
+    int singles [$];
+    int doubles [$];
+    int patterns [$];
+    int round_singles [$];
+    int descriptor;
+    int started_descriptor;
+    int dropped [16];
+    bit started_at [16];
+
+    small_layout(singles, doubles, patterns);
+    fabric.interleave  = 1'b1;
+    fabric.latency_min = 20;
+    fabric.latency_max = 60;
+    for (int d = 0; d < 16; d++) begin
+      dropped[d]        = 0;
+      started_at[d]     = 1'b0;
+      board.restarts[d] = 0;
+    end
+
+    // Each place twice, so that the descriptor left part-way by the first
+    // round starts the filler of the second.
+    for (int round = 0; round < 30; round++) begin
+      round_singles.delete();
+      for (int i = 0; i < 16; i++) round_singles.push_back(singles[(round + i) % singles.size()]);
+      start_run();
+      drop_round(round / 2 + 1, round_singles, doubles[round % doubles.size()],
+                 doubles[(round + 7) % doubles.size()], descriptor, started_descriptor);
+      dropped[descriptor]++;
+      started_at[started_descriptor] = 1'b1;
+    end
+    check_counts("drop rounds");
+
+    $write("drops by descriptor:");
+    for (int d = 0; d < 16; d++) $write(" %0d", dropped[d]);
+    $write("\nrestarts after a part-way stripe:");
+    for (int d = 0; d < 16; d++) $write(" %0d", board.restarts[d]);
+    $write("\n");
+    for (int d = 0; d < 16; d++) begin
+      if (!started_at[d] && dropped[d] == 0)
+        fail($sformatf("no drop at descriptor %0d", d));
+      if (board.restarts[d] == 0) fail($sformatf("descriptor %0d never restarted after a part-way stripe", d));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: test mode raised between rebuilds
+  // ---------------------------------------------------------------------------
+
+  // In RTL, scan_en and test_mode only open the clock gates, since the chains
+  // are stitched in layout. Raised with the block idle and the run bit set,
+  // they give every gated register the edges of its idle state, so an
+  // accumulator entry that held a segment restarts from zero. The rebuilds
+  // that follow, without a reset, must still be bit-exact.
+  task automatic test_mode_pulses();
+    int singles [$];
+    int doubles [$];
+    int patterns [$];
+    int pick;
+
+    small_layout(singles, doubles, patterns);
+    fabric.interleave  = 1'b1;
+    fabric.latency_min = 10;
+    fabric.latency_max = 70;
+    start_run();
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      for (int i = 0; i < 3; i++) begin
+        pick = $urandom_range(0, 1);
+        mark(pick ? singles[4 * pulse + i] : doubles[4 * pulse + i], pick, 1'b1, MARK_UPDATE);
+      end
+      wait_done(20000);
+      repeat (20) @(posedge core_clk);
+      @(posedge core_clk);
+      #(0.1);
+      test_mode = (pulse != 1);
+      scan_en   = (pulse != 2);
+      repeat (pulse == 3 ? 1 : 64) @(posedge core_clk);
+      #(0.1);
+      test_mode = 1'b0;
+      scan_en   = 1'b0;
+      repeat (4) @(posedge core_clk);
+    end
+    mark(doubles[20], 1'b0, 1'b1, MARK_UPDATE);
+    mark(singles[20], 1'b1, 1'b1, MARK_UPDATE);
+    wait_done(20000);
+    check_counts("after test mode");
+    reg_expect(REG_TAG_ERROR_COUNT, 32'd0, "after test mode");
+    expect_error(4'd0, "after test mode");
+    wait_not_busy();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: single-loss group without a slot when a double-loss stripe arrives
+  // ---------------------------------------------------------------------------
+
+  // Survivor beats are held, so the 64 slots fill with the first 8 groups of
+  // a single-loss stripe at N = 8 and the ninth group can send nothing. A
+  // double-loss stripe is then set. That group has sent no request, so it
+  // must not start before the double-loss stripe once beats flow again.
+  task automatic test_chosen_group();
+    int stripe;
+    int delay;
+
+    drive_layout(8, 7'h40, 7'h41);
+    fabric.latency_min = 40;
+    fabric.latency_max = 40;
+    for (int round = 0; round < 3; round++) begin
+      start_run();
+      fabric.hold = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        stripe = stripe_of_class((160 + round) * 64 + 16 * i, 1, 1, board.failed1);
+        mark(stripe, 1'b1, 1'b1, MARK_UPDATE);
+      end
+      delay = 0;
+      while (fabric.outstanding < 64) begin
+        @(posedge core_clk);
+        delay++;
+        if (delay > 2000) fail("slots not filled with survivor beats held");
+      end
+      repeat (20) @(posedge core_clk);
+      stripe = stripe_of_class((100 - round) * 64, 2, 2, board.failed1);
+      board.watch_stripe = stripe;
+      mark(stripe, 1'b0, 1'b1, MARK_UPDATE);
+      repeat (10 * round) @(posedge core_clk);
+      fabric.hold = 1'b0;
+      delay = 0;
+      while (board.watch_stripe >= 0) begin
+        @(posedge core_clk);
+        delay++;
+        if (delay > 2000) fail($sformatf("double-loss stripe %0d not started", stripe));
+      end
+      $display("double-loss set with every slot full: wait %0d cycles", board.watch_wait);
+      wait_done(40000);
+      stop_run();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
@@ -1848,6 +2315,10 @@ module kava_rbe_tb;
       "cfg_reset":     test_cfg_reset();
       "both_resets":   test_both_resets();
       "drive_failure": test_drive_failure();
+      "double_first":  test_double_first();
+      "drop_rounds":   test_drop_rounds();
+      "test_mode":     test_mode_pulses();
+      "chosen_group":  test_chosen_group();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d East beats, %0d survivor beats, %0d stripe signatures matched", board.east_beats,

@@ -48,6 +48,21 @@ module kava_rbe_tb_scoreboard
   logic        rc_offer;
 
   // ---------------------------------------------------------------------------
+  // Watch of a double-loss set: no single-loss group may start between the
+  // update handshake and the stripe's first request
+  // ---------------------------------------------------------------------------
+
+  // A single-loss group whose first request comes at most 6 cycles after
+  // the update may still go.
+  localparam int WATCH_GRACE = 6;
+
+  int          watch_stripe;
+  bit          watch_armed;
+  longint      watch_cycle;
+  longint      watch_wait;
+  longint      watch_single_end;
+
+  // ---------------------------------------------------------------------------
   // Bitmap and stripe state
   // ---------------------------------------------------------------------------
 
@@ -66,6 +81,8 @@ module kava_rbe_tb_scoreboard
   int          rebuilds [STRIPES];
   int          owner [16];
   int          descriptor_uses [16];
+  bit          partway [16];
+  int          restarts [16];
   int          start_order [$];
 
   int double_count;
@@ -163,7 +180,17 @@ module kava_rbe_tb_scoreboard
     rc_data_q           = 64'd0;
     rc_user_q           = 28'd0;
     rc_last_q           = 1'b0;
-    for (int d = 0; d < 16; d++) descriptor_uses[d] = 0;
+    watch_stripe        = -1;
+    watch_armed         = 1'b0;
+    watch_cycle         = 0;
+    watch_wait          = -1;
+    watch_single_end    = -1;
+    for (int d = 0; d < 16; d++) begin
+      descriptor_uses[d] = 0;
+      owner[d]           = -1;
+      partway[d]         = 1'b0;
+      restarts[d]        = 0;
+    end
     for (int s = 0; s < STRIPES; s++) begin
       signature_known[s]    = 1'b0;
       signature_expected[s] = 64'd0;
@@ -176,8 +203,11 @@ module kava_rbe_tb_scoreboard
   // Model maintenance
   // ---------------------------------------------------------------------------
 
-  // Run bit cleared: work is dropped, bitmap bits stay.
+  // Run bit cleared: work is dropped, bitmap bits stay. A descriptor that
+  // held a stripe is marked, since its next stripe must start at group 0.
   task automatic flush();
+    for (int d = 0; d < 16; d++) if (owner[d] >= 0) partway[d] = 1'b1;
+    watch_armed = 1'b0;
     for (int s = 0; s < STRIPES; s++) begin
       active[s]     = 1'b0;
       again[s]      = 1'b0;
@@ -294,6 +324,7 @@ module kava_rbe_tb_scoreboard
                        current_rank, position));
       if (descriptor != descriptor_of[stripe])
         fail($sformatf("stripe %0d changed descriptor", stripe));
+      if (watch_armed && current_count == 1) watch_single_end = cycle;
       current_rank++;
       if (current_rank == layout_n) in_group = 1'b0;
       return;
@@ -309,6 +340,8 @@ module kava_rbe_tb_scoreboard
       if (owner[descriptor] >= 0)
         fail($sformatf("descriptor %0d of stripe %0d still holds stripe %0d", descriptor, stripe,
                        owner[descriptor]));
+      if (partway[descriptor]) restarts[descriptor]++;
+      partway[descriptor]   = 1'b0;
       owner[descriptor]     = stripe;
       descriptor_of[stripe] = descriptor;
       active[stripe]        = 1'b1;
@@ -328,6 +361,18 @@ module kava_rbe_tb_scoreboard
     end
     if (count == 1 && doubles_left > 0)
       fail($sformatf("single-loss stripe %0d issues while a double-loss stripe has groups left", stripe));
+    if (watch_armed && stripe == watch_stripe) begin
+      watch_armed  = 1'b0;
+      watch_wait   = cycle - watch_cycle;
+      watch_stripe = -1;
+    end else if (watch_armed && count == 1 && cycle - watch_cycle <= WATCH_GRACE) begin
+      $display("single-loss stripe %0d starts group %0d %0d cycles after the set of double-loss stripe %0d",
+               stripe, group, cycle - watch_cycle, watch_stripe);
+      watch_single_end = cycle;
+    end else if (watch_armed && count == 1) begin
+      fail($sformatf("single-loss stripe %0d starts group %0d %0d cycles after the set of double-loss stripe %0d",
+                     stripe, group, cycle - watch_cycle, watch_stripe));
+    end
     if (position != survivor_at(layout_n, count, lost0, lost1, 0))
       fail($sformatf("stripe %0d group %0d starts at position %0d", stripe, group, position));
     next_group[stripe] = group + 1;
@@ -464,6 +509,11 @@ module kava_rbe_tb_scoreboard
       end
       if (bu_valid && bu_ready) begin
         if (trace) $display("%0.3f bitmap update %h", $realtime, bu_data[15:0]);
+        if (watch_stripe >= 0 && bu_data[15:14] == 2'b10 && int'(bu_data[13:0]) == watch_stripe) begin
+          watch_armed      = 1'b1;
+          watch_cycle      = cycle;
+          watch_single_end = -1;
+        end
         apply_update(bu_data);
       end
       if ((sv0_tvalid && sv0_tready) || (sv1_tvalid && sv1_tready)) begin
