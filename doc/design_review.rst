@@ -133,3 +133,143 @@ that covers it. Run names are those of the testbench (``+test=NAME``).
      - The held address, data and write enable are not reset and stay
        unchanged until the core side has completed the access.
      - ``cfg_reset``.
+
+2. Closure findings
+===================
+
+A second review read what was built for the frozen outline (constraints,
+flow, run records, testbench and documents). Its findings are listed below
+with the fix and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The locked limits hold the frozen die as a goal of at most
+       17,781 um2, and the project's copy of them lacked it.
+     - low
+     - The locked file is copied unchanged.
+     - Sign-off lock and goals checks.
+   * - Sign-off reports 54.7 mW for the workload and the ratio check 13.9 mW
+       of standard cells in the sustained window. Read as 12.4 mW of macros
+       and 42 mW of cells, the two cannot both be right.
+     - medium
+     - None needed. On the same netlist, corner, parasitics and window the
+       two readings agree within 0.8% in every group. Sign-off's macro group
+       holds 42.4 mW (30.0 mW of SRAM view power and the 12.4 mW fixed
+       figure), and standard cells take 12.3 mW over the whole run.
+     - Power readings record in runs/.
+   * - The verification plan said that the workload stops from an all-X
+       start, so the power run started its registers at zero.
+     - medium
+     - The stop was the testbench's fabric model taking a request shown in
+       the two cycles before the synchronized reset acts, when the interface
+       leaves the outputs undefined. The model waits for the reset, the
+       power run starts from X, and the specification lists every register
+       that the reset leaves uncleared.
+     - ``workload`` from X in RTL and on the final netlist, and the own
+       power check.
+   * - A double-loss stripe set while single-loss groups issue waits for
+       the scan to reach it (up to 78 cycles seen), and single-loss groups
+       keep starting, against requirement 1a.
+     - high
+     - A double-loss stripe whose bit is set and which no descriptor holds
+       is waiting. While one waits, no single-loss stripe is admitted and no
+       single-loss group starts, and a set moves the scan to its word.
+     - ``double_first`` prints the wait and fails on a single-loss group
+       start while a stripe waits.
+   * - Four mutants over all modules and two in control survived.
+     - medium
+     - Better tests for each survivor, or the reason that none can see it
+       at the ports.
+     - Sign-off mutant check of the clean run.
+   * - No run record named a worst path, so the predicted limiters were not
+       confirmed.
+     - low
+     - ``make paths`` reports the worst paths, port slacks and route usage.
+       The issue queue's completion-clear select, not the accumulator loop
+       or the bank mux, sets the clock.
+     - Worst paths record in runs/.
+   * - The README's size row mixed taps into a cell count, its port-budget
+       row gave no slack, the picture showed no macros, units or pin sides,
+       and a run record named a tool outside the tool notes.
+     - low
+     - The size row gives the synthesized and routed standard-cell counts,
+       the port row each interface's worst slack, the picture is drawn by
+       unit with the SRAMs named and the pin groups marked.
+     - README and ``make picture``.
+   * - The block had not been built to GDS and signed off from a fresh
+       clone in one run.
+     - medium
+     - One ``make signoff`` from a fresh clone with an empty build folder.
+     - The release run recorded in runs/.
+
+3. Review of the waiting rule
+=============================
+
+The waiting rule of the row above changed the queue rules, so it was
+reviewed against the requirements and the specification alone, by working
+concrete cases through it. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A double-loss bit that fails the layout check stops admission. Once
+       firmware clears ``ERROR.MISMATCH`` the stripe waits, is found again
+       and stops admission again, so single-loss stripes are never admitted.
+     - medium
+     - Firmware must clear or correct the recorded bit before it clears the
+       error (interface 5.1). The hold lifts while admission is stopped, so
+       queued descriptors go on.
+     - ``errors`` clears the recorded bit before the error.
+   * - A single-loss mismatch stops admission, and a double-loss stripe set
+       then waits while queued single-loss descriptors go on.
+     - low
+     - None. A mismatch stops admission of both classes until firmware
+       acts, and descriptors already queued go on, as the specification
+       states.
+     - ``errors``.
+   * - The cycle in which a stripe starts to wait cannot be seen at the
+       ports, so a single-loss group start just after the update cannot be
+       judged.
+     - medium
+     - The interface defines a group start as its first request and bounds
+       it: a single-loss group may start within 6 cycles of the update, and
+       the stripe's first request follows within 11 cycles or 2 cycles after
+       that group.
+     - ``double_first``.
+   * - A descriptor whose first request is presented but not yet accepted
+       could be dropped, and its beats would return for a reused descriptor.
+     - medium
+     - No fault in the design. A descriptor counts as started when it is
+       chosen for a group, before its request is presented, and the
+       interface now says so.
+     - Drop test of ``drop_rounds`` holds requests while the queue fills.
+   * - The text did not say whether a drop comes before the layout check of
+       the stripe that causes it.
+     - low
+     - Only a double-loss stripe that passes the layout check drops a
+       descriptor (interface 5.1).
+     - Not covered by a directed test.
+   * - Repeated sets in rows ahead of a waiting stripe move the scan back
+       each time, so a stripe that waits after its completion left the bit
+       set may not be found while the sets go on.
+     - low
+     - None. It needs a set at least once a pass over the bitmap. Listed
+       as a known weakness.
+     - Not covered.
+   * - Bitmap updates take the port before scan reads, so an update every
+       two cycles keeps a waiting stripe from being found.
+     - low
+     - None. Updates take the port first by the specification (section
+       5.5). Listed as a known weakness.
+     - Not covered.

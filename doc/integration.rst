@@ -7,67 +7,519 @@
 KAVA-RBE Integration Notes
 =====================================
 
-1. Hand-off views
-=================
-
-The block is delivered as a hard macro. ``make views`` builds the views below
-from the signed-off database under ``build/kava_rbe/views/``.
-
-=================== =========================================================
-View                Contents
-=================== =========================================================
-GDS                 layout with the standard cells; the SRAMs are the
-                    platform's abstract macros and are merged at the top
-LEF                 abstract with pins, obstructions and supply pins on M9
-Liberty             one file each for SS, TT and FF, each written with only
-                    its own corner loaded
-Verilog             final netlist with the scan chains stitched
-SPEF                extracted parasitics for each corner
-SDC                 the ``func``, ``shift`` and ``capture`` constraints
-=================== =========================================================
-
-The SRAM macros have a typical timing view only. Sign-off derates them by 10%,
-and every timing and power figure that rests on them is an estimate.
-
-2. Placement
-============
-
-The controller places two instances, one for each drive-side fabric half.
-An instance may be mirrored about either axis, and it must not be turned by
-90 degrees, because the SRAMs inside it are never turned. Signal pins are on
-M4 and M5 along the edges given in the interface specification, so the
-survivor streams enter from the south, the reconstructed stream leaves on
-the east, and the request and bitmap-update ports face north. Signals inside
-the block use M1 to M7, so the top may route over it on M8 and M9 only where
-its own supply straps allow.
-
-3. Power
+1. Block
 ========
 
-VDD and VSS are pins on the M9 straps of the block. The top grid connects to
-them on M9. The static drop of the block is judged against the whole 3% of
-the supply with the block's pins as ideal sources, so the top must hold its
-own drop to the share left after the block's measured figure (see the run
-table).
+KAVA-RBE is delivered as one flat hard macro on ASAP7. The outline is 161.406
+x 110.160 um, and the core sits 1.08 um inside it on the west and east and
+2.16 um on the south and north. The macro holds about 50,000 standard cells
+and seven SRAMs (two ``fakeram_256x64``, four ``fakeregfile_128x64`` and one
+``fakeram7_256x32``). ``core_clk`` runs at 1.0 GHz and ``cfg_clk`` at 250 MHz,
+asynchronous to it. The modes are ``func``, ``shift`` and ``capture``, and the
+flops form 16 scan chains. The controller places two instances, one for each
+drive-side fabric half. Ports, formats, registers and resets are specified in
+the KAVA-RBE Interface Specification.
 
-4. Clocks and resets
-====================
+Figures that come from a layout run stand in table columns or cells that name
+the run, and are replaced after each new signed-off run. The current ones are
+those of run ``frozen_signoff``. All other figures follow from the
+constraints, the flow settings or the specification and do not move with a
+run.
 
-``core_clk`` and ``cfg_clk`` enter on the west edge. Their insertion delays
-inside the block are in the Liberty views, so the top tree can balance the
-block's registers against its own. In the test modes both clocks come from
-the tester in phase, and the block's ``cfg_clk`` tree is built to arrive with
-``core_clk`` there.
+2. Pins
+=======
 
-Both resets are asynchronous inputs, synchronized inside the block. Each must
-be low for at least 16 ns with both clocks running. ``test_mode`` and
-``scan_en`` must be tied low in operation.
+The block has 463 signal pins and the two supply pins of section 6. Each
+signal pin is a 0.024 x 0.084 um shape on the outline, on M4 on the west and
+east edges and on M5 on the south and north edges. The pins of a group stand
+at a pitch of 0.096 um, on alternate tracks. The groups are listed below by
+edge at orientation R0. A span gives the first and last pin centre, measured
+from the south on the west and east edges and from the west on the south and
+north edges. The position of each pin is in the LEF view.
 
-5. Firmware start
-=================
+====== ======================== ====================== ==== ===== ====================
+..     ..                       ..                     ..   ..    Run frozen_signoff
+------ ------------------------ ---------------------- ---- ----- --------------------
+Edge   Interface                Ports                  Pins Layer Span (um)
+====== ======================== ====================== ==== ===== ====================
+west   clocks, resets and test  ``core_clk``,          38   M4    62.508 to 66.060
+                                ``cfg_clk``,
+                                ``core_rst_n``,
+                                ``cfg_rst_n``,
+                                ``scan_en``,
+                                ``test_mode``,
+                                ``scan_in[15:0]``,
+                                ``scan_out[15:0]``
+west   register port            ``rp_*``               80   M4    68.364 to 75.948
+south  survivor stream 0        ``sv0_*``              99   M5    33.420 to 41.292
+south  survivor stream 1        ``sv1_*``              99   M5    91.884 to 99.756
+east   reconstructed stream     ``rc_*``               95   M4    35.724 to 44.748
+north  bitmap updates           ``bu_*``               34   M5    59.244 to 62.412
+north  read requests            ``rq_*``               50   M5    83.148 to 87.852
+====== ======================== ====================== ==== ===== ====================
 
-After a core reset, firmware waits until ``STATUS.CLEARING`` is clear, loads
-the 171 used coefficient words, writes ``LAYOUT``, ``FAILED0`` and
-``FAILED1``, and sets ``CTRL.RUN``. To change the layout or the failed drives
-it clears ``CTRL.RUN``, waits until ``STATUS.BUSY`` is clear and the fabric
-holds no read of the block, writes the registers and sets ``CTRL.RUN`` again.
+``bu_data[31:16]`` and ``rp_addr[1:0]`` are not read inside the block, as the
+interface specification ignores them.
+
+3. Port timing
+==============
+
+Each port is registered at the block edge. The constraints divide each period
+between the top level and the block by an input or output delay on the port,
+which is the share of the top level, and the block keeps the rest. Sign-off
+takes its 30 ps of setup uncertainty from the share of the block. The shares in
+``func`` are given in the table below in ps and as a part of the period
+(1,000 ps for ``core_clk``, 4,000 ps for ``cfg_clk``).
+
+==================== ============================== ==== ======== =========== ===========
+Interface            Ports                          Dir  Clock    Top level   Block
+==================== ============================== ==== ======== =========== ===========
+survivor streams     ``sv0_*``, ``sv1_*`` but the   in   core_clk 400 (40%)   600 (60%)
+                     ``tready`` outputs
+survivor streams     ``sv0_tready``,                out  core_clk 400 (40%)   600 (60%)
+                     ``sv1_tready``
+reconstructed stream ``rc_tready``                  in   core_clk 450 (45%)   550 (55%)
+reconstructed stream ``rc_*`` but ``rc_tready``     out  core_clk 450 (45%)   550 (55%)
+read requests        ``rq_ready``                   in   core_clk 550 (55%)   450 (45%)
+read requests        ``rq_valid``, ``rq_data``      out  core_clk 550 (55%)   450 (45%)
+bitmap updates       ``bu_valid``, ``bu_data``      in   core_clk 500 (50%)   500 (50%)
+bitmap updates       ``bu_ready``                   out  core_clk 500 (50%)   500 (50%)
+register port        ``rp_req``, ``rp_we``,         in   cfg_clk  1,800 (45%) 2,200 (55%)
+                     ``rp_addr``, ``rp_wdata``
+register port        ``rp_ack``, ``rp_rdata``,      out  cfg_clk  1,800 (45%) 2,200 (55%)
+                     ``rp_irq``
+test                 ``scan_en``, ``test_mode``,    in   core_clk 400 (40%)   600 (60%)
+                     ``scan_in``
+test                 ``scan_out``                   out  core_clk 400 (40%)   600 (60%)
+resets               ``core_rst_n``, ``cfg_rst_n``  in   core_clk 400 (40%)   600 (60%)
+==================== ============================== ==== ======== =========== ===========
+
+In ``func`` the scan enable and the test mode are held low and the scan
+outputs are gated low, so the test rows bind no path in operation. The resets
+are asynchronous. Each reset pin is bounded to the first stage of its
+synchronizer by a ``set_max_delay`` of 1,000 ps that counts the 400 ps
+outside, and its hold is not timed, so the top level needs to meet only the
+reset length of section 7.
+
+In ``shift`` and ``capture`` both clocks run at 10,000 ps and each port is
+held to 40% of that period, as the table below gives. No reset exception
+applies there, and each reset is timed as an ordinary input on its own clock.
+
+=============================================== ========= ============== ==============
+Ports                                           Clock     Top level      Block
+=============================================== ========= ============== ==============
+``rp_req``, ``rp_we``, ``rp_addr``,             cfg_clk   4,000 (40%)    6,000 (60%)
+``rp_wdata``, ``cfg_rst_n``, ``rp_ack``,
+``rp_rdata``, ``rp_irq``
+all other inputs and outputs                    core_clk  4,000 (40%)    6,000 (60%)
+=============================================== ========= ============== ==============
+
+Each delay counts from the mean arrival of its clock at the registers of the
+block, not from the clock pin. The constraints take that reference from the
+port-budget helper of the sign-off tool, which they source. Its
+``at_mean_arrival`` returns ``-clock`` with a ``-reference_pin`` at the
+register whose clock arrival is nearest the mean at each corner, and
+``-clock`` alone before the clock tree exists. The references that it resolved
+to in sign-off, which reads one corner in each session, are listed below. They
+are the same in all three modes, and the mean arrivals that they stand for are
+in section 5.
+
+========== ====== ===========================================================
+..         ..     Run frozen_signoff
+---------- ------ -----------------------------------------------------------
+Clock      Corner Reference pin
+========== ====== ===========================================================
+core_clk   SS     ``u_accumulator.busy_q$_DFF_P_/CLK``
+core_clk   TT     ``u_staging.g_stream[0].slot_count[17][0]$_DFFE_PP_/CLK``
+core_clk   FF     ``u_staging.g_stream[1].slot_group[24][3]$_DFFE_PP_/CLK``
+cfg_clk    SS     ``u_regport.rp_rdata[1]$_DFFE_PP_/CLK``
+cfg_clk    TT     ``u_regport.held_wdata[17]$_DFFE_PP_/CLK``
+cfg_clk    FF     ``u_regport.rp_rdata[1]$_DFFE_PP_/CLK``
+========== ====== ===========================================================
+
+When the top level clocks its own registers at the instance's mean arrival,
+so that the clock reaches the instance's pin that much earlier, the top-level
+share is the whole budget of the top-level path. For an input it runs from the
+launching register's clock to the pin, and for an output from the pin to the
+capturing register's setup. The ``-min`` delays are 0 in all modes. The block
+meets hold at its inputs for any top-level path whose data reaches the pin at
+or after the mean arrival, and its outputs change no earlier than that
+arrival, so the top-level path has to cover only the hold of its own
+capturing register.
+
+The shares hold for the environment of the constraints, in which each input is
+driven by a ``BUFx4_ASAP7_75t_R`` and each output drives 5 fF. The top level
+drives each input at least that strongly and loads each output no more,
+normally with a buffer next to the pin.
+
+4. Placement
+============
+
+4.1 Orientation
+---------------
+
+An instance may be mirrored about either axis. It is never turned by 90
+degrees, because the SRAMs inside it are never turned. The table below gives
+the edge of each pin group in each allowed orientation, with the orientation's
+DEF name in parentheses.
+
+==================================== ======= ======= ======= =======
+Pin group                            R0 (N)  MX (FS) MY (FN) R180 (S)
+==================================== ======= ======= ======= =======
+``sv0_*``, ``sv1_*``                 south   north   south   north
+``rc_*``                             east    east    west    west
+``bu_*``, ``rq_*``                   north   south   north   south
+``rp_*``, clocks, resets and test    west    west    east    east
+==================================== ======= ======= ======= =======
+
+MX takes a pin at height y to 110.160 - y and keeps its distance from the
+west. MY takes a pin at x to 161.406 - x, so ``sv1_*`` then lies west of
+``sv0_*``. In the block's own frame the M4 and M5 tracks start 0.012 um from
+the outline at a pitch of 0.048 um. After MX the west and east pins lie 0.036
+um past a multiple of the pitch from the new lower edge, and after MY the
+south and north pins lie 0.018 um past it from the new west edge, so the top
+level chooses the origin of each mirrored instance to put these pins on its
+own tracks.
+
+4.2 The pair
+------------
+
+The survivor streams enter on the south edge at R0, and mirroring about the x
+axis is the only allowed change that moves them, to the north edge. For the
+survivor edge of each instance to face its own fabric half, the two halves lie
+on opposite sides of the pair, one to the south and one to the north. The
+instance next to the southern half is placed at R0, and the one next to the
+northern half is placed at MX.
+
+MX keeps the west and east edges. Both instances therefore take the register
+port, clocks, resets and scan on the west and send their East stream east,
+and their M9 straps keep the same x positions and order (section 6). The
+``bu_*`` and ``rq_*`` groups of the two instances face each other between
+them at the same x positions, so the two outlines must never touch. The
+request bus of each instance leaves on the side away from its fabric half and
+runs around the west or east edge of the block to reach it. That route must
+fit the 550 ps share of section 3.
+
+4.3 Halo and routing
+--------------------
+
+The top level keeps a halo of 2.16 um clear of its own cells on all four
+edges of each instance. The block already holds its rows 1.08 um inside the
+outline on the west and east and 2.16 um on the south and north, so the halo
+serves only the outer side of each pin. A pin's wire leaves straight out on
+the pin's own layer and takes its first via or turn beyond the outline. In run
+``frozen_signoff`` the block's router reached the 99-pin survivor groups at
+0.096 um pitch across its 2.16 um margin with no violation, so the same
+clearance outside, 45 tracks of M4 or M5, serves the densest groups on all
+four edges. It also keeps the rail ends, taps and M1 to M3 shapes of the top
+level clear of the pin faces.
+
+Where the two instances face each other, the halos leave 4.32 um between the
+outlines (90 tracks of M4). The 84 ``bu_*`` and ``rq_*`` wires of each
+instance turn in that gap, 168 in all, so the top level sizes the gap from its
+own global route and widens it where needed.
+
+The abstract blocks every layer from M1 to M9 over the whole outline, pins
+aside. The top level routes no signal across an instance and takes each wire
+around it.
+
+5. Clocks
+=========
+
+5.1 Insertion delay
+-------------------
+
+The clock trees of the block start at the ``core_clk`` and ``cfg_clk`` pins
+on the west edge. The insertion delays in the table below are for balancing
+the top-level tree. The mean register arrival is the figure that sign-off
+used as the reference of the port budgets (section 3). It leaves out the
+SRAM clock pins. The project's own clock-tree check reads all sinks on the
+extracted layout, the SRAM clock pins included, and gives the spread around
+that mean.
+
+=================================== ========== ======= ======= =======
+..                                  ..         Run frozen_signoff (ps)
+----------------------------------- ---------- -----------------------
+Figure                              Clock      SS      TT      FF
+=================================== ========== ======= ======= =======
+mean register arrival, sign-off     core_clk   260.1   192.4   154.5
+earliest sink, own check            core_clk   238.4   174.9   138.4
+latest sink, own check              core_clk   282.8   208.9   168.2
+skew, own check                     core_clk   44.4    34.0    29.8
+mean register arrival, sign-off     cfg_clk    258.1   185.6   143.5
+earliest sink, own check            cfg_clk    250.7   180.8   139.9
+latest sink, own check              cfg_clk    264.2   189.8   146.9
+skew, own check                     cfg_clk    13.5    9.0     7.0
+=================================== ========== ======= ======= =======
+
+The top level reaches each clock pin earlier than its own registers by the
+mean register arrival of that clock and corner. The spread of the block's
+sinks around the mean is part of the block's own timing. In ``func`` the two
+clocks are asynchronous, and the top level sets no relation between them.
+
+5.2 Test-mode clocking
+----------------------
+
+The modes are selected by ``test_mode`` and ``scan_en``, as the table below
+gives.
+
+========= =========== ========= ========================= =========================
+Mode      test_mode   scan_en   core_clk                  cfg_clk
+========= =========== ========= ========================= =========================
+func      0           0         1.0 ns from the top level 4.0 ns, asynchronous
+shift     1           1         10 ns from the tester     10 ns, same source, in
+                                                          phase with core_clk
+capture   1           0         10 ns from the tester     10 ns, same source, in
+                                                          phase with core_clk
+========= =========== ========= ========================= =========================
+
+In ``shift`` and ``capture`` both clocks come from the tester at 100 MHz, and
+the paths between the two domains are timed as ordinary paths. A scan chain
+that passes from one domain to the other goes through a lockup latch
+(``DLLx1_ASAP7_75t_L``), which is open while the launching clock is low and
+holds the bit for half a cycle. The block's ``cfg_clk`` tree is built to
+arrive with ``core_clk`` (section 5.1). Any skew that the top-level test
+clock paths put between the two clock pins of an instance uses up the hold
+slack of the paths between the domains. The top level keeps it below the
+slack that the table below gives for its direction and corner.
+
+======================================== ======= ======= =======
+..                                       Run frozen_signoff (ps)
+---------------------------------------- -----------------------
+Hold slack between domains               SS      TT      FF
+======================================== ======= ======= =======
+cfg_clk to core_clk (core_clk pin late)  89.4    50.5    29.3
+core_clk to cfg_clk (cfg_clk pin late)   61.0    41.7    31.8
+======================================== ======= ======= =======
+
+6. Power
+========
+
+6.1 Supply pins
+---------------
+
+VDD and VSS are pins on the block's M9 straps. The straps run the full height
+of the outline and each one has a pin face on both the south and the north
+edge. Their geometry is listed below.
+
+=============================== ============================= =====================
+Figure                          Value                         Source
+=============================== ============================= =====================
+layer                           M9 only                       flow settings
+strap width                     1.6 um                        flow settings
+gap between VSS and VDD         1.6 um                        flow settings
+pitch of one net                21.6 um                       flow settings
+straps                          8 VDD and 8 VSS               run frozen_signoff
+centres at R0 and MX            VSS 3.080 + 21.6 k um,        run frozen_signoff
+                                VDD 6.280 + 21.6 k um,
+                                k = 0 to 7
+centres at MY and R180          VDD 3.926 + 21.6 k um,        run frozen_signoff
+                                VSS 7.126 + 21.6 k um,
+                                k = 0 to 7
+=============================== ============================= =====================
+
+The abstract blocks M9 over the outline apart from these pins, so a top-level
+M9 strap either stops at the outline or continues a strap of the block. The
+top-level M9 grid therefore takes the 21.6 um pitch, and each instance is
+placed with its straps on that grid. MY reverses the order of the two nets, so
+the grid over an MY instance needs the opposite order, which the MX pair of
+section 4.2 avoids.
+
+6.2 Static drop
+---------------
+
+The static drop from the supply source to the cells must stay within 3% of the
+rail. Sign-off analysed the TT rail of 0.70 V, where 3% is 21.0 mV, and
+measured the block alone with its M9 pins as ideal sources, at the power of
+the sustained-rebuild workload. The share that is left for the top-level
+grid, up to the block's M9 pins, is given below.
+
+=================================== ============================= =============================
+..                                  Run frozen_signoff
+----------------------------------- -----------------------------------------------------------
+Figure                              VDD                           VSS
+=================================== ============================= =============================
+drop inside the block               2.03% (14.2 mV)               2.01% (14.1 mV)
+left for the top level              0.97% (6.8 mV)                0.99% (6.9 mV)
+worst point in the block            ``u_staging.g_stream[0]``     ``u_staging.g_stream[0]``
+                                    ``.u_bank1`` at (55.048,      ``.u_bank1`` at (55.048,
+                                    19.104) um                    18.720) um
+block power at TT, workload         54.7 mW, 78 mA at 0.70 V,     as VDD
+                                    42.4 mW of it in the SRAMs
+=================================== ============================= =============================
+
+The power and the drop rest on the typical SRAM view, so both are estimates.
+
+7. Resets, test and start-up
+============================
+
+7.1 Resets
+----------
+
+Each reset pin is asynchronous and is synchronized inside the block in its own
+clock domain. Each must be held low for at least 16 ns with both clocks
+running. The resets may be asserted together or in any order, and at
+power-up the top level holds both low until that length has passed with both
+clocks running. The table below gives what each reset does alone.
+
+=============== ==============================================================
+Reset           Effect
+=============== ==============================================================
+``core_rst_n``  Clears all registers and all work and keeps the SRAM
+                contents. The block then clears both bitmaps in 256 cycles
+                with ``STATUS.CLEARING`` set and ``bu_ready`` low. Survivor
+                beats are taken from the first cycle after the reset and
+                dropped as stale until ``CTRL.RUN`` is set. A register access
+                waits until the core has left reset, and one that was in
+                flight is acknowledged without effect (a read returns zero).
+``cfg_rst_n``   Abandons the register access in flight. The host sees no
+                acknowledge, and the access may or may not have taken effect.
+                The port takes a new access only after it has seen ``rp_req``
+                low.
+both            The block starts as after a core reset.
+=============== ==============================================================
+
+From the third rising edge of its clock after a reset pin falls until the
+reset ends, ``sv0_tready``, ``sv1_tready``, ``bu_ready``, ``rq_valid`` and
+``rc_tvalid`` are low during a core reset, and ``rp_ack`` and ``rp_irq`` are
+low during a configuration reset. Before that edge, as at power-up, these
+outputs are undefined and the fabric and the register host must ignore them.
+The ports return to operation within four cycles of their clock after the
+reset pin rises.
+
+7.2 Test and scan
+-----------------
+
+``test_mode`` and ``scan_en`` are held low in operation. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. Each scan output leaves through an ``AND2x2_ASAP7_75t_R``
+with ``test_mode`` and a ``BUFx2_ASAP7_75t_R`` port buffer, so it stays low in
+operation. Each link of a chain is taken from the ``QN`` output of the flop
+before it, so the data inverts at every flop. The order and the inversions
+are those of the netlist view. In the test modes the tester sets the internal
+resets through the chains, and the reset pins are timed as ordinary inputs
+(section 3). The chains are described below.
+
+=================================== ==========================================
+Figure                              Run frozen_signoff
+=================================== ==========================================
+chains                              16, balanced within 10%
+flops per chain                     522 to 523
+flops                               8,361 (8,272 on core_clk, 89 on cfg_clk)
+lockup latches                      1, in chain 0, from the cfg_clk flops to
+                                    the core_clk flops
+synchronizer first stages           7, none of which ends a chain
+=================================== ==========================================
+
+7.3 Firmware start
+------------------
+
+After both resets, firmware starts the block in the following order:
+
+1. Wait until ``STATUS.CLEARING`` is clear.
+2. Write the 171 used coefficient words, pattern p at 0x400 + 4p for p from 0
+   to 170.
+3. Write ``LAYOUT``, ``FAILED0`` and ``FAILED1``, and ``IRQ_ENABLE`` if the
+   reset value 0xF does not suit.
+4. Read ``ERROR`` and check that ``REFUSED`` is clear.
+5. Set ``CTRL.RUN``.
+
+Stripes are marked in the bitmaps on the ``bu_*`` port or through
+``BITMAP_CMD``. To change the layout or the failed drives, firmware clears
+``CTRL.RUN``, waits until ``STATUS.BUSY`` is clear and the fabric holds no
+read of the block, writes the registers and sets ``CTRL.RUN`` again.
+
+8. Views and checks
+===================
+
+8.1 Views
+---------
+
+``make views`` builds the hand-off views from the final layout into
+``build/kava_rbe/views``. They are listed below with what each rests on.
+
+=========== ============================ =====================================
+View        File                         Rests on
+=========== ============================ =====================================
+GDS         ``kava_rbe.gds``             final layout with the kit's cell
+                                         layouts. The SRAMs are the
+                                         platform's black boxes, to be merged
+                                         at the top level.
+LEF         ``kava_rbe.lef``             abstract of the final layout with
+                                         the signal pins and the M9 supply
+                                         pins. M1 to M8 and the
+                                         threshold-voltage layers are blocked
+                                         over the outline, and M9 between the
+                                         supply stripes, which stay open for
+                                         the top level.
+Liberty     ``kava_rbe_SS.lib``,         timing model of one corner each,
+            ``kava_rbe_TT.lib``,         written with only that corner loaded
+            ``kava_rbe_FF.lib``          from the ``func`` constraints without
+                                         their driving cell. ``scan_en``,
+                                         ``test_mode`` and the resets have
+                                         setup and hold, and ``scan_out`` has
+                                         clock-to-output. Setup and hold
+                                         carry the block's derates, while
+                                         clock-to-output and insertion delay
+                                         do not, so the top level derates the
+                                         block as one of its cells. The SRAM
+                                         arcs rest on the typical view.
+Verilog     ``kava_rbe.v``               final netlist with the scan chains,
+                                         fill and tap cells left out
+SPEF        ``kava_rbe_SS.spef``,        extraction of the final layout.
+            ``kava_rbe_TT.spef``,        ASAP7 has one set of extraction
+            ``kava_rbe_FF.spef``         rules, so the three hold the same
+                                         wires.
+SDC         ``kava_rbe_func.sdc``,       the constraints of the three modes,
+            ``kava_rbe_shift.sdc``,      written from the routed block with
+            ``kava_rbe_capture.sdc``     every port budget resolved. Inputs
+                                         and outputs count from the clock
+                                         arrival at one named register of
+                                         each clock, which lies within 0.1 ps
+                                         of the mean at every corner. The
+                                         reasons for the exceptions stand in
+                                         the project's constraints.
+Scan chains ``kava_rbe_scan_chains.txt`` chain table traced in the final
+                                         layout: scan input and output,
+                                         length, flops of each clock, lockup
+                                         latches, then every cell in shift
+                                         order
+=========== ============================ =====================================
+
+The SRAM macros have a typical timing view only. Sign-off derates them by 10%,
+and any timing or power figure that rests on them is an estimate.
+
+8.2 What was checked
+--------------------
+
+The checks that were run on the layout are listed below.
+
+=================================== ==========================================
+Check                               Run frozen_signoff
+=================================== ==========================================
+sign-off of the flat block, three   PASS with 29 checks passed. Antenna,
+modes at SS, TT and FF              levels, rebuilt, frozen and faults were
+                                    not applicable.
+sign-off DRC                        PASS, deck run on 41 of 204 windows of
+                                    the die
+own scan shift check                PASS, 16 chains of 522 to 523 flops,
+                                    9,607 bits compared at 100 MHz
+own reset check                     PASS, 4,473 checks of 9 control outputs,
+                                    resets of 16 ns
+own clock-tree check                PASS at SS, TT and FF (section 5.1)
+=================================== ==========================================
+
+The views are built by ``make views`` and checked by the project's own view
+check, which compares the LEF with the DEF and the GDS, the netlist ports with
+the LEF and the Liberty, the Liberty with flat timing, and reads back the SDC.
+The hand-off is accepted only when the controller's top-level team accepts
+it.
+
+The following was not checked:
+
+- the block inside the controller, that is top-level timing with the views,
+  the top-level drop with the block's current and the test clock skew between
+  the two clock pins
+- DRC and LVS of the merged GDS with the SRAM layouts
+- SRAM timing and power at SS and FF beyond the 10% derate
+- current density in the block's grid, which sign-off does not judge
+- DRC of the die outside the windows that sign-off sampled
