@@ -63,18 +63,14 @@
       "+test=n15",
       "+test=mixed +seed=1",
       "+test=backpressure +seed=2",
-      "+test=backpressure +seed=3",
       "+test=errors +seed=4",
       "+test=core_reset +seed=5",
-      "+test=core_reset +seed=10",
       "+test=cfg_reset +seed=6",
       "+test=both_resets +seed=7",
-      "+test=both_resets +seed=9",
       "+test=drive_failure +seed=8",
       "+test=double_first +seed=11",
       "+test=drop_rounds +seed=12",
-      "+test=test_mode +seed=13",
-      "+test=chosen_group +seed=14"
+      "+test=coef_access +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

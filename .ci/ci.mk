@@ -13,7 +13,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early bench-rtl
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -23,15 +23,38 @@ CI_STEP = @start=$$(date +%s); $(MAKE) --no-print-directory $(1) || exit 1; \
 
 ci:
 	$(call CI_STEP,ci-function)
+	$(call CI_STEP,bench-rtl)
 	$(call CI_STEP,ci-flow)
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
+
+# ------------------------------------------------------------------ RTL-only testbench runs
+# The sign-off bench holds twelve runs, which also run on the netlists. These
+# runs add seeds of the random runs, and the test-mode run, which applies
+# only to RTL because scan_en shifts the chains of a netlist. Each runs in
+# the simulator, four-state from X, and must end with BENCH PASS.
+BENCH_RTL_RUNS = backpressure:3 core_reset:10 both_resets:9 test_mode:13
+BENCH_RTL_DIR  = $(CI_DIR)/bench_rtl
+
+bench-rtl: $(OWN_CELLS)
+	@$(OWN_TOOLS_CHECK)
+	@mkdir -p $(BENCH_RTL_DIR)
+	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(RTL_FILES) $(addprefix $(CURDIR)/,$(OWN_BENCH)) \
+		> $(BENCH_RTL_DIR)/files.f
+	@failed=0; for run in $(BENCH_RTL_RUNS); do \
+		test=$${run%%:*}; seed=$${run##*:}; log=$(BENCH_RTL_DIR)/$$test.$$seed.log; \
+		$(OWN_SIM) $(OWN_SIM_FILES) $(BENCH_RTL_DIR)/files.f $(OWN_SIM_TOP) kava_rbe_tb \
+			+test=$$test +seed=$$seed > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+			echo "BENCH PASS test=$$test,seed=$$seed"; \
+		else echo "BENCH FAIL test=$$test,seed=$$seed, see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # ------------------------------------------------------------------ flow through global placement
 ci-flow: $(foreach mode,$(CI_MODES),$(CI_DIR)/flow/$(mode).log)

@@ -125,9 +125,13 @@ request
 4. Runs
 =======
 
-The runs are listed below with what each covers. All of them together take
-about 17 seconds in Verilator (15.7 to 17.7 seconds in the sign-off bench runs
-made with the present RTL), against a limit of 40 seconds.
+The sign-off bench holds twelve runs, the most that sign-off takes, and each
+also runs on the synthesized and final netlists. They are listed below with
+what each covers. All of them together take about 17 seconds in Verilator,
+against a limit of 40 seconds. Four more runs (marked RTL only) run in the
+simulator on RTL alone, in ``make bench-rtl``, which continuous integration
+calls. They add seeds of random runs, and the test-mode run, which cannot run
+on a netlist because ``scan_en`` shifts its chains there.
 
 ================================ ===================================================== ===========
 Run                              Coverage                                              Sections
@@ -149,7 +153,8 @@ Run                              Coverage                                       
                                  to 3 after a completion, double-loss stripe meeting
                                  a queue full of single-loss stripes
 ``+test=backpressure +seed=2``   four layouts (N 5, 2, 12, 14; G 16 and 64),           1, 3.2, 5.2
-``+test=backpressure +seed=3``   random ``rq`` and ``rc`` back pressure, random        5.4
+``+test=backpressure +seed=3``,  random ``rq`` and ``rc`` back pressure, random        5.4
+RTL only
                                  latency,
                                  interleaved and reordered bursts, gaps
 ``+test=errors +seed=4``         register map, reserved bits, unmapped addresses,      5.1, 5.3,
@@ -159,7 +164,8 @@ Run                              Coverage                                       
                                  stale epoch, early and missing ``tlast``, error
                                  counters held at their maximum
 ``+test=core_reset +seed=5``     core reset of 16 ns in three traffic phases and in    8, 8.1
-``+test=core_reset +seed=10``
+``+test=core_reset +seed=10``,
+RTL only
                                  the bitmap clear, first access and first update
                                  after it, stale beats, SRAM kept, access in flight,
                                  held run-bit write not replayed
@@ -167,21 +173,25 @@ Run                              Coverage                                       
                                  offsets into a transfer, request dropped or held,
                                  registers old or new and nothing else changed
 ``+test=both_resets +seed=7``    both resets in random order and overlap in traffic,   8.3
-``+test=both_resets +seed=9``    and at 14 offsets into a coefficient write
+``+test=both_resets +seed=9``,   and at 14 offsets into a coefficient write
+RTL only
 ``+test=drive_failure +seed=8``  second drive failure during single-loss rebuilds,     5.1, 5.5,
                                  early double-loss updates, run bit cleared and set,   5.6
                                  then descriptor reuse at N = 2 (section 4.1)
 ``+test=double_first +seed=11``  double-loss sets on an idle block and behind the      5.1, 5.2,
                                  scan after each request of a single-loss group        5.5
                                  at N = 8, wait limits and figure, double-loss
-                                 bits of held single-loss stripes (section 4.3)
+                                 bits of held single-loss stripes, then double-loss
+                                 sets while every slot is full and a single-loss
+                                 group has sent nothing (section 4.3)
 ``+test=drop_rounds +seed=12``   a drop at a full queue with the youngest single-loss  5.1, 5.2,
                                  stripe at each descriptor, run bit cleared with       5.6
                                  stripes part-way (section 4.4)
-``+test=test_mode +seed=13``     ``scan_en`` and ``test_mode`` raised between          2
-                                 rebuilds, without a reset (section 4.5)
-``+test=chosen_group +seed=14``  double-loss sets while every slot is full and a       5.1, 5.2
-                                 single-loss group has sent nothing (section 4.3)
+``+test=test_mode +seed=13``,    ``scan_en`` and ``test_mode`` raised between          2
+RTL only                         rebuilds, without a reset (section 4.5)
+``+test=coef_access +seed=15``   coefficient reads back to back while 120 single-loss  4.4, 6, 7
+                                 and 40 double-loss stripes at N = 2 change the
+                                 pattern every few hundred cycles (section 4.6)
 ================================ ===================================================== ===========
 
 4.1 Descriptor reuse
@@ -195,7 +205,8 @@ cleared at completion. The run bit is cleared while descriptor 13 is part-way
 through a stripe and then set again, so a descriptor that took part of a
 stripe is used afresh and must start at group 0. Coefficient words are
 read through the register port throughout and compared with the loaded
-values, which covers reads that meet the fetch of a new pattern. The run
+values. Pattern changes are few in this run, so reads that meet the fetch of
+a new pattern word are left to the run of section 4.6. The run
 prints the number of stripes that each descriptor held (from tag bits 9:6)
 and fails when one held fewer than two.
 
@@ -252,7 +263,7 @@ request, because two streams of one beat per cycle free one slot every 4
 cycles. The run prints each wait and the largest of the second part as
 ``double_wait_cycles``.
 
-The double-first run ends with two single-loss stripes whose double-loss bits
+The double-first run goes on with two single-loss stripes whose double-loss bits
 are set while descriptors hold them, one queued and one running at group 8,
 between two other single-loss stripes. All four must complete within 40,000
 cycles, and a stall of 3,000 cycles without a request or East beat fails the
@@ -261,7 +272,7 @@ been recorded. Firmware clears the run bit, records drive 1, clears the error
 and sets the run bit again, after which both stripes must be rebuilt as double
 losses.
 
-The chosen-group run holds survivor beats, so that the 64 slots fill with the
+The double-first run then holds survivor beats, so that the 64 slots fill with the
 first 8 groups of a single-loss stripe and its ninth group can send nothing. A
 double-loss stripe is then set, and beats resume 0, 10 or 20 cycles later, in
 three rounds. The ninth group has sent no request, so it must not start before
@@ -311,10 +322,29 @@ bit-exact, with no tag error, and ``STATUS.BUSY`` must fall at the end. The
 run checks the test clocking of the RTL and no rule of the interface. It does
 not apply to the netlist, where ``scan_en`` shifts the chains.
 
-4.6 Failing designs
+4.6 Coefficient reads against pattern changes
+---------------------------------------------
+
+The coefficient run uses the layout of section 4.1 with all 171 pattern words
+loaded. Single-loss stripes of patterns 153 and 170 follow one another, three
+set at a time, and each double-loss stripe is set 20 to 500 cycles after the
+one before it completes. It takes over from the running single-loss stripe at
+a group boundary, and that stripe resumes after it. The East stream then
+changes pattern about every 500 cycles. With the run bit set, the register
+port reads random pattern words back to back and compares each with the
+loaded value, about 3,570 reads in 128,500 cycles.
+Coefficient writes are refused while the run bit is set (KAVA-RBE Interface
+Specification, section 6), so only reads can meet the fetch of a new pattern
+word. The reads keep to the ``cfg_clk`` rhythm, so random East back pressure
+(80% ready), fabric latency (10 to 80 cycles) and gaps place the pattern
+changes at every core cycle of it. Every East beat is checked bit-exact, and
+the bitmap counts, tag errors and ``ERROR`` are checked at the end. The run
+took 2.0 seconds in the sign-off bench run that added it.
+
+4.7 Failing designs
 -------------------
 
-Each run of sections 4.3 to 4.5 was seen to fail on the designs below, in
+Each run of sections 4.3 to 4.6 was seen to fail on the designs below, in
 four-state simulation from X. The copies were made for this purpose and are not
 kept. Those marked as older were made from the RTL before the rule on waiting
 double-loss stripes, and the runs on them had the group check of section 4.3
@@ -331,7 +361,7 @@ double_first   copy that counts only double-loss             FAIL, no request or
                                                              single-loss stripes set
 drop_rounds    RTL before the rule on waiting double-loss    FAIL, a single-loss group starts 13 cycles after
                stripes                                       the set
-chosen_group   RTL with the waiting rule but without the     FAIL, a single-loss group starts 15 cycles after
+double_first   RTL with the waiting rule but without the     FAIL, a single-loss group starts 15 cycles after
                slot condition of the group choice, and the   the set
                RTL before the rule
 drop_rounds    older copy with the age bit of descriptors 11 FAIL, the second double-loss stripe takes
@@ -342,6 +372,10 @@ drop_rounds    older copy without the group reset of         FAIL, descriptor 13
                descriptor 13                                 without its bit set
 test_mode      older copy with the test enable of one data   FAIL, East data of a stripe wrong in its upper
                clock gate of accumulator entry 13 held low   32 bits
+coef_access    copy with the coefficient SRAM clocked on     FAIL, East data of stripe 525 position 17 beat 0
+               the falling edge of ``core_clk``              wrong at 8,837.5 ns. In Verilator it failed
+                                                             with seeds 1 to 40, by 51 us at the latest,
+                                                             on East data or on a coefficient read
 ============== ============================================= ==================================================
 
 5. Figures

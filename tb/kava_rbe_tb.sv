@@ -2293,6 +2293,91 @@ module kava_rbe_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: coefficient reads against pattern changes
+  // ---------------------------------------------------------------------------
+
+  int coefficient_read_count;
+
+  // Reads follow one another with no gap, each of a random pattern word, so
+  // that a read seldom asks for the word of the pattern being fetched.
+  task automatic coefficient_sweep();
+    int pattern;
+    while (reads_on) begin
+      pattern = $urandom_range(0, 170);
+      reg_expect(REG_COEFFICIENT + 12'(4 * pattern), coefficients[pattern],
+                 "coefficient read against a pattern change");
+      coefficient_read_count++;
+    end
+  endtask
+
+  // Single-loss stripes of patterns 153 and 170 alternate, and each
+  // double-loss stripe is set a random time after the one before it
+  // completes, so it breaks into a single-loss stripe at a group boundary and
+  // that stripe resumes after it. The East stream changes pattern every few
+  // hundred cycles. Reads keep to the cfg_clk rhythm, so random East back
+  // pressure and fabric timing place the pattern changes at every core cycle
+  // of that rhythm.
+  task automatic test_coef_access();
+    int singles [$];
+    int doubles [$];
+    int patterns [$];
+    int next_single;
+    int next_double;
+    int single_target;
+    int double_target;
+    longint start;
+
+    small_layout(singles, doubles, patterns);
+    for (int pattern = 0; pattern < 171; pattern++) load_coefficient(pattern);
+    singles.delete();
+    doubles.delete();
+    for (int s = 512; s < STRIPES; s++) begin
+      if (loss_count(s, board.failed1) == 1) singles.push_back(s);
+      if (loss_count(s, board.failed1) == 2) doubles.push_back(s);
+    end
+    fabric.interleave   = 1'b1;
+    fabric.latency_min  = 10;
+    fabric.latency_max  = 80;
+    fabric.gap_pct      = 10;
+    fabric.rq_ready_pct = 90;
+    board.rc_ready_pct  = 80;
+    single_target = 120;
+    double_target = 40;
+    next_single   = 0;
+    next_double   = 0;
+    coefficient_read_count = 0;
+    start_run();
+    reads_on = 1'b1;
+    fork
+      coefficient_sweep();
+    join_none
+
+    start = board.cycle;
+    while (next_single < single_target || next_double < double_target || board.pending() ||
+           !fabric.empty()) begin
+      @(posedge core_clk);
+      if (next_single < single_target && board.single_count < 3) begin
+        mark(singles[next_single], 1'b1, 1'b1, MARK_UPDATE);
+        next_single++;
+      end
+      if (next_double < double_target && board.double_count == 0) begin
+        repeat ($urandom_range(20, 500)) @(posedge core_clk);
+        mark(doubles[next_double], 1'b0, 1'b1, MARK_UPDATE);
+        next_double++;
+      end
+      if (board.cycle - board.last_activity > 5000) fail("no progress in the coefficient access test");
+      if (board.cycle - start > 400000) fail("coefficient access test not finished in time");
+    end
+    reads_on = 1'b0;
+    while (host_busy) @(posedge cfg_clk);
+    $display("%0d coefficient reads, %0d stripes in %0d cycles", coefficient_read_count,
+             board.done_count, board.cycle - start);
+    check_counts("coefficient access");
+    reg_expect(REG_TAG_ERROR_COUNT, 32'd0, "coefficient access");
+    expect_error(4'd0, "coefficient access");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main sequence
   // ---------------------------------------------------------------------------
 
@@ -2315,10 +2400,14 @@ module kava_rbe_tb;
       "cfg_reset":     test_cfg_reset();
       "both_resets":   test_both_resets();
       "drive_failure": test_drive_failure();
-      "double_first":  test_double_first();
+      "double_first":  begin
+        test_double_first();
+        test_chosen_group();
+      end
       "drop_rounds":   test_drop_rounds();
       "test_mode":     test_mode_pulses();
       "chosen_group":  test_chosen_group();
+      "coef_access":   test_coef_access();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d East beats, %0d survivor beats, %0d stripe signatures matched", board.east_beats,
