@@ -1,20 +1,21 @@
 name,figure,value
 kava_rbe,bench_beats_per_cycle,2
+kava_rbe,bench_double_wait_cycles,36
 kava_rbe,bench_idle_end_ns,23687.5
 kava_rbe,bench_idle_start_ns,21687.5
 kava_rbe,bench_stripe_cycles,4154
 kava_rbe,bench_sustained_end_ns,17200.5
 kava_rbe,bench_sustained_start_ns,4912.5
-kava_rbe,cell_area_um2,7279.36
+kava_rbe,cell_area_um2,7349.03
 kava_rbe,core_area_um2,16854.6
 kava_rbe,die_area_um2,17780.5
 kava_rbe,excepted_endpoints,170
 kava_rbe,exceptions,12
-kava_rbe,hold_slack_ns,0.0095
+kava_rbe,hold_slack_ns,0.008478
 kava_rbe,max_delays_ns,1
 kava_rbe,period_ns,1
-kava_rbe,power_mw,54.6822
-kava_rbe,setup_slack_ns,0.083654
-kava_rbe,synth_cells,42709
-kava_rbe,timed_endpoints,52472
-kava_rbe,wire_length_um,294039
+kava_rbe,power_mw,54.8786
+kava_rbe,setup_slack_ns,0.096635
+kava_rbe,synth_cells,42445
+kava_rbe,timed_endpoints,52586
+kava_rbe,wire_length_um,299018
