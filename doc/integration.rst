@@ -22,9 +22,9 @@ the KAVA-RBE Interface Specification.
 
 Figures that come from a layout run stand in table columns or cells that name
 the run, and are replaced after each new signed-off run. The current ones are
-those of run ``frozen_signoff``. All other figures follow from the
-constraints, the flow settings or the specification and do not move with a
-run.
+those of run ``release_record``, made from commit 0427c9a. All other figures
+follow from the constraints, the flow settings or the specification and do
+not move with a run.
 
 2. Pins
 =======
@@ -38,7 +38,7 @@ from the south on the west and east edges and from the west on the south and
 north edges. The position of each pin is in the LEF view.
 
 ====== ======================== ====================== ==== ===== ====================
-..     ..                       ..                     ..   ..    Run frozen_signoff
+..     ..                       ..                     ..   ..    Run release_record
 ------ ------------------------ ---------------------- ---- ----- --------------------
 Edge   Interface                Ports                  Pins Layer Span (um)
 ====== ======================== ====================== ==== ===== ====================
@@ -51,8 +51,8 @@ west   clocks, resets and test  ``core_clk``,          38   M4    62.508 to 66.0
                                 ``scan_in[15:0]``,
                                 ``scan_out[15:0]``
 west   register port            ``rp_*``               80   M4    68.364 to 75.948
-south  survivor stream 0        ``sv0_*``              99   M5    33.420 to 41.292
-south  survivor stream 1        ``sv1_*``              99   M5    91.884 to 99.756
+south  survivor stream 0        ``sv0_*``              83   M5    37.164 to 45.036
+south  survivor stream 1        ``sv1_*``              83   M5    91.884 to 99.756
 east   reconstructed stream     ``rc_*``               95   M4    35.724 to 44.748
 north  bitmap updates           ``bu_*``               34   M5    59.244 to 62.412
 north  read requests            ``rq_*``               50   M5    83.148 to 87.852
@@ -122,19 +122,19 @@ register whose clock arrival is nearest the mean at each corner, and
 ``-clock`` alone before the clock tree exists. The references that it resolved
 to in sign-off, which reads one corner in each session, are listed below. They
 are the same in all three modes, and the mean arrivals that they stand for are
-in section 5.
+in section 5.1.
 
 ========== ====== ===========================================================
-..         ..     Run frozen_signoff
+..         ..     Run release_record
 ---------- ------ -----------------------------------------------------------
 Clock      Corner Reference pin
 ========== ====== ===========================================================
-core_clk   SS     ``u_accumulator.busy_q$_DFF_P_/CLK``
-core_clk   TT     ``u_staging.g_stream[0].slot_count[17][0]$_DFFE_PP_/CLK``
-core_clk   FF     ``u_staging.g_stream[1].slot_group[24][3]$_DFFE_PP_/CLK``
-cfg_clk    SS     ``u_regport.rp_rdata[1]$_DFFE_PP_/CLK``
-cfg_clk    TT     ``u_regport.held_wdata[17]$_DFFE_PP_/CLK``
-cfg_clk    FF     ``u_regport.rp_rdata[1]$_DFFE_PP_/CLK``
+core_clk   SS     ``u_recon.pair_lost0[0][23]$_DFFE_PP_/CLK``
+core_clk   TT     ``u_recon.pair_lost0[0][8]$_DFFE_PP_/CLK``
+core_clk   FF     ``u_staging.g_stream[0].slot_count[3][0]$_DFFE_PP_/CLK``
+cfg_clk    SS     ``u_regport.held_wdata[14]$_DFFE_PP_/CLK``
+cfg_clk    TT     ``u_regport.held_wdata[14]$_DFFE_PP_/CLK``
+cfg_clk    FF     ``u_regport.held_wdata[15]$_DFFE_PP_/CLK``
 ========== ====== ===========================================================
 
 When the top level clocks its own registers at the instance's mean arrival,
@@ -208,7 +208,7 @@ edges of each instance. The block already holds its rows 1.08 um inside the
 outline on the west and east and 2.16 um on the south and north, so the halo
 serves only the outer side of each pin. A pin's wire leaves straight out on
 the pin's own layer and takes its first via or turn beyond the outline. In run
-``frozen_signoff`` the block's router reached the 99-pin survivor groups at
+``release_record`` the block's router reached the 83-pin survivor groups at
 0.096 um pitch across its 2.16 um margin with no violation, so the same
 clearance outside, 45 tracks of M4 or M5, serves the densest groups on all
 four edges. It also keeps the rail ends, taps and M1 to M3 shapes of the top
@@ -231,30 +231,31 @@ around it.
 
 The clock trees of the block start at the ``core_clk`` and ``cfg_clk`` pins
 on the west edge. The insertion delays in the table below are for balancing
-the top-level tree. The mean register arrival is the figure that sign-off
-used as the reference of the port budgets (section 3). It leaves out the
-SRAM clock pins. The project's own clock-tree check reads all sinks on the
-extracted layout, the SRAM clock pins included, and gives the spread around
-that mean.
+the top-level tree. The reference arrival is the clock arrival at the
+reference pin of section 3, which sign-off used as the reference of the port
+budgets. It lies within 0.6 ps of the mean arrival at the registers, which
+leaves out the SRAM clock pins. The project's own clock-tree check reads all
+sinks on the extracted layout, the SRAM clock pins included, and gives the
+spread around that reference.
 
 =================================== ========== ======= ======= =======
-..                                  ..         Run frozen_signoff (ps)
+..                                  ..         Run release_record (ps)
 ----------------------------------- ---------- -----------------------
 Figure                              Clock      SS      TT      FF
 =================================== ========== ======= ======= =======
-mean register arrival, sign-off     core_clk   260.1   192.4   154.5
-earliest sink, own check            core_clk   238.4   174.9   138.4
-latest sink, own check              core_clk   282.8   208.9   168.2
-skew, own check                     core_clk   44.4    34.0    29.8
-mean register arrival, sign-off     cfg_clk    258.1   185.6   143.5
-earliest sink, own check            cfg_clk    250.7   180.8   139.9
-latest sink, own check              cfg_clk    264.2   189.8   146.9
-skew, own check                     cfg_clk    13.5    9.0     7.0
+reference arrival, sign-off         core_clk   265.7   197.9   160.2
+earliest sink, own check            core_clk   244.4   182.3   146.6
+latest sink, own check              core_clk   291.0   217.6   179.0
+skew, own check                     core_clk   46.6    35.3    32.4
+reference arrival, sign-off         cfg_clk    250.6   179.9   139.1
+earliest sink, own check            cfg_clk    241.5   173.7   134.3
+latest sink, own check              cfg_clk    255.3   184.0   142.7
+skew, own check                     cfg_clk    13.8    10.3    8.3
 =================================== ========== ======= ======= =======
 
 The top level reaches each clock pin earlier than its own registers by the
-mean register arrival of that clock and corner. The spread of the block's
-sinks around the mean is part of the block's own timing. In ``func`` the two
+reference arrival of that clock and corner. The spread of the block's
+sinks around that arrival is part of the block's own timing. In ``func`` the two
 clocks are asynchronous, and the top level sets no relation between them.
 
 5.2 Test-mode clocking
@@ -277,19 +278,20 @@ In ``shift`` and ``capture`` both clocks come from the tester at 100 MHz, and
 the paths between the two domains are timed as ordinary paths. A scan chain
 that passes from one domain to the other goes through a lockup latch
 (``DLLx1_ASAP7_75t_L``), which is open while the launching clock is low and
-holds the bit for half a cycle. The block's ``cfg_clk`` tree is built to
-arrive with ``core_clk`` (section 5.1). Any skew that the top-level test
+holds the bit for half a cycle. The block's ``cfg_clk`` tree arrives 15 to
+21 ps ahead of the ``core_clk`` tree in run ``release_record`` (section 5.1).
+Any skew that the top-level test
 clock paths put between the two clock pins of an instance uses up the hold
 slack of the paths between the domains. The top level keeps it below the
 slack that the table below gives for its direction and corner.
 
 ======================================== ======= ======= =======
-..                                       Run frozen_signoff (ps)
+..                                       Run release_record (ps)
 ---------------------------------------- -----------------------
 Hold slack between domains               SS      TT      FF
 ======================================== ======= ======= =======
-cfg_clk to core_clk (core_clk pin late)  89.4    50.5    29.3
-core_clk to cfg_clk (cfg_clk pin late)   61.0    41.7    31.8
+cfg_clk to core_clk (core_clk pin late)  105.5   59.7    32.4
+core_clk to cfg_clk (cfg_clk pin late)   79.2    59.0    48.7
 ======================================== ======= ======= =======
 
 6. Power
@@ -309,11 +311,11 @@ layer                           M9 only                       flow settings
 strap width                     1.6 um                        flow settings
 gap between VSS and VDD         1.6 um                        flow settings
 pitch of one net                21.6 um                       flow settings
-straps                          8 VDD and 8 VSS               run frozen_signoff
-centres at R0 and MX            VSS 3.080 + 21.6 k um,        run frozen_signoff
+straps                          8 VDD and 8 VSS               run release_record
+centres at R0 and MX            VSS 3.080 + 21.6 k um,        run release_record
                                 VDD 6.280 + 21.6 k um,
                                 k = 0 to 7
-centres at MY and R180          VDD 3.926 + 21.6 k um,        run frozen_signoff
+centres at MY and R180          VDD 3.926 + 21.6 k um,        run release_record
                                 VSS 7.126 + 21.6 k um,
                                 k = 0 to 7
 =============================== ============================= =====================
@@ -335,16 +337,16 @@ the sustained-rebuild workload. The share that is left for the top-level
 grid, up to the block's M9 pins, is given below.
 
 =================================== ============================= =============================
-..                                  Run frozen_signoff
+..                                  Run release_record
 ----------------------------------- -----------------------------------------------------------
 Figure                              VDD                           VSS
 =================================== ============================= =============================
-drop inside the block               2.03% (14.2 mV)               2.01% (14.1 mV)
-left for the top level              0.97% (6.8 mV)                0.99% (6.9 mV)
+drop inside the block               2.03% (14.2 mV)               2.02% (14.1 mV)
+left for the top level              0.97% (6.8 mV)                0.98% (6.9 mV)
 worst point in the block            ``u_staging.g_stream[0]``     ``u_staging.g_stream[0]``
                                     ``.u_bank1`` at (55.048,      ``.u_bank1`` at (55.048,
                                     19.104) um                    18.720) um
-block power at TT, workload         54.7 mW, 78 mA at 0.70 V,     as VDD
+block power at TT, workload         54.9 mW, 78 mA at 0.70 V,     as VDD
                                     42.4 mW of it in the SRAMs
 =================================== ============================= =============================
 
@@ -391,8 +393,8 @@ reset pin rises.
 -----------------
 
 ``test_mode`` and ``scan_en`` are held low in operation. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. Each scan output leaves through an ``AND2x2_ASAP7_75t_R``
-with ``test_mode`` and a ``BUFx2_ASAP7_75t_R`` port buffer, so it stays low in
+``scan_out[i]``. Each scan output is gated by an AND2 cell with ``test_mode``
+and leaves through a ``BUFx2_ASAP7_75t_R`` port buffer, so it stays low in
 operation. Each link of a chain is taken from the ``QN`` output of the flop
 before it, so the data inverts at every flop. The order and the inversions
 are those of the netlist view. In the test modes the tester sets the internal
@@ -400,11 +402,11 @@ resets through the chains, and the reset pins are timed as ordinary inputs
 (section 3). The chains are described below.
 
 =================================== ==========================================
-Figure                              Run frozen_signoff
+Figure                              Run release_record
 =================================== ==========================================
 chains                              16, balanced within 10%
-flops per chain                     522 to 523
-flops                               8,361 (8,272 on core_clk, 89 on cfg_clk)
+flops per chain                     523 to 524
+flops                               8,380 (8,291 on core_clk, 89 on cfg_clk)
 lockup latches                      1, in chain 0, from the cfg_clk flops to
                                     the core_clk flops
 synchronizer first stages           7, none of which ends a chain
@@ -474,8 +476,9 @@ SDC         ``kava_rbe_func.sdc``,       the constraints of the three modes,
             ``kava_rbe_capture.sdc``     every port budget resolved. Inputs
                                          and outputs count from the clock
                                          arrival at one named register of
-                                         each clock, which lies within 0.1 ps
-                                         of the mean at every corner. The
+                                         each clock, which lies within 0.7 ps
+                                         of the mean at every corner in run
+                                         ``release_record``. The
                                          reasons for the exceptions stand in
                                          the project's constraints.
 Scan chains ``kava_rbe_scan_chains.txt`` chain table traced in the final
@@ -494,18 +497,23 @@ and any timing or power figure that rests on them is an estimate.
 The checks that were run on the layout are listed below.
 
 =================================== ==========================================
-Check                               Run frozen_signoff
+Check                               Run release_record
 =================================== ==========================================
-sign-off of the flat block, three   PASS with 29 checks passed. Antenna,
-modes at SS, TT and FF              levels, rebuilt, frozen and faults were
-                                    not applicable.
+sign-off of the flat block, three   PASS with 28 checks passed. Antenna,
+modes at SS, TT and FF              levels, rebuilt, frozen, faults and
+                                    record were not applicable, the last
+                                    because this run wrote its figures to
+                                    the record instead of comparing them.
 sign-off DRC                        PASS, deck run on 41 of 204 windows of
                                     the die
-own scan shift check                PASS, 16 chains of 522 to 523 flops,
-                                    9,607 bits compared at 100 MHz
+own scan shift check                PASS, 16 chains of 523 to 524 flops,
+                                    9,604 bits compared at 100 MHz
 own reset check                     PASS, 4,473 checks of 9 control outputs,
                                     resets of 16 ns
 own clock-tree check                PASS at SS, TT and FF (section 5.1)
+own view check                      PASS, 19 items. The Liberty lies within
+                                    5 ps of flat timing at SS, TT and FF,
+                                    with the largest gap 4.2 ps at SS.
 =================================== ==========================================
 
 The views are built by ``make views`` and checked by the project's own view
@@ -523,3 +531,6 @@ The following was not checked:
 - SRAM timing and power at SS and FF beyond the 10% derate
 - current density in the block's grid, which sign-off does not judge
 - DRC of the die outside the windows that sign-off sampled
+- the derate of the models' clock-to-output and insertion delays, which the
+  top level must apply itself because the models carry the block's derates
+  in setup and hold only
