@@ -1,6 +1,6 @@
 .. ============================================================================
 .. worst_paths.rst
-.. Worst paths and route usage of the frozen layout
+.. Worst paths and route usage of the release layout
 .. ============================================================================
 
 =====================================
@@ -10,18 +10,18 @@ Run worst_paths
 1. Run
 ======
 
-The run times the frozen_signoff layout (commit ee46b3b) from its final DEF
-with the sign-off parasitics, at SS for setup and at FF for hold. Each corner
-is timed in a session of its own, with the functional, shift and capture
-constraints loaded side by side, so every table of a corner comes from one
-timing graph. ``make paths`` runs ``flow/paths.tcl`` in the layout tool and
-writes the tables below as list-tables under ``build/flow/reports/paths``,
-with every path in full beside them. The tables of this record were pasted
-from that output unchanged.
+The run times the layout of run release_record (commit 0427c9a) from its
+final DEF with the sign-off parasitics of that run, at SS for setup and at FF
+for hold. Each corner is timed in a session of its own, with the functional,
+shift and capture constraints loaded side by side, so every table of a corner
+comes from one timing graph. ``make paths`` runs ``flow/paths.tcl`` in the
+layout tool and writes the tables below as list-tables under
+``build/flow/reports/paths``, with every path in full beside them. The tables
+of this record were pasted from that output unchanged.
 
 ::
 
-   make paths
+   make paths THREADS=3
 
 Depth counts the cells of the data path after the launching register or
 port, and Buffers counts the buffers and inverters among them. Path is the
@@ -30,13 +30,29 @@ share is the interconnect delay at the receiving pins over that delay. The
 load of a wire shows in the delay of the cell that drives it, so the share
 counts the wires' resistance and not their capacitance.
 
-The worst setup slack at SS is +83.6 ps and the worst hold slack at FF is
-+9.6 ps, against +83.7 ps and +9.5 ps at sign-off on the same parasitics.
+The worst setup slack at SS is +93.2 ps and the worst hold slack at FF is
++8.2 ps. The sign-off of run release_record, which passed, gives +96.6 ps and
++8.5 ps on the same parasitics in the report lines below.
+
+::
+
+   setup/func/SS  0.096635 ns (at least 0), rq_ready to
+                  u_issue_queue.busy_q$_DFF_P_/D
+   hold/func/FF   0.008478 ns (at least 0), scan_in[15] to
+                  u_staging.new_desc[1]$_DFFE_PP_/SI
+
+Both analyses find the same limiters, the rq_ready input for setup and the
+staging unit's inputs for hold, but this run is lower by 3.4 ps in setup and
+by 0.3 ps in hold. It puts ``busy_q`` at +93.7 ps, second behind
+``out_data[44]``, and ``scan_in[15]`` to ``new_desc[1]`` at +8.2 ps, level
+with ``sv1_tuser[7]``. The gap is wider on the output ports (see section 4).
 
 2. Setup
 ========
 
-The ten worst setup paths in func at SS all lie in the issue queue.
+The ten worst setup paths in func at SS all start at the input ``rq_ready``
+and end in the issue queue, at the request output register and at the
+queue's busy flag.
 
 .. list-table::
    :header-rows: 1
@@ -50,95 +66,95 @@ The ten worst setup paths in func at SS all lie in the issue queue.
      - Buffers
      - Path (ps)
      - Wire share
-   * - ``u_issue_queue.valid[0]``
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[44]/D``
      - u_issue_queue
-     - ``u_issue_queue.clr_stripe[6]/D``
-     - u_issue_queue
-     - 83.6
-     - 18
+     - 93.2
+     - 6
      - 3
-     - 857.8
+     - 258.4
      - 1%
-   * - ``u_issue_queue.g_entry[5].double``
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.busy_q/D``
      - u_issue_queue
-     - ``u_issue_queue.held_double_count[4]/D``
+     - 93.7
+     - 8
+     - 4
+     - 260.6
+     - 2%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[42]/D``
      - u_issue_queue
-     - 89.9
-     - 14
+     - 94.0
+     - 6
      - 3
-     - 814.9
+     - 257.5
      - 1%
-   * - ``u_issue_queue.valid[0]``
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[9]/D``
      - u_issue_queue
-     - ``u_issue_queue.clr_stripe[12]/D``
-     - u_issue_queue
-     - 90.8
-     - 18
+     - 94.5
+     - 6
      - 3
-     - 850.5
+     - 257.1
      - 1%
-   * - ``u_issue_queue.valid[0]``
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[46]/D``
      - u_issue_queue
-     - ``u_issue_queue.clr_stripe[10]/D``
-     - u_issue_queue
-     - 91.0
-     - 18
+     - 94.5
+     - 6
      - 3
-     - 850.3
+     - 257.1
      - 1%
-   * - ``u_issue_queue.valid[0]``
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[43]/D``
      - u_issue_queue
-     - ``u_issue_queue.clr_stripe[0]/D``
-     - u_issue_queue
-     - 93.0
-     - 18
+     - 95.5
+     - 6
      - 3
-     - 837.8
+     - 256.4
      - 1%
-   * - ``u_issue_queue.valid[0]``
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[12]/D``
      - u_issue_queue
-     - ``u_issue_queue.clr_stripe[2]/D``
+     - 95.8
+     - 9
+     - 5
+     - 257.0
+     - 2%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[41]/D``
      - u_issue_queue
-     - 94.1
-     - 18
+     - 97.1
+     - 6
      - 3
-     - 836.7
+     - 255.1
      - 1%
-   * - ``u_issue_queue.valid[0]``
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[13]/D``
      - u_issue_queue
-     - ``u_issue_queue.clr_stripe[5]/D``
+     - 97.4
+     - 9
+     - 5
+     - 257.6
+     - 2%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[45]/D``
      - u_issue_queue
-     - 94.6
-     - 18
-     - 3
-     - 835.9
-     - 1%
-   * - ``u_issue_queue.valid[0]``
-     - u_issue_queue
-     - ``u_issue_queue.clr_stripe[3]/D``
-     - u_issue_queue
-     - 95.7
-     - 18
-     - 3
-     - 834.8
-     - 1%
-   * - ``u_issue_queue.valid[0]``
-     - u_issue_queue
-     - ``u_issue_queue.clr_stripe[8]/D``
-     - u_issue_queue
-     - 103.0
-     - 18
-     - 3
-     - 837.9
-     - 1%
-   * - ``u_issue_queue.valid[0]``
-     - u_issue_queue
-     - ``u_issue_queue.clr_stripe[9]/D``
-     - u_issue_queue
-     - 103.1
-     - 18
-     - 3
-     - 838.0
+     - 97.6
+     - 7
+     - 4
+     - 260.5
      - 1%
 
 The test modes run at 100 MHz and keep wide margins. The worst setup path of
@@ -158,35 +174,35 @@ each mode is given below.
      - Path (ps)
      - Wire share
    * - func
-     - ``u_issue_queue.valid[0]``
+     - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[44]/D``
      - u_issue_queue
-     - ``u_issue_queue.clr_stripe[6]/D``
-     - u_issue_queue
-     - 83.6
-     - 18
+     - 93.2
+     - 6
      - 3
-     - 857.8
+     - 258.4
      - 1%
    * - shift
      - ``scan_lockup_0``
      - top
-     - ``u_staging.g_stream[0].in_data[0]/SI``
+     - ``u_staging.g_stream[0].in_data[14]/SI``
      - u_staging
-     - 4790.2
+     - 4791.4
      - 0
      - 0
-     - 80.0
-     - 9%
+     - 92.2
+     - 8%
    * - capture
      - ``scan_lockup_0``
      - top
-     - ``u_staging.g_stream[0].in_data[0]/SI``
+     - ``u_staging.g_stream[0].in_data[14]/SI``
      - u_staging
-     - 4790.2
+     - 4791.4
      - 0
      - 0
-     - 80.0
-     - 9%
+     - 92.2
+     - 8%
 
 The paths that the requirements expect to set the clock are timed by class
 in the table below, followed by the worst path into each unit.
@@ -202,86 +218,86 @@ in the table below, followed by the worst path into each unit.
      - Buffers
      - Wire share
    * - accumulator loop
-     - ``u_accumulator.g_entry[15].started``
-     - ``u_accumulator.g_entry[15].q_high[5]/D``
-     - 239.7
-     - 8
-     - 6
-     - 8%
-   * - lanes to accumulator
-     - ``g_lane[1].u_lane.m_entry[3]``
+     - ``u_accumulator.g_entry[0].full``
      - ``u_accumulator.g_entry[9].full/D``
-     - 176.7
-     - 12
-     - 3
-     - 2%
+     - 274.0
+     - 10
+     - 2
+     - 5%
+   * - lanes to accumulator
+     - ``g_lane[0].u_lane.m_entry[0]``
+     - ``u_accumulator.g_entry[15].q_low[6]/D``
+     - 195.2
+     - 11
+     - 7
+     - 5%
    * - staging banks to g_lane[0]
      - ``u_staging.g_stream[0].u_bank0.u_macro``
-     - ``g_lane[0].u_lane.l1_data[21]/D``
-     - 550.9
+     - ``g_lane[0].u_lane.l1_data[55]/D``
+     - 531.4
      - 2
      - 0
      - 1%
    * - staging banks to g_lane[1]
-     - ``u_staging.g_stream[1].u_bank1.u_macro``
-     - ``g_lane[1].u_lane.l1_data[22]/D``
-     - 540.5
+     - ``u_staging.g_stream[1].u_bank0.u_macro``
+     - ``g_lane[1].u_lane.l1_data[33]/D``
+     - 536.1
      - 2
      - 0
      - 1%
    * - into u_accumulator
-     - ``g_lane[1].u_lane.m_entry[3]``
-     - ``u_accumulator.g_entry[9].full/D``
-     - 176.7
-     - 12
-     - 3
-     - 2%
+     - ``g_lane[0].u_lane.m_entry[0]``
+     - ``u_accumulator.g_entry[15].q_low[6]/D``
+     - 195.2
+     - 11
+     - 7
+     - 5%
    * - into u_staging
-     - ``u_staging.g_stream[1].next_slot[3]``
-     - ``u_staging.g_stream[1].in_window/D``
-     - 107.7
+     - ``u_staging.g_stream[0].next_slot[0]``
+     - ``u_staging.g_stream[0].in_window/D``
+     - 110.4
      - 13
-     - 2
+     - 1
      - 1%
    * - into g_lane[0]
-     - ``g_lane[0].u_lane.l1_coef[7]``
-     - ``g_lane[0].u_lane.m_q[20]/D``
-     - 132.8
-     - 11
-     - 3
+     - ``g_lane[0].u_lane.l1_coef[5]``
+     - ``g_lane[0].u_lane.m_q[36]/D``
+     - 166.8
+     - 9
+     - 2
      - 1%
    * - into g_lane[1]
-     - ``g_lane[1].u_lane.l1_coef[5]``
-     - ``g_lane[1].u_lane.m_q[61]/D``
-     - 135.0
-     - 8
-     - 1
-     - 2%
+     - ``g_lane[1].u_lane.l1_coef[7]``
+     - ``g_lane[1].u_lane.m_q[60]/D``
+     - 135.9
+     - 13
+     - 5
+     - 1%
    * - into u_issue_queue
-     - ``u_issue_queue.valid[0]``
-     - ``u_issue_queue.clr_stripe[6]/D``
-     - 83.6
-     - 18
+     - ``rq_ready``
+     - ``u_issue_queue.out_data[44]/D``
+     - 93.2
+     - 6
      - 3
      - 1%
    * - into u_scanner
-     - ``u_scanner.s2_stripe[1]``
-     - ``u_scanner.s2_stripe[0]/D``
-     - 113.8
-     - 16
-     - 4
-     - 1%
-   * - into u_regport
-     - ``u_regport.access_wdata[1]``
-     - ``u_regport.u_regfile.cfg_group_log2[0]/D``
-     - 149.8
+     - ``u_scanner.scan_map``
+     - ``u_scanner.s1_mask[41]/D``
+     - 118.0
      - 13
-     - 3
-     - 1%
+     - 2
+     - 2%
+   * - into u_regport
+     - ``u_regport.access_wdata[2]``
+     - ``u_regport.u_regfile.cfg_n[2]/D``
+     - 149.4
+     - 12
+     - 2
+     - 0%
    * - into u_recon
-     - ``u_recon.coef_word[11]``
-     - ``u_recon.pair_lost0[0][28]/D``
-     - 103.4
+     - ``u_recon.coef_word[27]``
+     - ``u_recon.pair_lost1[0][36]/D``
+     - 126.0
      - 11
      - 2
      - 1%
@@ -289,8 +305,9 @@ in the table below, followed by the worst path into each unit.
 3. Hold
 =======
 
-The five worst hold paths in func at FF are scan hops, from a flop's output
-straight into the scan input of the next flop of its chain.
+The five worst hold paths in func at FF start at input ports, one survivor
+input and four scan inputs, and end at registers of the staging unit and of
+lane 1.
 
 .. list-table::
    :header-rows: 1
@@ -304,54 +321,54 @@ straight into the scan input of the next flop of its chain.
      - Buffers
      - Path (ps)
      - Wire share
-   * - ``u_recon.coef_rdata[20]``
-     - u_recon
-     - ``u_regport.u_regfile.coef_addr[4]/SI``
-     - u_regport
-     - 9.6
-     - 0
-     - 0
-     - 37.9
-     - 0%
-   * - ``u_issue_queue.out_data[20]``
-     - u_issue_queue
-     - ``u_issue_queue.out_data[21]/SI``
-     - u_issue_queue
-     - 9.8
-     - 0
-     - 0
-     - 25.2
-     - 0%
-   * - ``u_issue_queue.out_data[43]``
-     - u_issue_queue
-     - ``u_issue_queue.out_data[31]/SI``
-     - u_issue_queue
-     - 10.0
-     - 0
-     - 0
-     - 25.5
-     - 0%
-   * - ``u_issue_queue.out_data[5]``
-     - u_issue_queue
-     - ``u_issue_queue.out_data[3]/SI``
-     - u_issue_queue
-     - 10.0
-     - 0
-     - 0
-     - 24.5
-     - 0%
-   * - ``u_issue_queue.out_data[11]``
-     - u_issue_queue
-     - ``u_issue_queue.out_data[7]/SI``
-     - u_issue_queue
-     - 10.0
-     - 0
-     - 0
-     - 25.4
-     - 0%
+   * - ``sv1_tuser[7]``
+     - port sv1
+     - ``u_staging.g_stream[1].in_tag[7]/D``
+     - u_staging
+     - 8.2
+     - 2
+     - 1
+     - 41.3
+     - 10%
+   * - ``scan_in[15]``
+     - port test
+     - ``u_staging.new_desc[1]/SI``
+     - u_staging
+     - 8.2
+     - 2
+     - 2
+     - 49.8
+     - 17%
+   * - ``scan_in[7]``
+     - port test
+     - ``u_staging.g_stream[1].slot_group[15][0]/SI``
+     - u_staging
+     - 9.1
+     - 3
+     - 3
+     - 49.8
+     - 7%
+   * - ``scan_in[12]``
+     - port test
+     - ``u_staging.g_stream[0].slot_desc[6][0]/SI``
+     - u_staging
+     - 9.2
+     - 3
+     - 3
+     - 50.9
+     - 2%
+   * - ``scan_in[2]``
+     - port test
+     - ``g_lane[1].u_lane.m_p[4]/SI``
+     - g_lane[1]
+     - 9.2
+     - 1
+     - 1
+     - 36.2
+     - 42%
 
-The same scan hop is the worst hold path of every mode, so no mode is worse
-than the others.
+The same survivor input is the worst hold path of every mode, so no mode is
+worse than the others.
 
 .. list-table::
    :header-rows: 1
@@ -367,35 +384,35 @@ than the others.
      - Path (ps)
      - Wire share
    * - func
-     - ``u_recon.coef_rdata[20]``
-     - u_recon
-     - ``u_regport.u_regfile.coef_addr[4]/SI``
-     - u_regport
-     - 9.6
-     - 0
-     - 0
-     - 37.9
-     - 0%
+     - ``sv1_tuser[7]``
+     - port sv1
+     - ``u_staging.g_stream[1].in_tag[7]/D``
+     - u_staging
+     - 8.2
+     - 2
+     - 1
+     - 41.3
+     - 10%
    * - shift
-     - ``u_recon.coef_rdata[20]``
-     - u_recon
-     - ``u_regport.u_regfile.coef_addr[4]/SI``
-     - u_regport
-     - 9.6
-     - 0
-     - 0
-     - 37.9
-     - 0%
+     - ``sv1_tuser[7]``
+     - port sv1
+     - ``u_staging.g_stream[1].in_tag[7]/D``
+     - u_staging
+     - 8.2
+     - 2
+     - 1
+     - 41.3
+     - 10%
    * - capture
-     - ``u_recon.coef_rdata[20]``
-     - u_recon
-     - ``u_regport.u_regfile.coef_addr[4]/SI``
-     - u_regport
-     - 9.6
-     - 0
-     - 0
-     - 37.9
-     - 0%
+     - ``sv1_tuser[7]``
+     - port sv1
+     - ``u_staging.g_stream[1].in_tag[7]/D``
+     - u_staging
+     - 8.2
+     - 2
+     - 1
+     - 41.3
+     - 10%
 
 4. Ports
 ========
@@ -415,51 +432,51 @@ are closed while test_mode is low.
      - Depth
      - Output path starts at
    * - sv0
-     - 167.4
-     - 7
-     - ``u_staging.g_stream[0].in_data[50]/D``
-     - 353.9
+     - 163.5
+     - 8
+     - ``u_staging.g_stream[0].in_tag[6]/D``
+     - 371.5
      - 2
      - ``u_staging.g_stream[0].ready_q``
    * - sv1
-     - 176.4
-     - 7
-     - ``u_staging.g_stream[1].in_tag[6]/D``
-     - 356.7
+     - 149.1
+     - 8
+     - ``u_staging.g_stream[1].in_tag[2]/D``
+     - 363.0
      - 2
      - ``u_staging.g_stream[1].ready_q``
    * - rc
-     - 138.7
-     - 11
-     - ``u_recon.pair_count[1]/D``
-     - 225.0
-     - 3
-     - ``u_recon.rc_tvalid``
-   * - rq
-     - 109.0
+     - 138.0
      - 8
-     - ``u_issue_queue.spare_data[6]/D``
-     - 183.7
+     - ``u_recon.pair_count[1]/D``
+     - 218.3
      - 2
-     - ``u_issue_queue.out_data[3]``
+     - ``u_recon.rc_tdata[56]``
+   * - rq
+     - 93.2
+     - 6
+     - ``u_issue_queue.out_data[44]/D``
+     - 202.5
+     - 2
+     - ``u_issue_queue.out_data[32]``
    * - bu
-     - 131.7
-     - 4
-     - ``u_scanner.bu_ready/D``
-     - 277.0
+     - 125.3
+     - 6
+     - ``u_scanner.bu_word[2]/D``
+     - 203.9
      - 2
      - ``u_scanner.bu_ready``
    * - rp
-     - 1708.1
-     - 7
+     - 1632.2
+     - 8
      - ``u_regport.request_toggle/D``
-     - 1875.7
-     - 2
-     - ``u_regport.rp_rdata[26]``
+     - 1884.3
+     - 3
+     - ``u_regport.rp_rdata[7]``
    * - test
-     - 153.9
-     - 2
-     - ``u_regport.rp_rdata[12]/SI``
+     - 126.9
+     - 4
+     - ``u_core_reset.stage/D``
      - no path
      - 
      - 
@@ -477,54 +494,62 @@ The hold slack of the same port paths at FF follows.
      - Depth
      - Output path starts at
    * - sv0
-     - 13.7
-     - 4
-     - ``u_staging.g_stream[0].in_data[11]/D``
-     - 50.5
+     - 12.1
+     - 3
+     - ``u_staging.g_stream[0].in_tag[7]/D``
+     - 37.0
      - 2
      - ``u_staging.g_stream[0].ready_q``
    * - sv1
-     - 12.9
-     - 3
-     - ``u_staging.g_stream[1].in_tag[6]/D``
-     - 49.9
+     - 8.2
+     - 2
+     - ``u_staging.g_stream[1].in_tag[7]/D``
+     - 40.5
      - 2
      - ``u_staging.g_stream[1].ready_q``
    * - rc
-     - 16.5
-     - 3
-     - ``u_recon.done_valid/D``
-     - 44.7
+     - 27.7
+     - 5
+     - ``u_recon.rc_tdata[57]/D``
+     - 43.6
      - 2
-     - ``u_recon.rc_tuser[6]``
+     - ``u_recon.rc_tdata[38]``
    * - rq
-     - 26.7
-     - 6
-     - ``u_issue_queue.spare_data[41]/D``
-     - 30.1
-     - 2
-     - ``u_issue_queue.out_data[39]``
-   * - bu
-     - 16.9
+     - 17.0
      - 4
-     - ``u_scanner.bu_word[9]/D``
-     - 39.0
+     - ``u_issue_queue.spare_data[32]/D``
+     - 24.2
+     - 2
+     - ``u_issue_queue.out_data[10]``
+   * - bu
+     - 10.1
+     - 4
+     - ``u_scanner.bu_word[10]/D``
+     - 67.0
      - 2
      - ``u_scanner.bu_ready``
    * - rp
-     - 12.7
+     - 11.7
+     - 3
+     - ``u_regport.held_addr[1]/D``
+     - 76.5
      - 2
-     - ``u_regport.held_addr[9]/D``
-     - 74.5
-     - 2
-     - ``u_regport.rp_rdata[28]``
+     - ``u_regport.rp_irq``
    * - test
-     - 15.9
+     - 8.2
      - 2
-     - ``u_accumulator.g_entry[11].desc[0]/SI``
+     - ``u_staging.new_desc[1]/SI``
      - no path
      - 
      - 
+
+The output paths of this run take the external clock edge at a register's
+clock pin (``u_issue_queue.g_entry[6].rest[11]/CLK`` at SS and
+``u_accumulator.g_entry[15].q_high[18]/CLK`` at FF). The sign-off reports
+the same two rq paths about 20 ps higher, at +223.7 ps for setup
+(``out_data[32]`` to ``rq_data[32]``) and +44.5 ps for hold (``out_data[10]``
+to ``rq_data[10]``), so the output columns here are the more pessimistic of
+the two.
 
 5. Routing
 ==========
@@ -550,104 +575,104 @@ cells. The table gives the usage of each layer by region.
      - Vias per um2
    * - whole die
      - 165
-     - 12.8
+     - 12.7
      - 20.8
      - 22.2
-     - 9.8
-     - 16.7
-     - 4.5
-     - 14.1
-     - 26.29
+     - 9.9
+     - 18.2
+     - 4.9
+     - 14.4
+     - 26.83
    * - u_accumulator
-     - 39
-     - 12.2
-     - 20.1
-     - 23.7
-     - 9.4
-     - 19.7
-     - 5.8
-     - 15.1
-     - 28.95
-   * - u_staging
-     - 36
-     - 13.9
-     - 23.5
-     - 19.5
-     - 13.2
+     - 40
      - 11.9
-     - 5.9
-     - 14.6
-     - 33.96
+     - 20.4
+     - 24.3
+     - 10.5
+     - 23.6
+     - 6.4
+     - 16.1
+     - 28.69
+   * - u_staging
+     - 38
+     - 13.7
+     - 22.5
+     - 19.6
+     - 11.1
+     - 14.0
+     - 5.2
+     - 14.3
+     - 33.36
    * - g_lane[0]
      - 3
-     - 9.8
-     - 14.2
-     - 25.9
-     - 8.5
-     - 19.8
-     - 3.1
-     - 13.2
-     - 16.49
+     - 11.5
+     - 17.6
+     - 25.0
+     - 11.5
+     - 19.7
+     - 6.4
+     - 15.0
+     - 21.03
    * - g_lane[1]
-     - 4
-     - 13.1
-     - 23.8
-     - 34.5
-     - 10.6
-     - 36.8
-     - 5.8
-     - 20.2
-     - 23.40
+     - 1
+     - 18.1
+     - 32.4
+     - 43.2
+     - 24.1
+     - 38.7
+     - 6.5
+     - 27.2
+     - 44.78
    * - u_issue_queue
      - 16
-     - 16.1
-     - 24.6
-     - 25.4
-     - 10.7
-     - 17.3
-     - 4.2
-     - 16.3
-     - 38.74
+     - 16.0
+     - 24.9
+     - 26.5
+     - 11.8
+     - 21.6
+     - 4.7
+     - 17.5
+     - 39.72
    * - u_scanner
-     - 4
-     - 19.2
-     - 31.7
-     - 30.7
+     - 3
+     - 16.0
+     - 28.7
+     - 23.7
+     - 14.2
      - 16.2
-     - 18.8
-     - 5.7
-     - 19.9
-     - 42.29
+     - 8.0
+     - 16.8
+     - 29.04
    * - u_regport
-     - 4
-     - 14.7
-     - 25.5
-     - 28.8
-     - 14.6
-     - 19.2
-     - 7.2
-     - 18.3
-     - 36.32
-   * - u_recon
-     - 13
-     - 16.7
-     - 25.3
-     - 29.6
-     - 14.9
-     - 16.3
-     - 3.8
+     - 3
+     - 14.3
+     - 23.0
+     - 25.1
+     - 11.0
      - 17.6
-     - 34.65
+     - 3.2
+     - 15.7
+     - 36.19
+   * - u_recon
+     - 12
+     - 15.0
+     - 22.4
+     - 25.4
+     - 12.7
+     - 14.6
+     - 6.5
+     - 16.0
+     - 32.34
    * - both lanes
-     - 7
-     - 11.5
-     - 19.4
-     - 30.5
-     - 9.7
-     - 29.5
-     - 4.6
-     - 17.1
-     - 20.44
+     - 4
+     - 13.4
+     - 22.0
+     - 30.3
+     - 14.7
+     - 24.4
+     - 6.4
+     - 18.3
+     - 26.97
 
 The five fullest tiles are given below.
 
@@ -664,60 +689,60 @@ The five fullest tiles are given below.
      - M7
      - M2-M7
      - Vias per um2
+   * - 86.4, 86.4
+     - none
+     - 32.7
+     - 43.9
+     - 44.4
+     - 25.6
+     - 14.1
+     - 6.6
+     - 27.9
+     - 80.85
    * - 97.2, 86.4
      - u_issue_queue
-     - 28.3
-     - 46.5
-     - 42.9
-     - 31.2
-     - 30.7
-     - 12.1
-     - 32.0
-     - 75.03
-   * - 86.4, 86.4
-     - u_issue_queue
-     - 30.8
-     - 45.4
-     - 41.0
+     - 20.4
+     - 38.1
+     - 36.8
      - 29.4
-     - 17.1
-     - 10.7
-     - 29.1
-     - 75.91
-   * - 97.2, 10.8
-     - g_lane[1]
-     - 18.7
-     - 33.9
-     - 45.0
-     - 19.0
-     - 36.6
-     - 8.4
-     - 26.9
-     - 44.17
-   * - 86.4, 75.6
-     - u_scanner
-     - 26.4
-     - 43.5
-     - 35.1
-     - 25.2
-     - 18.5
-     - 10.1
-     - 26.5
-     - 67.87
+     - 26.7
+     - 15.9
+     - 27.9
+     - 50.33
    * - 129.6, 54.0
      - u_recon
-     - 22.0
-     - 34.2
-     - 45.7
-     - 21.2
-     - 28.9
-     - 4.1
-     - 26.0
-     - 49.31
+     - 21.4
+     - 32.0
+     - 39.8
+     - 27.3
+     - 27.5
+     - 17.7
+     - 27.6
+     - 51.52
+   * - 97.2, 10.8
+     - g_lane[1]
+     - 18.1
+     - 32.4
+     - 43.2
+     - 24.1
+     - 38.7
+     - 6.5
+     - 27.2
+     - 44.78
+   * - 10.8, 64.8
+     - u_staging
+     - 19.3
+     - 30.9
+     - 38.3
+     - 23.9
+     - 42.0
+     - 8.3
+     - 27.1
+     - 48.35
 
 The flow's global route of the same run gave the usage below, against its
 derated tracks. It ended with no overflow, and its tightest area lies over
-the SRAM ``u_scanner.u_single_map``, where only M5 to M7 are open.
+the SRAM ``u_staging.g_stream[1].u_bank0``, where only M5 to M7 are open.
 
 .. list-table::
    :header-rows: 1
@@ -727,85 +752,165 @@ the SRAM ``u_scanner.u_single_map``, where only M5 to M7 are open.
      - Demand
      - Usage
    * - M2
-     - 331474
-     - 53986
-     - 16.29%
+     - 331434
+     - 55937
+     - 16.88%
    * - M3
      - 516209
-     - 131502
-     - 25.47%
+     - 132343
+     - 25.64%
    * - M4
      - 388296
-     - 130510
-     - 33.61%
+     - 133615
+     - 34.41%
    * - M5
      - 427446
-     - 60118
-     - 14.06%
+     - 61506
+     - 14.39%
    * - M6
      - 277680
-     - 97994
-     - 35.29%
+     - 98851
+     - 35.60%
    * - M7
      - 304551
-     - 40993
-     - 13.46%
+     - 41024
+     - 13.47%
 
 ::
 
-   Tightest area (69.5, 70.7) (71.8, 73.0) um: 93% of what detailed routing
+   Tightest area (85.5, 21.7) (87.8, 23.9) um: 92% of what detailed routing
    can fill; 0.0% of the die is above 100%.
 
 6. Findings
 ===========
 
 The predicted paths do not limit the block. The accumulator's read, merge
-and write-back loop keeps 239.7 ps, and its worst path carries an entry's
-``started`` flag through six buffers and inverters to the data bits. The
-lanes reach the accumulator with 176.7 ps. The staging banks reach the lanes
-through the bank mux with at least 540.5 ps, because the mux is two cells
-behind the SRAM's read.
+and write-back loop keeps 274.0 ps, on a path from one entry's ``full`` flag
+to another's. The lanes reach the accumulator with 195.2 ps, through 11
+cells of which 7 are buffers and inverters. The staging banks reach the
+lanes through the bank mux with at least 531.4 ps, because the mux is two
+cells behind the SRAM's read.
 
-The issue queue sets the clock. Its completion clear takes the lowest
-descriptor that is valid and finished, encodes it and selects that
-descriptor's 14-bit stripe, which is 18 cells from ``valid`` to
-``clr_stripe``. The count of held double-loss descriptors over all 16
-entries follows at +89.9 ps. The worst paths into the other units lie
-between +103.4 ps (u_recon) and +176.7 ps (u_accumulator).
+The request interface sets the clock. The ready input ``rq_ready`` moves the
+issue queue's output stage, and its ten worst paths end at the request
+output register and at the busy flag, between +93.2 ps and +97.6 ps. The
+worst register-to-register path follows at +110.4 ps, from the staging
+stream's slot pointer to its window flag through 13 cells and a carry chain.
 
-The slack that is left is set by logic depth. Wire resistance takes 1% to
-2% of every worst register path but the accumulator's fan-out (8%). On the
-worst path the clock costs 6.6 ps of skew after the removal of common
-pessimism, beside the 30 ps of uncertainty and 22 ps of setup time. Hold
-ends at the scan hops, which the flow's hold repair pads to about its 10 ps
-margin.
+The issue queue's own logic no longer limits, although each descriptor now
+carries a double-loss flag and the group choice waits for a free slot. A
+further query in a session set up as by ``flow/paths.tcl`` (``report_checks``
+from and to the queue's registers, outside ``make paths``) puts the count of
+held stripes whose flag is set at +126.2 ps (``held_double_count[3]``) and
+the completion clear at +148.1 ps (``clr_stripe[8]``), against +89.9 ps and
++83.6 ps on the frozen layout. Every other register-to-register path into the
+queue, those of the group choice among them, keeps more than +126.2 ps.
 
-The accumulator's region is used about as much as the whole die (15.1%
-against 14.1%). The lanes are used more (17.1%), and lane 1 takes 34.5% of
-M4 and 36.8% of M6 in the channel between stream 1's banks, whose tile is
-the third fullest. The fullest tiles lie in the issue queue (32.0%, with
-46.5% of M3).
+The slack that is left is set by the input budget and the clock tree. The
+rq_ready budget of 550 ps counts from the tree's mean arrival (290.5 ps at
+SS), and the capturing register's clock arrives 47.6 ps earlier (242.8 ps).
+With 30 ps of uncertainty and 19.2 ps of setup time this leaves 351.6 ps
+from the port to the register, of which the data path takes 258.4 ps. Three
+of its six cells are buffers and inverters: the input buffer (33.7 ps), a
+hold buffer on the port's net ahead of its fan-out (32.0 ps), and an INVx1
+(58.4 ps). The hold buffer lies on all ten worst paths. Wire resistance
+takes 1% to 2% of them, and at most 5% of the worst path of any class.
+
+Hold ends at the inputs, whose budgets also count from the mean arrival
+(147.0 ps at FF), while the capturing registers' clocks arrive 19 ps to
+27 ps later. The flow repairs hold with a 10 ps margin on the global route's
+estimate, and the extracted wires leave 8.2 ps on the worst path.
+
+The accumulator's region is used a little more than the whole die (16.1%
+against 14.4%). Lane 1 owns a single tile, in the channel between stream 1's
+banks, which is the fourth fullest (27.2%, with 43.2% of M4 and 38.7% of
+M6). The two fullest tiles lie at the issue queue (27.9% each). The fullest
+has no owner, because only eight of its cells are named (six of them in the
+issue queue), and it carries 43.9% of M3 and 80.85 vias per um2.
 
 For more margin the following would be tried next, in this order:
 
-* select the clear's stripe with the one-hot of the lowest waiting
-  descriptor as an AND-OR mux, without encoding it, or take the pick from
-  the clear-waiting vector registered a cycle earlier
-* keep the held double-loss count as a counter that moves on admission and
-  on clear, in place of a count over the 16 entries
-* let timing repair spend more SLVT cells on the issue queue, since the
-  block uses 1.2% SLVT cells against a limit of 28%
-* raise the hold repair margin where more hold slack is wanted, which costs
-  buffers on the scan hops only
+* let ``rq_ready`` select last, with the next contents of the output and
+  spare registers and the busy term prepared ahead of it, so that it passes
+  one mux in front of ``out_data`` and ``busy_q`` in place of the four to six
+  cells after its buffers now
+* move the hold padding of ``rq_ready`` (``hold5369``, 32.0 ps at SS) from the
+  shared net onto the short branches that need it, so that the paths to
+  ``out_data`` and ``busy_q`` no longer carry it
+* let timing repair spend more SLVT cells on the issue queue's output stage,
+  since the final DEF holds 909 SLVT cells among 49,401 standard cells (1.8%)
+  against a limit of 28%
+* raise the hold repair margin on the survivor and scan inputs where more
+  hold slack is wanted, which costs buffers on those input nets only
 
-Placement and routing changes would gain little while the wires take 2% of
-the worst paths.
+Placement and routing changes would gain little while the wires take at
+most 2% of the limiting paths.
 
-7. Not checked
+7. Comparison
+=============
+
+The table compares the figures of this run with those of the same run on the
+frozen layout (commit ee46b3b).
+
+================================= ========================== ==========================
+Figure                            frozen layout              release_record layout
+================================= ========================== ==========================
+Setup slack, worst, SS (ps)       +83.6                      +93.2
+Worst setup path                  ``valid[0]`` to            ``rq_ready`` to
+                                  ``clr_stripe[6]``          ``out_data[44]``
+Hold slack, worst, FF (ps)        +9.6                       +8.2
+Worst hold path                   ``coef_rdata[20]`` to      ``sv1_tuser[7]`` to
+                                  ``coef_addr[4]/SI``        ``in_tag[7]``
+Sign-off setup, hold (ps)         +83.7, +9.5                +96.6, +8.5
+Accumulator loop (ps)             +239.7                     +274.0
+Staging banks to lanes (ps)       +540.5                     +531.4
+Route usage M2-M7, die (%)        14.1                       14.4
+================================= ========================== ==========================
+
+The setup slack of the port paths in func at SS compares as follows, in ps.
+
+========= =============== =============== =============== ===============
+Interface Input, frozen   Input, release  Output, frozen  Output, release
+========= =============== =============== =============== ===============
+sv0       167.4           163.5           353.9           371.5
+sv1       176.4           149.1           356.7           363.0
+rc        138.7           138.0           225.0           218.3
+rq        109.0           93.2            183.7           202.5
+bu        131.7           125.3           277.0           203.9
+rp        1708.1          1632.2          1875.7          1884.3
+test      153.9           126.9           no path         no path
+========= =============== =============== =============== ===============
+
+The hold slack of the same port paths at FF compares as follows, in ps.
+
+========= =============== =============== =============== ===============
+Interface Input, frozen   Input, release  Output, frozen  Output, release
+========= =============== =============== =============== ===============
+sv0       13.7            12.1            50.5            37.0
+sv1       12.9            8.2             49.9            40.5
+rc        16.5            27.7            44.7            43.6
+rq        26.7            17.0            30.1            24.2
+bu        16.9            10.1            39.0            67.0
+rp        12.7            11.7            74.5            76.5
+test      15.9            8.2             no path         no path
+========= =============== =============== =============== ===============
+
+The completion clear gained 64.5 ps and the rq inputs lost 15.8 ps, which
+moved the worst path from the clear to the port. The ``bu_ready`` output lost
+73.1 ps, and on its path the register's clock-to-output delay alone takes
+137.2 ps.
+
+8. Not checked
 ==============
 
-TT was not timed. The paths were timed by graph, without path-based
-analysis. The route usage does not deduct the supply straps, and it measures
-the detailed routing, not the router's own gcell demand, which the DEF does
-not hold. The units of the tiles are taken from named cells, so a tile of
-mostly unnamed logic is owned by the unit whose registers it holds.
+TT was not timed by this run. The paths were timed by graph, without
+path-based analysis. The cause of the 3.4 ps setup gap and of the 20 ps gap
+on the output ports against the sign-off was not traced, nor why the rq
+inputs lost 15.8 ps against the frozen layout. The ranking of the
+register-to-register paths, the figures of the issue queue's internal paths,
+the SLVT count and the named cells of the fullest tile come from queries
+outside ``make paths`` and are not in its output. The route usage does not
+deduct the supply straps, and it measures the detailed routing, not the
+router's own gcell demand, which the DEF does not hold. The units of the
+tiles are taken from named cells, so a tile of mostly unnamed logic is owned
+by the unit whose registers it holds, or by none.
