@@ -139,6 +139,42 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,159 (60%)
+   * - ``waiting_rule``
+     - final, whole sign-off
+     - not kept
+     - +61.7
+     - 0
+     - +9.0
+     - not kept
+     - 0
+     - not kept
+   * - ``slot_select``
+     - final, whole sign-off
+     - 52,489
+     - +96.6
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 10,228 (61%)
+   * - ``release_record``
+     - final, whole sign-off, PASS
+     - 52,489
+     - +96.6
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 10,228 (61%)
+   * - ``release_1_0``
+     - final, whole sign-off, PASS
+     - 52,489
+     - +96.6
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 10,228 (61%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -157,7 +193,22 @@ reset's first stage fed a lockup latch as well as its second stage
 and nothing else``). After the stitching fix every check passed, and the run
 wrote runs/signoff.csv. The project's own checks on the same layout read 282.8
 ps of insertion and 44.4 ps of skew at SS, 1.2% SLVT cells, an idle ratio of
-8.3% and 53.2% starting utilization. The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
+8.3% and 53.2% starting utilization. Run ``waiting_rule`` is the first RTL with the rule that a waiting double-loss
+stripe holds back single-loss work. It failed only the record, since its
+figures moved (setup +61.7 ps against +83.7 ps recorded). Run ``slot_select``
+adds the condition that a group is chosen only with a slot free, and the four
+new testbench runs. It failed the design check, because the bench held 16
+runs where sign-off takes 12, and gate-level simulation, because the
+test-mode run cannot run on a netlist, where ``scan_en`` shifts the chains.
+The bench then went back to 12 runs, with the others in ``make bench-rtl``.
+Runs ``release_record`` and ``release_1_0`` are fresh clones with empty build
+folders, and built the same layout as ``slot_select``. The first renewed
+runs/signoff.csv and the second ran with the release bars (runs/release.rst).
+The final global route of these layouts, like that of the frozen layout, ends
+with 2 tracks of overflow on 2 gcell edges, which detailed routing clears
+with no violation. The rows of the frozen layout give that overflow as 0.
+
+The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
 
 .. list-table::
