@@ -62,8 +62,19 @@ and the idle window.
 
 The idle ratio is taken over standard cells only, so the reading needed no
 fix. The ratio check now starts the workload from X and applies the reset as
-silicon does, instead of from registers at zero. Its figure on the final
-layout is in the run that renewed runs/signoff.csv.
+silicon does, instead of from registers at zero. The table below gives the
+ratio before and after that change.
+
+=================================== =============== ===============
+Run                                 Start           Idle ratio
+=================================== =============== ===============
+``frozen_signoff`` (commit ee46b3b) registers at 0  8.3% (1.154 of
+                                                    13.893 mW)
+same layout rebuilt from commit     X, then reset   8.3% (1.154 of
+4b6260b, start from X                               13.886 mW)
+``release_1_0`` (commit bf79f41)    X, then reset   8.0% (1.127 of
+                                                    14.110 mW)
+=================================== =============== ===============
 
 4. Not checked
 ==============
