@@ -91,6 +91,12 @@ Known weaknesses, none of which fails a check:
   top level derates the block's clock-to-output and insertion delay as one of
   its cells. Mirrored instances put pins off the top's track grid unless the
   origin is chosen for it (`doc/integration.rst`).
+- The interface bounds the double-loss wait only with a slot free. With every
+  slot in use the testbench holds it to 15 + 4N cycles, a bound of its own
+  derivation (36 of 47 cycles measured at N = 8).
+- `make paths` reads the port slacks 3 to 20 ps below sign-off on the same
+  parasitics, a gap that was not traced, so its port figures above are a
+  lower bound.
 - The ECO stage swaps threshold flavours and reroutes; it holds no spare
   cells for a functional change.
 - The sign-off DRC samples 41 of 204 windows of the die, as it does for a
