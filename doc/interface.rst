@@ -204,14 +204,27 @@ The block scans the double-loss bitmap first. A double-loss stripe is waiting
 while its bit is set and no descriptor holds the stripe. While a double-loss
 stripe is waiting, no single-loss stripe is admitted and no single-loss
 descriptor starts a group. A group already started still sends all its
-requests. A set of a double-loss bit moves the scan of that bitmap to the bit's
-word, so the stripe is found without a pass over the bitmap. When an update
+requests. A set of a stripe that no descriptor holds moves the scan of its
+bitmap to the bit's word, so the stripe is found without a pass over the
+bitmap. In the double-loss bitmap this happens only when no other double-loss
+stripe is waiting, so that sets can never hold the scan away from a waiting
+stripe. When an update
 sets the bit of a double-loss stripe while no other double-loss stripe waits or
 has a group left, with a descriptor free or droppable, free slots, ``rq_ready``
 high and no other update or command pending, the stripe's first request follows
 within 11 cycles of the update, or within 2 cycles of the last request of a
 single-loss group whose first request came at most 6 cycles after the update,
 whichever is later.
+
+Under any traffic of updates and commands, the first request of a waiting
+double-loss stripe follows within 784 cycles of the acceptance of the update
+that set its bit, provided that from that update on no other double-loss
+stripe waits, a descriptor is free or droppable, no other descriptor has a
+group left, a slot is free and ``rq_ready`` is high. When no other double-loss
+stripe waits at the update, the scan moves to the stripe's word and the bound
+is 19 cycles. Each other double-loss stripe admitted ahead of it adds at most
+3 cycles. A single-loss group that has started still sends all its requests
+first. The bounds are derived in the specification (section 3.4).
 
 A group starts with its first request on ``rq_valid``. A single-loss group
 whose first request comes within 6 cycles of the update was chosen before the
@@ -301,11 +314,36 @@ the requests, and loses nothing.
 5.5 Bitmap port
 ---------------
 
-Each bitmap is a single-port SRAM. Operations take the port in this order:
-the clear after a core reset, completion clears, bitmap updates from North,
-``BITMAP_CMD`` writes, scan reads. Each update or clear is a read-modify-write
-that holds the port for its read and its write. ``bu_ready`` is low while the
-block cannot take an update.
+Each bitmap is a single-port SRAM. After a core reset the block clears both
+bitmaps, which holds the port for 256 cycles. Each completion clear, bitmap
+update and ``BITMAP_CMD`` write is then a read-modify-write that holds the port
+for its read and its write, and a scan read holds it for one cycle. A scan read
+that waits goes ahead of the next operation, and a ``BITMAP_CMD`` write that
+waits while an update takes the port goes ahead of the next update. Otherwise
+completion clears go first, then updates, then commands, then scan reads. No
+requester waits long under any traffic. A scan read waits at most 2 cycles, a
+completion clear 2 cycles and an update 8 cycles.
+
+The block holds one update. ``bu_ready`` is high in every cycle after the clear
+after reset in which no update is held, and low otherwise, so an update is
+accepted in the cycle after the held one takes the port. North can rely on one
+update every 3 cycles. Each completion clear or ``BITMAP_CMD`` write between
+two updates can add up to 3 cycles. While the scanner has no read to make,
+updates are accepted every 2 cycles.
+
+An update and a scan read of the same bitmap word never share a cycle, and
+their outcome follows their order on the port:
+
+================================================ ============================
+Case                                             Outcome
+================================================ ============================
+scan read before the update's write              the read sees the old word
+stripe found by that read, then cleared by the   stripe admitted and rebuilt,
+update                                           as for a held stripe
+stripe found by that read, then set again in     stripe admitted and rebuilt
+its own bitmap by the update                     again, as for a held stripe
+scan read after the update's write               the read sees the new word
+================================================ ============================
 
 The outcome where updates meet the rebuild of the same stripe is fixed:
 

@@ -244,6 +244,102 @@ byte-wise GF(2^8) multiplies and queues them for the East port. A stripe
 completes when its last beat is accepted, its bitmap bit is then cleared, and
 its descriptor is freed only after that write.
 
+3.4 Bitmap port and scan progress
+---------------------------------
+
+This section gives the rules of release 1.1, which the ECO of section 12
+brings in. The port of the two bitmap SRAMs serves five requesters. After a
+core reset the clear of both bitmaps holds it alone for 256 cycles. After
+that each completion clear, bitmap update and ``BITMAP_CMD`` write is a
+read-modify-write that holds the port for two cycles, and a scan read holds it
+for one. Two turn flags keep any requester from being starved. The scan turn
+is set whenever an operation takes the port and cleared when a scan read takes
+it. The command turn is set when an update takes the port while a command
+waits and cleared when the command takes it. A free port goes to the first of
+the following that waits.
+
+===== ====================================================================
+Order Requester
+===== ====================================================================
+1     scan read, with the scan turn set
+2     completion clear
+3     ``BITMAP_CMD`` write, with the command turn set
+4     bitmap update
+5     ``BITMAP_CMD`` write
+6     scan read
+===== ====================================================================
+
+The scanner has a read to make while admission is allowed (run bit set, no
+mismatch recorded) and either a double-loss stripe waits with a descriptor
+free or droppable, or no double-loss stripe waits, a single-loss bit is set and
+a descriptor is free. The flag is registered, so it follows these conditions
+one cycle late.
+
+Each read moves the scan of its bitmap to the next row, wrapping from row 255
+to row 0, unless the row yielded a stripe, which keeps the scan on that row.
+A set of a stripe that no descriptor holds moves the scan of its bitmap to
+the row of the bit, so the stripe is found within a few cycles. In the
+double-loss bitmap this holds only when no double-loss stripe was waiting
+before the set, so that a set can never take the scan away from a waiting
+stripe. No other update moves a scan. Release 1.0 moved the scan to the row of
+every set, held stripes included, so sets behind a waiting stripe could hold
+the scan away from it for as long as they came. In the single-loss bitmap a
+set that moves the scan finds a stripe that can be admitted, so single-loss
+work still makes progress under a stream of sets, but the order in which the
+set bits of one bitmap are admitted stays free.
+
+The bounds below follow from these rules, whatever the update traffic.
+
+Scan read. Let the scanner have a read to make in cycle t. If the port is free
+and the scan turn is set, the read takes the port in t. If an operation takes
+the port in t, the scan turn is set for t + 2, when the operation's write is
+done, and the read takes the port then. If an operation holds the port for its
+write in t, the scan turn was set when it started and the read takes the port
+in t + 1. A read therefore waits at most 2 cycles, and the reads of a scanner
+that keeps a read to make are at most 3 cycles apart.
+
+Other requesters. A completion clear waits at most for the write of the
+operation in progress and one scan read, 2 cycles. An update waits at most for
+that write, a scan read, a completion clear, a scan read, a command write and a
+scan read, 8 cycles. A command waits behind at most one update. ``bu_ready`` is
+high in every cycle after the clear after reset in which no update is held, and
+the block holds one update. With only updates and scan reads on the port, an
+update takes it every 3 cycles while the scanner has a read to make and every
+2 cycles otherwise, so North can rely on one update every 3 cycles. Each
+completion clear or command write between two updates costs at most 3 cycles
+more, its two cycles and the scan read that follows it.
+
+Waiting stripe. Let a double-loss stripe W wait from cycle t0, with admission
+allowed and a descriptor free or droppable from t0 on, and let no other
+double-loss stripe wait. The scanner has a read to make from t0 + 1, its first
+read takes the port by t0 + 3, and a read follows at most every 3 cycles.
+Rows without a waiting stripe yield nothing, so the scan moves one row a read
+and no update moves it back. The row of W is read at the latest by the 256th
+read, at t0 + 3 + 3 x 255 = t0 + 768. Stage 1 finds W, stage 2 computes its
+layout and stage 3 writes its descriptor at t0 + 771, and its first request is
+presented at t0 + 774 when no other descriptor has a group to finish and a
+slot of its stream is free. Each other double-loss stripe that the scan finds
+and admits first keeps the scan on its row for one more read and adds at most
+3 cycles, since the scan cannot pass a row that holds a waiting stripe.
+
+The cycle t0 lies at most 10 cycles after the acceptance of the update that
+sets W, which waits up to 8 cycles for the port and writes in the cycle after
+it takes it. The bound at the ports is therefore 784 cycles from that
+acceptance to the first request of W, when W is the only waiting stripe from
+the update on, a descriptor is free or droppable and nothing else holds the
+request builder. When W is the only waiting stripe at its set, the set also
+moves the scan to its row, so without other traffic its first request follows
+within 11 cycles (Interface specification, section 5.1), and under any update
+traffic within 10 + 2 + 3 + 4 = 19 cycles of the acceptance.
+
+The outcomes where an update meets a scan read of the same word are fixed by
+the port order, because the two never share a cycle. A read before the
+update's write sees the old word. A stripe that it finds and that the update
+then clears is still admitted and rebuilt, as for a clear of a held stripe,
+and a stripe that the update then sets again is admitted and marked to be
+rebuilt again, as for a set of a held stripe. A read after the write sees the
+new word.
+
 4. Memories
 ===========
 
