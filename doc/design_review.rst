@@ -273,3 +273,124 @@ concrete cases through it. Its findings follow.
      - None. Updates take the port first by the specification (section
        5.5). Listed as a known weakness.
      - Not covered.
+
+4. Review of the scan progress rules
+====================================
+
+Release 1.1 changes the order on the bitmap port and the scan's move on a set
+(specification, section 3.4), which fixes the last two rows of section 3. The
+new rules were reviewed against the requirements and the specification alone,
+by working concrete cases through them cycle by cycle. The findings and their
+fixes follow. Where a fix is marked as text, the RTL patch already behaved as
+the new text says, and only the documents changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A scan read finds the only waiting stripe, and an update clears it
+       while it is in stage 2. If the stripe's flag were set at admission
+       regardless, a later waiting stripe would not be counted and
+       single-loss work would go on for a whole rebuild. A single-loss
+       stripe in stage 2 whose double-loss bit is set in that cycle could be
+       admitted without the flag, which would hold single-loss work back for
+       ever.
+     - high
+     - Text. Writes reach stripes in stages 2 and 3, the flag is loaded at
+       admission with the bit as the last write left it, and such a
+       single-loss stripe is not admitted (specification, section 3.1).
+     - Not covered by a directed test. The random runs make such
+       collisions, and every run compares the set-bit counters at its end.
+   * - A stripe set again while held waits once its rebuild completes, and
+       no set moves the scan to it, so the bound from the update does not
+       hold for it.
+     - medium
+     - The bound for this case counts from the last East beat of the
+       rebuild, 780 cycles (interface 5.1, specification 3.4).
+     - Not covered by a directed test.
+   * - Each waiting double-loss stripe admitted first adds 3 cycles to the
+       admission, but its groups then go first, so the first request of the
+       stripe can follow a whole rebuild later.
+     - medium
+     - Text. The 3 cycles bound the admission only, the order among waiting
+       double-loss stripes is free, and with a stream of new double-loss
+       stripes no bound holds for any one of them (interface 5.1).
+     - ``scan_progress`` keeps other waiting stripes out of its bound.
+   * - With a completion clear and scan reads on the port, the hold starts
+       up to 6 cycles after the update and the stripe's first request
+       follows 13 cycles after it, not 11 and 6.
+     - medium
+     - The interface gives 13 and 8 cycles with a completion clear and scan
+       reads, and 16 and 11 under any traffic (section 5.1), and the
+       specification gives the cycle at which the hold starts (section 3.1).
+     - ``double_first`` (bound of 15 + 4N of its own).
+   * - The bounds did not require the run bit, no recorded mismatch and a
+       stripe with two lost positions.
+     - low
+     - Added to the conditions of the bounds.
+     - Text only.
+   * - The derivation's update wait was 8 cycles, and the read flag's start
+       was not tied to an event.
+     - low
+     - The update waits 7 cycles at most, the count starts at the bitmap
+       write, and the bounds become 783 and 16 cycles.
+     - Text only.
+   * - The update and command waits rested on completion clears that are
+       far apart, which was not stated, and the command's wait was not
+       given.
+     - low
+     - Completion clears are at least 8 cycles apart, and a command waits
+       at most 8 cycles (specification 3.4, interface 5.5).
+     - ``scan_progress`` checks North's update rate.
+   * - Which move of the scan wins when a find, a set and a read fall in
+       one cycle was not given.
+     - low
+     - Text. A set's move comes first, then a find's return to its row,
+       then a read's move to the next row.
+     - Not covered by a directed test.
+   * - The interface's wording of the port order differed from the
+       specification's turn rule.
+     - low
+     - The interface now gives the turn rule and the six-level order.
+     - Text only.
+   * - Whether a stripe found by a read and then updated is rebuilt cannot
+       be told at the ports, and the order of an update and a command was
+       not given.
+     - low
+     - Either outcome is allowed for an update that meets the admission of
+       its stripe, and the order of an update and a command is free.
+     - Text only.
+   * - It was not said whether a ``BITMAP_CMD`` set moves the scan, or
+       whether the two bitmaps share one arbiter.
+     - low
+     - Text. Both sets move the scan, and one arbiter serves both bitmaps.
+     - Not covered by a directed test.
+   * - The condition that no other descriptor has a group left made the
+       bounds empty while single-loss descriptors are paused.
+     - low
+     - The condition is now that no double-loss descriptor has a group
+       left, and a group in progress finishes first.
+     - ``scan_progress``.
+   * - A stream of single-loss sets elsewhere moves the single-loss scan
+       each time, so one single-loss stripe can wait while the sets go on.
+     - low
+     - None. Every set that moves the single-loss scan points it at a stripe
+       that no descriptor holds, so single-loss work goes on, and the order
+       of single-loss admission is free. A patch that moved the scan on no
+       single-loss set was tried first and dropped, because new single-loss
+       stripes then waited up to a pass of the bitmap and three runs of the
+       testbench failed on that wait. Listed as a known weakness.
+     - Not covered.
+   * - The order of the layout check and the hold at stage 2 was not given.
+     - low
+     - Text. The layout check comes first, so a single-loss stripe with a
+       mismatch is recorded while a double-loss stripe waits.
+     - ``errors`` (mismatch cases).
+   * - The specification cited a section on the ECO that did not exist.
+     - low
+     - Section 12 of the specification describes the ECO.
+     - Text only.

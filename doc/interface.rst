@@ -204,31 +204,41 @@ The block scans the double-loss bitmap first. A double-loss stripe is waiting
 while its bit is set and no descriptor holds the stripe. While a double-loss
 stripe is waiting, no single-loss stripe is admitted and no single-loss
 descriptor starts a group. A group already started still sends all its
-requests. A set of a stripe that no descriptor holds moves the scan of its
-bitmap to the bit's word, so the stripe is found without a pass over the
-bitmap. In the double-loss bitmap this happens only when no other double-loss
+requests. A set of a stripe that no descriptor holds, by an update or a
+``BITMAP_CMD`` write, moves the scan of its bitmap to the bit's word, so the
+stripe is found without a pass over the bitmap. In the double-loss bitmap this happens only when no other double-loss
 stripe is waiting, so that sets can never hold the scan away from a waiting
 stripe. When an update
 sets the bit of a double-loss stripe while no other double-loss stripe waits or
 has a group left, with a descriptor free or droppable, free slots, ``rq_ready``
 high and no other update or command pending, the stripe's first request follows
-within 11 cycles of the update, or within 2 cycles of the last request of a
-single-loss group whose first request came at most 6 cycles after the update,
-whichever is later.
+within 13 cycles of the update, or within 2 cycles of the last request of a
+single-loss group whose first request came at most 8 cycles after the update,
+whichever is later. Release 1.0 gave 11 and 6 cycles here, because its scan
+reads did not take turns with the other operations on the bitmap port.
 
-Under any traffic of updates and commands, the first request of a waiting
-double-loss stripe follows within 784 cycles of the acceptance of the update
-that set its bit, provided that from that update on no other double-loss
-stripe waits, a descriptor is free or droppable, no other descriptor has a
-group left, a slot is free and ``rq_ready`` is high. When no other double-loss
-stripe waits at the update, the scan moves to the stripe's word and the bound
-is 19 cycles. Each other double-loss stripe admitted ahead of it adds at most
-3 cycles. A single-loss group that has started still sends all its requests
-first. The bounds are derived in the specification (section 3.4).
+The same holds under any traffic of updates, completion clears and commands,
+with 16 cycles in place of 13 and 11 in place of 8. A double-loss stripe set
+while another one waits is found by the scan's pass over the bitmap instead.
+Its first request follows within 783 cycles of the acceptance of the update
+that set its bit, or within 2 cycles of the last request of a group that was
+in progress, whichever is later, under any traffic of updates and commands,
+provided that from that update on ``CTRL.RUN`` is set, no mismatch is
+recorded, the stripe has two lost positions, no other double-loss stripe waits,
+no double-loss descriptor has a group left, a descriptor is free or droppable,
+a slot is free and ``rq_ready`` is high. A stripe that was set again while a
+descriptor held it waits once its rebuild completes, and the same bound holds
+with 780 cycles from the acceptance of that rebuild's last East beat. Each
+other waiting double-loss stripe admitted first adds up to 3 cycles to the
+admission and its groups go first. The order in which waiting double-loss
+stripes are admitted is free, so with a stream of new double-loss stripes no
+bound holds for any one of them. The bounds are derived in the specification
+(section 3.4).
 
 A group starts with its first request on ``rq_valid``. A single-loss group
-whose first request comes within 6 cycles of the update was chosen before the
-bitmap write that makes the stripe waiting, and is allowed.
+whose first request comes within 8 cycles of the update (11 under any
+traffic) was chosen before the bitmap write that makes the stripe waiting,
+and is allowed.
 
 The issue queue holds 16 descriptors. When a double-loss stripe that passes
 the layout check (below) is found with all 16 descriptors busy, the youngest
@@ -314,15 +324,30 @@ the requests, and loses nothing.
 5.5 Bitmap port
 ---------------
 
-Each bitmap is a single-port SRAM. After a core reset the block clears both
-bitmaps, which holds the port for 256 cycles. Each completion clear, bitmap
-update and ``BITMAP_CMD`` write is then a read-modify-write that holds the port
-for its read and its write, and a scan read holds it for one cycle. A scan read
-that waits goes ahead of the next operation, and a ``BITMAP_CMD`` write that
-waits while an update takes the port goes ahead of the next update. Otherwise
-completion clears go first, then updates, then commands, then scan reads. No
-requester waits long under any traffic. A scan read waits at most 2 cycles, a
-completion clear 2 cycles and an update 8 cycles.
+Each bitmap is a single-port SRAM, and one arbiter serves both. After a core
+reset the block clears both bitmaps, which holds the port for 256 cycles. Each
+completion clear, bitmap update and ``BITMAP_CMD`` write is then a
+read-modify-write that holds the port for its read and its write, and a scan
+read holds it for one cycle. Two turn flags keep every requester from being
+starved. The scan turn is set whenever an operation takes the port and cleared
+when a scan read takes it. The command turn is set when an update takes the
+port while a ``BITMAP_CMD`` write waits and cleared when the command takes it.
+A free port goes to the first of the following that waits.
+
+===== ====================================================================
+Order Requester
+===== ====================================================================
+1     scan read, with the scan turn set
+2     completion clear
+3     ``BITMAP_CMD`` write, with the command turn set
+4     bitmap update
+5     ``BITMAP_CMD`` write
+6     scan read
+===== ====================================================================
+
+Under any traffic a scan read waits at most 2 cycles, a completion clear 2
+cycles, an update 7 cycles and a ``BITMAP_CMD`` write 8 cycles for the port.
+The order of an update and a ``BITMAP_CMD`` write of the same bit is free.
 
 The block holds one update. ``bu_ready`` is high in every cycle after the clear
 after reset in which no update is held, and low otherwise, so an update is
@@ -332,7 +357,9 @@ two updates can add up to 3 cycles. While the scanner has no read to make,
 updates are accepted every 2 cycles.
 
 An update and a scan read of the same bitmap word never share a cycle, and
-their outcome follows their order on the port:
+their outcome follows their order on the port. That order is not seen at the
+ports, so for an update accepted while its stripe is being admitted either
+outcome of the table is allowed:
 
 ================================================ ============================
 Case                                             Outcome

@@ -191,11 +191,17 @@ head waits for bursts that are never requested.
 
 A double-loss stripe waits while its bit is set and no descriptor holds it.
 Every descriptor carries a flag that follows the double-loss bit of its stripe,
-whatever its class. The flag is set when a double-loss stripe is admitted and
-changes in the cycle of every write of that bit while the stripe is held, so
-the registered count of flagged descriptors moves in the same cycle as the
-double-loss set-bit counter, and a stripe is waiting while the counter exceeds
-that count.
+whatever its class. The flag changes in the cycle of every write of that bit
+while the stripe is held, so the registered count of flagged descriptors moves
+in the same cycle as the double-loss set-bit counter, and a stripe is waiting
+while the counter exceeds that count. A write reaches a stripe in stage 2 or 3
+too, since a write in stage 1 would need the port in the cycle of the read.
+The flag is loaded at admission with the stripe's double-loss bit as the last
+write left it, including a write in the admission cycle itself, and it is the
+class of the stripe when no such write came. A single-loss stripe in stage 2
+whose double-loss bit is set in that cycle is not admitted and keeps its bit,
+because it becomes a waiting stripe, and a stripe in stage 2 or 3 that is set
+again in its own bitmap is admitted and marked to be rebuilt again.
 Both counts show a change two cycles late, so a set of a stripe that is not
 held, and a descriptor freed or dropped while its stripe keeps the bit, are
 taken as waiting at once.
@@ -204,10 +210,13 @@ While a stripe waits, the scanner reads the double-loss bitmap, a single-loss
 stripe found in stage 2 is not admitted and keeps its bit, and the queue starts
 no single-loss group. The queue chooses a group only while a slot is free for
 its first request, so that a chosen group presents that request at once and
-no chosen single-loss group waits for a slot while a stripe becomes waiting. The hold acts from the cycle after the bitmap write,
-which is the third cycle after the update is accepted, or the fifth when a
-completion clear takes the port first. It is lifted while admission is stopped
-by a mismatch. The hold cannot deadlock the queue. Single-loss stripes start
+no chosen single-loss group waits for a slot while a stripe becomes waiting. The hold acts from the cycle after the bitmap write.
+That is the third cycle after the update is accepted, the seventh when a scan
+read, a completion clear and a second scan read take the port first, and the
+tenth at most under any traffic (section 3.4). It is lifted while admission is stopped
+by a mismatch. Stage 2 checks the layout before it applies the hold, so a
+single-loss stripe with a layout mismatch is recorded even while a double-loss
+stripe waits. The hold cannot deadlock the queue. Single-loss stripes start
 their groups oldest first, so at most one started single-loss descriptor has
 groups left. In a full queue every other descriptor is of the double-loss
 class, which is never held back, or has sent all its groups and completes, or
@@ -248,7 +257,8 @@ its descriptor is freed only after that write.
 ---------------------------------
 
 This section gives the rules of release 1.1, which the ECO of section 12
-brings in. The port of the two bitmap SRAMs serves five requesters. After a
+brings in. Both bitmap SRAMs share one address bus and one port arbiter, which serves
+five requesters. After a
 core reset the clear of both bitmaps holds it alone for 256 cycles. After
 that each completion clear, bitmap update and ``BITMAP_CMD`` write is a
 read-modify-write that holds the port for two cycles, and a scan read holds it
@@ -256,7 +266,9 @@ for one. Two turn flags keep any requester from being starved. The scan turn
 is set whenever an operation takes the port and cleared when a scan read takes
 it. The command turn is set when an update takes the port while a command
 waits and cleared when the command takes it. A free port goes to the first of
-the following that waits.
+the following that waits. Completion clears are at least 8 cycles apart,
+because the last beats of two stripes are at least one group of East beats
+apart.
 
 ===== ====================================================================
 Order Requester
@@ -277,11 +289,13 @@ one cycle late.
 
 Each read moves the scan of its bitmap to the next row, wrapping from row 255
 to row 0, unless the row yielded a stripe, which keeps the scan on that row.
-A set of a stripe that no descriptor holds moves the scan of its bitmap to
-the row of the bit, so the stripe is found within a few cycles. In the
+A set of a stripe that no descriptor holds, by an update or a ``BITMAP_CMD``
+write, moves the scan of its bitmap to the row of the bit, so the stripe is found within a few cycles. In the
 double-loss bitmap this holds only when no double-loss stripe was waiting
 before the set, so that a set can never take the scan away from a waiting
-stripe. No other update moves a scan. Release 1.0 moved the scan to the row of
+stripe. No other update moves a scan. A move by a set takes precedence over a find,
+and a find returns the scan to the row of its read, ahead of the move to the
+next row that a later read makes. Release 1.0 moved the scan to the row of
 every set, held stripes included, so sets behind a waiting stripe could hold
 the scan away from it for as long as they came. In the single-loss bitmap a
 set that moves the scan finds a stripe that can be admitted, so single-loss
@@ -299,41 +313,55 @@ in t + 1. A read therefore waits at most 2 cycles, and the reads of a scanner
 that keeps a read to make are at most 3 cycles apart.
 
 Other requesters. A completion clear waits at most for the write of the
-operation in progress and one scan read, 2 cycles. An update waits at most for
-that write, a scan read, a completion clear, a scan read, a command write and a
-scan read, 8 cycles. A command waits behind at most one update. ``bu_ready`` is
-high in every cycle after the clear after reset in which no update is held, and
-the block holds one update. With only updates and scan reads on the port, an
-update takes it every 3 cycles while the scanner has a read to make and every
-2 cycles otherwise, so North can rely on one update every 3 cycles. Each
-completion clear or command write between two updates costs at most 3 cycles
-more, its two cycles and the scan read that follows it.
+operation in progress and one scan read, 2 cycles. An update accepted in cycle
+a is held from a + 1. The port is then free, or holds the write of a clear or
+a command that took it in a, because the update before it took the port in
+a - 1 at the latest. The worst order is a scan read, a completion clear, a
+scan read, a command with the command turn and a scan read, so the update
+takes the port by a + 8 and writes in a + 9, a wait of 7 cycles. A command
+waits at most for a write, a scan read, a completion clear, a scan read, one
+update and a scan read, 8 cycles. ``bu_ready`` is high in every cycle after
+the clear after reset in which no update is held, and the block holds one
+update. With only updates and scan reads on the port, an update takes it every
+3 cycles while the scanner has a read to make and every 2 cycles otherwise, so
+North can rely on one update every 3 cycles. Each completion clear or command
+write between two updates costs at most 3 cycles more, its two cycles and the
+scan read that follows it.
 
-Waiting stripe. Let a double-loss stripe W wait from cycle t0, with admission
-allowed and a descriptor free or droppable from t0 on, and let no other
+Waiting stripe. Let t0 be the cycle of the bitmap write that makes a
+double-loss stripe W wait, or the cycle of the completion clear or drop that
+lets W go with its bit set. Let admission be allowed, W's layout have two lost
+positions, a descriptor be free or droppable from t0 on, and no other
 double-loss stripe wait. The scanner has a read to make from t0 + 1, its first
 read takes the port by t0 + 3, and a read follows at most every 3 cycles.
 Rows without a waiting stripe yield nothing, so the scan moves one row a read
 and no update moves it back. The row of W is read at the latest by the 256th
 read, at t0 + 3 + 3 x 255 = t0 + 768. Stage 1 finds W, stage 2 computes its
-layout and stage 3 writes its descriptor at t0 + 771, and its first request is
-presented at t0 + 774 when no other descriptor has a group to finish and a
-slot of its stream is free. Each other double-loss stripe that the scan finds
-and admits first keeps the scan on its row for one more read and adds at most
-3 cycles, since the scan cannot pass a row that holds a waiting stripe.
+layout and stage 3 writes its descriptor at t0 + 771. The queue selects W at
+t0 + 772 and its first request is presented at t0 + 774, when no double-loss
+descriptor has a group left, no single-loss group is in progress, a slot of
+its stream is free and ``rq_ready`` is high. Each other double-loss stripe
+that the scan finds and admits first keeps the scan on its row for one more
+read and delays the admission of W by at most 3 cycles, since the scan cannot
+pass a row that holds a waiting stripe. Its groups then go ahead of W's, by
+class and age.
 
-The cycle t0 lies at most 10 cycles after the acceptance of the update that
-sets W, which waits up to 8 cycles for the port and writes in the cycle after
-it takes it. The bound at the ports is therefore 784 cycles from that
-acceptance to the first request of W, when W is the only waiting stripe from
-the update on, a descriptor is free or droppable and nothing else holds the
-request builder. When W is the only waiting stripe at its set, the set also
-moves the scan to its row, so without other traffic its first request follows
-within 11 cycles (Interface specification, section 5.1), and under any update
-traffic within 10 + 2 + 3 + 4 = 19 cycles of the acceptance.
+An update that sets W is accepted at most 9 cycles before t0, and the last East
+beat of a stripe is accepted at most 6 cycles before the completion clear that
+lets it go, when no other completion clear waits. The bound at the ports is
+therefore 783 cycles from the acceptance of the update, and 780 cycles from
+the acceptance of the last East beat of a rebuild that lets W go with its bit
+set again. When W is the only waiting stripe at its set, the set also moves
+the scan to W's row. The write at t0 follows an operation on the port, so the
+scan turn is set and the read of W's row takes the port at t0 + 1. W's
+descriptor is written at t0 + 4 and its first request is presented at t0 + 7,
+13 cycles after the update with only a completion clear and scan reads on the
+port and 16 cycles at most under any traffic.
 
-The outcomes where an update meets a scan read of the same word are fixed by
-the port order, because the two never share a cycle. A read before the
+The outcomes where an update meets a scan read of the same word follow the
+order on the port, because the two never share a cycle. That order is not
+seen at the ports, so the interface allows either outcome for an update that
+meets the admission of its stripe. A read before the
 update's write sees the old word. A stripe that it finds and that the update
 then clears is still admitted and rebuilt, as for a clear of a held stripe,
 and a stripe that the update then sets again is admitted and marked to be
