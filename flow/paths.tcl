@@ -50,7 +50,11 @@ foreach mode $::env(TEST_MODES) {
 read_spef $::env(PATHS_SPEF)
 
 # The port budgets count from the tree's mean arrival, and func holds
-# scan_en low, both as at sign-off.
+# scan_en low, both as at sign-off. Port slacks still read lower here than
+# at sign-off, because this timer picks another register near the mean,
+# times an output against its early clock (late for hold) with
+# reconvergence credit, and times gate inputs on one net as switching
+# together.
 set ::clock_tree_built 1
 set ::flow_scan_en_free 0
 read_sdc -mode func $::env(SDC_FILE)

@@ -46,6 +46,7 @@ staging unit's inputs for hold, but this run is lower by 3.4 ps in setup and
 by 0.3 ps in hold. It puts ``busy_q`` at +93.7 ps, second behind
 ``out_data[44]``, and ``scan_in[15]`` to ``new_desc[1]`` at +8.2 ps, level
 with ``sv1_tuser[7]``. The gap is wider on the output ports (see section 4).
+Section 8 traces both gaps to the two timers.
 
 2. Setup
 ========
@@ -549,7 +550,7 @@ clock pin (``u_issue_queue.g_entry[6].rest[11]/CLK`` at SS and
 the same two rq paths about 20 ps higher, at +223.7 ps for setup
 (``out_data[32]`` to ``rq_data[32]``) and +44.5 ps for hold (``out_data[10]``
 to ``rq_data[10]``), so the output columns here are the more pessimistic of
-the two.
+the two. Section 8 gives the cause.
 
 5. Routing
 ==========
@@ -807,19 +808,22 @@ the completion clear at +148.1 ps (``clr_stripe[8]``), against +89.9 ps and
 queue, those of the group choice among them, keeps more than +126.2 ps.
 
 The slack that is left is set by the input budget and the clock tree. The
-rq_ready budget of 550 ps counts from the tree's mean arrival (290.5 ps at
-SS), and the capturing register's clock arrives 47.6 ps earlier (242.8 ps).
-With 30 ps of uncertainty and 19.2 ps of setup time this leaves 351.6 ps
-from the port to the register, of which the data path takes 258.4 ps. Three
-of its six cells are buffers and inverters: the input buffer (33.7 ps), a
-hold buffer on the port's net ahead of its fan-out (32.0 ps), and an INVx1
-(58.4 ps). The hold buffer lies on all ten worst paths. Wire resistance
-takes 1% to 2% of them, and at most 5% of the worst path of any class.
+rq_ready budget of 550 ps counts from the clock of a register whose arrival
+lies at the tree's mean (265.7 ps at SS). A setup check takes that
+register's late arrival (290.5 ps), and the capturing register's clock
+arrives 47.6 ps earlier (242.8 ps). With 30 ps of uncertainty and 19.2 ps of
+setup time this leaves 351.6 ps from the port to the register, of which the
+data path takes 258.4 ps. Three of its six cells are buffers and
+inverters: the input buffer (33.7 ps), a hold buffer on the port's net ahead
+of its fan-out (32.0 ps), and an INVx1 (58.4 ps). The hold buffer lies on all
+ten worst paths. Wire resistance takes 1% to 2% of them, and at most 5% of
+the worst path of any class.
 
-Hold ends at the inputs, whose budgets also count from the mean arrival
-(147.0 ps at FF), while the capturing registers' clocks arrive 19 ps to
-27 ps later. The flow repairs hold with a 10 ps margin on the global route's
-estimate, and the extracted wires leave 8.2 ps on the worst path.
+Hold ends at the inputs, whose budgets count from the early arrival of such a
+register (147.0 ps at FF, against a mean of 160.2 ps), while the capturing
+registers' clocks arrive 19 ps to 27 ps later. The flow repairs hold with a
+10 ps margin on the global route's estimate, and the extracted wires leave
+8.2 ps on the worst path.
 
 The accumulator's region is used a little more than the whole die (16.1%
 against 14.4%). Lane 1 owns a single tile, in the channel between stream 1's
@@ -900,16 +904,179 @@ moved the worst path from the clear to the port. The ``bu_ready`` output lost
 73.1 ps, and on its path the register's clock-to-output delay alone takes
 137.2 ps.
 
-8. Not checked
+8. Port slacks against sign-off
+===============================
+
+8.1 Method
+----------
+
+Run paths_gap took the release layout as rebuilt by ``make final gds``,
+timed it with ``signoff run signoff/kava_rbe.toml --only timing`` and then
+ran ``make paths THREADS=4`` on the parasitics of that sign-off run. The
+sign-off gave +96.6 ps for setup at SS and +8.5 ps for hold at FF, as in run
+release_record, and ``make paths`` gave every table of sections 2 to 5
+unchanged. Each row of the port tables was compared with the worst path of
+the same ports in the sign-off's slacks by end. Copies of ``flow/paths.tcl``
+were then run with one change at a time, and a one-mode session of OpenROAD,
+the timer of the sign-off, was set up as by the script and reported the
+compared port paths in full.
+
+8.2 Causes
+----------
+
+Three differences between the layout tool's timer and that of the sign-off
+make up the whole gap. None of them lies in the commands of
+``flow/paths.tcl``.
+
+The largest is the clock edge at the output ports. Each port budget names a
+reference register, and an output is timed against the clock arrival at
+that register. Sign-off takes the arrival on the side of the data path, late
+for setup and early for hold, and gives no reconvergence credit. The layout
+tool treats the reference register as a capturing register. It takes the
+early arrival for setup and the late one for hold, and credits the clock
+path that the reference register shares with the launching register. For
+``rq_data[32]`` at SS the capturing edge lies at 287.6 ps in sign-off and at
+240.9 ps plus 25.6 ps of credit here, and the slacks lie 21.2 ps apart. The
+other outputs on core_clk share less of the tree with the reference register
+and get 13.0 ps of credit, so they lie 33.7 ps apart. At FF every output on
+core_clk lies 20.3 ps apart for hold.
+
+The two sessions also name different reference registers. Both source the
+same helper, which takes the register whose arrival, midway between early
+and late, lies nearest the tree's mean. The helper reads the arrivals with
+``report_arrival`` in the layout tool and from the timing graph at sign-off.
+The means agree within 0.04 ps (265.70 ps and 265.73 ps at SS), while 110 of
+the helper's 8298 registers lie within 0.1 ps of the mean, so each timer
+picks another register. The registers below share the midpoint but not the
+spread from early to late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Timer
+     - Reference register
+     - Early (ps)
+     - Late (ps)
+   * - SS
+     - layout tool
+     - ``u_issue_queue.g_entry[6].rest[11]``
+     - 240.9
+     - 290.5
+   * - SS
+     - sign-off
+     - ``u_recon.pair_lost0[0][23]``
+     - 243.9
+     - 287.6
+   * - FF
+     - layout tool
+     - ``u_accumulator.g_entry[15].q_high[18]``
+     - 147.0
+     - 173.4
+   * - FF
+     - sign-off
+     - ``u_staging.g_stream[0].slot_count[3][0]``
+     - 147.3
+     - 173.1
+
+A setup check at an input takes the late arrival, so every input on core_clk
+reads 2.9 ps lower here at SS for this reason alone. A hold check takes the
+early one, 0.2 ps apart at FF.
+
+Last, the layout tool times gate inputs that share a net as switching
+together, and sign-off times them one at a time. The AO332x1 cell
+``_75757_`` on the worst setup path takes the net of ``rebuffer1763`` on both
+A1 and B1, and its delay is 62.4 ps here against 58.0 ps at sign-off. The
+path to ``out_data[44]`` therefore reads 4.5 ps lower than at sign-off and
+passes ``busy_q``, which is the sign-off's worst end. Of the 3.4 ps at the
+worst setup path, 2.9 ps come from the reference register and 0.5 ps from
+the joined inputs. At FF the two together lower the inputs by 0.2 ps to
+0.5 ps and account for the 0.3 ps at the worst hold path to within 0.03 ps.
+
+8.3 Suspects ruled out
+----------------------
+
+Each of the following was tested and accounts for none of the gap:
+
+* Timing func alone, in place of func beside shift and capture, gave the
+  same port tables and worst paths at SS and at FF.
+* Both sessions read the same SPEF, and the sign-off run wrote one set of
+  parasitics for SS and FF alike.
+* The driving cell (BUFx4_ASAP7_75t_R), the 5 fF output loads and the 0.95
+  and 1.05 derates come from the same constraints, and the constraints that
+  the sign-off wrote back hold them unchanged.
+* The sign-off times with its own copy of the sequential Liberty, in which
+  the falling arcs of the clock gates lose their conditions. The OpenROAD
+  session read the kit's Liberty and still gave the sign-off's slacks to
+  within 0.01 ps.
+* Both sessions set ``::clock_tree_built`` before the constraints are read.
+
+8.4 Figures
+-----------
+
+The table gives the setup slack of the port paths in func at SS, in ps. The
+columns hold ``make paths`` before and after the change of section 8.5, the
+same script with the sign-off's reference registers written into the func
+constraints and with joined inputs timed one at a time, and the sign-off.
+
+========= ========== ========== ========== ========== ========== ==========
+Interface Input,     Input,     Input,     Output,    Output,    Output,
+          make paths matched    sign-off   make paths matched    sign-off
+========= ========== ========== ========== ========== ========== ==========
+sv0       163.5      166.8      166.8      371.5      378.5      405.2
+sv1       149.1      152.5      152.5      363.0      370.0      396.7
+rc        138.0      140.9      141.0      218.3      225.3      252.0
+rq        93.2       96.6       96.6       202.5      192.9      223.7
+bu        125.3      128.9      128.8      203.9      210.9      237.6
+rp        1632.2     1632.2     1632.3     1884.3     1884.3     1890.1
+test      126.9      129.8      129.7      no path    no path    no path
+========= ========== ========== ========== ========== ========== ==========
+
+The hold slack of the same port paths at FF follows, in ps.
+
+========= ========== ========== ========== ========== ========== ==========
+Interface Input,     Input,     Input,     Output,    Output,    Output,
+          make paths matched    sign-off   make paths matched    sign-off
+========= ========== ========== ========== ========== ========== ==========
+sv0       12.1       12.6       12.6       37.0       41.4       57.3
+sv1       8.2        8.6        8.6        40.5       44.9       60.8
+rc        27.7       27.9       28.4       43.6       48.0       63.9
+rq        17.0       17.4       17.3       24.2       26.3       44.5
+bu        10.1       10.4       10.4       67.0       71.4       87.3
+rp        11.7       11.9       11.9       76.5       76.5       79.9
+test      8.2        8.4        8.5        no path    no path    no path
+========= ========== ========== ========== ========== ========== ==========
+
+With both matched, every input lies within 0.1 ps of the sign-off. The rc row
+at FF is no exception, because the sign-off keeps only the worst path of each
+end. It shows ``rc_tready`` to ``rc_tdata[49]`` (28.4 ps), while the OpenROAD
+session puts ``rc_tready`` to ``rc_tdata[57]`` at 27.9 ps, as here. The
+outputs keep the gap of the clock edge alone, and no setting of the layout
+tool was found that times them as sign-off does.
+
+8.5 Change
+----------
+
+The comment in ``flow/paths.tcl`` that said the port budgets count as at
+sign-off now also says that the port slacks read lower, and why. The
+commands are unchanged, because every cause lies in the timer or in the
+helper that the constraints source. The sign-off figures remain those of
+record for the ports. The layout tool's reading of an output port is the
+more pessimistic one, by the reference register's spread from early to late
+less the credit.
+
+9. Not checked
 ==============
 
 TT was not timed by this run. The paths were timed by graph, without
-path-based analysis. The cause of the 3.4 ps setup gap and of the 20 ps gap
-on the output ports against the sign-off was not traced, nor why the rq
-inputs lost 15.8 ps against the frozen layout. The ranking of the
-register-to-register paths, the figures of the issue queue's internal paths,
-the SLVT count and the named cells of the fullest tile come from queries
-outside ``make paths`` and are not in its output. The route usage does not
+path-based analysis. Why the rq inputs lost 15.8 ps against the frozen
+layout was not traced. The experiments of section 8 ran on copies of the
+script and of the func constraints outside ``make paths``, and their outputs
+are not kept in the repository. Which of the two readings of an output port
+is right was not settled. The ranking of the register-to-register paths,
+the figures of the issue queue's internal paths, the SLVT count and the
+named cells of the fullest tile come from queries outside ``make paths`` and
+are not in its output. The route usage does not
 deduct the supply straps, and it measures the detailed routing, not the
 router's own gcell demand, which the DEF does not hold. The units of the
 tiles are taken from named cells, so a tile of mostly unnamed logic is owned
