@@ -236,3 +236,117 @@ signoff: final gds
 SIGNOFF_FLAGS ?=
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------ functional ECO
+# The patched sources, their netlist and the ECO layout stay under build/eco
+# and build/kava_rbe_eco, with sums of their own, so that no stage of 1.0 is
+# touched. Every patch in eco/ is applied to a copy of rtl/, tb/ and
+# design.json, and the layout is changed from the routed 1.0 database.
+ECO_SRC      = $(ECO_DIR)/src
+ECO_MANIFEST = $(ECO_SRC)/manifest.md5
+ECO_COMPARE  = $(ECO_DIR)/flow/compare
+ECO_SUMS_DIR = $(ECO_DIR)/sums
+ECO_SOURCES  = $(sort $(wildcard $(CURDIR)/rtl/* $(CURDIR)/tb/*)) $(CURDIR)/design.json
+ABC_EXE     ?= $(shell command -v yosys-abc)
+
+eco_sums = $(patsubst $(CURDIR)/%,$(ECO_SUMS_DIR)/%.md5,$(abspath $(1)))
+
+$(ECO_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: eco-src eco-synth eco-compare eco-patch eco-route eco-final eco
+eco-src:     $(ECO_MANIFEST) $(ECO_DIR)/design.json
+eco-synth:   $(ECO_RESULTS_DIR)/1_synth.v $(ECO_BLOCK_DIR)/synth/synth.v
+eco-compare: $(ECO_COMPARE)/edits.txt
+eco-patch:   $(ECO_RESULTS_DIR)/eco_1_patch.odb
+eco-route:   $(ECO_RESULTS_DIR)/eco_2_route.odb
+eco-final:   $(ECO_BLOCK_DIR)/final/final.def
+eco:         $(ECO_BLOCK_DIR)/final/final.gds $(ECO_BLOCK_DIR)/synth/synth.v $(ECO_DIR)/design.json
+
+# The manifest is written again only when the patched sources change.
+$(ECO_MANIFEST): $(call eco_sums,$(ECO_SOURCES) $(ECO_PATCHES))
+	test -n "$(strip $(ECO_PATCHES))" || { echo "no ECO patch in eco/"; exit 1; }
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	cp -r $(CURDIR)/rtl $(CURDIR)/tb $(CURDIR)/design.json $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch \
+			|| { echo "$$patch does not apply"; exit 1; }; \
+	done
+	! find $(ECO_SRC).new -name '*.rej' | grep .
+	cd $(ECO_SRC).new && find . -type f | sort | xargs md5sum > manifest.md5.new
+	if cmp -s $(ECO_SRC).new/manifest.md5.new $@; then rm -rf $(ECO_SRC).new; else \
+		mv $(ECO_SRC).new/manifest.md5.new $(ECO_SRC).new/manifest.md5; \
+		rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
+
+# The design description of the patched copy, for the ECO sign-off. Paths
+# into rtl/ and tb/ point at the copy.
+$(ECO_DIR)/design.json: $(ECO_MANIFEST)
+	python3 -c 'import json, sys; \
+		design = json.load(open(sys.argv[1])); \
+		move = lambda path: sys.argv[2] + "/" + path if path.startswith(("rtl/", "tb/")) else path; \
+		design["files"] = [move(path) for path in design["files"]]; \
+		design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+		$(ECO_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC)) $@
+
+include tools/eco.mk
+
+$(ECO_BLOCK_DIR)/synth/synth.v: $(call eco_sums,$(ECO_RESULTS_DIR)/1_synth.v)
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS_DIR)/1_synth.v $@
+
+# ------------------------------------------------------------------ changed endpoints
+# Each endpoint of the patched netlist is compared with the 1.0 netlist in a
+# miter, which ABC reduces. What it does not prove equal counts as changed,
+# and its cone is copied into the layout.
+ECO_NETLISTS = --golden $(RESULTS_DIR)/1_synth.v --patched $(ECO_RESULTS_DIR)/1_synth.v --points $(ECO_COMPARE)/points.txt
+
+$(ECO_COMPARE)/reduced.aig: $(call eco_sums,$(RESULTS_DIR)/1_synth.v $(ECO_RESULTS_DIR)/1_synth.v $(FLOW_DIR)/eco_diff.py)
+	test -x "$(ABC_EXE)" || { echo "ABC not found"; exit 1; }
+	mkdir -p $(ECO_COMPARE) $(ECO_LOGS_DIR)
+	python3 $(FLOW_DIR)/eco_diff.py miter $(ECO_NETLISTS) --out $(ECO_COMPARE)/miter.aig > $(ECO_LOGS_DIR)/eco_0_compare.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS_DIR)/eco_0_compare.log; exit 1; }
+	cd $(ECO_COMPARE) && $(ABC_EXE) -c "read_aiger miter.aig; strash; fraig; fraig -C 1000000; write_aiger reduced.aig" \
+		>> $(ECO_LOGS_DIR)/eco_0_compare.log 2>&1 || { tail -20 $(ECO_LOGS_DIR)/eco_0_compare.log; exit 1; }
+	test -s $@
+
+$(ECO_COMPARE)/edits.txt: $(ECO_COMPARE)/reduced.aig $(call eco_sums,$(RESULTS_DIR)/5_3_eco.v $(FLOW_DIR)/eco_diff.py)
+	python3 $(FLOW_DIR)/eco_diff.py edits $(ECO_NETLISTS) --reduced $< --layout $(RESULTS_DIR)/5_3_eco.v \
+		--abc $(ABC_EXE) --out $@ --report $(ECO_REPORTS_DIR)/eco_0_compare.rpt >> $(ECO_LOGS_DIR)/eco_0_compare.log 2>&1 \
+		|| { tail -20 $(ECO_LOGS_DIR)/eco_0_compare.log; exit 1; }
+	head -8 $(ECO_REPORTS_DIR)/eco_0_compare.rpt
+
+# ------------------------------------------------------------------ ECO layout
+ECO_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
+	mkdir -p $(ECO_RESULTS_DIR) $(ECO_REPORTS_DIR) $(ECO_LOGS_DIR); \
+	ECO_EDITS=$(ECO_COMPARE)/edits.txt RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) \
+	LOGS_DIR=$(ECO_LOGS_DIR) $(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(ECO_LOGS_DIR)/$(2).log 2>&1 \
+	|| { tail -30 $(ECO_LOGS_DIR)/$(2).log; exit 1; }
+ECO_INPUTS = $(call eco_sums,$(1) $(COMMON) $(MODE_SDCS))
+
+$(ECO_RESULTS_DIR)/eco_1_patch.odb: $(call ECO_INPUTS,$(ECO_COMPARE)/edits.txt $(ECO_START) $(ECO_START_SPEF) $(FLOW_DIR)/eco_patch.tcl)
+	$(call ECO_STAGE,eco_patch,eco_1_patch)
+
+$(ECO_RESULTS_DIR)/eco_2_route.odb: $(call ECO_INPUTS,$(ECO_RESULTS_DIR)/eco_1_patch.odb $(FLOW_DIR)/eco_route.tcl)
+	$(call ECO_STAGE,eco_route,eco_2_route)
+
+$(ECO_RESULTS_DIR)/eco_3_final.odb: $(call ECO_INPUTS,$(ECO_RESULTS_DIR)/eco_2_route.odb $(FLOW_DIR)/eco_final.tcl)
+	$(call ECO_STAGE,eco_final,eco_3_final)
+
+$(ECO_BLOCK_DIR)/final/final.def: $(ECO_RESULTS_DIR)/eco_3_final.odb
+	test -s $@
+
+ECO_GDS_INPUTS = $(ECO_BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk
+$(ECO_BLOCK_DIR)/final/final.gds: $(call eco_sums,$(ECO_GDS_INPUTS))
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(ECO_BLOCK_DIR)/final/final.def $@ > $(ECO_LOGS_DIR)/eco_4_gds.log 2>&1 \
+		|| { tail -30 $(ECO_LOGS_DIR)/eco_4_gds.log; exit 1; }
+
+# The cells that the ECO removes and the flops that it adds are excepted
+# from the frozen checks of its sign-off. The list is written to eco/ and
+# committed with each new patch, so that sign-off holds the layout to it.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_RESULTS_DIR)/eco_1_patch.odb
+	python3 $(FLOW_DIR)/eco_diff.py frozen --cells $(ECO_REPORTS_DIR)/eco_1_patch_cells.rpt \
+		--scan $(ECO_REPORTS_DIR)/eco_1_patch_scan.rpt --out $(CURDIR)/eco/frozen.toml
