@@ -255,6 +255,16 @@ $(ECO_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
 	@mkdir -p $(@D)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
+# Outputs of 1.0 are read as they stand. They are summed by name and never
+# named as prerequisites, so that no ECO target starts a stage of 1.0.
+ECO_START_SUMS = $(ECO_SUMS_DIR)/start
+start_sums = $(patsubst $(CURDIR)/%,$(ECO_START_SUMS)/%.md5,$(abspath $(1)))
+
+$(ECO_START_SUMS)/%.md5: FORCE
+	@test -s $(CURDIR)/$* || { echo "$(CURDIR)/$* is missing: build release 1.0 first"; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(CURDIR)/$* | cmp -s - $@ || md5sum $(CURDIR)/$* > $@
+
 .PHONY: eco-src eco-synth eco-compare eco-patch eco-route eco-final eco
 eco-src:     $(ECO_MANIFEST) $(ECO_DIR)/design.json
 eco-synth:   $(ECO_RESULTS_DIR)/1_synth.v $(ECO_BLOCK_DIR)/synth/synth.v
@@ -302,7 +312,7 @@ $(ECO_BLOCK_DIR)/synth/synth.v: $(call eco_sums,$(ECO_RESULTS_DIR)/1_synth.v)
 # and its cone is copied into the layout.
 ECO_NETLISTS = --golden $(RESULTS_DIR)/1_synth.v --patched $(ECO_RESULTS_DIR)/1_synth.v --points $(ECO_COMPARE)/points.txt
 
-$(ECO_COMPARE)/reduced.aig: $(call eco_sums,$(RESULTS_DIR)/1_synth.v $(ECO_RESULTS_DIR)/1_synth.v $(FLOW_DIR)/eco_diff.py)
+$(ECO_COMPARE)/reduced.aig: $(call start_sums,$(RESULTS_DIR)/1_synth.v) $(call eco_sums,$(ECO_RESULTS_DIR)/1_synth.v $(FLOW_DIR)/eco_diff.py)
 	test -x "$(ABC_EXE)" || { echo "ABC not found"; exit 1; }
 	mkdir -p $(ECO_COMPARE) $(ECO_LOGS_DIR)
 	python3 $(FLOW_DIR)/eco_diff.py miter $(ECO_NETLISTS) --out $(ECO_COMPARE)/miter.aig > $(ECO_LOGS_DIR)/eco_0_compare.log 2>&1 \
@@ -311,7 +321,7 @@ $(ECO_COMPARE)/reduced.aig: $(call eco_sums,$(RESULTS_DIR)/1_synth.v $(ECO_RESUL
 		>> $(ECO_LOGS_DIR)/eco_0_compare.log 2>&1 || { tail -20 $(ECO_LOGS_DIR)/eco_0_compare.log; exit 1; }
 	test -s $@
 
-$(ECO_COMPARE)/edits.txt: $(ECO_COMPARE)/reduced.aig $(call eco_sums,$(RESULTS_DIR)/5_3_eco.v $(FLOW_DIR)/eco_diff.py)
+$(ECO_COMPARE)/edits.txt: $(ECO_COMPARE)/reduced.aig $(call start_sums,$(RESULTS_DIR)/5_3_eco.v) $(call eco_sums,$(FLOW_DIR)/eco_diff.py)
 	python3 $(FLOW_DIR)/eco_diff.py edits $(ECO_NETLISTS) --reduced $< --layout $(RESULTS_DIR)/5_3_eco.v \
 		--abc $(ABC_EXE) --out $@ --report $(ECO_REPORTS_DIR)/eco_0_compare.rpt >> $(ECO_LOGS_DIR)/eco_0_compare.log 2>&1 \
 		|| { tail -20 $(ECO_LOGS_DIR)/eco_0_compare.log; exit 1; }
@@ -325,7 +335,8 @@ ECO_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1;
 	|| { tail -30 $(ECO_LOGS_DIR)/$(2).log; exit 1; }
 ECO_INPUTS = $(call eco_sums,$(1) $(COMMON) $(MODE_SDCS))
 
-$(ECO_RESULTS_DIR)/eco_1_patch.odb: $(call ECO_INPUTS,$(ECO_COMPARE)/edits.txt $(ECO_START) $(ECO_START_SPEF) $(FLOW_DIR)/eco_patch.tcl)
+$(ECO_RESULTS_DIR)/eco_1_patch.odb: $(call ECO_INPUTS,$(ECO_COMPARE)/edits.txt $(FLOW_DIR)/eco_patch.tcl) \
+		$(call start_sums,$(ECO_START) $(ECO_START_SPEF))
 	$(call ECO_STAGE,eco_patch,eco_1_patch)
 
 $(ECO_RESULTS_DIR)/eco_2_route.odb: $(call ECO_INPUTS,$(ECO_RESULTS_DIR)/eco_1_patch.odb $(FLOW_DIR)/eco_route.tcl)

@@ -188,6 +188,7 @@ proc sweep {names} {
 }
 
 # ------------------------------------------------------------------ edits
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
 
 set new_flops {}

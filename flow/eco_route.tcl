@@ -21,12 +21,32 @@ proc route_count {file} {
     return $count
 }
 
-detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $reports/eco_2_route_drc.rpt \
-    -droute_time_limit $::env(DETAIL_ROUTE_SECONDS) \
-    -verbose 1
+proc route {} {
+    detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -output_drc $::reports/eco_2_route_drc.rpt \
+        -droute_time_limit $::env(DETAIL_ROUTE_SECONDS) \
+        -verbose 1
+}
+
+# The router can stop on a pin without access (DRT-1231) of a net that the
+# ECO did not touch. The wires of the nets that the message names are then
+# destroyed too and the route runs once more.
+if {[catch route message]} {
+    if {![regexp {DRT-1231|access point} $message]} { error $message }
+    set blocked {}
+    foreach word [regexp -all -inline {\S+} $message] {
+        set net [$block findNet [string trim $word {.,:;'"()}]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend blocked [$net getName]
+        }
+    }
+    if {![llength $blocked]} { error $message }
+    puts "eco route: wires of [llength $blocked] nets destroyed after DRT-1231: [join $blocked { }]"
+    route
+}
 set violations [route_count $reports/eco_2_route_drc_check.rpt]
 
 # ------------------------------------------------------------------ antennas
