@@ -116,3 +116,21 @@ own-power: $(OWN_CELLS)
 # ------------------------------------------------------------------ outline
 own-floorplan:
 	@python3 $(CURDIR)/signoff/floorplan_target.py $(OWN_FLOORPLAN) $(OWN_SYNTH) $(OWN_LEFS)
+
+# ------------------------------------------------------------------ ECO layout
+# The same checks on the ECO layout, in a make call of their own. It reads
+# the patched sources and bench, the ECO's chain table and parasitics, and
+# keeps its list and logs under build/eco, away from those of 1.0.
+.PHONY: signoff-own-eco
+signoff-own-eco: $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+		RESULTS_DIR=$(ECO_DIR)/own/results REPORTS_DIR=$(ECO_DIR)/own/reports LOGS_DIR=$(ECO_DIR)/own/logs \
+		OWN_DIR=$(ECO_DIR)/own \
+		OWN_NETLIST=$(ECO_BLOCK_DIR)/final/final.v \
+		OWN_DEF=$(ECO_BLOCK_DIR)/final/final.def \
+		OWN_SPEF=$(ECO_RESULTS_DIR)/eco_3_final.spef \
+		OWN_CHAINS=$(ECO_REPORTS_DIR)/eco_scan_chains.rpt \
+		OWN_SYNTH=$(ECO_BLOCK_DIR)/synth/synth.v \
+		OWN_FLOORPLAN=$(RESULTS_DIR)/2_1_floorplan.def \
+		RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" \
+		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")"
