@@ -382,26 +382,35 @@ coef_access    copy with the coefficient SRAM clocked on     FAIL, East data of 
 ==========
 
 The workload run prints the figures below. The N = 15 run prints
-``beats_per_cycle`` as well, and the double-first run prints
-``double_wait_cycles``.
+``beats_per_cycle`` as well, the double-first run prints
+``double_wait_cycles``, and the scan progress run prints the three waits of
+section 9.
 
-======================== ===================================================
-Figure                   Definition
-======================== ===================================================
-``stripe_cycles``        largest of the first stripe's cycles from its first
-                         request to its last East beat and the cycles between
-                         the last East beats of successive stripes
-``beats_per_cycle``      survivor beats accepted in the 4,096 cycles after
-                         the first stripe's first beat, divided by 4,096
-``sustained_start_ns``   completion of the first stripe
-``sustained_end_ns``     completion of the fourth stripe
-``idle_start_ns``        start of the idle window, run bit set, nothing
-                         pending
-``idle_end_ns``          end of the idle window, 2,000 cycles later
-``double_wait_cycles``   largest number of cycles from the handshake of a
-                         double-loss set to the stripe's first request, with
-                         every slot in use (section 4.3)
-======================== ===================================================
+============================ ===================================================
+Figure                       Definition
+============================ ===================================================
+``stripe_cycles``            largest of the first stripe's cycles from its first
+                             request to its last East beat and the cycles between
+                             the last East beats of successive stripes
+``beats_per_cycle``          survivor beats accepted in the 4,096 cycles after
+                             the first stripe's first beat, divided by 4,096
+``sustained_start_ns``       completion of the first stripe
+``sustained_end_ns``         completion of the fourth stripe
+``idle_start_ns``            start of the idle window, run bit set, nothing
+                             pending
+``idle_end_ns``              end of the idle window, 2,000 cycles later
+``double_wait_cycles``       largest number of cycles from the handshake of a
+                             double-loss set to the stripe's first request, with
+                             every slot in use (section 4.3)
+``scan_flood_wait_cycles``   cycles from the handshake of a double-loss set in
+                             an update flood to the stripe's first request
+                             (section 9.2)
+``scan_sets_wait_cycles``    the same for a stripe set ahead of a stream of sets
+                             of a held stripe (section 9.2)
+``scan_sweep_wait_cycles``   the same for a stripe set while another double-loss
+                             stripe waits, which the scan reaches after a full
+                             pass (section 9.2)
+============================ ===================================================
 
 The model's estimate of the first stripe (4,155 cycles) and of the spacing
 (4,096 cycles) is printed beside the figures.
@@ -578,3 +587,228 @@ view check            the project's func constraints given as the  FAIL on the m
                       view                                         and on Liberty and insertion
 view check            timer command naming no program              FAIL on all six timer items
 ===================== ============================================ =================================
+
+9. Release 1.1 scan progress runs
+=================================
+
+Release 1.1 changes the order in which the bitmap port serves its
+requesters and the rule by which a set moves the scan (KAVA-RBE Block
+Specification, section 3.4). In release 1.0 an update taken every two cycles
+left the scanner no read, and a set in a row ahead of a waiting double-loss
+stripe moved the scan back to that row. The runs of this section hold the
+bounds that release 1.1 gives at the ports while North offers updates at its
+highest rate, that is with ``bu_valid`` held high and a new word after every
+handshake. They use N = 2 over 16 drives with drives 0 and 1 failed, as in
+section 4.1, a fabric latency of 40 cycles and no back pressure. The wait of
+a double-loss stripe is counted from the handshake of the update that sets
+its bit to its first request, as the KAVA-RBE Interface Specification
+defines its bound (section 5.1).
+
+9.1 Bounds
+----------
+
+Every bound that the runs check is taken from the specifications as listed
+below. None was fitted to a simulation.
+
+============================= ============================== =========================
+Quantity                      Bound                          Source
+============================= ============================== =========================
+wait of a double-loss stripe  19 cycles, 10 + 2 + 3 + 4      Interface Specification,
+that is the only one waiting                                 section 5.1, Block
+at its set                                                   Specification, section 3.4
+wait of a double-loss stripe  784 cycles, and 3 more for     Interface Specification,
+under any traffic             each other double-loss stripe  section 5.1, Block
+                              admitted first                 Specification, section 3.4
+spacing of accepted updates   3 cycles, 2 while the scanner  Interface Specification,
+                              has no read to make            section 5.5
+extra spacing                 3 cycles for each completion   Interface Specification,
+                              clear or ``BITMAP_CMD`` write  section 5.5
+                              between two updates
+``BITMAP_CMD`` acknowledge    4 ``cfg_clk`` cycles more than Interface Specification,
+beside a flood                another access, 29 in all      section 7, Block
+                                                             Specification, section 3.4
+============================= ============================== =========================
+
+A command waits for the port behind at most one update. With a scan read
+after each operation and a completion clear on either side, that is 12 core
+cycles, and the command's own read and write take 2 more, which four
+``cfg_clk`` cycles cover. The testbench gives other accesses 25 cycles
+from the raised request (section 3).
+
+The spacing is checked over a whole flood. The cycles by which the gaps
+between handshakes exceed 3 are added up and held to 3 for each completion
+and each command in the flood. Completions are counted at the last East beat
+of a stripe, from 8 cycles before the flood on. While the scanner has no read
+to make, every gap must be 2 cycles at most.
+
+9.2 Runs
+--------
+
+The runs are listed below. Each can run alone under its own test name.
+``+test=scan_progress`` runs the four in this order in one simulation.
+
+================ ==============================================================
+Run              Coverage
+================ ==============================================================
+``scan_flood``   A flood that starts with 300 clears of bits that are not
+                 set, with nothing for the scanner to read, then sets a
+                 double-loss stripe in row 37 and goes on with single-loss
+                 sets and clears in eight other rows and clears of double-loss
+                 bits that are not set, 5,000 cycles in all. The stripe must
+                 start within 19 cycles. The flood goes
+                 on for 2,000 cycles with ``BITMAP_CMD`` writes back to back
+                 beside it, four single-loss sets and then clears of
+                 double-loss bits that are not set, each acknowledged within
+                 29 ``cfg_clk`` cycles. The bitmap counts are read with East
+                 held at the end of each flood, and again once all work is
+                 done.
+``scan_sets``    A double-loss stripe in row 20 is rebuilt up to its last East
+                 beat, which the testbench holds, so that it keeps its
+                 descriptor with every group sent. A double-loss stripe in row
+                 120 is then set, its set is followed at once by a set of the
+                 held stripe, and further sets of the held stripe follow for
+                 3,000 cycles, each raised 3 to 9 cycles after the handshake of
+                 the one before, so that the scanner has reads between them.
+                 The waiting stripe must start within 19 cycles, and the held
+                 stripe must be rebuilt twice (Interface Specification,
+                 section 5.5).
+``scan_sweep``   Within a flood of 2,500 cycles a double-loss stripe in row
+                 150 is set, and a double-loss stripe in row 149 in the next
+                 update. The first still waits at the second set, so the scan
+                 does not move to row 149. It finds the first stripe and then
+                 passes the other 255 rows, one read at most every 3 cycles.
+                 The second stripe must start within 784 + 3 = 787 cycles. The
+                 bound assumes that nothing holds the request builder when the
+                 stripe is admitted, so the first stripe must have sent its
+                 last request more than 7 cycles before the first request of
+                 the second, the start from a bitmap read to a request
+                 (Interface Specification, section 5.2).
+``scan_meet``    On an idle block a double-loss set is followed by a clear or
+                 a second set of the same stripe, raised 0 to 5 cycles after
+                 the set's handshake, in 12 rounds. The set moves the scan to
+                 the stripe's row, and that read goes ahead of the second
+                 update, which then writes while the stripe is in the
+                 scanner's stages or already held. A stripe found by a read
+                 and then cleared must be rebuilt once, and one set again must
+                 be rebuilt twice (Interface Specification, section 5.5).
+================ ==============================================================
+
+No update of ``scan_flood`` and ``scan_sweep`` can make a double-loss stripe
+waiting, so the stripe under test stays the only one, or one of two in
+``scan_sweep``, as the bounds require. Single-loss sets and clears change the
+counts, so a lost update shows, and their stripes are held back while a
+double-loss stripe waits (Interface Specification, section 5.1), so no
+single-loss group starts ahead of it. Clears of double-loss bits that are not
+set load the port and change nothing. A single-loss stripe whose bit is set
+but which has not sent a request is neither set nor cleared, because the
+block may already hold it and the testbench could not tell a set again from
+a new set.
+
+Each of these runs seeds the random generator of its own process from
+``+seed``. The runs of the earlier sections draw from that generator without
+seeding it, and in the simulator of the RTL-only runs ``backpressure`` drew
+the same latencies, gaps and ready shares with seeds 2 and 3. Those runs
+are left as they were, so that none of their results moves.
+
+9.3 Results
+-----------
+
+On the release 1.1 RTL every run passes, and on the release 1.0 RTL every run
+fails, each on its own check (Run eco_bench, sections 2 and 3). Two copies of
+the testbench show what the release 1.0 failures rest on. With the wait
+bound of ``scan_flood`` lifted, release 1.0 fails it on the first command,
+which is not acknowledged within 29 cycles. With the waiting stripe of
+``scan_sets`` two rows past the held stripe instead of 100, release 1.0
+starts it within 13 cycles under the same sets, so its failure at 100 rows
+comes from the scan moved back at each set and not from the port.
+
+The figures below are those of ``+test=scan_progress +seed=16`` in sign-off's
+function group (Run eco_bench, section 5). The simulator of the RTL-only runs
+gives the same values.
+
+============================ ======== ========
+Figure                       Value    Bound
+============================ ======== ========
+``scan_flood_wait_cycles``   9        19
+``scan_sets_wait_cycles``    9        19
+``scan_sweep_wait_cycles``   775      787
+============================ ======== ========
+
+The updates of the first flood were taken at most 6 cycles apart, 21
+cycles over one every 3 with 7 completions. Beside the commands they were
+taken at most 9 cycles apart, 162 cycles over with 4 completions and 50
+commands, which is exactly 3 cycles for each. In the sweep the first
+stripe sent its last request 237 cycles before the second stripe's first.
+
+9.4 Sign-off bench
+------------------
+
+The sign-off bench holds at most twelve runs, so ``+test=scan_progress
++seed=16`` takes the place of ``+test=both_resets +seed=7``, which moves to
+the RTL-only runs. These then hold ``backpressure`` 3, ``core_reset`` 10,
+``both_resets`` 7 and 9 and ``test_mode`` 13. Both resets together start the
+block as after a core reset (Interface Specification, section 8.3). The
+netlists still take a core reset in traffic (``core_reset``) and a
+configuration reset in traffic and in every cycle of a transfer
+(``cfg_reset``), and the reset check of section 8 holds both resets on the
+final netlist from X. Sign-off's coverage and mutant checks of the release
+1.0 RTL with the eleven other runs gave the figures of all twelve, with the
+same two open branches and the same five surviving mutants (Run eco_bench,
+section 6).
+
+Sign-off's function group on the release 1.1 RTL with the new list gave the
+figures below (Run eco_bench, section 5). Those of release 1.0 are from run
+``release_1_0``, except the simulation time, which the twelve runs of release
+1.0 took in the same check.
+
+========================== ============== ====================================
+Figure                     Release 1.0    Release 1.1 RTL, new list
+========================== ============== ====================================
+lines                      100%           100% (977 of 977)
+branches                   99.5%          100% (416 of 416)
+mutants over all           27 of 30       27 of 30
+mutants in control logic   18 of 20       18 of 20
+simulation of the twelve   14.1 s         15.4 s
+runs
+========================== ============== ====================================
+
+The two branches that release 1.0 left open are writes of a double-loss bit
+while its stripe is in stage 2 or 3 of the scanner, which ``scan_meet``
+reaches. The five mutants that survive lie where those of release 1.0
+survived, for the reasons of section 7. Mutant 100 of the control draw
+inverts the command turn of the port, and only ``scan_progress`` catches it,
+through the update spacing beside the commands.
+
+9.5 Expected values
+-------------------
+
+No check, limit or expected value of the runs of sections 4 to 8 changed.
+The testbench change adds tasks and test names only. On the release 1.1 RTL
+sign-off's run of ``double_first`` prints ``double_wait_cycles`` 35, against
+36 on the release 1.0 RTL with the same testbench, so the change comes from
+the RTL. The figure stays under its bound of 47 cycles (section 4.3), and the
+simulator of the RTL-only runs prints 36 on both. The figures of the workload
+run are unchanged (Run eco_bench, section 5).
+
+9.6 Not covered
+---------------
+
+The runs leave the cases below open.
+
+- The 784-cycle bound with no other double-loss stripe cannot be reached at
+  the ports, since a lone set moves the scan to its row. Only the sweep with
+  one other stripe ahead is run, at N = 2.
+- The 3 cycles for each other stripe admitted first hold at the ports only
+  while those stripes have sent all their groups before the waiting one is
+  admitted. An admitted double-loss stripe is older than the waiting one, so
+  at larger N or with several of them its groups come first. The runs check
+  only that this did not happen.
+- A stripe set again while held starts to wait at its completion, which does
+  not move the scan. The interface specification gives its bound from the
+  update, and no run measures it from the completion.
+- Single-loss work is rebuilt during the floods, but no bound on its
+  progress is checked.
+- The floods run without back pressure and with one fabric latency, and the
+  release 1.0 failure on commands was shown only in a copy with the wait
+  bound lifted.
+- The new runs have not run on a netlist of the release 1.1 RTL.
