@@ -359,7 +359,11 @@ updates are accepted every 2 cycles.
 An update and a scan read of the same bitmap word never share a cycle, and
 their outcome follows their order on the port. That order is not seen at the
 ports, so for an update accepted while its stripe is being admitted either
-outcome of the table is allowed:
+outcome of the table is allowed, with one exception. When a set moves the scan
+to its stripe's word with a descriptor free or droppable, the read of that
+word takes the port in the cycle after the set's write, ahead of every later
+operation, so the stripe is admitted, and a later update of it acts as on a
+held stripe.
 
 ================================================ ============================
 Case                                             Outcome

@@ -613,11 +613,11 @@ below. None was fitted to a simulation.
 ============================= ============================== =========================
 Quantity                      Bound                          Source
 ============================= ============================== =========================
-wait of a double-loss stripe  19 cycles, 10 + 2 + 3 + 4      Interface Specification,
+wait of a double-loss stripe  16 cycles, 9 + 7              Interface Specification,
 that is the only one waiting                                 section 5.1, Block
 at its set                                                   Specification, section 3.4
-wait of a double-loss stripe  784 cycles, and 3 more for     Interface Specification,
-under any traffic             each other double-loss stripe  section 5.1, Block
+wait of a double-loss stripe  783 cycles, and 3 more for     Interface Specification,
+set while another one waits   each other double-loss stripe  section 5.1, Block
                               admitted first                 Specification, section 3.4
 spacing of accepted updates   3 cycles, 2 while the scanner  Interface Specification,
                               has no read to make            section 5.5
@@ -655,7 +655,7 @@ Run              Coverage
                  double-loss stripe in row 37 and goes on with single-loss
                  sets and clears in eight other rows and clears of double-loss
                  bits that are not set, 5,000 cycles in all. The stripe must
-                 start within 19 cycles. The flood goes
+                 start within 16 cycles. The flood goes
                  on for 2,000 cycles with ``BITMAP_CMD`` writes back to back
                  beside it, four single-loss sets and then clears of
                  double-loss bits that are not set, each acknowledged within
@@ -669,7 +669,7 @@ Run              Coverage
                  held stripe, and further sets of the held stripe follow for
                  3,000 cycles, each raised 3 to 9 cycles after the handshake of
                  the one before, so that the scanner has reads between them.
-                 The waiting stripe must start within 19 cycles, and the held
+                 The waiting stripe must start within 16 cycles, and the held
                  stripe must be rebuilt twice (Interface Specification,
                  section 5.5).
 ``scan_sweep``   Within a flood of 2,500 cycles a double-loss stripe in row
@@ -677,7 +677,7 @@ Run              Coverage
                  update. The first still waits at the second set, so the scan
                  does not move to row 149. It finds the first stripe and then
                  passes the other 255 rows, one read at most every 3 cycles.
-                 The second stripe must start within 784 + 3 = 787 cycles. The
+                 The second stripe must start within 783 + 3 = 786 cycles. The
                  bound assumes that nothing holds the request builder when the
                  stripe is admitted, so the first stripe must have sent its
                  last request more than 7 cycles before the first request of
@@ -729,9 +729,9 @@ gives the same values.
 ============================ ======== ========
 Figure                       Value    Bound
 ============================ ======== ========
-``scan_flood_wait_cycles``   9        19
-``scan_sets_wait_cycles``    9        19
-``scan_sweep_wait_cycles``   775      787
+``scan_flood_wait_cycles``   9        16
+``scan_sets_wait_cycles``    9        16
+``scan_sweep_wait_cycles``   775      786
 ============================ ======== ========
 
 The updates of the first flood were taken at most 6 cycles apart, 21
@@ -795,17 +795,18 @@ run are unchanged (Run eco_bench, section 5).
 
 The runs leave the cases below open.
 
-- The 784-cycle bound with no other double-loss stripe cannot be reached at
+- The 783-cycle bound with no other double-loss stripe cannot be reached at
   the ports, since a lone set moves the scan to its row. Only the sweep with
   one other stripe ahead is run, at N = 2.
-- The 3 cycles for each other stripe admitted first hold at the ports only
-  while those stripes have sent all their groups before the waiting one is
-  admitted. An admitted double-loss stripe is older than the waiting one, so
-  at larger N or with several of them its groups come first. The runs check
-  only that this did not happen.
+- The 3 cycles for each other stripe admitted first bound the admission
+  only, and the groups of such a stripe go ahead of the waiting one's
+  (Interface Specification, section 5.1). The runs check only that those
+  groups were sent before the waiting stripe's first request was due, at
+  N = 2, and measure no case with several stripes ahead.
 - A stripe set again while held starts to wait at its completion, which does
-  not move the scan. The interface specification gives its bound from the
-  update, and no run measures it from the completion.
+  not move the scan. The interface specification bounds its first request
+  from the last East beat of that rebuild (780 cycles), and no run measures
+  it.
 - Single-loss work is rebuilt during the floods, but no bound on its
   progress is checked.
 - The floods run without back pressure and with one fabric latency, and the

@@ -11,12 +11,12 @@ diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
 +  // ---------------------------------------------------------------------------
 +
 +  // Cycles from the handshake of the update that sets a waiting double-loss
-+  // stripe to its first request (Interface specification, section 5.1): 19
-+  // when no other double-loss stripe waits at the set, 784 under any traffic,
++  // stripe to its first request (Interface specification, section 5.1): 16
++  // when no other double-loss stripe waits at the set, 783 when one does,
 +  // and 3 more for each other double-loss stripe admitted ahead of it
 +  // (Block specification, section 3.4).
-+  localparam int JUMP_BOUND     = 19;
-+  localparam int SWEEP_BOUND    = 784;
++  localparam int JUMP_BOUND     = 16;
++  localparam int SWEEP_BOUND    = 783;
 +  localparam int ADMITTED_AHEAD = 3;
 +
 +  // Spacing of accepted updates with bu_valid held high (Interface

@@ -32,14 +32,14 @@ lines of each log follow, with seed 16.
 
    scan_flood:    update flood: 2501 updates in 5001 cycles, spacing at most 2, 0 cycles over 3 with 0 completions and 0 commands
                   FIGURE scan_flood_wait_cycles 4409
-                  BENCH FAIL scan_flood: double-loss stripe 2368 waits 4409 cycles from its set, bound 19 (at 5768.302 ns)
+                  BENCH FAIL scan_flood: double-loss stripe 2368 waits 4409 cycles from its set, bound 16 (at 5768.302 ns)
    scan_sets:     FIGURE scan_sets_wait_cycles 3113
-                  BENCH FAIL scan_sets: double-loss stripe 7680 waits 3113 cycles from its set, bound 19 (at 4870.500 ns)
+                  BENCH FAIL scan_sets: double-loss stripe 7680 waits 3113 cycles from its set, bound 16 (at 4870.500 ns)
    scan_sweep:    sweep flood: 1251 updates in 2501 cycles, spacing at most 2, 0 cycles over 3 with 0 completions and 0 commands
                   FIGURE scan_sweep_wait_cycles 2507
-                  BENCH FAIL scan_sweep: double-loss stripe 9536 waits 2507 cycles from its set, bound 787 (at 3159.500 ns)
+                  BENCH FAIL scan_sweep: double-loss stripe 9536 waits 2507 cycles from its set, bound 786 (at 3159.500 ns)
    scan_meet:     BENCH FAIL scan_meet: stripe 3840 cleared 0 cycles after its set rebuilt 0 times, expected 1 (at 5652.500 ns)
-   scan_progress: BENCH FAIL scan_progress: double-loss stripe 2368 waits 4409 cycles from its set, bound 19 (at 5768.302 ns)
+   scan_progress: BENCH FAIL scan_progress: double-loss stripe 2368 waits 4409 cycles from its set, bound 16 (at 5768.302 ns)
 
 Release 1.0 takes an update every 2 cycles and gives the scanner no read, so
 the waiting stripes of ``scan_flood`` and ``scan_sweep`` start only once
