@@ -10,7 +10,6 @@ source $::env(FLOW_DIR)/load.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------ start
 read_spef $::env(ECO_START_SPEF)
@@ -464,18 +463,20 @@ foreach net [$block getNets] {
     }
 }
 
-# The timer moves cells along late paths unless told not to, dont_touch or
-# not, so moves and placing again are turned off.
+# Repair moves cells along late paths and rebuilds cones of logic, and both
+# can reach cells that are dont_touch, so moves, placing again and rebuilds
+# are turned off. The start cells are also held in place, since buffers that
+# repair adds push their neighbours aside.
 estimate_parasitics -placement
+hold_start
 repair_design
 check_start repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_cell_moves -skip_placing_again -skip_remap
 check_start setup_repair
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_cell_moves -skip_placing_again -skip_remap
 check_start hold_repair
 foreach object $fenced { $object setDoNotTouch 0 }
 
-hold_start
 detailed_placement
 free_start
 check_placement -verbose
