@@ -115,3 +115,22 @@ max    = 400
 [[goal]]
 figure = "nets_rerouted"
 max    = 1330
+
+# ---------------------------------------------------------------- scan progress
+# The scan_progress run of the sign-off bench holds a double-loss stripe to
+# the waits of the Block specification, section 3.4, counted from the
+# handshake of the update that sets it to its first request: 16 cycles while
+# no other double-loss stripe waits at the set, under an update flood and
+# under a stream of sets, and 786 under any traffic in a sweep of the map,
+# one other stripe admitted ahead of it included.
+[[goal]]
+figure = "bench_scan_flood_wait_cycles"
+max    = 16
+
+[[goal]]
+figure = "bench_scan_sets_wait_cycles"
+max    = 16
+
+[[goal]]
+figure = "bench_scan_sweep_wait_cycles"
+max    = 786
