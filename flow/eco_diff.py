@@ -772,11 +772,12 @@ def command_edits(arguments):
         report.write(f"{'copied_cells':<22} {len(new_cells)}\n")
         report.write(f"{'new_nets':<22} {counter['net']}\n\n")
         for point in sorted(changed):
-            report.write(f"{'changed' if point in shown else 'undecided'} {point}\n")
+            status = "new" if point not in golden_points else "changed" if point in shown else "undecided"
+            report.write(f"{status:<9} {point}\n")
         for name in added:
-            report.write(f"new     {name}\n")
+            report.write(f"{'flop':<9} {name}\n")
         for name in removed:
-            report.write(f"removed {name}\n")
+            report.write(f"{'removed':<9} {name}\n")
     print(f"edits: {len(changed)} changed endpoints, {len(added)} new and {len(removed)} removed registers, "
           f"{len(new_cells)} cells copied")
 

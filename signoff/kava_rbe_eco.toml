@@ -104,8 +104,8 @@ reason = "the ECO removes the gates of the replaced next-state logic, which it s
 
 # ---------------------------------------------------------------- size of the ECO
 # The release 1.1 scanner patch changes 94 endpoints and adds two flops. Its
-# ECO added 335 cells and changed the wires of 1,106 nets: 826 whose pins
-# changed and 280 that the router moved around them. Each bound leaves a
+# ECO added 335 cells and changed the wires of 1,100 nets: 826 whose pins
+# changed and 274 that the router moved around them. Each bound leaves a
 # fifth more for a rebuild of the 1.0 layout, and stays under one cell in
 # a hundred and one net in forty.
 [[goal]]
