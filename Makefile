@@ -4,6 +4,7 @@
 # ==============================================================================
 
 include flow/settings.mk
+include flow/eco_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -24,7 +25,8 @@ $(SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
 
 include tools/tools.mk
 
-VIEWS_DIR    = $(BLOCK_DIR)/views
+HANDOFF_DIR ?= $(ECO_BLOCK_DIR)
+VIEWS_DIR    = $(HANDOFF_DIR)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES   = func $(TEST_MODES)
 VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v) \
@@ -112,26 +114,29 @@ $(BLOCK_DIR)/final/final.gds: $(call sums,$(GDS_INPUTS))
 		|| { tail -30 $(LOGS_DIR)/6_gds.log; exit 1; }
 
 # ------------------------------------------------------------------ hand-off views
+# The views and the picture are made from the layout that is handed off,
+# which is the functional ECO of release 1.1 on the 1.0 layout. The ECO
+# layout is made by make eco.
 VIEWS_WORK = $(CURDIR)/build/flow/views
 
 $(VIEWS_DIR) $(VIEWS_WORK):
 	mkdir -p $@
 
 VIEW_TOOL = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
-	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNERS="$(VIEW_CORNERS)" $(2) \
+	BLOCK_DIR=$(HANDOFF_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNERS="$(VIEW_CORNERS)" $(2) \
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(3).log 2>&1 || { tail -30 $(LOGS_DIR)/$(3).log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(call sums,$(BLOCK_DIR)/final/final.gds) | $(VIEWS_DIR)
-	cp $(BLOCK_DIR)/final/final.gds $@
+$(VIEWS_DIR)/$(DESIGN_TOP).gds: $(call sums,$(HANDOFF_DIR)/final/final.gds) | $(VIEWS_DIR)
+	cp $(HANDOFF_DIR)/final/final.gds $@
 
 # The netlist leaves out the fill and tap cells. The chain table is traced in
 # the same database.
 VIEW_CHAINS = $(VIEWS_DIR)/$(DESIGN_TOP)_scan_chains.txt
-$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_CHAINS) &: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/scan_chains.tcl) | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN_TOP).v $(VIEW_CHAINS) &: $(call sums,$(HANDOFF_DIR)/final/final.def $(FLOW_DIR)/scan_chains.tcl) | $(VIEWS_DIR)
 	$(call VIEW_TOOL,scan_chains,,7_scan_chains)
 	test -s $(VIEWS_DIR)/$(DESIGN_TOP).v -a -s $(VIEW_CHAINS)
 
-$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/abstract.tcl) | $(VIEWS_DIR)
+$(VIEWS_DIR)/$(DESIGN_TOP).lef: $(call sums,$(HANDOFF_DIR)/final/final.def $(FLOW_DIR)/abstract.tcl) | $(VIEWS_DIR)
 	$(call VIEW_TOOL,abstract,,7_abstract)
 	test -s $@
 
@@ -142,14 +147,14 @@ $(VIEW_SDC): $(call sums,$(SDC_FILE)) | $(VIEWS_WORK)
 	sed '/^ *set_driving_cell /d' $(SDC_FILE) > $@
 	! grep -q set_driving_cell $@
 
-VIEW_INPUTS = $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(SDC_FILE))
+VIEW_INPUTS = $(call sums,$(HANDOFF_DIR)/final/final.def $(FLOW_DIR)/views.tcl $(FLOW_DIR)/load.tcl $(SDC_FILE))
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUTS) $(VIEW_SDC) | $(VIEWS_DIR)
 	$(call VIEW_TOOL,views,VIEW_CORNER=$* SDC_FILE=$(VIEW_SDC) TEST_MODES=,7_views_$*)
 	test -s $(VIEWS_DIR)/$(DESIGN_TOP)_$*.lib -a -s $(VIEWS_DIR)/$(DESIGN_TOP)_$*.spef
 
 # Each mode's constraints are read in the routed block and written out with
 # the port budgets resolved, for a reader without the sign-off helper.
-HANDOFF_INPUTS = $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/handoff_sdc.tcl $(SDC_FILE) $(MODE_SDCS))
+HANDOFF_INPUTS = $(call sums,$(HANDOFF_DIR)/final/final.def $(FLOW_DIR)/handoff_sdc.tcl $(SDC_FILE) $(MODE_SDCS))
 VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_INPUTS) $(VIEW_SPEFS) | $(VIEWS_DIR) $(VIEWS_WORK)
 	$(call VIEW_TOOL,handoff_sdc,HANDOFF_MODE=$*,7_sdc_$*)
@@ -158,13 +163,13 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_INPUTS) $(VIEW_SPEFS) | $(VIEWS_DIR)
 # The view check reads the views in fresh sessions with the kit alone. Its
 # report is kept only when every item passes.
 VIEW_CHECK = $(REPORTS_DIR)/7_view_check.rpt
-$(VIEW_CHECK): $(VIEWS) $(VIEW_CHAINS) $(call sums,$(BLOCK_DIR)/final/final.def \
+$(VIEW_CHECK): $(VIEWS) $(VIEW_CHAINS) $(call sums,$(HANDOFF_DIR)/final/final.def \
 		$(CURDIR)/signoff/view_check.py $(CURDIR)/signoff/view_check.tcl) | $(REPORTS_DIR) $(LOGS_DIR)
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }
 	rm -f $@
 	VIEW_CORNERS="$(VIEW_CORNERS)" VIEW_MODES="$(VIEW_MODES)" VIEW_TIMER="$(OWN_TIMER)" \
-		$(PYTHON_EXE) $(CURDIR)/signoff/view_check.py $(VIEWS_DIR) $(BLOCK_DIR)/final/final.def \
+		$(PYTHON_EXE) $(CURDIR)/signoff/view_check.py $(VIEWS_DIR) $(HANDOFF_DIR)/final/final.def \
 		$(VIEWS_WORK)/check > $(LOGS_DIR)/7_view_check.log 2>&1; status=$$?; \
 		grep -E '^(PASS|FAIL|VIEW CHECK) ' $(LOGS_DIR)/7_view_check.log; \
 		test $$status -eq 0 && grep -q '^VIEW CHECK PASS' $(LOGS_DIR)/7_view_check.log \
@@ -176,9 +181,9 @@ views: $(VIEW_CHAINS) $(VIEW_CHECK)
 # ------------------------------------------------------------------ picture
 # The picture is drawn by KLayout from the final DEF, with the cells
 # coloured by unit and the routing left out.
-$(CURDIR)/doc/layout.png: $(call sums,$(BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.py) | $(LOGS_DIR)
+$(CURDIR)/doc/layout.png: $(call sums,$(HANDOFF_DIR)/final/final.def $(FLOW_DIR)/picture.py) | $(LOGS_DIR)
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
-	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(BLOCK_DIR)/final/final.def $@ \
+	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(HANDOFF_DIR)/final/final.def $@ \
 		> $(LOGS_DIR)/6_picture.log 2>&1 || { tail -30 $(LOGS_DIR)/6_picture.log; exit 1; }
 	test -s $@
 
@@ -229,13 +234,22 @@ include .ci/ci.mk
 # then run one after the other under -k, so both run whatever the other
 # gives, and either one failing fails the target.
 .PHONY: signoff signoff-command
+# Release 1.0 is built first, because the ECO starts from its routed layout,
+# and the ECO of release 1.1 after it. Each configuration runs the whole
+# sign-off and the own checks run on each layout.
 signoff: final gds
-	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own
+	@$(MAKE) --no-print-directory eco
+	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CONFIG = signoff/kava_rbe_eco.toml
+.PHONY: signoff-command-eco
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-command-eco:
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------ functional ECO
 # The patched sources, their netlist and the ECO layout stay under build/eco
@@ -333,7 +347,7 @@ ECO_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1;
 	ECO_EDITS=$(ECO_COMPARE)/edits.txt RESULTS_DIR=$(ECO_RESULTS_DIR) REPORTS_DIR=$(ECO_REPORTS_DIR) \
 	LOGS_DIR=$(ECO_LOGS_DIR) $(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(ECO_LOGS_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(ECO_LOGS_DIR)/$(2).log; exit 1; }
-ECO_INPUTS = $(call eco_sums,$(1) $(COMMON) $(MODE_SDCS))
+ECO_INPUTS = $(call eco_sums,$(1) $(COMMON) $(FLOW_DIR)/eco_settings.mk $(MODE_SDCS))
 
 $(ECO_RESULTS_DIR)/eco_1_patch.odb: $(call ECO_INPUTS,$(ECO_COMPARE)/edits.txt $(FLOW_DIR)/eco_patch.tcl) \
 		$(call start_sums,$(ECO_START) $(ECO_START_SPEF))
@@ -348,7 +362,7 @@ $(ECO_RESULTS_DIR)/eco_3_final.odb: $(call ECO_INPUTS,$(ECO_RESULTS_DIR)/eco_2_r
 $(ECO_BLOCK_DIR)/final/final.def: $(ECO_RESULTS_DIR)/eco_3_final.odb
 	test -s $@
 
-ECO_GDS_INPUTS = $(ECO_BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk
+ECO_GDS_INPUTS = $(ECO_BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk $(FLOW_DIR)/eco_settings.mk
 $(ECO_BLOCK_DIR)/final/final.gds: $(call eco_sums,$(ECO_GDS_INPUTS))
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(ECO_BLOCK_DIR)/final/final.def $@ > $(ECO_LOGS_DIR)/eco_4_gds.log 2>&1 \

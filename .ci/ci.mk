@@ -13,7 +13,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-function ci-flow ci-early bench-rtl
+.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -24,11 +24,13 @@ CI_STEP = @start=$$(date +%s); $(MAKE) --no-print-directory $(1) || exit 1; \
 ci:
 	$(call CI_STEP,ci-function)
 	$(call CI_STEP,bench-rtl)
+	$(call CI_STEP,ci-eco)
+	$(call CI_STEP,bench-rtl-eco)
 	$(call CI_STEP,ci-flow)
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
@@ -71,3 +73,18 @@ $(CI_DIR)/flow/%.log: $(CI_STAGE).odb $(FLOW_DIR)/check_global_place.tcl $(CONST
 # ------------------------------------------------------------------ early sign-off
 ci-early: $(CI_STAGE).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CI_STAGE).def --out $(CI_DIR)/early
+
+# ------------------------------------------------------------------ release 1.1 patches
+# The patches of eco/ are applied to a copy, and the sign-off command checks
+# the patched RTL and testbench. The ECO layout is built by make signoff.
+ci-eco: eco-src
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/eco
+
+# The RTL-only runs of the patched testbench on the patched RTL, with the run
+# that release 1.1 moved out of the sign-off bench.
+BENCH_RTL_ECO_RUNS = backpressure:3 core_reset:10 both_resets:7 both_resets:9 test_mode:13
+
+bench-rtl-eco: eco-src
+	@$(MAKE) --no-print-directory bench-rtl BENCH_RTL_DIR=$(CI_DIR)/bench_rtl_eco \
+		BENCH_RTL_RUNS="$(BENCH_RTL_ECO_RUNS)" RTL_FILES="$$(echo $(ECO_DIR)/src/rtl/*.sv)" \
+		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")"
