@@ -520,3 +520,44 @@ and the reconstruction lane take the reset like those of the other units
 (section 2.1). With the flow's synthesis script the changed RTL gives 42,577
 cells (6,035 um2) against 42,709 cells (6,027 um2) for the frozen RTL, so the
 outline stays as frozen.
+
+12. Release 1.1 ECO
+===================
+
+Release 1.0 is signed off and handed off, so release 1.1 changes it as a
+functional ECO on its routed layout. The RTL of release 1.0 stays in ``rtl/``
+and its flow is unchanged, so ``make`` still builds the 1.0 layout. The
+change of the scanner (section 3.4) is ``eco/rtl.patch``, the new testbench
+runs are ``eco/tb.patch``, and ``eco/design.patch`` puts the run
+``scan_progress`` into the sign-off bench in place of ``both_resets`` with
+seed 7, which moves to the RTL-only runs. ``make eco`` applies the patches to
+a copy and builds the ECO layout in the steps below.
+
+====== ====================================================================
+Step   Action
+====== ====================================================================
+E1     synthesis of the patched RTL with the 1.0 script and settings
+E2     comparison of the two netlists, endpoint by endpoint, as a miter:
+       every register input, SRAM input and output port that is not proved
+       unchanged is taken as changed
+E3     the patched netlist's fan-in cone of each changed endpoint is copied
+       into the routed 1.0 layout, down to register outputs, SRAM outputs,
+       ports and constants, and the gates left without a load are swept.
+       New flops are swapped to scan flops, joined to the nearest chain and
+       clocked from a leaf of the clock tree that clocks their neighbours.
+       New cells are placed and repaired with every 1.0 cell held in place
+E4     incremental global route, and detailed route of the nets whose pins
+       changed
+E5     fill, checks, extraction and the sign-off copies of the layout
+E6     GDS merge
+====== ====================================================================
+
+The patch changes ``rbe_scanner`` alone and adds two flops, the scan turn and
+the command turn. The change reaches 94 endpoints, in the scanner and in the
+register file, which reads ``bmc_ready``. The ECO layout keeps the 1.0 ports,
+pins, outline, clock tree and the place of every 1.0 cell that it does not
+remove, which ``signoff/kava_rbe_eco.toml`` holds under ``[frozen]`` against
+the 1.0 final layout. The removed cells and the two new flops are its only
+exceptions, listed in ``eco/frozen.toml``, which ``make eco-frozen`` writes
+from the reports of step E3. The scan chains hold 523 to 525 flops. The
+figures of the ECO are recorded in ``runs/eco.rst``.

@@ -746,7 +746,9 @@ stripe sent its last request 237 cycles before the second stripe's first.
 The sign-off bench holds at most twelve runs, so ``+test=scan_progress
 +seed=16`` takes the place of ``+test=both_resets +seed=7``, which moves to
 the RTL-only runs. These then hold ``backpressure`` 3, ``core_reset`` 10,
-``both_resets`` 7 and 9 and ``test_mode`` 13. Both resets together start the
+``both_resets`` 7 and 9 and ``test_mode`` 13. The new list is
+``eco/design.patch``, and continuous integration runs the RTL-only list on the
+patched RTL and testbench in ``make bench-rtl-eco``. Both resets together start the
 block as after a core reset (Interface Specification, section 8.3). The
 netlists still take a core reset in traffic (``core_reset``) and a
 configuration reset in traffic and in every cycle of a transfer
