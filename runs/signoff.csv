@@ -19,3 +19,26 @@ kava_rbe,setup_slack_ns,0.096635
 kava_rbe,synth_cells,42445
 kava_rbe,timed_endpoints,52586
 kava_rbe,wire_length_um,299018
+kava_rbe_eco,bench_beats_per_cycle,2
+kava_rbe_eco,bench_double_wait_cycles,35
+kava_rbe_eco,bench_idle_end_ns,23687.5
+kava_rbe_eco,bench_idle_start_ns,21687.5
+kava_rbe_eco,bench_scan_flood_wait_cycles,9
+kava_rbe_eco,bench_scan_sets_wait_cycles,9
+kava_rbe_eco,bench_scan_sweep_wait_cycles,775
+kava_rbe_eco,bench_stripe_cycles,4154
+kava_rbe_eco,bench_sustained_end_ns,17200.5
+kava_rbe_eco,bench_sustained_start_ns,4912.5
+kava_rbe_eco,cell_area_um2,7361
+kava_rbe_eco,core_area_um2,16854.6
+kava_rbe_eco,die_area_um2,17780.5
+kava_rbe_eco,excepted_endpoints,170
+kava_rbe_eco,exceptions,12
+kava_rbe_eco,hold_slack_ns,0.008272
+kava_rbe_eco,max_delays_ns,1
+kava_rbe_eco,period_ns,1
+kava_rbe_eco,power_mw,54.8828
+kava_rbe_eco,setup_slack_ns,0.059756
+kava_rbe_eco,synth_cells,42549
+kava_rbe_eco,timed_endpoints,52598
+kava_rbe_eco,wire_length_um,302690
