@@ -175,6 +175,33 @@ SRAM area with its share of the core.
      - 2
      - 0
      - 10,228 (61%)
+   * - ``base_check``
+     - final, whole sign-off, PASS
+     - 52,489
+     - +96.6
+     - 0
+     - +8.5
+     - 2
+     - 0
+     - 10,228 (61%)
+   * - ``eco_full``
+     - ECO final, whole sign-off
+     - 52,626
+     - +59.8
+     - 0
+     - +8.3
+     - incremental
+     - 0
+     - 10,330 (61%)
+   * - ``eco_record``
+     - ECO final, whole sign-off, PASS
+     - 52,626
+     - +59.8
+     - 0
+     - +8.3
+     - incremental
+     - 0
+     - 10,330 (61%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -207,6 +234,15 @@ runs/signoff.csv and the second ran with the release bars (runs/release.rst).
 The final global route of these layouts, like that of the frozen layout, ends
 with 2 tracks of overflow on 2 gcell edges, which detailed routing clears
 with no violation. The rows of the frozen layout give that overflow as 0.
+
+Run ``base_check`` rebuilt the release 1.0 layout from commit f90f681 and
+ran the whole sign-off on it again with the sign-off command of this
+release, which gave the figures of ``release_record``. The runs named
+``eco`` are the functional ECO of release 1.1 on that layout, with 335 cells
+added and 198 removed. Run ``eco_full`` failed only the record, since the
+ECO configuration had no rows yet, and run ``eco_record`` wrote them
+(runs/eco.rst). The ECO routes globally only the nets that it touched, so it
+gives no overflow of its own.
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
