@@ -21,10 +21,61 @@ drive-side fabric half. Ports, formats, registers and resets are specified in
 the KAVA-RBE Interface Specification.
 
 Figures that come from a layout run stand in table columns or cells that name
-the run, and are replaced after each new signed-off run. The current ones are
-those of run ``release_record``, made from commit 0427c9a. All other figures
-follow from the constraints, the flow settings or the specification and do
-not move with a run.
+the run. The ones in sections 2 to 8 are those of run ``release_record``, the
+release 1.0 layout made from commit 0427c9a. Release 1.1 keeps that layout's
+pins, outline, grid, SRAM places and clock tree, and section 1.1 gives the
+figures that it changes. All other figures follow from the constraints, the
+flow settings or the specification and do not move with a run.
+
+1.1 Release 1.1
+---------------
+
+Release 1.1 is a functional ECO of the scanner on the release 1.0 layout, and
+its layout is the one handed off. Its sign-off holds the ports, pin shapes,
+pin order, outline, clock tree and the place of every 1.0 cell that it keeps
+unchanged against the 1.0 layout, and the LEF abstract of release 1.1 is
+identical to that of release 1.0. At the top level the change shows in the
+items below.
+
+======================== =====================================================
+Item                     Change
+======================== =====================================================
+``bu_ready``             high in every cycle after the clear after reset in
+                         which no update is held. North can rely on one update
+                         every 3 cycles, and on one every 2 while the scanner
+                         has no read to make (Interface Specification, section
+                         5.5). Release 1.0 took one every 2 cycles always.
+waiting stripes          the first request of a waiting double-loss stripe
+                         follows within a fixed bound under any update traffic
+                         (Interface Specification, section 5.1)
+``BITMAP_CMD``           waits at most 8 ``core_clk`` cycles for the bitmap
+                         port, so register accesses are no longer held back by
+                         a stream of updates
+timing models            ``bu_valid`` setup 26 ps lower and hold 10 ps lower
+                         at SS. Clock-to-output of ``rc_*``, ``rq_*`` and
+                         ``rp_*`` moves by up to 11.5 ps at the largest load
+                         and slew of the SS tables, and by less than 1 ps at
+                         the smallest. The internal minimum period rises from
+                         899 to 957 ps at SS, within the 1,000 ps period.
+clock tree               two more sinks, insertion within 0.3 ps and skew
+                         within 0.3 ps of release 1.0 at SS
+======================== =====================================================
+
+The table below gives the run figures of release 1.1 that replace those of
+sections 3 to 6.
+
+=================================== ======================================
+Figure                              Run release_1_1
+=================================== ======================================
+worst setup slack, func SS          +59.8 ps, inside the scanner
+worst hold slack, FF                +8.3 ps
+worst output setup slack, SS        +233.1 ps (``rq_data[32]``)
+port registers from the mean clock  13.7 ps (SS), 14.3 ps (FF) at most
+core_clk insertion and skew, SS     291.0 ps, 46.3 ps
+cfg_clk insertion and skew, SS      255.6 ps, 14.0 ps
+static IR drop                      2.03%
+standard cells                      49,538
+=================================== ======================================
 
 2. Pins
 =======
@@ -436,8 +487,8 @@ read of the block, writes the registers and sets ``CTRL.RUN`` again.
 8.1 Views
 ---------
 
-``make views`` builds the hand-off views from the final layout into
-``build/kava_rbe/views``. They are listed below with what each rests on.
+``make views`` builds the hand-off views from the release 1.1 layout into
+``build/kava_rbe_eco/views``. They are listed below with what each rests on.
 
 =========== ============================ =====================================
 View        File                         Rests on

@@ -105,17 +105,21 @@ final layout:
    goals bench_scan_sets_wait_cycles | 9 (at most 16)
    goals bench_scan_sweep_wait_cycles | 775 (at most 786)
 
-The six own checks passed on the ECO layout (``make signoff-own-eco``):
+The six own checks passed on the ECO layout in run release_1_1, which built
+the same layout from a fresh clone (``make signoff-own-eco``):
 
 ::
 
    SCAN SHIFT PASS final.v: 16 chains of 523 to 525 flops, 9618 bits compared at 100 MHz
    RESET X PASS final.v: 4473 checks of 9 control outputs, resets of 16 ns
    CLOCK TREE PASS SS (extracted, no clock slew limit set): core_clk 8304 sinks
-              insertion 291.0 ps skew 46.3 ps; cfg_clk 90 sinks insertion 255.4 ps skew 13.9 ps
-   SLVT SHARE PASS 1.9% (958 SLVT, 2822 LVT, 45758 RVT of 49538 standard cells)
+              insertion 291.0 ps skew 46.3 ps; cfg_clk 90 sinks insertion 255.6 ps skew 14.0 ps
+   SLVT SHARE PASS 1.9% (962 SLVT, 2804 LVT, 45772 RVT of 49538 standard cells)
    POWER RATIO PASS 8.0% (idle 1.128 mW, sustained 14.115 mW, standard cells, TT, extracted)
    FLOORPLAN PASS utilization 53.2%, core 159.246 x 105.840 um (aspect 1.505)
+
+An earlier run of the own checks on a layout of an older ECO script read
+958 SLVT cells and 255.4 ps of cfg_clk insertion.
 
 5. What failed on the way
 =========================

@@ -202,6 +202,24 @@ SRAM area with its share of the core.
      - incremental
      - 0
      - 10,330 (61%)
+   * - ``release_check``
+     - both layouts, whole sign-off, PASS
+     - 52,626
+     - +59.8
+     - 0
+     - +8.3
+     - incremental
+     - 0
+     - 10,330 (61%)
+   * - ``release_1_1``
+     - both layouts, whole sign-off, PASS
+     - 52,626
+     - +59.8
+     - 0
+     - +8.3
+     - incremental
+     - 0
+     - 10,330 (61%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -242,7 +260,10 @@ release, which gave the figures of ``release_record``. The runs named
 added and 198 removed. Run ``eco_full`` failed only the record, since the
 ECO configuration had no rows yet, and run ``eco_record`` wrote them
 (runs/eco.rst). The ECO routes globally only the nets that it touched, so it
-gives no overflow of its own.
+gives no overflow of its own. Runs ``release_check`` and ``release_1_1`` are fresh clones
+that built both layouts and signed both off under the release bars. The rows
+give the release 1.1 layout, and the release 1.0 layout gave the figures of
+``release_1_0`` (runs/release_1_1.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.

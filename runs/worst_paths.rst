@@ -942,11 +942,11 @@ and get 13.0 ps of credit, so they lie 33.7 ps apart. At FF every output on
 core_clk lies 20.3 ps apart for hold.
 
 The two sessions also name different reference registers. Both source the
-same helper, which takes the register whose arrival, midway between early
-and late, lies nearest the tree's mean. The helper reads the arrivals with
+same port-budget procedure of the sign-off tool, which takes the register whose arrival, midway between early
+and late, lies nearest the tree's mean. The procedure reads the arrivals with
 ``report_arrival`` in the layout tool and from the timing graph at sign-off.
 The means agree within 0.04 ps (265.70 ps and 265.73 ps at SS), while 110 of
-the helper's 8298 registers lie within 0.1 ps of the mean, so each timer
+the 8298 registers that it ranks lie within 0.1 ps of the mean, so each timer
 picks another register. The registers below share the midpoint but not the
 spread from early to late.
 
@@ -1060,7 +1060,7 @@ tool was found that times them as sign-off does.
 The comment in ``flow/paths.tcl`` that said the port budgets count as at
 sign-off now also says that the port slacks read lower, and why. The
 commands are unchanged, because every cause lies in the timer or in the
-helper that the constraints source. The sign-off figures remain those of
+port-budget procedure that the constraints source. The sign-off figures remain those of
 record for the ports. The layout tool's reading of an output port is the
 more pessimistic one, by the reference register's spread from early to late
 less the credit.

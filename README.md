@@ -10,60 +10,92 @@ and returns the lost chunks on East. The block is closed flat on ASAP7 at
 1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
 macro that the controller places twice.
 
-![Final layout of run release_1_0 (commit bf79f41): units by colour, SRAMs named, pin groups on their edges](doc/layout.png)
+![Final layout of run release_1_1 (commit bd187dd), the release 1.1 ECO on the release 1.0 layout: units by colour, SRAMs named, pin groups on their edges](doc/layout.png)
 
 ## Targets and results
 
 The block meets every target of the requirements. The figures below come
-from run `release_1_0`, a whole `make signoff` from a fresh clone of commit
-bf79f41 with an empty build folder. Its RTL, bench and flow are those of
-commit 0427c9a, whose fresh clone built the same layout in run
-`release_record` (`runs/runs.rst`). Figures that rest on the SRAMs are estimates, because the macros have
-a typical timing view only. The table gives each target, its measured figure
-and the check that measured it.
+from run `release_1_1`, a whole `make signoff` with the release bars from a
+fresh clone of commit bd187dd with an empty build folder. That run rebuilt
+release 1.0 to GDS, then the functional ECO of release 1.1 on its routed
+layout, and signed off both. The figures are those of the release 1.1
+layout, which is the one handed off, and its release 1.0 figures stand
+beside them where they differ. Figures that rest on the SRAMs are estimates,
+because the macros have a typical timing view only. The table gives each
+target, its measured figure and the check that measured it.
 
-| Target | Limit | Measured | Check |
+| Target | Limit | Measured, release 1.1 (1.0) | Check |
 |---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +96.6 ps worst setup slack | sign-off slack, all modes |
-| Hold | SS and FF, 8 ps uncertainty | +8.5 ps worst hold slack (FF) | sign-off slack, all modes |
-| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | worst setup slack at SS by interface, inputs and outputs: sv0 +163.5/+371.5, sv1 +149.1/+363.0, rc +138.0/+218.3, rq +93.2/+202.5, bu +125.3/+203.9, rp +1,632/+1,884 ps; worst port hold at FF +8.2 ps (sv1 input) | sign-off sdc and slack, `make paths` |
-| Clock insertion delay | at most 350 ps | 291.0 ps core, 255.3 ps cfg (SS) | own clock-tree check |
-| Clock skew | at most 80 ps | 46.6 ps core, 13.8 ps cfg (SS) | own clock-tree check |
-| SLVT share | at most 28% of cells | 1.8% (909 of 49,401 routed standard cells) | own SLVT check |
-| Idle power | at most 15% of sustained | 8.0% (1.127 of 14.110 mW, TT, from reset) | own power-ratio check |
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +59.8 ps worst setup slack (+96.6) | sign-off slack, all modes |
+| Hold | SS and FF, 8 ps uncertainty | +8.3 ps worst hold slack at FF (+8.5) | sign-off slack, all modes |
+| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | every budget met; worst output +233.1 ps (rq_data) at SS; port registers within 13.7 ps of the mean clock arrival | sign-off sdc, slack and clocks |
+| Clock insertion delay | at most 350 ps | 291.0 ps core, 255.6 ps cfg (SS) | own clock-tree check |
+| Clock skew | at most 80 ps | 46.3 ps core (46.6), 14.0 ps cfg (SS) | own clock-tree check |
+| SLVT share | at most 28% of cells | 1.9% (962 of 49,538 routed standard cells) | own SLVT check |
+| Idle power | at most 15% of sustained | 8.0% (1.128 of 14.115 mW, TT, from reset) | own power-ratio check |
 | Starting utilization, outline | 53%, about 3:2, die at most 17,781 um2 | 53.2%, 159.2 x 105.8 um core, 161.4 x 110.2 um die | own floorplan check, sign-off goals |
 | Routing layers | signals M1 to M7, power M8 and M9 | no signal above M7 | sign-off routing |
 | Static IR drop | at most 3% per rail | 2.03% | sign-off ir |
-| Scan | 16 chains within 10% | 16 chains of 523 to 524 flops, shift passes at 100 MHz | own scan check |
+| Scan | 16 chains within 10% | 16 chains of 523 to 525 flops, shift passes at 100 MHz | own scan check |
 | Stripe time | at most 4,200 cycles | 4,154 cycles | testbench workload |
 | Sustained rate | 2.0 beats per cycle | 2.000 (N = 16 and N = 15) | testbench workload, n15 |
-| Double-loss first | single-loss stripes only when none remain | no single-loss group starts while a double-loss stripe waits; wait 36 cycles at most with every slot in use | testbench double_first |
-| Size | about 50,000 cells | 42,445 synthesized, 49,401 routed standard cells without taps and fill | sign-off size, placement |
+| Double-loss first | single-loss stripes only when none remain | no single-loss group starts while a double-loss stripe waits; wait 35 cycles at most with every slot in use (36) | testbench double_first |
+| Scan progress under update traffic | a waiting double-loss stripe admitted within a fixed bound | 9 cycles under a flood of updates and under a stream of sets (bound 16), 775 cycles in a pass of the bitmap (bound 786) | testbench scan_progress, sign-off goals |
+| Size | about 50,000 cells | 42,549 synthesized, 49,538 routed standard cells without taps and fill | sign-off size, placement |
+| ECO size | cells added at most 400, nets rerouted at most 1,330 | 335 added, 198 removed, 1,100 nets rerouted | sign-off frozen and goals |
 | DRC and LVS | clean | 0 markers beyond stock, LVS clean | sign-off drc, lvs |
-| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off coverage |
-| Mutants | 26 of 30 over all, 14 of 20 in control | 27 of 30 and 18 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 100% of branches (99.5%) | sign-off coverage |
+| Mutants | 85% over all, 70% in control | 27 of 30 and 18 of 20 | sign-off mutants |
 
 `ACC_ENTRIES` is 16. The entry count was chosen on the routed count with
 well taps, 52,025 cells for the frozen RTL, which came nearest the planned
-50,000 against the trial synthesis of 12 to 24 entries (`runs/runs.rst`). The
-count without taps and fill, 49,401 here, gives the same choice.
+50,000 against the trial synthesis of 12 to 24 entries (`runs/runs.rst`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit bf79f41, with the documents and records that follow
-it. A fresh clone with an empty build folder ran `make signoff` with
-`SIGNOFF_FLAGS=--release` (run `release_1_0`), which rebuilt the block to GDS
-and gave SIGNOFF PASS with every own check passing, and then `make views`
-built and checked every hand-off view. Run `release_record` before it renewed
-`runs/signoff.csv`. Both are recorded in `runs/release.rst`.
+Release 1.1 fixes two ways in which bitmap updates from North could hold a
+waiting double-loss stripe back, and with it all single-loss work, for as
+long as the traffic lasted. Updates took the bitmap port ahead of scan reads,
+so an update every two cycles left the scanner no read, and every set moved
+the scan back to its row. Scan reads and `BITMAP_CMD` writes now take turns
+with updates, and a set moves the double-loss scan only when no other
+double-loss stripe waits. The specification derives the bounds (section 3.4),
+and the interface gives the new `bu_ready` rule, by which North can rely on
+one update every 3 cycles (sections 5.1 and 5.5). The rule change was
+reviewed against the requirements and the specification first
+(`doc/design_review.rst`, section 4).
+
+Release 1.0 stays as it was signed off: `rtl/`, `tb/`, `constraints/` and its
+flow scripts are unchanged, and `make final gds` still builds its layout.
+Release 1.1 is a functional ECO on that routed layout. The RTL and test
+changes are patches in `eco/` that `make eco` applies to a copy, and the ECO
+stages copy the changed logic into the 1.0 layout with every 1.0 cell held in
+place (specification, section 12). `signoff/kava_rbe_eco.toml` signs it off
+with the same limits, a frozen table against the 1.0 layout and goals of its
+own. The run record is `runs/eco.rst`, and `runs/eco_bench.rst` records the
+new testbench runs, which fail on the release 1.0 RTL.
+
+Run `release_1_1` gave SIGNOFF PASS for both configurations, `kava_rbe` (the
+1.0 layout) and `kava_rbe_eco` (the 1.1 layout), with every own check
+passing on both layouts. `make views` then built every hand-off view from
+the 1.1 layout and checked it (`runs/release_1_1.rst`). Release 1.0 and its
+records are described in `runs/release.rst`.
 
 Closed:
 
-- Every target above, on one layout, with SIGNOFF PASS.
-- The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
-  standalone SDC of each mode, scan chain table), built by `make views` and
-  checked by the project's own view check. The integration notes are in
-  `doc/integration.rst`.
+- Every target above, on the release 1.1 layout, with SIGNOFF PASS, and the
+  release 1.0 layout still signed off by its own configuration.
+- The hand-off views of release 1.1 (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF, standalone SDC of each mode, scan chain table), built by
+  `make views` and checked by the project's own view check. What changed for
+  the top level is in `doc/integration.rst`, section 1.1.
+- The gap between the port slacks of `make paths` and sign-off's is traced
+  to the two timers (`runs/worst_paths.rst`, section 8). The layout tool
+  times an output port against the reference register's early clock with
+  reconvergence credit, where sign-off takes the data path's own side (21 to
+  34 ps at SS), picks another register near the mean clock arrival (2.9 ps
+  on inputs) and times gate inputs on one net as switching together (0.5 ps
+  at the worst path). Sign-off's port figures stand.
 
 Open:
 
@@ -74,14 +106,16 @@ Open:
 Known weaknesses, none of which fails a check:
 
 - Three mutants over all modules and two in control survive, each with the
-  reason that no port shows it (`doc/verification.rst`, section 7): a lane-1
-  metadata write that a lane-0 beat always repeats, a group reset that never
-  meets a choice in the same cycle, a scanner busy term that only adds clock
-  activity, a read-modify-write row load that every operation repeats, and a
-  clock gate's test enable, which only the RTL-only test-mode run shows.
-- Repeated bitmap sets in rows ahead of a waiting double-loss stripe move the
-  scan back each time, and an update every two cycles keeps the scan off the
-  bitmap port, so either can delay a waiting stripe for as long as it lasts.
+  reason that no port shows it (`doc/verification.rst`, section 7).
+- The order in which waiting double-loss stripes are admitted is free, so
+  under a stream of sets of new double-loss stripes no bound holds for any
+  one of them, though each set points the scan at a stripe that is admitted.
+  The same holds for single-loss stripes under a stream of single-loss sets.
+- The bound for a stripe that waits after a rebuild that left its bit set
+  (780 cycles from its last East beat) is derived but no testbench run
+  measures it. No directed run makes an update meet a stripe in the
+  scanner's stages 2 and 3 for the per-descriptor flag, which the random
+  runs reach only by chance.
 - A register read that completed in the core just before a core reset may
   return its value rather than zero, and the register port's armed flag is
   undefined at power-up when `rp_req` is held high through the reset.
@@ -91,16 +125,17 @@ Known weaknesses, none of which fails a check:
   top level derates the block's clock-to-output and insertion delay as one of
   its cells. Mirrored instances put pins off the top's track grid unless the
   origin is chosen for it (`doc/integration.rst`).
-- The interface bounds the double-loss wait only with a slot free. With every
-  slot in use the testbench holds it to 15 + 4N cycles, a bound of its own
-  derivation (36 of 47 cycles measured at N = 8).
-- `make paths` reads the port slacks 3 to 20 ps below sign-off on the same
-  parasitics, a gap that was not traced, so its port figures above are a
-  lower bound.
-- The ECO stage swaps threshold flavours and reroutes; it holds no spare
-  cells for a functional change.
-- The sign-off DRC samples 41 of 204 windows of the die, as it does for a
-  block of this size, and every SRAM figure is an estimate.
+- The double-loss wait with every slot in use is held to 15 + 4N cycles, a
+  bound of the testbench's own derivation (35 of 47 cycles measured at
+  N = 8).
+- In the simulator of the RTL-only runs the seed does not reach the
+  testbench's main process, so the extra seeds of `make bench-rtl` vary
+  mainly the phase of the configuration clock.
+- The ECO stages copy logic and add flops, but stop with an error on a patch
+  that adds or removes a clock gate, a latch or an SRAM, or moves a register
+  to another clock. A removed register was tried only in a scratch build.
+- The sign-off DRC samples the die in windows, as it does for a block of this
+  size, and every SRAM figure is an estimate.
 
 ## Contents
 
@@ -109,6 +144,7 @@ Known weaknesses, none of which fails a check:
 | `rtl/`         | SystemVerilog RTL, one module per file, top `kava_rbe`        |
 | `models/`      | behavioural models of the three SRAM macros                   |
 | `tb/`          | self-checking testbench                                       |
+| `eco/`         | release 1.1 patches of the RTL, testbench and run list, and the ECO's frozen exceptions |
 | `model/`       | Python reference model and the generator of `tests/cases/`    |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes               |
 | `flow/`        | layout flow, one Tcl script per stage, and its settings       |
@@ -124,17 +160,21 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the RTL-only testbench runs (`make bench-rtl`), the flow through
-global placement with its stage checks, the equivalence proof of the placed
-netlist against the RTL, the early sign-off on the placed DEF and the
-placement rules. `make signoff` builds the block from a clean checkout to GDS
-and runs the whole sign-off and the project's own checks, and
-`SIGNOFF_FLAGS=--release` applies the release bars. `make final`, `make gds`
-and `make picture` build the layout and its picture, `make views` builds the
-hand-off views and checks them, and `make paths` reports the worst paths of
-the final layout after a sign-off run.
+checks, the RTL-only testbench runs (`make bench-rtl`), the lock, design and
+bench checks of the release 1.1 configuration on the patched copy and its
+RTL-only runs, the flow through global placement with its stage checks, the
+equivalence proof of the placed netlist against the RTL, the early sign-off
+on the placed DEF and the placement rules. `make signoff` builds release 1.0
+from a clean checkout to GDS, then the release 1.1 ECO on its routed layout
+(`make eco`), and runs the whole sign-off and the project's own checks on
+both, and `SIGNOFF_FLAGS=--release` applies the release bars. `make final`,
+`make gds` and `make eco` build the layouts, `make picture` draws the
+release 1.1 layout, `make views` builds the hand-off views from it and checks
+them, and `make paths` reports the worst paths of the 1.0 layout after a
+sign-off run.
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, KLayout, Verilator, Python 3 and the machine's `signoff` command,
+OpenROAD, KLayout, Verilator, ABC (`yosys-abc`), `patch`, Python 3 and the
+machine's `signoff` command,
 which is the project's sign-off. The synthesis, layout, simulation and
 equivalence tools and their versions are listed in `tools/README.rst`.
