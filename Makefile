@@ -5,6 +5,7 @@
 
 include flow/settings.mk
 include flow/eco_settings.mk
+include flow/grade_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -15,7 +16,7 @@ $(shell mkdir -p $(RESULTS_DIR) && echo '$(RTL_FILES) $(ACC_ENTRIES)' | cmp -s -
 # Stages compare the checksums of their inputs, not their dates. A sum file
 # is written again only when its input's content has changed, so its date
 # moves only then.
-SUMS_DIR = $(CURDIR)/build/flow/sums
+SUMS_DIR ?= $(CURDIR)/build/flow/sums
 sums = $(patsubst $(CURDIR)/%,$(SUMS_DIR)/%.md5,$(abspath $(1)))
 
 .PHONY: FORCE
@@ -36,7 +37,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v) \
 STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
-COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(SDC_FILE)
+COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(GRADE_SETTINGS) $(SDC_FILE)
 INPUTS = $(call sums,$(1) $(COMMON))
 MODE_SDCS = $(foreach mode,$(TEST_MODES),$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
@@ -61,8 +62,10 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(call INPUTS,$(RESULTS_DIR)/1_synth.v $(FLOW_
 $(RESULTS_DIR)/2_2_macros.odb: $(call INPUTS,$(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl)
 	$(call STAGE,macros,2_2_macros)
 
-$(RESULTS_DIR)/2_3_pins.odb: $(call INPUTS,$(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/pins.tcl)
-	$(call STAGE,pins,2_3_pins)
+# The speed grade copies its pins from the release 1.1 layout.
+PIN_SCRIPT ?= pins
+$(RESULTS_DIR)/2_3_pins.odb: $(call INPUTS,$(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/$(PIN_SCRIPT).tcl $(PIN_INPUTS))
+	$(call STAGE,$(PIN_SCRIPT),2_3_pins)
 
 $(RESULTS_DIR)/2_4_power.odb: $(call INPUTS,$(RESULTS_DIR)/2_3_pins.odb $(FLOW_DIR)/power.tcl)
 	$(call STAGE,power,2_4_power)
@@ -116,8 +119,13 @@ $(BLOCK_DIR)/final/final.gds: $(call sums,$(GDS_INPUTS))
 # ------------------------------------------------------------------ hand-off views
 # The views and the picture are made from the layout that is handed off,
 # which is the functional ECO of release 1.1 on the 1.0 layout. The ECO
-# layout is made by make eco.
+# layout is made by make eco. The views of the 1.2 GHz grade are made by
+# the same rules under GRADE=1200, from the layout of make grade.
+ifeq ($(GRADE),1200)
+VIEWS_WORK = $(GRADE_DIR)/flow/views
+else
 VIEWS_WORK = $(CURDIR)/build/flow/views
+endif
 
 $(VIEWS_DIR) $(VIEWS_WORK):
 	mkdir -p $@
@@ -156,8 +164,18 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.lib $(VIEWS_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_INPUT
 # the port budgets resolved, for a reader without the sign-off helper.
 HANDOFF_INPUTS = $(call sums,$(HANDOFF_DIR)/final/final.def $(FLOW_DIR)/handoff_sdc.tcl $(SDC_FILE) $(MODE_SDCS))
 VIEW_SPEFS     = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
+
+# The writer reads a mode from constraints/kava_rbe_<mode>.sdc, which holds
+# the 1.0 clock in func. Each mode is therefore read from a copy of its own
+# source, SDC_FILE in func, and the view's header is set to name that source.
+handoff_source = $(if $(filter func,$(1)),$(SDC_FILE),$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$(1).sdc)
+
 $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(HANDOFF_INPUTS) $(VIEW_SPEFS) | $(VIEWS_DIR) $(VIEWS_WORK)
-	$(call VIEW_TOOL,handoff_sdc,HANDOFF_MODE=$*,7_sdc_$*)
+	mkdir -p $(VIEWS_WORK)/sdc_$*
+	cp $(call handoff_source,$*) $(VIEWS_WORK)/sdc_$*/$(DESIGN_TOP)_$*.sdc
+	$(call VIEW_TOOL,handoff_sdc,HANDOFF_MODE=$* CONSTRAINTS_DIR=$(VIEWS_WORK)/sdc_$*,7_sdc_$*)
+	sed -i 's|^\(# Written by .* from constraints/\)$(DESIGN_TOP)_$*\.sdc$$|\1$(notdir $(call handoff_source,$*))|' $@
+	grep -q '^# Written by .* from constraints/$(notdir $(call handoff_source,$*))$$' $@
 	test -s $@
 
 # The view check reads the views in fresh sessions with the kit alone. Its
@@ -177,6 +195,29 @@ $(VIEW_CHECK): $(VIEWS) $(VIEW_CHAINS) $(call sums,$(HANDOFF_DIR)/final/final.de
 	cp $(LOGS_DIR)/7_view_check.log $@
 
 views: $(VIEW_CHAINS) $(VIEW_CHECK)
+
+# The grade's views, in a make call of its own in which every stage variable
+# names the grade. Its layout is read as it stands (-o), so that making the
+# views never starts a stage of the grade. make grade builds the layout.
+VIEWS_GRADE_LAYOUT = $(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.gds final.odb)
+
+ifneq ($(GRADE),1200)
+.PHONY: views-grade views-compare
+views: views-grade
+
+views-grade:
+	@for file in $(VIEWS_GRADE_LAYOUT); do \
+		test -s $$file || { echo "$$file is missing: build the grade first (make grade)"; exit 1; }; \
+	done
+	@$(GRADE_MAKE) views HANDOFF_DIR=$(GRADE_BLOCK_DIR) $(addprefix -o ,$(VIEWS_GRADE_LAYOUT))
+
+# The grade takes the site of release 1.1, so its LEF view must match that
+# of release 1.1 in outline and in the name, order and shapes of its pins.
+views-compare:
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(GRADE_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+endif
 
 # ------------------------------------------------------------------ picture
 # The picture is drawn by KLayout from the final DEF, with the cells
@@ -225,6 +266,7 @@ clean:
 	rm -rf $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR) $(SUMS_DIR) $(BLOCK_DIR)
 
 include signoff/own.mk
+include signoff/waits.mk
 
 # ------------------------------------------------------------------ continuous integration
 include .ci/ci.mk
@@ -235,21 +277,28 @@ include .ci/ci.mk
 # gives, and either one failing fails the target.
 .PHONY: signoff signoff-command
 # Release 1.0 is built first, because the ECO starts from its routed layout,
-# and the ECO of release 1.1 after it. Each configuration runs the whole
-# sign-off and the own checks run on each layout.
+# and the ECO of release 1.1 after it. The 1.2 GHz grade is built last,
+# because its frozen checks read the release 1.1 layout. Each configuration
+# runs the whole sign-off and the own checks run on each layout.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
-	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco
+	@$(MAKE) --no-print-directory grade
+	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco \
+		signoff-command-grade signoff-own-grade
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG = signoff/kava_rbe_eco.toml
-.PHONY: signoff-command-eco
+ECO_SIGNOFF_CONFIG   = signoff/kava_rbe_eco.toml
+GRADE_SIGNOFF_CONFIG = signoff/kava_rbe_1200.toml
+.PHONY: signoff-command-eco signoff-command-grade
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-command-eco:
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-command-grade:
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------ functional ECO
 # The patched sources, their netlist and the ECO layout stay under build/eco
@@ -288,20 +337,25 @@ eco-route:   $(ECO_RESULTS_DIR)/eco_2_route.odb
 eco-final:   $(ECO_BLOCK_DIR)/final/final.def
 eco:         $(ECO_BLOCK_DIR)/final/final.gds $(ECO_BLOCK_DIR)/synth/synth.v $(ECO_DIR)/design.json
 
+# The patches are applied in order to a copy of rtl/, tb/ and design.json.
 # The manifest is written again only when the patched sources change.
+define patched_copy
+rm -rf $(1).new && mkdir -p $(1).new
+cp -r $(CURDIR)/rtl $(CURDIR)/tb $(CURDIR)/design.json $(1).new/
+for patch in $(2); do \
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(1).new < $$patch \
+		|| { echo "$$patch does not apply"; exit 1; }; \
+done
+! find $(1).new -name '*.rej' | grep .
+cd $(1).new && find . -type f | sort | xargs md5sum > manifest.md5.new
+if cmp -s $(1).new/manifest.md5.new $(1)/manifest.md5; then rm -rf $(1).new; else \
+	mv $(1).new/manifest.md5.new $(1).new/manifest.md5; \
+	rm -rf $(1) && mv $(1).new $(1); fi
+endef
+
 $(ECO_MANIFEST): $(call eco_sums,$(ECO_SOURCES) $(ECO_PATCHES))
 	test -n "$(strip $(ECO_PATCHES))" || { echo "no ECO patch in eco/"; exit 1; }
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	cp -r $(CURDIR)/rtl $(CURDIR)/tb $(CURDIR)/design.json $(ECO_SRC).new/
-	for patch in $(ECO_PATCHES); do \
-		patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch \
-			|| { echo "$$patch does not apply"; exit 1; }; \
-	done
-	! find $(ECO_SRC).new -name '*.rej' | grep .
-	cd $(ECO_SRC).new && find . -type f | sort | xargs md5sum > manifest.md5.new
-	if cmp -s $(ECO_SRC).new/manifest.md5.new $@; then rm -rf $(ECO_SRC).new; else \
-		mv $(ECO_SRC).new/manifest.md5.new $(ECO_SRC).new/manifest.md5; \
-		rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); fi
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # The design description of the patched copy, for the ECO sign-off. Paths
 # into rtl/ and tb/ point at the copy.
@@ -314,6 +368,9 @@ $(ECO_DIR)/design.json: $(ECO_MANIFEST)
 		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 		$(ECO_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC)) $@
 
+# Under GRADE=1200 the flow variables name the grade's results, so the ECO
+# stages are left out there, to avoid a grade target reaching into them.
+ifeq ($(GRADE),)
 include tools/eco.mk
 
 $(ECO_BLOCK_DIR)/synth/synth.v: $(call eco_sums,$(ECO_RESULTS_DIR)/1_synth.v)
@@ -375,3 +432,35 @@ $(ECO_BLOCK_DIR)/final/final.gds: $(call eco_sums,$(ECO_GDS_INPUTS))
 eco-frozen: $(ECO_RESULTS_DIR)/eco_1_patch.odb
 	python3 $(FLOW_DIR)/eco_diff.py frozen --cells $(ECO_REPORTS_DIR)/eco_1_patch_cells.rpt \
 		--scan $(ECO_REPORTS_DIR)/eco_1_patch_scan.rpt --out $(CURDIR)/eco/frozen.toml
+endif
+
+# ------------------------------------------------------------------ speed grade
+# The 1.2 GHz grade is built by the stages of release 1.0 from its own
+# patched copy, with GRADE=1200 moving every result under build/grade.
+GRADE_MANIFEST = $(GRADE_SRC)/manifest.md5
+GRADE_SUMS_DIR = $(GRADE_DIR)/sums
+grade_sums     = $(patsubst $(CURDIR)/%,$(GRADE_SUMS_DIR)/%.md5,$(abspath $(1)))
+GRADE_MAKE     = $(MAKE) --no-print-directory GRADE=1200 SUMS_DIR=$(GRADE_SUMS_DIR)
+
+$(GRADE_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: grade-src grade grade-place grade-route
+grade-src: $(GRADE_MANIFEST) $(GRADE_DIR)/design.json
+
+$(GRADE_MANIFEST): $(call grade_sums,$(ECO_SOURCES) $(GRADE_PATCHES))
+	$(call patched_copy,$(GRADE_SRC),$(GRADE_PATCHES))
+
+$(GRADE_DIR)/design.json: $(GRADE_MANIFEST) $(CURDIR)/signoff/design_copy.py
+	python3 $(CURDIR)/signoff/design_copy.py $(GRADE_SRC)/design.json \
+		$(patsubst $(CURDIR)/%,%,$(GRADE_SRC)) $@ --period $(GRADE_PERIOD_NS)
+
+grade-place: grade-src
+	@$(GRADE_MAKE) place
+
+grade-route: grade-src
+	@$(GRADE_MAKE) route
+
+grade: grade-src
+	@$(GRADE_MAKE) final gds

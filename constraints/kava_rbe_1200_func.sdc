@@ -110,3 +110,11 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # As above, from the configuration side.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# The flow leaves scan_en free, so it would time the enable into the
+# configuration registers against the one-period crossing bound and repair
+# the enable's tree for it. Sign-off holds scan_en low in func and times it
+# in shift and capture, so this check is dropped in the flow only.
+if {[info exists ::flow_scan_en_free] && $::flow_scan_en_free} {
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks cfg_clk]
+}
