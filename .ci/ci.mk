@@ -13,7 +13,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco
+.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -26,11 +26,13 @@ ci:
 	$(call CI_STEP,bench-rtl)
 	$(call CI_STEP,ci-eco)
 	$(call CI_STEP,bench-rtl-eco)
+	$(call CI_STEP,ci-grade)
+	$(call CI_STEP,grade-waits)
 	$(call CI_STEP,ci-flow)
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
@@ -88,3 +90,9 @@ bench-rtl-eco: eco-src
 	@$(MAKE) --no-print-directory bench-rtl BENCH_RTL_DIR=$(CI_DIR)/bench_rtl_eco \
 		BENCH_RTL_RUNS="$(BENCH_RTL_ECO_RUNS)" RTL_FILES="$$(echo $(ECO_DIR)/src/rtl/*.sv)" \
 		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")"
+
+# ------------------------------------------------------------------ 1.2 GHz grade
+# The grade's patched copy, checked by the sign-off command with its bench
+# at the grade's period. The grade's layout is built by make signoff.
+ci-grade: grade-src
+	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/grade

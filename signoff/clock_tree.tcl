@@ -1,8 +1,9 @@
 # ==============================================================================
 # clock_tree.tcl
-# Clock insertion delay and skew at one corner
+# Clock insertion delay and skew of one mode and corner
 # ==============================================================================
 
+set mode   $::env(OWN_MODE)
 set corner $::env(OWN_CORNER)
 set corners [list $corner]
 source $::env(OWN_SIGNOFF_DIR)/own_views.tcl
@@ -97,5 +98,5 @@ foreach pin [all_registers -clock_pins] {
 }
 
 set slew_note [expr {$slew_limit eq "" ? "no clock slew limit set" : "clock slew limit $slew_limit ps"}]
-puts "CLOCK TREE $verdict $corner ($::own_parasitics, $slew_note): [join $figures {; }]"
+puts "CLOCK TREE $verdict $mode $corner ($::own_parasitics, $slew_note): [join $figures {; }]"
 if {$verdict ne "PASS"} { exit 1 }

@@ -30,8 +30,18 @@ OWN_SYNTH      = $(BLOCK_DIR)/synth/synth.v
 OWN_LEFS       = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# Functional constraints of the clock-tree and power checks, and plusargs of
+# the workload run, which must run at the period of those constraints.
+OWN_SDC           ?= $(CONSTRAINTS_DIR)/kava_rbe_func.sdc
+OWN_WORKLOAD_ARGS ?=
+OWN_CLOCK_MODES    = func $(TEST_MODES)
+OWN_CORNERS        = SS TT FF
+
+# SLVT share planned for the layout, printed beside the limit when set
+OWN_SLVT_PLAN ?=
+
 OWN_TIMER_ENV  = OWN_SIGNOFF_DIR=$(CURDIR)/signoff OWN_THREADS=$(OWN_THREADS) OWN_DEF=$(OWN_DEF) \
-                 OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(CONSTRAINTS_DIR)/kava_rbe_func.sdc
+                 OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(OWN_SDC)
 
 # A check passes only with exit status 0 and its PASS line. Anything else,
 # a crash or a missing line, prints a FAIL line and stops.
@@ -83,18 +93,23 @@ own-reset: $(OWN_CELLS)
 	test $$rtl -eq 0 -a $$netlist -eq 0
 
 # ------------------------------------------------------------------ clock trees
+# Every mode at every corner, each with its own constraints
 own-clock:
 	@$(OWN_TOOLS_CHECK)
 	@mkdir -p $(OWN_DIR)/clock
-	@failed=0; for corner in SS TT FF; do \
-		$(OWN_TIMER_ENV) OWN_CORNER=$$corner $(OWN_TIMER) $(CURDIR)/signoff/clock_tree.tcl \
-			> $(OWN_DIR)/clock/$$corner.log 2>&1; \
-		$(call own_verdict,CLOCK TREE,$(OWN_DIR)/clock/$$corner.log) || failed=1; \
+	@failed=0; for mode in $(OWN_CLOCK_MODES); do \
+		if [ $$mode = func ]; then sdc=$(OWN_SDC); else sdc=$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$$mode.sdc; fi; \
+		for corner in $(OWN_CORNERS); do \
+			log=$(OWN_DIR)/clock/$${mode}_$$corner.log; \
+			$(OWN_TIMER_ENV) OWN_SDC=$$sdc OWN_MODE=$$mode OWN_CORNER=$$corner \
+				$(OWN_TIMER) $(CURDIR)/signoff/clock_tree.tcl > $$log 2>&1; \
+			$(call own_verdict,CLOCK TREE,$$log) || failed=1; \
+		done; \
 	done; test $$failed -eq 0
 
 # ------------------------------------------------------------------ SLVT share
 own-slvt:
-	@python3 $(CURDIR)/signoff/slvt_share.py $(OWN_NETLIST)
+	@python3 $(CURDIR)/signoff/slvt_share.py $(OWN_NETLIST) $(if $(OWN_SLVT_PLAN),--plan $(OWN_SLVT_PLAN))
 
 # ------------------------------------------------------------------ idle power
 own-power: $(OWN_CELLS)
@@ -105,7 +120,7 @@ own-power: $(OWN_CELLS)
 		> $(OWN_DIR)/power/files.f
 	@rm -f $(OWN_DIR)/power/workload.vcd
 	@$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/power/files.f \
-		$(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) power_dump +test=workload \
+		$(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) power_dump +test=workload $(OWN_WORKLOAD_ARGS) \
 		+dump=$(OWN_DIR)/power/workload.vcd > $(OWN_DIR)/power/workload.log 2>&1 \
 		|| { echo "POWER RATIO FAIL the workload run stopped, see $(OWN_DIR)/power/workload.log"; exit 1; }
 	@$(OWN_TIMER_ENV) OWN_POWER_HOOK=$(OWN_POWER_HOOK) OWN_POWER_LOG=$(OWN_DIR)/power/workload.log \
@@ -134,3 +149,24 @@ signoff-own-eco: $(ECO_DIR)/design.json
 		OWN_FLOORPLAN=$(RESULTS_DIR)/2_1_floorplan.def \
 		RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" \
 		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")"
+
+# ------------------------------------------------------------------ speed grade
+# The same checks on the 1.2 GHz grade, which is a layout of its own. The
+# clock-tree and power checks read the grade's functional constraints, and
+# the workload runs at its period.
+.PHONY: signoff-own-grade
+signoff-own-grade: $(GRADE_DIR)/design.json
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+		RESULTS_DIR=$(GRADE_DIR)/own/results REPORTS_DIR=$(GRADE_DIR)/own/reports LOGS_DIR=$(GRADE_DIR)/own/logs \
+		OWN_DIR=$(GRADE_DIR)/own \
+		OWN_NETLIST=$(GRADE_BLOCK_DIR)/final/final.v \
+		OWN_DEF=$(GRADE_BLOCK_DIR)/final/final.def \
+		OWN_SPEF=$(GRADE_DIR)/flow/results/6_final.spef \
+		OWN_CHAINS=$(GRADE_DIR)/flow/reports/3_2_scan_chains.rpt \
+		OWN_SYNTH=$(GRADE_BLOCK_DIR)/synth/synth.v \
+		OWN_FLOORPLAN=$(GRADE_DIR)/flow/results/2_1_floorplan.def \
+		OWN_SDC=$(CONSTRAINTS_DIR)/kava_rbe_1200_func.sdc \
+		OWN_WORKLOAD_ARGS=+period_ns=$(GRADE_PERIOD_NS) \
+		OWN_SLVT_PLAN=15 \
+		RTL_FILES="$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv))" \
+		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DIR)/design.json'))['bench']['files']))")"

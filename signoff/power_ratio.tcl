@@ -39,6 +39,44 @@ if {![regexp {\$timescale\s+1\s*ps\s+\$end} $header]} {
     error "the dump does not count in ps: $dump_file"
 }
 
+# ------------------------------------------------------------------ period
+# The run must clock the core at the period of the constraints, so the
+# period is measured over 100 cycles of core_clk in the dump. The testbench
+# rounds each half period to its 1 ps step, which may move it by 1 ps.
+set channel [open $dump_file]
+set scopes {}
+set clock_code ""
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\$scope \S+ (\S+) \$end} $line -> scope]} {
+        lappend scopes $scope
+    } elseif {[string match {$upscope*} $line]} {
+        set scopes [lrange $scopes 0 end-1]
+    } elseif {$scopes eq {kava_rbe_tb dut} && [regexp {^\$var \S+ 1 (\S+) core_clk \$end} $line -> code]} {
+        set clock_code $code
+    } elseif {[string match {$enddefinitions*} $line]} {
+        break
+    }
+}
+set step 0
+set level x
+set rises {}
+while {$clock_code ne "" && [llength $rises] < 101 && [gets $channel line] >= 0} {
+    if {[string index $line 0] eq "#"} {
+        set step [string range $line 1 end]
+    } elseif {[string range $line 1 end] eq $clock_code} {
+        if {[string index $line 0] eq "1" && $level eq "0"} { lappend rises $step }
+        set level [string index $line 0]
+    }
+}
+close $channel
+if {$clock_code eq ""} { error "no core_clk of kava_rbe_tb/dut in $dump_file" }
+if {[llength $rises] < 101} { error "fewer than 101 rising edges of core_clk in $dump_file" }
+set run_period [expr {([lindex $rises end] - [lindex $rises 0]) / 100.0}]
+set clock_period [get_property [get_clocks core_clk] period]
+if {abs($run_period - $clock_period) > 1.0} {
+    error [format "the workload ran core_clk at %.1f ps, the constraints give %.1f ps" $run_period $clock_period]
+}
+
 proc window_power {name from_ns to_ns} {
     global dump_file work_dir coverage_min
     read_window_activity $dump_file kava_rbe_tb/dut \
@@ -82,8 +120,8 @@ if {$sustained <= 0.0} { error "no sustained power" }
 set ratio [expr {100.0 * $idle / $sustained}]
 
 set verdict [expr {$ratio <= $ratio_limit ? "PASS" : "FAIL"}]
-puts [format "POWER RATIO %s %.1f%% (idle %.3f mW over %.1f to %.1f ns, sustained %.3f mW over %.1f to %.1f ns, standard cells, TT, %s, activity on %.1f%% and %.1f%% of pins)" \
+puts [format "POWER RATIO %s %.1f%% (idle %.3f mW over %.1f to %.1f ns, sustained %.3f mW over %.1f to %.1f ns, standard cells, TT, core_clk %.1f ps in the run and %.1f ps in the constraints, %s, activity on %.1f%% and %.1f%% of pins)" \
     $verdict $ratio $idle $window(idle_start_ns) $window(idle_end_ns) \
-    $sustained $window(sustained_start_ns) $window(sustained_end_ns) $::own_parasitics \
+    $sustained $window(sustained_start_ns) $window(sustained_end_ns) $run_period $clock_period $::own_parasitics \
     $idle_coverage $sustained_coverage]
 if {$verdict ne "PASS"} { exit 1 }

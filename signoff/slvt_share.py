@@ -4,15 +4,20 @@
 # SLVT share of the routed netlist
 # ==============================================================================
 
+import argparse
 import pathlib
 import re
 import sys
 
 LIMIT = 28.0
 
-if len(sys.argv) != 2:
-    sys.exit("usage: slvt_share.py NETLIST")
-netlist = pathlib.Path(sys.argv[1])
+# A plan, where the layout has one, is reported beside the limit and never
+# fails the check.
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("--plan", type=float, help="planned SLVT share in percent")
+args = parser.parse_args()
+netlist = pathlib.Path(args.netlist)
 if not netlist.is_file():
     sys.exit(f"SLVT SHARE FAIL netlist not found: {netlist}")
 
@@ -37,4 +42,8 @@ share = 100.0 * counts["SL"] / cells
 verdict = "PASS" if share <= LIMIT else "FAIL"
 print(f"SLVT SHARE {verdict} {share:.1f}% ({counts['SL']} SLVT, {counts['L']} LVT, {counts['R']} RVT "
       f"of {cells} standard cells, {physical_count} fill, tap and decap cells left out, {netlist.name})")
+if args.plan is not None:
+    gap = share - args.plan
+    position = f"{abs(gap):.1f} points {'above' if gap > 0 else 'below'} it" if abs(gap) >= 0.05 else "on it"
+    print(f"SLVT PLAN {share:.1f}% against the planned {args.plan:g}%, {position}, limit {LIMIT:g}%")
 sys.exit(0 if verdict == "PASS" else 1)
