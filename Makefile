@@ -464,3 +464,18 @@ grade-route: grade-src
 
 grade: grade-src
 	@$(GRADE_MAKE) final gds
+
+# Worst paths of the grade's layout after its sign-off run, and its picture.
+.PHONY: grade-paths grade-picture
+grade-paths:
+	@$(GRADE_MAKE) paths PATHS_SPEF_DIR=$(CURDIR)/build/signoff/$(GRADE_NAME)/parasitics \
+		$(addprefix -o ,$(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.odb))
+
+grade-picture: $(CURDIR)/doc/layout_1200.png
+
+$(CURDIR)/doc/layout_1200.png: $(call grade_sums,$(GRADE_BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.py)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	mkdir -p $(GRADE_DIR)/flow/logs
+	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(GRADE_BLOCK_DIR)/final/final.def $@ \
+		> $(GRADE_DIR)/flow/logs/6_picture.log 2>&1 || { tail -30 $(GRADE_DIR)/flow/logs/6_picture.log; exit 1; }
+	test -s $@

@@ -51,7 +51,7 @@ echo "$${line:-$(1) FAIL no verdict, see $(2)}"; \
 case "$$line" in "$(1) PASS"*) test $$status -eq 0 ;; *) false ;; esac
 endef
 
-OWN_CHECKS = own-scan own-reset own-clock own-slvt own-power own-floorplan
+OWN_CHECKS = own-scan own-reset own-resets own-clock own-slvt own-power own-floorplan
 .PHONY: signoff-own $(OWN_CHECKS)
 
 # Every check runs, and the target fails if one of them failed.
@@ -91,6 +91,23 @@ own-reset: $(OWN_CELLS)
 		+design=$(notdir $(OWN_NETLIST)) > $(OWN_DIR)/reset/netlist.log 2>&1; \
 	$(call own_verdict,RESET X,$(OWN_DIR)/reset/netlist.log); netlist=$$?; \
 	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# ------------------------------------------------------------------ both resets on the netlist
+# The sign-off bench of release 1.1 and of the grade has no run that resets
+# both domains at once, so the final netlist runs one here, four-state from
+# X, at the period of the layout's constraints.
+OWN_RESETS_RUN ?= +test=both_resets +seed=7
+
+own-resets: $(OWN_CELLS)
+	@$(OWN_TOOLS_CHECK)
+	@mkdir -p $(OWN_DIR)/resets
+	@test -s $(OWN_NETLIST) || { echo "BOTH RESETS FAIL netlist not found: $(OWN_NETLIST)"; exit 1; }
+	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(OWN_NETLIST) $(OWN_BENCH) > $(OWN_DIR)/resets/files.f
+	@$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/resets/files.f $(OWN_SIM_TOP) kava_rbe_tb \
+		$(OWN_RESETS_RUN) $(OWN_WORKLOAD_ARGS) > $(OWN_DIR)/resets/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(OWN_DIR)/resets/run.log)" = "BENCH PASS" ]; then \
+		echo "BOTH RESETS PASS $(notdir $(OWN_NETLIST)): $(strip $(OWN_RESETS_RUN) $(OWN_WORKLOAD_ARGS)), $$(grep -h 'stripe signatures' $(OWN_DIR)/resets/run.log | tail -1)"; \
+	else echo "BOTH RESETS FAIL $(notdir $(OWN_NETLIST)): $(OWN_RESETS_RUN), see $(OWN_DIR)/resets/run.log"; exit 1; fi
 
 # ------------------------------------------------------------------ clock trees
 # Every mode at every corner, each with its own constraints
