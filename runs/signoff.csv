@@ -19,6 +19,26 @@ kava_rbe,setup_slack_ns,0.096635
 kava_rbe,synth_cells,42445
 kava_rbe,timed_endpoints,52586
 kava_rbe,wire_length_um,299018
+kava_rbe_1200,bench_beats_per_cycle,2
+kava_rbe_1200,bench_double_wait_cycles,36
+kava_rbe_1200,bench_idle_end_ns,19858.8
+kava_rbe_1200,bench_idle_start_ns,18190.8
+kava_rbe_1200,bench_stripe_cycles,4154
+kava_rbe_1200,bench_sustained_end_ns,14421.1
+kava_rbe_1200,bench_sustained_start_ns,4172.9
+kava_rbe_1200,cell_area_um2,7370.29
+kava_rbe_1200,core_area_um2,16854.6
+kava_rbe_1200,die_area_um2,17780.5
+kava_rbe_1200,excepted_endpoints,170
+kava_rbe_1200,exceptions,12
+kava_rbe_1200,hold_slack_ns,0.009441
+kava_rbe_1200,max_delays_ns,0.833
+kava_rbe_1200,period_ns,0.833
+kava_rbe_1200,power_mw,65.6821
+kava_rbe_1200,setup_slack_ns,0.015378
+kava_rbe_1200,synth_cells,42797
+kava_rbe_1200,timed_endpoints,52598
+kava_rbe_1200,wire_length_um,294181
 kava_rbe_eco,bench_beats_per_cycle,2
 kava_rbe_eco,bench_double_wait_cycles,35
 kava_rbe_eco,bench_idle_end_ns,23687.5
