@@ -251,7 +251,12 @@ if {"setup" in $checks} {
         [class_row "staging banks to g_lane\[0\]" [worst "banks to lane 0" -path_delay max -scenes $scene(func) \
             -from $banks -to [registers g_lane\[0\].]]] \
         [class_row "staging banks to g_lane\[1\]" [worst "banks to lane 1" -path_delay max -scenes $scene(func) \
-            -from $banks -to [registers g_lane\[1\].]]]]
+            -from $banks -to [registers g_lane\[1\].]]] \
+        [class_row "scan move" [worst "scan move" -path_delay max -scenes $scene(func) \
+            -from [registers u_scanner.w_row] -to [registers u_scanner.row_pointer]]] \
+        [class_row "slot pointer" [worst "slot pointer" -path_delay max -scenes $scene(func) \
+            -from [registers u_staging.g_stream] -to [concat [registers u_staging.g_stream\[0\].in_window] \
+                [registers u_staging.g_stream\[1\].in_window]]]]]
     foreach {prefix unit} $units {
         lappend rows [class_row "into $unit" [worst "into $unit" -path_delay max -scenes $scene(func) \
             -to [registers $prefix]]]

@@ -1081,3 +1081,430 @@ deduct the supply straps, and it measures the detailed routing, not the
 router's own gcell demand, which the DEF does not hold. The units of the
 tiles are taken from named cells, so a tile of mostly unnamed logic is owned
 by the unit whose registers it holds, or by none.
+
+9. The 1.2 GHz grade
+====================
+
+``make grade-paths`` times the grade's layout of run grade_record (sources of
+commit c36ef6f, final DEF e390a16a) with the sign-off parasitics of that run,
+as section 1 does for release 1.0, with the grade's functional constraints
+at 0.833 ns. Two classes were added to ``flow/paths.tcl`` for the grade: the
+scan move, from the update's row register into the row pointers, and the
+slot pointer, from the staging streams into their window flag. Before the
+grade was built, the release 1.1 layout was timed in the same way at 1.0 ns
+and with the grade's constraints at 0.833 ns (runs paths_1_1 and
+paths_1_1_833), and the worst path of each class from those runs is listed in
+section 13.4 of the KAVA-RBE Block Specification. The tables below were
+pasted from the output of ``make grade-paths`` unchanged.
+
+::
+
+   make grade-paths
+
+.. ten worst setup paths, func, SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Unit
+     - End
+     - Unit
+     - Slack (ps)
+     - Depth
+     - Buffers
+     - Path (ps)
+     - Wire share
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.spare_valid/D``
+     - u_issue_queue
+     - 19.6
+     - 7
+     - 3
+     - 169.6
+     - 0%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[5]/D``
+     - u_issue_queue
+     - 21.2
+     - 7
+     - 5
+     - 177.6
+     - 1%
+   * - ``cfg_rst_n``
+     - port test
+     - ``u_cfg_reset.stage/D``
+     - top
+     - 24.6
+     - 3
+     - 3
+     - 97.4
+     - 0%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[42]/D``
+     - u_issue_queue
+     - 25.5
+     - 8
+     - 6
+     - 173.7
+     - 1%
+   * - ``core_rst_n``
+     - port test
+     - ``u_core_reset.stage/D``
+     - top
+     - 25.5
+     - 3
+     - 3
+     - 95.7
+     - 0%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[43]/D``
+     - u_issue_queue
+     - 25.8
+     - 8
+     - 6
+     - 173.2
+     - 1%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[41]/D``
+     - u_issue_queue
+     - 26.0
+     - 6
+     - 4
+     - 172.9
+     - 2%
+   * - ``bu_valid``
+     - port bu
+     - ``u_scanner.bu_word[12]/D``
+     - u_scanner
+     - 26.1
+     - 6
+     - 4
+     - 215.2
+     - 2%
+   * - ``rq_ready``
+     - port rq
+     - ``u_issue_queue.out_data[35]/D``
+     - u_issue_queue
+     - 26.2
+     - 7
+     - 5
+     - 168.4
+     - 4%
+   * - ``bu_valid``
+     - port bu
+     - ``u_scanner.bu_word[6]/D``
+     - u_scanner
+     - 26.4
+     - 6
+     - 4
+     - 214.7
+     - 2%
+
+.. worst setup path of each class, func, SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Start
+     - End
+     - Slack (ps)
+     - Depth
+     - Buffers
+     - Wire share
+   * - accumulator loop
+     - ``u_accumulator.head_onehot[10]``
+     - ``u_accumulator.g_entry[14].full/D``
+     - 132.1
+     - 9
+     - 2
+     - 2%
+   * - lanes to accumulator
+     - ``g_lane[0].u_lane.m_entry[2]``
+     - ``u_accumulator.g_entry[14].full/D``
+     - 102.5
+     - 11
+     - 2
+     - 1%
+   * - staging banks to g_lane[0]
+     - ``u_staging.g_stream[0].u_bank0.u_macro``
+     - ``g_lane[0].u_lane.l1_data[34]/D``
+     - 372.2
+     - 2
+     - 0
+     - 0%
+   * - staging banks to g_lane[1]
+     - ``u_staging.g_stream[1].u_bank1.u_macro``
+     - ``g_lane[1].u_lane.l1_data[47]/D``
+     - 379.7
+     - 2
+     - 0
+     - 1%
+   * - scan move
+     - ``u_scanner.w_row[6]``
+     - ``u_scanner.row_pointer[0][5]/D``
+     - 84.5
+     - 16
+     - 5
+     - 2%
+   * - slot pointer
+     - ``u_staging.g_stream[0].next_slot[2]``
+     - ``u_staging.g_stream[0].in_window/D``
+     - 75.8
+     - 14
+     - 3
+     - 2%
+   * - into u_accumulator
+     - ``g_lane[0].u_lane.m_entry[2]``
+     - ``u_accumulator.g_entry[14].full/D``
+     - 102.5
+     - 11
+     - 2
+     - 1%
+   * - into u_staging
+     - ``u_staging.g_stream[0].next_slot[2]``
+     - ``u_staging.g_stream[0].in_window/D``
+     - 75.8
+     - 14
+     - 3
+     - 2%
+   * - into g_lane[0]
+     - ``g_lane[0].u_lane.l1_data[2]``
+     - ``g_lane[0].u_lane.m_q[7]/D``
+     - 94.4
+     - 7
+     - 1
+     - 1%
+   * - into g_lane[1]
+     - ``g_lane[1].u_lane.l1_coef[1]``
+     - ``g_lane[1].u_lane.m_q[14]/D``
+     - 96.9
+     - 11
+     - 3
+     - 2%
+   * - into u_issue_queue
+     - ``rq_ready``
+     - ``u_issue_queue.spare_valid/D``
+     - 19.6
+     - 7
+     - 3
+     - 0%
+   * - into u_scanner
+     - ``bu_valid``
+     - ``u_scanner.bu_word[12]/D``
+     - 26.1
+     - 6
+     - 4
+     - 2%
+   * - into u_regport
+     - ``scan_in[0]``
+     - ``u_regport.rp_rdata[13]/SI``
+     - 40.7
+     - 3
+     - 3
+     - 14%
+   * - into u_recon
+     - ``rc_tready``
+     - ``u_recon.rc_tdata[8]/D``
+     - 37.3
+     - 7
+     - 4
+     - 2%
+
+.. worst setup slack of port paths, func, SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input slack (ps)
+     - Depth
+     - Input path ends at
+     - Output slack (ps)
+     - Depth
+     - Output path starts at
+   * - sv0
+     - 82.5
+     - 6
+     - ``u_staging.g_stream[0].in_tag[15]/D``
+     - 252.3
+     - 2
+     - ``u_staging.g_stream[0].ready_q``
+   * - sv1
+     - 80.2
+     - 7
+     - ``u_staging.g_stream[1].in_tag[7]/D``
+     - 259.2
+     - 2
+     - ``u_staging.g_stream[1].ready_q``
+   * - rc
+     - 37.3
+     - 7
+     - ``u_recon.rc_tdata[8]/D``
+     - 126.0
+     - 2
+     - ``u_recon.rc_tuser[14]``
+   * - rq
+     - 19.6
+     - 7
+     - ``u_issue_queue.spare_valid/D``
+     - 78.5
+     - 2
+     - ``u_issue_queue.out_data[3]``
+   * - bu
+     - 26.1
+     - 6
+     - ``u_scanner.bu_word[12]/D``
+     - 146.1
+     - 2
+     - ``u_scanner.bu_ready``
+   * - rp
+     - 1554.4
+     - 8
+     - ``u_regport.held_addr[5]/D``
+     - 1756.6
+     - 4
+     - ``u_regport.rp_rdata[14]``
+   * - test
+     - 24.6
+     - 3
+     - ``u_cfg_reset.stage/D``
+     - no path
+     - 
+     -
+
+.. five worst hold paths, func, FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Unit
+     - End
+     - Unit
+     - Slack (ps)
+     - Depth
+     - Buffers
+     - Path (ps)
+     - Wire share
+   * - ``u_recon.rc_tuser[8]``
+     - u_recon
+     - ``u_recon.rc_tdata[47]/SI``
+     - u_recon
+     - 9.4
+     - 0
+     - 0
+     - 24.7
+     - 0%
+   * - ``u_recon.rc_tdata[14]``
+     - u_recon
+     - ``u_recon.rc_tdata[23]/SI``
+     - u_recon
+     - 9.7
+     - 0
+     - 0
+     - 25.4
+     - 0%
+   * - ``u_recon.rc_tdata[62]``
+     - u_recon
+     - ``u_recon.rc_tdata[49]/SI``
+     - u_recon
+     - 9.9
+     - 0
+     - 0
+     - 25.4
+     - 0%
+   * - ``u_recon.rc_tdata[25]``
+     - u_recon
+     - ``u_recon.rc_tdata[13]/SI``
+     - u_recon
+     - 9.9
+     - 0
+     - 0
+     - 25.2
+     - 0%
+   * - ``u_issue_queue.out_data[8]``
+     - u_issue_queue
+     - ``u_issue_queue.out_data[19]/SI``
+     - u_issue_queue
+     - 9.9
+     - 0
+     - 0
+     - 24.8
+     - 0%
+
+.. worst hold slack of port paths, func, FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input slack (ps)
+     - Depth
+     - Input path ends at
+     - Output slack (ps)
+     - Depth
+     - Output path starts at
+   * - sv0
+     - 14.8
+     - 3
+     - ``u_staging.g_stream[0].in_data[23]/D``
+     - 26.3
+     - 2
+     - ``u_staging.g_stream[0].ready_q``
+   * - sv1
+     - 15.3
+     - 2
+     - ``u_staging.g_stream[1].in_tag[9]/D``
+     - 21.1
+     - 2
+     - ``u_staging.g_stream[1].ready_q``
+   * - rc
+     - 20.1
+     - 3
+     - ``u_recon.done_desc[1]/D``
+     - 26.6
+     - 2
+     - ``u_recon.rc_tdata[19]``
+   * - rq
+     - 10.3
+     - 6
+     - ``u_issue_queue.out_data[23]/D``
+     - 25.5
+     - 2
+     - ``u_issue_queue.out_valid``
+   * - bu
+     - 15.6
+     - 3
+     - ``u_scanner.bu_word[15]/D``
+     - 35.2
+     - 2
+     - ``u_scanner.bu_ready``
+   * - rp
+     - 13.9
+     - 2
+     - ``u_regport.held_addr[6]/D``
+     - 100.4
+     - 2
+     - ``u_regport.rp_rdata[18]``
+   * - test
+     - 12.3
+     - 2
+     - ``u_accumulator.g_entry[10].group[5]/SI``
+     - no path
+     - 
+     -
+
+The ten worst setup paths are port paths, from ``rq_ready``, the reset
+inputs and ``bu_valid``. The scan move, the worst path of the release 1.1
+layout (+56.1 ps at 1.0 ns and -110.9 ps at 0.833 ns in runs paths_1_1 and
+paths_1_1_833), keeps +84.5 ps on the grade's layout, and the slot pointer
++75.8 ps against -56.6 ps. Both
+were built anew for the period, with no change of the RTL. Sign-off read the
+grade's worst path 4.2 ps lower (+15.4 ps), in line with section 8.
