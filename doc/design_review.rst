@@ -394,3 +394,107 @@ the new text says, and only the documents changed.
      - low
      - Section 12 of the specification describes the ECO.
      - Text only.
+
+5. Review of the 1.2 GHz grade
+==============================
+
+The plan of the 1.2 GHz speed grade (specification, section 13) was reviewed
+against the requirements and the plan alone, with the budgets worked at
+0.833 ns. Five faults were shown, and the plan and the grade's locked limits
+were fixed as the table below gives. The runs in the last column are
+recorded in ``runs/grade.rst`` and ``runs/grade_waits.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The frozen outline leaves about 6,050 um2 of standard cells beside
+       2,879 um2 of macros at 53%. Synthesis at 0.833 ns, precompute
+       registers and hold buffers for faster cells all add area, and 5% more
+       cell area gives about 54.8% on an outline that cannot grow.
+     - high
+     - The grade starts at 53% within one point on the release 1.1 outline.
+       Timing is closed by restructuring, precompute and threshold swaps
+       first, and upsizing comes last (specification, section 13.4).
+     - The floorplan check on the grade's layout, and the starting
+       utilization in the grade's run record.
+   * - The chain from a bitmap read to the first request uses all seven
+       cycles. A register added on the scan move, the completion clear or
+       the ``rq_ready`` stage makes eight, while the stripe figure moves by
+       one cycle and stays under its bound.
+     - medium
+     - Changes inside the chain are restructuring or precompute only and
+       keep its count, so the grade prints the same waits as release 1.1
+       (specification, section 13.5).
+     - ``make grade-waits``, which compares every wait and figure that the
+       locked bench prints on the release 1.1 and grade RTL at 0.833 ns, and
+       the idle-block bound of 11 cycles of ``double_first``.
+   * - At 40% of the period the reset, scan and test inputs would get
+       333 ps outside instead of 400 ps, though the top level's wires do not
+       get faster, and the shortfall of the reset input into its
+       synchronizer at 400 ps (-36.1 ps on the release 1.1 layout, run
+       paths_1_1_833) would not show.
+     - low
+     - The grade's limits hold those ports at 400 ps in ``func``.
+     - The sign-off port checks of ``kava_rbe_1200``.
+   * - The bench's fabric answers in 40 cycles, but a fabric of 40 ns takes
+       48 cycles at 1.2 GHz. A grade that reads 4,195 cycles on the bench
+       would take about 4,203 in the controller, against 4,200.
+     - low
+     - The grade's goal on ``bench_stripe_cycles`` is at most 4,192.
+     - The sign-off goals of ``kava_rbe_1200``.
+   * - The plan's list of paths to fix came from the release 1.0 layout,
+       but the grade starts from release 1.1, whose scanner change moved the
+       scanner's paths (the new scan move keeps +59.8 ps at 1.0 ns in run
+       release_1_1).
+     - low
+     - The list is taken from the worst paths of the release 1.1 layout
+       (specification, section 13.4).
+     - ``make paths`` on the release 1.1 layout before the first RTL change
+       of the grade (runs paths_1_1 and paths_1_1_833), and on the grade's
+       layout.
+
+The port budgets in picoseconds, the margins of the one-cycle loops, the
+uncertainty and OCV, hold, the clock-tree limits, the crossing bound, the
+configuration and scan clocks, the scaled macro power, the SLVT plan and the
+die area goal were found sound.
+
+5.1 Closure findings of the grade
+---------------------------------
+
+One fault was found while the grade was closed. It lies in the release 1.1
+testbench, which is held unchanged for the grade, so the table gives the
+reason for no fix and what stands in for the lost check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The testbench's update flood with commands (``scan_progress``,
+       seed 16) allows the updates 3 cycles of delay for each completion
+       clear and each ``BITMAP_CMD`` in the flood, but counts a command only
+       once its register access has ended, about 22 to 25 ns after it took
+       the bitmap port. At 0.833 ns the last command takes the port 25 core
+       cycles (20.8 ns) before the flood ends and is not counted, so the run
+       reads 138 cycles of delay against 3 x (4 + 41) = 135 and fails, on
+       the release 1.1 RTL as on the grade's. A monitor of the port grants
+       counts 42 commands, and 138 = 3 x (4 + 42), so the bitmap port keeps
+       the rule of the Block specification, section 3.4. At 1.0 ns the same
+       count has no margin (162 of 162).
+     - medium
+     - None in the design. The testbench is held unchanged, so the run stays
+       in the grade's sign-off bench as a listed miss, and the checks that
+       need every run to pass (coverage, mutants and the netlist runs) are
+       listed with it.
+     - ``make grade-waits``, which runs ``scan_sets``, ``scan_sweep`` and
+       ``scan_meet`` alone and compares every printed line of both RTL
+       copies, the run of the port grants in ``runs/grade_waits.rst``, and
+       the release 1.1 sign-off at 1.0 ns.

@@ -24,8 +24,9 @@ Figures that come from a layout run stand in table columns or cells that name
 the run. The ones in sections 2 to 8 are those of run ``release_record``, the
 release 1.0 layout made from commit 0427c9a. Release 1.1 keeps that layout's
 pins, outline, grid, SRAM places and clock tree, and section 1.1 gives the
-figures that it changes. All other figures follow from the constraints, the
-flow settings or the specification and do not move with a run.
+figures that it changes. Section 1.2 gives what the 1.2 GHz grade changes.
+All other figures follow from the constraints, the flow settings or the
+specification and do not move with a run.
 
 1.1 Release 1.1
 ---------------
@@ -76,6 +77,117 @@ cfg_clk insertion and skew, SS      255.6 ps, 14.0 ps
 static IR drop                      2.03%
 standard cells                      49,538
 =================================== ======================================
+
+1.2 The 1.2 GHz grade
+---------------------
+
+The 1.2 GHz grade runs ``core_clk`` at 833 ps in ``func``. It is the RTL of
+release 1.1 placed and routed anew, and it is delivered as a hard macro of its
+own that takes the site of release 1.1. Its sign-off holds its ports, pin
+shapes, pin order and outline to the release 1.1 layout, so sections 2, 4 and
+6.1 apply to it once that holds. ``cfg_clk``, the test modes, the resets and
+the register port are those of release 1.1.
+
+The grade's figures in this section come from the layout of run
+``grade_record`` (final DEF checksum e390a16a), built by ``make grade`` from
+the sources of commit c36ef6f, from its sign-off and own checks, and from
+the views that ``make views`` wrote from it. The release 1.1 figures come
+from the views and own checks of the release 1.1 layout of run
+``release_1_1`` (final DEF checksum d299f976).
+
+1.2.1 Clock and port budgets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The constraints of the grade change only the items below. The top-level
+share of each ``core_clk`` port keeps its value in ps, so the routes of
+section 4.2 keep their budget and the 167 ps cut of the period falls on the
+block's share.
+
+============================ ====================== ======================
+Item                         Release 1.1            1.2 GHz grade
+============================ ====================== ======================
+``core_clk`` period          1,000 ps               833 ps
+top-level share, ``sv0_*``,  400 ps (40%)           400 ps (48%)
+``sv1_*``, test and resets
+top-level share, ``rc_*``    450 ps (45%)           450 ps (54%)
+top-level share, ``rq_*``    550 ps (55%)           550 ps (66%)
+top-level share, ``bu_*``    500 ps (50%)           500 ps (60%)
+bound on the reset pins and  1,000 ps               833 ps
+the clock crossings
+============================ ====================== ======================
+
+1.2.2 Timing models
+^^^^^^^^^^^^^^^^^^^
+
+The grade has its own Liberty model at SS, TT and FF, written from its own
+layout and constraints. A top level that places the grade reads the grade's
+models at every corner and never those of release 1.1. The setup, hold and
+clock-to-output arcs of every port are the grade's own, and the view check
+holds them within 5 ps of flat timing of the grade's layout (largest gap
+4.3 ps, setup at SS). The figures of the models that matter most to the top
+level are compared below, in ps. Insertion is the range of clock arrivals at
+the register clock pins that the view check reads.
+
+=================================== ====== ================ ================
+Figure                              Corner Release 1.1      Run grade_record
+=================================== ====== ================ ================
+``core_clk`` insertion              SS     235.8 to 280.5   231.8 to 277.3
+..                                  TT     176.8 to 210.9   172.2 to 205.6
+..                                  FF     142.5 to 174.1   138.1 to 165.8
+``cfg_clk`` insertion               SS     232.4 to 245.9   236.8 to 249.2
+..                                  TT     168.0 to 178.1   170.6 to 179.2
+..                                  FF     130.5 to 138.7   132.2 to 138.9
+internal minimum period of          SS     957.4            795.4
+``core_clk``                        TT     666.1            620.0
+..                                  FF     577.2            547.3
+=================================== ====== ================ ================
+
+The own clock-tree check reads every sink, the SRAM clock pins included, in
+all three modes. On the grade at SS it gave ``core_clk`` an insertion of
+288.1 ps and a skew of 47.4 ps, and ``cfg_clk`` 259.1 ps and 12.7 ps, alike
+in every mode (release 1.1: 291.0 and 46.3 ps, 255.6 and 14.0 ps).
+
+1.2.3 Power
+^^^^^^^^^^^
+
+Standard-cell power in the sustained-rebuild workload rises with the clock.
+The own power check of each layout gave the figures below at TT, with the
+workload run at the layout's own period.
+
+=================================== ====================== ======================
+Figure                              Run release_1_1        Run grade_record
+=================================== ====================== ======================
+sustained, standard cells           14.115 mW              17.058 mW
+idle, standard cells                1.128 mW               1.478 mW
+idle over sustained                 8.0%                   8.7%
+block power, SRAMs included         54.88 mW               65.68 mW
+static IR drop                      2.03%                  2.43%
+=================================== ====================== ======================
+
+The block power and the drop are sign-off's, with the SRAM power scaled to
+1.2 GHz (2.4, 2.16 and 1.44 mW), and rest on the SRAMs' typical views, so
+they are estimates. The testbench rounds each half period to its 1 ps step,
+so the grade's workload ran ``core_clk`` at 834 ps.
+
+1.2.4 Footprint against release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make views-compare`` reads the LEF views of release 1.1 and of the grade
+and prints PASS only when the outline and each pin's name, place in the pin
+list, direction, use and shapes are equal. On the views of run
+``grade_record`` it printed PASS.
+
+::
+
+   VIEWS COMPARE PASS .../kava_rbe_1200/views/kava_rbe.lef against
+   .../kava_rbe_eco/views/kava_rbe.lef: kava_rbe 161.406 x 110.16 um,
+   465 pins and 511 pin shapes alike in name, order, direction, use, layer
+   and shape; blockages alike
+
+The grade's first layout had failed it, because the pin placer moved the 83
+pins of the ``sv0_*`` group 1.632 um west. The grade's flow now copies every
+pin shape from the release 1.1 layout, and the frozen check of its sign-off
+holds the ports, pins, pin order and outline to that layout.
 
 2. Pins
 =======
@@ -488,7 +600,10 @@ read of the block, writes the registers and sets ``CTRL.RUN`` again.
 ---------
 
 ``make views`` builds the hand-off views from the release 1.1 layout into
-``build/kava_rbe_eco/views``. They are listed below with what each rests on.
+``build/kava_rbe_eco/views``, and those of the 1.2 GHz grade from the grade's
+layout into ``build/kava_rbe_1200/views``. The grade's views are written from
+its own constraints, so its ``func`` file and its models carry the 833 ps
+clock. The views are listed below with what each rests on.
 
 =========== ============================ =====================================
 View        File                         Rests on

@@ -561,3 +561,258 @@ the 1.0 final layout. The removed cells and the two new flops are its only
 exceptions, listed in ``eco/frozen.toml``, which ``make eco-frozen`` writes
 from the reports of step E3. The scan chains hold 523 to 525 flops. The
 figures of the ECO are recorded in ``runs/eco.rst``.
+
+13. Speed grade at 1.2 GHz
+==========================
+
+The speed grade closes release 1.1 with ``core_clk`` at 1.2 GHz (0.833 ns) on
+the same outline, pins and pin order, so that the controller can place either
+grade in one site. Its level is ``kava_rbe_1200``, signed off by
+``signoff/kava_rbe_1200.toml`` with the functional constraints
+``constraints/kava_rbe_1200_func.sdc``. ``make grade`` places and routes it
+anew from the release 1.1 sources and the patches of ``grade/``, which hold
+only the timing changes that the grade's timing reports call for (section
+13.8). Releases 1.0 and 1.1 stay buildable and signed off beside it.
+
+13.1 Clocks and modes
+---------------------
+
+Only the functional period of ``core_clk`` changes, to 0.833 ns. ``cfg_clk``
+stays at 4.0 ns and asynchronous, and the shift and capture modes keep both
+clocks at 10 ns from one tester source (section 2). The uncertainty stays at
+30 ps for setup and 8 ps for hold, and the derate at 5% on cells and wires and
+10% on the SRAM macros.
+
+The port budgets of section 6 stay the same in picoseconds, because the fabric
+and the top level's wires do not get faster with the block. For the same
+reason the clock, reset, scan and test ports keep 400 ps in ``func``, where
+40% of the new period would allow the top level only 333 ps. The max delay on
+the crossing (section 2) and on each reset pin to its synchronizer becomes one
+core period, 0.833 ns. The register port keeps its budget, and the test modes
+keep the constraints of release 1.1.
+
+13.2 Port budgets at 0.833 ns
+-----------------------------
+
+Each port budget counts from the reference arrival of ``core_clk``, at the
+register nearest the mean arrival of the tree (KAVA-RBE Integration Notes,
+section 3). The timer derates the whole tree for a port path, the launch at
+the reference late and the capturing register early, and a port path therefore
+loses the gap between the two even at a register on the reference. On the
+release 1.1 tree at SS the reference arrives at 286.5 ps late and 245.1 ps
+early, a gap of 41.4 ps. The input buffer, the logic, the wires and the setup
+time share the period less the budget, the 30 ps of uncertainty and that gap,
+as the table below gives for a register at the reference.
+
+========================== ========= ================ ================
+Interface                  Outside   Left at 1.000 ns Left at 0.833 ns
+========================== ========= ================ ================
+survivor data              400 ps    528.6 ps         361.6 ps
+reconstructed data         450 ps    478.6 ps         311.6 ps
+bitmap updates             500 ps    428.6 ps         261.6 ps
+read requests              550 ps    378.6 ps         211.6 ps
+========================== ========= ================ ================
+
+The ``rq_ready`` input, for example, reaches ``u_issue_queue.out_data`` in
+259.5 ps through six cells and needs 278.6 ps with the register's setup time.
+The register is clocked at 242.9 ps early, 43.6 ps before the reference's late
+arrival, which leaves a slack at 0.833 ns of
+833 - 550 - 30 - 43.6 - 278.6 = -69.2 ps. An output adds the same terms the
+other way round, the launching register late and the reference early, and the
+timer gives back the part of the tree that the two share. The ``sv0_tready``
+output launches at 280.6 ps, reaches its pin 171.9 ps later through two cells
+and shares 17.1 ps of tree with the reference, and it keeps
+833 - 400 - 30 + 245.1 + 17.1 - 280.6 - 171.9 = +212.7 ps.
+
+The reset pins are bounded by the 0.833 ns max delay, which counts no clock
+latency at the capture, while their 400 ps count from the reference arrival,
+287.7 ps late. The ``core_rst_n`` path reaches ``u_core_reset.stage`` in
+160.2 ps through four buffers, three of them from hold repair, and needs
+181.4 ps with the flop's setup time. That gives a slack of
+833 - 400 - 287.7 - 181.4 = -36.1 ps, against +130.9 ps at 1.0 ns. The figures
+of sections 13.2 to 13.4 come from the release 1.1 layout of run release_1_1,
+timed by ``make paths`` at SS in ``func`` at 1.0 ns (run paths_1_1) and with
+``core_clk`` at 0.833 ns (run paths_1_1_833).
+
+13.3 Internal paths and hold
+----------------------------
+
+A path between registers loses the 30 ps of uncertainty and the part of the
+tree that its two registers do not share. The accumulator's one-cycle loop
+(section 3.3), worst from the ``full`` flag of one entry to that of another,
+takes 640.1 ps from the clock pin through ten cells, with 19.0 ps of unshared
+tree and 37.7 ps of setup. It keeps
+833 - 30 - 19.0 - 37.7 - 640.1 = +106.2 ps. The one-cycle loops therefore stay
+as they are. The bank mux into the lanes starts at a staging bank's read clock
+with 239.8 ps of clock-to-output, the macro derate included, and passes two
+cells, 364.7 ps in all. With 53.2 ps of unshared tree and 20.9 ps of setup it
+keeps 833 - 30 - 53.2 - 20.9 - 364.7 = +364.2 ps and needs no change of
+structure.
+
+The period does not enter the hold check, which compares the launch and the
+capture of one edge, and the release 1.1 layout keeps +8.3 ps at FF (run
+release_1_1) at either period. Because cells of a lower threshold shorten the
+fast paths as well, the grade's hold repair margin is set from the extracted
+result of its first routed layout.
+
+13.4 Paths to improve
+---------------------
+
+A path with less than 166.7 ps of slack at 1.0 ns fails at 0.833 ns unless it
+gains the difference. The list is taken from the release 1.1 layout, because
+its scanner change moved the scanner's paths. The table below gives the worst
+path of each class below +200 ps, with its depth in cells after the launching
+register or port.
+
+=============================================== ===== ========== ==========
+Path                                            Cells 1.000 ns   0.833 ns
+=============================================== ===== ========== ==========
+``u_scanner.w_row`` to ``row_pointer``          17    +56.1 ps   -110.9 ps
+``u_regfile.halted`` to ``access_rdata``        12    +89.8 ps   -77.2 ps
+``rq_ready`` to ``u_issue_queue.out_data``      6     +97.8 ps   -69.2 ps
+``g_stream[0].next_slot`` to ``in_window``      13    +110.4 ps  -56.6 ps
+``u_recon.coef_word`` to ``pair_lost1``         11    +126.0 ps  -41.0 ps
+``core_rst_n`` to ``u_core_reset.stage``        4     +130.9 ps  -36.1 ps
+lane 1 ``l1_coef`` to ``m_q``                   13    +135.9 ps  -31.1 ps
+``rc_tready`` to ``u_recon.pair_count``         8     +142.1 ps  -24.9 ps
+``bu_valid`` to ``u_scanner.bu_word``           6     +150.3 ps  -16.7 ps
+``sv1_tvalid`` to ``g_stream[1].in_tag``        8     +153.4 ps  -13.6 ps
+lane 0 ``l1_coef`` to ``m_q``                   9     +166.8 ps  -0.2 ps
+``sv0_tvalid`` to ``g_stream[0].in_tag``        8     +167.8 ps  +0.8 ps
+lane ``m_entry`` to accumulator ``q_low``       11    +195.1 ps  +28.1 ps
+=============================================== ===== ========== ==========
+
+Sign-off of run release_1_1 gave +59.8 ps on the scan move, 3.7 ps above the
+first row. The worst output, ``rq_data``, keeps +34.3 ps at 0.833 ns. The
+remedies are taken in the order below, because the outline is fixed:
+
+1. restructuring of the port paths, so that a ready or valid input passes
+   one or two cells before a register, with the next state prepared ahead
+2. precompute of the slot pointer's compare and of the scan move's
+   descriptor compare one cycle early, where the ports behave the same
+3. threshold swaps on the paths left, which keep each footprint, up to a
+   planned SLVT share of 15%, about half the limit of 28%
+4. upsizing, last
+
+Seven of the 11 cells from the lanes into the accumulator are buffers, so
+placement and buffering decide that path rather than threshold swaps. A first
+placement of the unchanged release 1.1 RTL, synthesized at 0.833 ns, read
++19.4 ps of setup slack in the flow's timer with 46,014 cells and 5.0% SLVT.
+Its clocks were ideal and leave out the clock terms of section 13.2.
+
+Synthesis and placement at 0.833 ns closed every path of the table above
+without a change of the RTL, since the layout was built anew for the period
+rather than sized for 1.0 ns. The grade's sign-off (run grade_record) gave
++15.4 ps of setup slack, on ``rq_ready`` into the issue queue's spare flag,
+with the two reset inputs at +20.3 and +21.3 ps, and ``make paths`` on its
+layout gives the classes below at SS in ``func``.
+
+=============================================== ===== ==========
+Path                                            Cells Slack
+=============================================== ===== ==========
+``rq_ready`` to ``u_issue_queue.spare_valid``   7     +19.6 ps
+``bu_valid`` to ``u_scanner.bu_word``           6     +26.1 ps
+``rc_tready`` to ``u_recon.rc_tdata``           7     +37.3 ps
+``g_stream[0].next_slot`` to ``in_window``      14    +75.8 ps
+``u_scanner.w_row`` to ``row_pointer``          16    +84.5 ps
+``sv1_tvalid`` to ``g_stream[1].in_tag``        7     +80.2 ps
+lane ``m_entry`` to accumulator ``full``        11    +102.5 ps
+accumulator loop                                9     +132.1 ps
+staging banks to lane 0                         2     +372.2 ps
+=============================================== ===== ==========
+
+``make paths`` reads port slacks about 4 ps above sign-off here, as section
+8 of the worst-paths record explains for the two timers.
+
+13.5 Cycle counts
+-----------------
+
+The grade keeps every count in cycles of release 1.1. A bitmap read still
+reaches the first request in 7 cycles (section 3.1), and a change inside that
+chain, which holds the scan move, the completion clear and the ``rq_ready``
+stage, is restructuring or precompute only and keeps the count. A lost cycle
+there would still meet every bound, because the first request after a
+double-loss set on an idle block comes 9 cycles after the update (section 3.4)
+against the 11 of the double-first run, and the stripe figure would move by
+one cycle only. ``make grade-waits`` therefore runs the locked bench on the
+release 1.1 RTL and on the grade's RTL, both clocked at 0.833 ns, and fails on
+any difference in a wait or figure that the runs print, unless a row of the
+design review accepts it. A change that moves a port's behaviour by a cycle
+must still pass the locked bench, and a change of the microarchitecture is
+reviewed before it is built.
+
+The bench's fabric answers in 40 cycles, while a fabric of 40 ns takes 48
+cycles at 1.2 GHz. The grade's stripe goal is therefore at most 4,192 cycles
+on the bench, 8 below the requirement of 4,200. Release 1.1 prints 4,154 (run
+eco_bench), and the grade prints the same at 0.833 ns (run grade_record).
+Staging covers a fabric latency of about 240 cycles at full rate (section 5),
+far above 48, and the rate stays at 2.0 beats per cycle.
+
+One run of the locked bench fails at 0.833 ns on the release 1.1 RTL as on
+the grade's. The update flood with commands of ``scan_progress`` allows 3
+cycles of update delay for each ``BITMAP_CMD`` that it counts, and counts a
+command only once its register access has ended, so at the shorter period the
+last command of the flood can be left out (design review, section 5.1). The
+bitmap port keeps the rule of section 3.4 at both periods. The run stays in
+the grade's sign-off bench as a listed miss, and ``make grade-waits`` runs
+the parts of ``scan_progress`` that follow the failed check on their own.
+
+13.6 Power, drop and area
+-------------------------
+
+Sustained power rises with the clock, by about 20% in its dynamic part. The
+macro power that sign-off uses for the static drop is scaled with the access
+rate to 2.4 mW for each ``fakeram_256x64``, 2.16 mW for each
+``fakeregfile_128x64`` and 1.44 mW for the ``fakeram7_256x32``, 14.88 mW in
+all against 12.4 mW at 1.0 GHz. On the same grid every current rises by 20%,
+so the static drop of 2.03% should become about 2.4%. Because clock gating is
+unchanged and the idle and sustained windows scale alike, the idle ratio
+should stay near 8% (1.128 of 14.115 mW in run release_1_1) unless leakage
+grows by much.
+
+Utilization is the synthesized cell and SRAM area over the core, 53% within
+one point. At 53% the core holds 8,933 um2, of which the macros take
+2,879 um2, which leaves about 6,050 um2 for standard cells. Each 1% more cell
+area adds about 0.36 points. Release 1.1 starts at 53.2%, and the grade can
+grow its cell area by about 2% before the floorplan check fails. The table
+below gives the limits, release 1.1 (run release_1_1, at SS and at TT for
+power) and the grade (run grade_record and the own checks on its layout).
+
+=================== ========= ========== ============ ======================
+Figure              Limit     Release    Grade        Check
+                              1.1
+=================== ========= ========== ============ ======================
+core_clk insertion  350 ps    291.0 ps   288.1 ps     own clock-tree check
+core_clk skew       80 ps     46.3 ps    47.4 ps      own clock-tree check
+SLVT share          28%       1.9%       4.4%         own SLVT check
+utilization         52 to 54% 53.2%      53.4%        own floorplan check
+static IR drop      3%        2.03%      2.43%        sign-off drop analysis
+idle ratio          15%       8.0%       8.7%         own idle power check
+=================== ========= ========== ============ ======================
+
+The SLVT share stays far below the planned 15%, because no threshold swap was
+needed.
+
+13.7 Top level
+--------------
+
+For the top level the grade is release 1.1 with a faster clock. The outline
+(die 161.406 x 110.160 um), the pin places and the pin order are the same, and
+sign-off's frozen check holds them to the release 1.1 layout. The protocol,
+the registers and the throughput in cycles are the same, with the same waits
+and bounds. The grade differs in its functional ``core_clk`` of 0.833 ns, in
+its timing models, which come from its own layout with new port timing and
+insertion delay, and in its power, about 20% higher in the dynamic part.
+
+13.8 RTL changes of the grade
+-----------------------------
+
+The grade has no RTL change. Its first placement met the period within the
+5% that the plan set before routing, and its sign-off met setup and hold in
+every mode at every corner with the release 1.1 RTL as it stands, so no
+report of the grade's timing called for restructuring or precompute.
+``grade/`` therefore holds no RTL patch, the grade's RTL is that of release
+1.1, and ``make grade-waits`` finds every printed line of the two equal. A
+later RTL change of the grade must cite the timing report that calls for it,
+and one that alters the microarchitecture or a port's behaviour in cycles is
+reviewed first.
