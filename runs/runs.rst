@@ -220,6 +220,42 @@ SRAM area with its share of the core.
      - incremental
      - 0
      - 10,330 (61%)
+   * - ``grade_1``
+     - grade, final, timing and frozen sign-off
+     - 52,893
+     - +20.5
+     - 0
+     - +9.4
+     - not kept
+     - 0
+     - 10,371 (62%)
+   * - ``grade_2``
+     - grade, final, timing and frozen sign-off
+     - 53,345
+     - +4.7
+     - 0
+     - +8.9
+     - 10
+     - 0
+     - 10,381 (62%)
+   * - ``grade_3``
+     - grade, final, timing and frozen sign-off
+     - 52,747
+     - +15.4
+     - 0
+     - +9.4
+     - 2
+     - 0
+     - 10,339 (61%)
+   * - ``grade_record``
+     - grade, whole sign-off, open on the testbench
+     - 52,747
+     - +15.4
+     - 0
+     - +9.4
+     - 2
+     - 0
+     - 10,339 (61%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -264,6 +300,14 @@ gives no overflow of its own. Runs ``release_check`` and ``release_1_1`` are fre
 that built both layouts and signed both off under the release bars. The rows
 give the release 1.1 layout, and the release 1.0 layout gave the figures of
 ``release_1_0`` (runs/release_1_1.rst).
+
+The runs named ``grade`` are the 1.2 GHz grade, placed and routed anew at
+0.833 ns on the release 1.1 outline, and their slacks are sign-off's at
+0.833 ns. Run ``grade_1`` failed the frozen check on 83 moved pins, run
+``grade_2`` copies the pins from release 1.1, and run ``grade_3`` adds a
+setup repair margin of 20 ps and drops the flow-only check of ``scan_en``.
+Run ``grade_record`` is that layout signed off whole, open on one testbench
+fault (runs/grade.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.

@@ -8,7 +8,9 @@ surviving chunks from the drive fabric on North, takes them on two 64-bit
 survivor streams on South, folds them into the P and Q syndromes in GF(2^8)
 and returns the lost chunks on East. The block is closed flat on ASAP7 at
 1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
-macro that the controller places twice.
+macro that the controller places twice. Release 2.0 adds a 1.2 GHz speed
+grade of release 1.1, placed and routed anew on the same outline and pins,
+so that either grade takes the same site.
 
 ![Final layout of run release_1_1 (commit bd187dd), the release 1.1 ECO on the release 1.0 layout: units by colour, SRAMs named, pin groups on their edges](doc/layout.png)
 
@@ -134,8 +136,84 @@ Known weaknesses, none of which fails a check:
 - The ECO stages copy logic and add flops, but stop with an error on a patch
   that adds or removes a clock gate, a latch or an SRAM, or moves a register
   to another clock. A removed register was tried only in a scratch build.
+- The sign-off bench of release 1.1 and of the grade replaced
+  `both_resets` seed 7 with `scan_progress`, so sign-off's netlist runs
+  (three random starts and all ones) hold no reset of both domains at once on
+  those netlists. The twelve runs that the sign-off bench allows are full
+  with the eleven of release 1.0 and `scan_progress`. An own check runs
+  `both_resets` seed 7 on each final netlist instead, four-state from X, and
+  it passes on all three, from one start state rather than four.
+- The testbench rounds each half period to 1 ps, so the grade's runs clock
+  the core at 0.834 ns, and its idle ratio comes from that run.
+- The grade's worst setup path, `rq_ready` into the issue queue, keeps
+  +15.4 ps, and the reset inputs +20.3 ps. The grade's flow drops the setup
+  check of the free scan enable into the configuration registers, which
+  sign-off times only in shift and capture.
 - The sign-off DRC samples the die in windows, as it does for a block of this
   size, and every SRAM figure is an estimate.
+
+## Release 2.0: the 1.2 GHz grade
+
+The grade is the release 1.1 RTL and testbench with `core_clk` at 0.833 ns in
+`func` (specification, section 13). `make grade` builds it anew with the
+stages of release 1.0 from a patched copy, and `signoff/kava_rbe_1200.toml`
+signs it off with its own locked limits: the same port budgets in ps, 400 ps
+for the clock, reset, scan and test ports, the 0.833 ns crossing bound, SRAM
+power scaled to 1.2 GHz and a stripe goal of 4,192 cycles. Its frozen table
+holds ports, pin shapes, pin order and outline to the release 1.1 layout, and
+the flow copies every pin from that layout. Synthesis and placement at the
+new period closed it with no RTL change, so the grade's RTL is that of
+release 1.1 and `grade/` holds no RTL patch. The runs and their figures are
+in `runs/grade.rst`, and the plan's review of the grade is section 5 of
+`doc/design_review.rst`.
+
+The table gives the grade's targets and its figures from run `grade_record`,
+the grade's layout built from the sources of commit c36ef6f (final DEF
+e390a16a) and signed off whole, with the own checks on that layout. Figures
+that rest on the SRAMs are estimates.
+
+| Target | Limit | Measured, 1.2 GHz grade | Check |
+|---|---|---|---|
+| Core clock | 1.2 GHz (0.833 ns), setup at SS with 5% OCV and 30 ps | +15.4 ps worst setup slack (`rq_ready` into the issue queue) | sign-off slack, all modes |
+| Hold | SS and FF, 8 ps uncertainty | +9.4 ps at FF | sign-off slack, all modes |
+| Port budgets | 400, 500, 450, 550 ps in func; clock, reset, scan and test ports 400 ps; register port 45% | every budget met; reset inputs +20.3 and +21.3 ps; port registers within 15.1 ps of the mean arrival | sign-off sdc, slack and clocks |
+| Clock insertion delay | at most 350 ps | 288.1 ps core, 259.1 ps cfg (SS) | own clock-tree check, every mode |
+| Clock skew | at most 80 ps | 47.4 ps core, 12.7 ps cfg (SS) | own clock-tree check, every mode |
+| SLVT share | at most 28% of cells, 15% planned | 4.4% (2,176 of 49,659 routed standard cells) | own SLVT check |
+| Idle power | at most 15% of sustained | 8.7% (1.478 of 17.058 mW, TT, workload at 0.834 ns) | own power-ratio check |
+| Starting utilization, outline | 53% within one point on the release 1.1 outline | 53.4%, same 159.2 x 105.8 um core and 161.4 x 110.2 um die | own floorplan check, sign-off goals |
+| Pins | release 1.1's places and order | 465 pins and 511 shapes equal to release 1.1 | sign-off frozen, `make views-compare` |
+| Static IR drop | at most 3% per rail, SRAMs at 2.4, 2.16, 1.44 mW | 2.43% | sign-off ir |
+| Scan | 16 chains within 10% | 16 chains of 523 to 524 flops, shift passes at 100 MHz | own scan check |
+| Both resets on the netlist | a run of both resets on the final netlist | `both_resets` seed 7 passes, four-state | own both-resets check |
+| Stripe time | at most 4,192 cycles on the bench | 4,154 cycles | testbench workload |
+| Sustained rate | 2.0 beats per cycle | 2.000 | testbench workload, n15 |
+| Waits against release 1.1 | every printed wait and figure the same at 0.833 ns | 20 runs, every line the same | `make grade-waits` |
+| Scan progress | 16, 16 and 786 cycles | 9, 9 and 775 cycles | `make grade-waits` (open in sign-off, see below) |
+| DRC and LVS | clean | 0 markers beyond stock, LVS clean | sign-off drc, lvs |
+| Coverage, mutants | 90%; 85% and 70% | not measured on the grade (see below) | sign-off coverage, mutants (open) |
+
+`make views` builds the grade's hand-off views from its layout beside those
+of release 1.1, and the view check passed 19 of 19 on them. What differs for
+the top level between the grades is in `doc/integration.rst`, section 1.2.
+
+Closed on the grade: every layout, timing and logic check of sign-off, every
+own check, the hand-off views and their view check, and the drop-in
+footprint.
+
+Open on the grade: the grade is not signed off. Its sign-off stands open
+on one fault of the locked testbench, listed in `tb/pending`. At 0.833 ns
+the update flood with commands of `scan_progress` (seed 16) counts a
+`BITMAP_CMD` only once its register access has ended, so the last command of
+the flood is left out of its allowance and the run reads 138 cycles of delay
+against 135. It fails alike on the release 1.1 RTL, and a monitor of the
+bitmap port counts 42 commands, for which 138 is the allowance
+(`runs/grade_waits.rst`, section 3). The run stays in as a listed miss, and
+with it the checks that need every run to pass: coverage, mutants, the two
+netlist runs of `scan_progress` and the three scan wait goals, which have no
+figure because the run stops early. `make grade-waits` runs the later parts
+alone and compares every line with release 1.1. The coverage and mutant
+figures of release 1.1 are those of the same RTL and testbench at 1.0 ns.
 
 ## Contents
 
@@ -145,6 +223,7 @@ Known weaknesses, none of which fails a check:
 | `models/`      | behavioural models of the three SRAM macros                   |
 | `tb/`          | self-checking testbench                                       |
 | `eco/`         | release 1.1 patches of the RTL, testbench and run list, and the ECO's frozen exceptions |
+| `grade/`       | the 1.2 GHz grade's accepted testbench differences (it has no RTL patch) |
 | `model/`       | Python reference model and the generator of `tests/cases/`    |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes               |
 | `flow/`        | layout flow, one Tcl script per stage, and its settings       |
@@ -164,14 +243,17 @@ checks, the RTL-only testbench runs (`make bench-rtl`), the lock, design and
 bench checks of the release 1.1 configuration on the patched copy and its
 RTL-only runs, the flow through global placement with its stage checks, the
 equivalence proof of the placed netlist against the RTL, the early sign-off
-on the placed DEF and the placement rules. `make signoff` builds release 1.0
-from a clean checkout to GDS, then the release 1.1 ECO on its routed layout
-(`make eco`), and runs the whole sign-off and the project's own checks on
-both, and `SIGNOFF_FLAGS=--release` applies the release bars. `make final`,
-`make gds` and `make eco` build the layouts, `make picture` draws the
-release 1.1 layout, `make views` builds the hand-off views from it and checks
-them, and `make paths` reports the worst paths of the 1.0 layout after a
-sign-off run.
+on the placed DEF and the placement rules. It also runs the lock, design and
+bench checks of the grade and `make grade-waits`. `make signoff` builds
+release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on its
+routed layout (`make eco`), then the grade (`make grade`), and runs the whole
+sign-off and the project's own checks on all three, and
+`SIGNOFF_FLAGS=--release` applies the release bars. `make final`, `make gds`,
+`make eco` and `make grade` build the layouts, `make picture` and
+`make grade-picture` draw the release 1.1 and grade layouts, `make views`
+builds the hand-off views of both and checks them, and `make paths` and
+`make grade-paths` report the worst paths of the 1.0 and grade layouts after
+a sign-off run.
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, KLayout, Verilator, ABC (`yosys-abc`), `patch`, Python 3 and the
