@@ -91,7 +91,9 @@ the register port are those of release 1.1.
 The grade's figures in this section come from the layout of run
 ``grade_record`` (final DEF checksum e390a16a), built by ``make grade`` from
 the sources of commit c36ef6f, from its sign-off and own checks, and from
-the views that ``make views`` wrote from it. The release 1.1 figures come
+the views that ``make views`` wrote from it. Run ``release_2_0``, a fresh
+clone of commit 93db95b, rebuilt the same layout and gave the same figures
+and views. The release 1.1 figures come
 from the views and own checks of the release 1.1 layout of run
 ``release_1_1`` (final DEF checksum d299f976).
 

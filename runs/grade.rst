@@ -114,7 +114,10 @@ same on both RTL copies.
    open: bench, coverage, mutants, gatesim
 
 The goals were listed in ``tb/pending`` after this run, which leaves the
-configuration open on the one testbench fault alone.
+configuration open on the one testbench fault alone. Run release_2_0
+rebuilt the same layout from a fresh clone and gave the same figures under
+the release bars, where the listed items count as failures
+(``runs/release_2_0.rst``).
 
 4. Release 1.1 and the grade
 ============================

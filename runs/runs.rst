@@ -256,6 +256,15 @@ SRAM area with its share of the core.
      - 2
      - 0
      - 10,339 (61%)
+   * - ``release_2_0``
+     - three layouts, whole sign-off; 1.0 and 1.1 PASS, grade FAIL on the testbench
+     - 52,747
+     - +15.4
+     - 0
+     - +9.4
+     - 2
+     - 0
+     - 10,339 (61%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -307,7 +316,10 @@ The runs named ``grade`` are the 1.2 GHz grade, placed and routed anew at
 ``grade_2`` copies the pins from release 1.1, and run ``grade_3`` adds a
 setup repair margin of 20 ps and drops the flow-only check of ``scan_en``.
 Run ``grade_record`` is that layout signed off whole, open on one testbench
-fault (runs/grade.rst).
+fault (runs/grade.rst). Run ``release_2_0`` is a fresh clone that built all
+three layouts and signed them off under the release bars. Its row gives the
+grade, and its release 1.0 and 1.1 layouts are byte-identical to those of
+``release_1_1`` (runs/release_2_0.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.

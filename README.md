@@ -12,17 +12,31 @@ macro that the controller places twice. Release 2.0 adds a 1.2 GHz speed
 grade of release 1.1, placed and routed anew on the same outline and pins,
 so that either grade takes the same site.
 
-![Final layout of run release_1_1 (commit bd187dd), the release 1.1 ECO on the release 1.0 layout: units by colour, SRAMs named, pin groups on their edges](doc/layout.png)
+![Final layout of release 1.1 (runs release_1_1 and release_2_0, final DEF d299f976), the release 1.1 ECO on the release 1.0 layout: units by colour, SRAMs named, pin groups on their edges](doc/layout.png)
+
+Status, from run `release_2_0` (a fresh clone of commit 93db95b, `make
+signoff SIGNOFF_FLAGS=--release` and `make views`):
+
+- Closed: releases 1.0 and 1.1 are signed off (SIGNOFF PASS, every own
+  check passing), with final layouts byte-identical to those of their own
+  release runs, and the hand-off views of release 1.1 pass the view check.
+- Open: the 1.2 GHz grade of release 2.0 is not signed off. Every layout,
+  timing and logic check of its sign-off passes, and so does every own check
+  and its view check, but the locked testbench fails one run at 0.833 ns on
+  a fault of its own, with the release 1.1 RTL as with the grade's (see
+  Release 2.0 below). The hand-off of either release is not accepted until
+  the controller's top-level team accepts it.
 
 ## Targets and results
 
-The block meets every target of the requirements. The figures below come
-from run `release_1_1`, a whole `make signoff` with the release bars from a
-fresh clone of commit bd187dd with an empty build folder. That run rebuilt
-release 1.0 to GDS, then the functional ECO of release 1.1 on its routed
-layout, and signed off both. The figures are those of the release 1.1
-layout, which is the one handed off, and its release 1.0 figures stand
-beside them where they differ. Figures that rest on the SRAMs are estimates,
+The block meets every target of the requirements at 1.0 GHz. The figures
+below come from run `release_1_1`, a whole `make signoff` with the release
+bars from a fresh clone of commit bd187dd with an empty build folder, and run
+`release_2_0` rebuilt the same two layouts byte for byte and signed them off
+again with the same figures. That run rebuilt release 1.0 to GDS, then the
+functional ECO of release 1.1 on its routed layout, and signed off both. The
+figures are those of the release 1.1 layout, which is the one handed off,
+and its release 1.0 figures stand beside them where they differ. Figures that rest on the SRAMs are estimates,
 because the macros have a typical timing view only. The table gives each
 target, its measured figure and the check that measured it.
 
@@ -79,7 +93,8 @@ new testbench runs, which fail on the release 1.0 RTL.
 
 Run `release_1_1` gave SIGNOFF PASS for both configurations, `kava_rbe` (the
 1.0 layout) and `kava_rbe_eco` (the 1.1 layout), with every own check
-passing on both layouts. `make views` then built every hand-off view from
+passing on both layouts, and run `release_2_0` gave the same
+(`runs/release_2_0.rst`). `make views` then built every hand-off view from
 the 1.1 layout and checked it (`runs/release_1_1.rst`). Release 1.0 and its
 records are described in `runs/release.rst`.
 
@@ -167,10 +182,10 @@ release 1.1 and `grade/` holds no RTL patch. The runs and their figures are
 in `runs/grade.rst`, and the plan's review of the grade is section 5 of
 `doc/design_review.rst`.
 
-The table gives the grade's targets and its figures from run `grade_record`,
-the grade's layout built from the sources of commit c36ef6f (final DEF
-e390a16a) and signed off whole, with the own checks on that layout. Figures
-that rest on the SRAMs are estimates.
+The table gives the grade's targets and its figures from run `release_2_0`,
+a fresh clone of commit 93db95b that built the grade (final DEF e390a16a, as
+in run `grade_record`) and signed it off whole under the release bars, with
+the own checks on that layout. Figures that rest on the SRAMs are estimates.
 
 | Target | Limit | Measured, 1.2 GHz grade | Check |
 |---|---|---|---|
@@ -194,15 +209,20 @@ that rest on the SRAMs are estimates.
 | Coverage, mutants | 90%; 85% and 70% | not measured on the grade (see below) | sign-off coverage, mutants (open) |
 
 `make views` builds the grade's hand-off views from its layout beside those
-of release 1.1, and the view check passed 19 of 19 on them. What differs for
+of release 1.1, and in run `release_2_0` the view check passed 19 of 19 on
+each and `make views-compare` found the two LEF views equal in outline, pin
+names, order and shapes. What differs for
 the top level between the grades is in `doc/integration.rst`, section 1.2.
 
 Closed on the grade: every layout, timing and logic check of sign-off, every
 own check, the hand-off views and their view check, and the drop-in
 footprint.
 
-Open on the grade: the grade is not signed off. Its sign-off stands open
-on one fault of the locked testbench, listed in `tb/pending`. At 0.833 ns
+Open on the grade: the grade is not signed off. In run `release_2_0` its
+sign-off passed 25 checks and failed bench, coverage, mutants, gatesim and
+goals under the release bars, all on one fault of the locked testbench,
+listed in `tb/pending`, where they stand open without the release bars
+(run `grade_record`). At 0.833 ns
 the update flood with commands of `scan_progress` (seed 16) counts a
 `BITMAP_CMD` only once its register access has ended, so the last command of
 the flood is left out of its allowance and the run reads 138 cycles of delay
