@@ -591,6 +591,14 @@ the crossing (section 2) and on each reset pin to its synchronizer becomes one
 core period, 0.833 ns. The register port keeps its budget, and the test modes
 keep the constraints of release 1.1.
 
+The grade's functional constraints hold one more line, which only the flow
+reads. The flow leaves ``scan_en`` free, so that shift paths get hold repair,
+and would then time the enable into the configuration registers against the
+0.833 ns crossing bound. Sign-off holds ``scan_en`` low in ``func`` by case
+analysis and times it in shift and capture, so the flow drops that setup
+check (``set_false_path -setup`` from ``scan_en`` to ``cfg_clk``, read only
+where ``flow_scan_en_free`` is set). Sign-off reads no new exception.
+
 13.2 Port budgets at 0.833 ns
 -----------------------------
 
