@@ -496,5 +496,5 @@ reason for no fix and what stands in for the lost check.
        listed with it.
      - ``make grade-waits``, which runs ``scan_sets``, ``scan_sweep`` and
        ``scan_meet`` alone and compares every printed line of both RTL
-       copies, the run of the port grants in ``runs/grade_waits.rst``, and
-       the release 1.1 sign-off at 1.0 ns.
+       copies, ``make grade-port-trace``, which counts the port grants in
+       the flood, and the release 1.1 sign-off at 1.0 ns.

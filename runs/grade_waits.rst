@@ -100,7 +100,18 @@ host's access has ended, after the acknowledge and the fall of ``rp_ack``.
 
 A trace of the scanner's port grants was taken in a separate simulation of
 ``+test=scan_flood +seed=16`` with a monitor module added as a second top,
-and without any change to the testbench. In the flood, 42 commands and 4
+and without any change to the testbench. ``make grade-port-trace`` repeats
+it on the grade's RTL with the monitor of ``tests/cases/port_monitor.sv``
+and counts the grants with ``signoff/port_trace.py``::
+
+   update flood with commands: 622 updates in 2001 cycles, spacing at most 6, 138 cycles over 3 with 4 completions and 41 commands
+   PORT TRACE PASS 622 updates in cycles 5863 to 7863, 138 cycles over 3, 42 commands and 4 clears granted, 41 commands counted by the testbench, allowance 138
+
+At 1.0 ns (``PORT_TRACE_PERIOD=1.0``) it reads 162 cycles over 3 with 50
+commands granted and 50 counted. The trace fails where a gap between two
+updates is longer than 3 cycles plus 3 for each command or clear granted in
+it, and it was seen to fail on the same events with the command grants
+taken out (a gap of 6 cycles with no operation). In the flood, 42 commands and 4
 completion clears took the port, and every gap between two updates was at
 most 3 cycles plus 3 for each operation between them. The last command took the
 port 25 core cycles before the flood ended, and a command is counted about

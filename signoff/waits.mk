@@ -80,3 +80,27 @@ grade-waits-delayed: grade-src
 		&& grep -q '^FAIL .* differing line' $(WAITS_DELAYED_DIR)/waits.log; then \
 		echo "DELAYED CHECK PASS the delayed copy fails the comparison on lines that differ"; \
 	else echo "DELAYED CHECK FAIL the delayed copy was not caught, see $(WAITS_DELAYED_DIR)/waits.log"; exit 1; fi
+
+# ------------------------------------------------------------------ port trace
+# The update flood with commands of scan_progress, traced at the bitmap port
+# of the grade's RTL at the grade's period. The trace counts the commands
+# that take the port, where the testbench counts those whose register access
+# has ended, and holds the update spacing to the rule of section 3.4.
+PORT_TRACE_DIR     = $(CURDIR)/build/waits/port_trace
+PORT_TRACE_RTL    ?= $(GRADE_SRC)/rtl
+PORT_TRACE_PERIOD ?= $(GRADE_PERIOD_NS)
+
+.PHONY: grade-port-trace
+grade-port-trace: OWN_THREADS = 1
+grade-port-trace: $(WAITS_CELLS) grade-src
+	@$(OWN_TOOLS_CHECK)
+	@rm -rf $(PORT_TRACE_DIR) && mkdir -p $(PORT_TRACE_DIR)
+	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(PORT_TRACE_RTL)/*.sv)) \
+		$(addprefix $(CURDIR)/,$(shell python3 -c "import json; \
+		print(' '.join(json.load(open('$(GRADE_DIR)/design.json'))['bench']['files']))")) \
+		$(CURDIR)/tests/cases/port_monitor.sv > $(PORT_TRACE_DIR)/files.f
+	@$(OWN_SIM) $(OWN_SIM_FILES) $(PORT_TRACE_DIR)/files.f $(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) port_monitor \
+		+test=scan_flood +seed=16 +period_ns=$(PORT_TRACE_PERIOD) +events=$(PORT_TRACE_DIR)/events.txt \
+		> $(PORT_TRACE_DIR)/run.log 2>&1; \
+	grep -h "update flood with commands:" $(PORT_TRACE_DIR)/run.log | head -1
+	@python3 $(CURDIR)/signoff/port_trace.py $(PORT_TRACE_DIR)/events.txt

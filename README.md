@@ -227,8 +227,8 @@ the update flood with commands of `scan_progress` (seed 16) counts a
 `BITMAP_CMD` only once its register access has ended, so the last command of
 the flood is left out of its allowance and the run reads 138 cycles of delay
 against 135. It fails alike on the release 1.1 RTL, and a monitor of the
-bitmap port counts 42 commands, for which 138 is the allowance
-(`runs/grade_waits.rst`, section 3). The run stays in as a listed miss, and
+bitmap port (`make grade-port-trace`) counts 42 commands, for which 138 is
+the allowance (`runs/grade_waits.rst`, section 3). The run stays in as a listed miss, and
 with it the checks that need every run to pass: coverage, mutants, the two
 netlist runs of `scan_progress` and the three scan wait goals, which have no
 figure because the run stops early. `make grade-waits` runs the later parts
@@ -264,7 +264,7 @@ bench checks of the release 1.1 configuration on the patched copy and its
 RTL-only runs, the flow through global placement with its stage checks, the
 equivalence proof of the placed netlist against the RTL, the early sign-off
 on the placed DEF and the placement rules. It also runs the lock, design and
-bench checks of the grade and `make grade-waits`. `make signoff` builds
+bench checks of the grade, `make grade-waits` and `make grade-port-trace`. `make signoff` builds
 release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on its
 routed layout (`make eco`), then the grade (`make grade`), and runs the whole
 sign-off and the project's own checks on all three, and
