@@ -102,5 +102,6 @@ grade-port-trace: $(WAITS_CELLS) grade-src
 	@$(OWN_SIM) $(OWN_SIM_FILES) $(PORT_TRACE_DIR)/files.f $(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) port_monitor \
 		+test=scan_flood +seed=16 +period_ns=$(PORT_TRACE_PERIOD) +events=$(PORT_TRACE_DIR)/events.txt \
 		> $(PORT_TRACE_DIR)/run.log 2>&1; \
-	grep -h "update flood with commands:" $(PORT_TRACE_DIR)/run.log | head -1
+	grep -h -m1 "update flood with commands:" $(PORT_TRACE_DIR)/run.log \
+		|| { echo "PORT TRACE FAIL the run did not reach the flood, see $(PORT_TRACE_DIR)/run.log"; exit 1; }
 	@python3 $(CURDIR)/signoff/port_trace.py $(PORT_TRACE_DIR)/events.txt
