@@ -466,9 +466,9 @@ die area goal were found sound.
 5.1 Closure findings of the grade
 ---------------------------------
 
-One fault was found while the grade was closed. It lies in the release 1.1
-testbench, which is held unchanged for the grade, so the table gives the
-reason for no fix and what stands in for the lost check.
+One fault was found while the grade was closed. It lay in the release 1.1
+testbench, in how the update flood with commands counted its commands, and
+was fixed there (``eco/tb.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -480,21 +480,27 @@ reason for no fix and what stands in for the lost check.
      - Covered by
    * - The testbench's update flood with commands (``scan_progress``,
        seed 16) allows the updates 3 cycles of delay for each completion
-       clear and each ``BITMAP_CMD`` in the flood, but counts a command only
-       once its register access has ended, about 22 to 25 ns after it took
-       the bitmap port. At 0.833 ns the last command takes the port 25 core
-       cycles (20.8 ns) before the flood ends and is not counted, so the run
-       reads 138 cycles of delay against 3 x (4 + 41) = 135 and fails, on
-       the release 1.1 RTL as on the grade's. A monitor of the port grants
-       counts 42 commands, and 138 = 3 x (4 + 42), so the bitmap port keeps
-       the rule of the Block specification, section 3.4. At 1.0 ns the same
-       count has no margin (162 of 162).
+       clear and each ``BITMAP_CMD`` in the flood, but counted a command
+       only once its register access had ended, about 22 to 25 ns after it
+       took the bitmap port. At 0.833 ns the last command took the port 25
+       core cycles (20.8 ns) before the flood ended and was not counted, so
+       the run read 138 cycles of delay against 3 x (4 + 41) = 135 and
+       failed, on the release 1.1 RTL as on the grade's. A monitor of the
+       port grants counted 42 commands, and 138 = 3 x (4 + 42), so the
+       bitmap port kept the rule of the Block specification, section 3.4.
+       At 1.0 ns the same count had no margin (162 of 162).
      - medium
-     - None in the design. The testbench is held unchanged, so the run stays
-       in the grade's sign-off bench as a listed miss, and the checks that
-       need every run to pass (coverage, mutants and the netlist runs) are
-       listed with it.
-     - ``make grade-waits``, which runs ``scan_sets``, ``scan_sweep`` and
-       ``scan_meet`` alone and compares every printed line of both RTL
-       copies, ``make grade-port-trace``, which counts the port grants in
-       the flood, and the release 1.1 sign-off at 1.0 ns.
+     - None in the design. The command stream starts no command later than
+       the longest register access that the testbench allows, 56
+       ``cfg_clk`` cycles (224 ns), before the flood's end, so every command
+       that takes the port inside the flood has ended before its last
+       handshake and is counted, and every command counted took the port
+       inside it. The flood fails if a command is still in flight at its
+       last handshake (KAVA-RBE Verification, section 9.1).
+     - ``make grade-port-trace``, where the testbench's count equals the
+       port grants on seeds 1 to 8 and 16 of ``scan_flood`` at 1.0 and
+       0.833 ns; ``make command-hold``, where a copy of the RTL whose
+       commands hold the port a cycle too long fails the check at both
+       periods; ``scan_progress`` in the sign-off benches of release 1.1
+       and of the grade; and ``make grade-waits``, whose lines are the same
+       on both RTL copies.

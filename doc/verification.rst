@@ -635,11 +635,28 @@ cycles, and the command's own read and write take 2 more, which four
 ``cfg_clk`` cycles cover. The testbench gives other accesses 25 cycles
 from the raised request (section 3).
 
-The spacing is checked over a whole flood. The cycles by which the gaps
-between handshakes exceed 3 are added up and held to 3 for each completion
-and each command in the flood. Completions are counted at the last East beat
-of a stripe, from 8 cycles before the flood on. While the scanner has no read
-to make, every gap must be 2 cycles at most.
+The spacing is checked over a whole flood, whose measured window runs from
+its first to its last update handshake. The cycles by which the gaps between
+handshakes exceed 3 are added up and held to 3 for each completion and each
+command in the window. Completions are counted at the last East beat of a
+stripe, from 8 cycles before the flood on. While the scanner has no read to
+make, every gap must be 2 cycles at most.
+
+A command is counted when its register access has ended, and it takes the
+bitmap port before its acknowledge. An access ends within 56 ``cfg_clk``
+cycles of its start, or the testbench fails: 29 to the acknowledge, 25 for
+the acknowledge to fall, and one each to raise and drop the request. The
+command stream therefore starts no command later than 224 ns before the
+window can end, which is 2,000 core cycles after the flood starts. Every
+command that takes the port inside the window has then ended before the
+last handshake and is counted, and every command counted took the port
+inside it. The flood fails if a command is still in flight at its last
+handshake. Counting each command at its request would need the same stop,
+since a command requested near the end can take the port after the last
+handshake, so the count stays at the end of the access. Until this stop was
+added the stream ran to the flood's end, and at 0.833 ns a command that took
+the port 25 cycles before the end was left out (KAVA-RBE Design Review,
+section 5.1).
 
 9.2 Runs
 --------
@@ -659,7 +676,8 @@ Run              Coverage
                  on for 2,000 cycles with ``BITMAP_CMD`` writes back to back
                  beside it, four single-loss sets and then clears of
                  double-loss bits that are not set, each acknowledged within
-                 29 ``cfg_clk`` cycles. The bitmap counts are read with East
+                 29 ``cfg_clk`` cycles, until 224 ns before the flood's end
+                 (section 9.1). The bitmap counts are read with East
                  held at the end of each flood, and again once all work is
                  done.
 ``scan_sets``    A double-loss stripe in row 20 is rebuilt up to its last East

@@ -1,9 +1,9 @@
 Release 1.1 testbench runs of scan progress under bitmap update traffic.
 Adds scan_flood, scan_sets, scan_sweep and scan_meet, run together as scan_progress.
 diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
---- a/tb/kava_rbe_tb.sv	2026-12-25 22:49:23.684015930 +0000
-+++ b/tb/kava_rbe_tb.sv	2026-12-26 00:02:34.447197227 +0000
-@@ -2378,6 +2378,445 @@
+--- a/tb/kava_rbe_tb.sv	2026-12-26 08:04:56.638304379 +0000
++++ b/tb/kava_rbe_tb.sv	2026-12-26 08:05:07.816303877 +0000
+@@ -2378,6 +2378,470 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -33,8 +33,10 @@ diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
 +  localparam int SETS_CYCLES          = 3000;
 +  localparam int SWEEP_CYCLES         = 2500;
 +
-+  int command_count;
-+  bit commands_on;
++  int     command_count;
++  bit     commands_on;
++  bit     command_in_flight;
++  realtime command_stop;
 +
 +  // No word of a flood can make a double-loss stripe waiting, so the stripe
 +  // under test stays the only one: single-loss sets and clears, whose stripes
@@ -130,6 +132,9 @@ diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
 +    // completion clears and commands in the flood
 +    clears = 0;
 +    foreach (board.completion_cycle[i]) if (board.completion_cycle[i] >= board_start - 8) clears++;
++    if (command_in_flight)
++      fail($sformatf("%s: a BITMAP_CMD write is still in flight at the flood's last handshake, so it may have taken the port uncounted",
++                     what));
 +    commands = command_count - commands;
 +    $display("%s: %0d updates in %0d cycles, spacing at most %0d, %0d cycles over %0d with %0d completions and %0d commands",
 +             what, updates, cycle, worst, excess, UPDATE_SPACING, clears, commands);
@@ -146,13 +151,28 @@ diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
 +  // (Interface specification, section 7).
 +  localparam int COMMAND_ACK_CYCLES = ACK_CYCLES + 4;
 +
++  // The flood's measured window runs from its first to its last update
++  // handshake, and its allowance counts a command when its register access
++  // has ended. A command takes the bitmap port before it is acknowledged, and
++  // its access ends within COMMAND_ACK_CYCLES cfg_clk cycles to the
++  // acknowledge, ACK_CYCLES for the acknowledge to fall and two more to raise
++  // and drop the request, or the testbench fails. The stream therefore starts no command
++  // later than that before the flood's end, so every command that takes the
++  // port in the window has ended and is counted, and every command counted
++  // took the port in the window. The flood fails if a command is still in
++  // flight at its last handshake. Counting a command at its request instead
++  // would need the same stop, since a command requested near the end can take
++  // the port after the last handshake.
++  localparam realtime CFG_PERIOD_NS     = 4.0;
++  localparam realtime COMMAND_ACCESS_NS = (2 + COMMAND_ACK_CYCLES + ACK_CYCLES) * CFG_PERIOD_NS;
++
 +  task automatic command_stream(input int pool [$], input int avoid [$]);
 +    logic [31:0] word;
 +    logic [31:0] unused;
 +    int          stripe;
 +    int          index;
 +    index = 0;
-+    while (commands_on) begin
++    while (commands_on && $realtime + COMMAND_ACCESS_NS <= command_stop) begin
 +      if (index < pool.size()) begin
 +        word = {16'd0, 1'b1, 1'b1, 14'(pool[index])};
 +        board.apply_update(word);
@@ -162,8 +182,10 @@ diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
 +        word = {16'd0, 1'b0, 1'b0, 14'(stripe)};
 +      end
 +      index++;
++      command_in_flight = 1'b1;
 +      host_access(1'b1, REG_BITMAP_CMD, word, COMMAND_ACK_CYCLES, unused);
 +      command_count++;
++      command_in_flight = 1'b0;
 +    end
 +  endtask
 +
@@ -221,7 +243,10 @@ diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
 +    // double-loss bits that are not set
 +    for (int row = 24; row < 256; row += 62) commands.push_back(stripe_of_class(row * 64 + 40, 1, 1, board.failed1));
 +    lead.delete();
-+    commands_on = 1'b1;
++    // The flood ends at its first handshake COMMAND_CYCLES_FLOOD core cycles
++    // after its first clock edge, which is no earlier than this.
++    command_stop = $realtime + COMMAND_CYCLES_FLOOD * core_period;
++    commands_on  = 1'b1;
 +    fork
 +      command_stream(commands, avoid);
 +    join_none
@@ -449,7 +474,7 @@ diff -ru a/tb/kava_rbe_tb.sv b/tb/kava_rbe_tb.sv
    // Main sequence
    // ---------------------------------------------------------------------------
  
-@@ -2408,6 +2847,8 @@
+@@ -2408,6 +2872,8 @@
        "test_mode":     test_mode_pulses();
        "chosen_group":  test_chosen_group();
        "coef_access":   test_coef_access();
