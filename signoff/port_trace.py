@@ -1,45 +1,59 @@
 # ==============================================================================
 # port_trace.py
-# Update spacing of the command flood from port grants
+# Commands of the update flood, from port grants and from the testbench
 # ==============================================================================
+
+# Reads the events of port_monitor and the log of the same run. The flood
+# with commands is the stretch of handshakes made while the command stream
+# runs. The script counts the commands and completion clears granted the
+# bitmap port inside that stretch and holds each gap to the rule of the Block
+# specification, section 3.4. It then compares the testbench's line of the
+# flood with the trace: the commands that the testbench counts must be the
+# commands granted, and its cycles over the spacing those of the trace.
+# One line, starting PORT TRACE PASS or PORT TRACE FAIL, gives the row of
+# the run.
 
 import re
 import sys
 
 LINE = re.compile(r"(\d+) ([\d.]+) handshake=([01]) update=([01]) command=([01]) clear=([01]) "
                   r"commands_on=([01]) command_count=(\d+)")
+BENCH = re.compile(r"update flood with commands: (\d+) updates in (\d+) cycles, spacing at most (\d+), "
+                   r"(\d+) cycles over 3 with (\d+) completions and (\d+) commands")
 SPACING = 3
 PER_OPERATION = 3
 
-if len(sys.argv) != 2:
-    sys.exit("usage: port_trace.py EVENTS")
 
+def fail(text):
+    print(f"PORT TRACE FAIL {text}")
+    sys.exit(1)
+
+
+if len(sys.argv) != 4:
+    sys.exit("usage: port_trace.py NAME EVENTS RUN_LOG")
+name, events, log = sys.argv[1:]
+
+# ------------------------------------------------------------------ trace
 rows = []
 try:
-    text = open(sys.argv[1]).read().splitlines()
+    text = open(events).read().splitlines()
 except OSError as error:
-    print(f"PORT TRACE FAIL {error}")
-    sys.exit(1)
+    fail(f"{name}: {error}")
 for number, line in enumerate(text, 1):
     match = LINE.fullmatch(line)
     if not match:
-        print(f"PORT TRACE FAIL unparsed line {number}: {line}")
-        sys.exit(1)
+        fail(f"{name}: unparsed line {number} of {events}: {line}")
     values = match.groups()
     rows.append({"cycle": int(values[0]), "handshake": values[2] == "1", "command": values[4] == "1",
                  "clear": values[5] == "1", "on": values[6] == "1", "count": int(values[7])})
 
-# The flood with commands is the stretch of handshakes made while the
-# command stream runs.
 handshakes = [row for row in rows if row["handshake"] and row["on"]]
 if len(handshakes) < 2:
-    print("PORT TRACE FAIL no update flood with commands in the trace")
-    sys.exit(1)
+    fail(f"{name}: no update flood with commands in the trace")
 first, last = handshakes[0]["cycle"], handshakes[-1]["cycle"]
 inside = [row for row in rows if first < row["cycle"] <= last]
 commands = sum(row["command"] for row in inside)
 clears = sum(row["clear"] for row in inside)
-counted = handshakes[-1]["count"] - handshakes[0]["count"]
 
 # Each gap may exceed the spacing by 3 cycles for each command or clear
 # granted inside it.
@@ -53,10 +67,29 @@ for before, after in zip(handshakes, handshakes[1:]):
     if gap - SPACING > PER_OPERATION * operations:
         faults.append(f"gap of {gap} cycles at cycle {after['cycle']} with {operations} operations")
 
-summary = (f"{len(handshakes)} updates in cycles {first} to {last}, {excess} cycles over {SPACING}, "
-           f"{commands} commands and {clears} clears granted, {counted} commands counted by the testbench, "
-           f"allowance {PER_OPERATION * (commands + clears)}")
-if faults or excess > PER_OPERATION * (commands + clears):
-    print(f"PORT TRACE FAIL {summary}; " + "; ".join(faults[:5]))
-    sys.exit(1)
-print(f"PORT TRACE PASS {summary}")
+# ------------------------------------------------------------------ testbench
+try:
+    found = [BENCH.search(line) for line in open(log)]
+except OSError as error:
+    fail(f"{name}: {error}")
+found = [match for match in found if match]
+if len(found) != 1:
+    fail(f"{name}: {len(found)} lines of the update flood with commands in {log}, expected 1")
+bench = [int(value) for value in found[0].groups()]
+bench_excess, bench_clears, bench_commands = bench[3], bench[4], bench[5]
+allowed = PER_OPERATION * (bench_clears + bench_commands)
+
+row = (f"{name}: {commands} commands granted, {bench_commands} counted, {clears} clears granted, "
+       f"{bench_clears} completions counted, {bench_excess} cycles over {SPACING}, {allowed} allowed")
+if bench_commands != commands:
+    faults.append(f"the testbench counts {bench_commands} commands where {commands} took the port")
+if bench_clears != clears:
+    faults.append(f"the testbench counts {bench_clears} completions where {clears} clears took the port")
+if bench_excess != excess:
+    faults.append(f"the testbench reads {bench_excess} cycles over {SPACING} where the trace reads {excess}")
+if excess > PER_OPERATION * (commands + clears):
+    faults.append(f"{excess} cycles over {SPACING} against {PER_OPERATION * (commands + clears)} "
+                  f"for the grants")
+if faults:
+    fail(f"{row}; " + "; ".join(faults[:5]))
+print(f"PORT TRACE PASS {row}")

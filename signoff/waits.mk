@@ -82,26 +82,101 @@ grade-waits-delayed: grade-src
 	else echo "DELAYED CHECK FAIL the delayed copy was not caught, see $(WAITS_DELAYED_DIR)/waits.log"; exit 1; fi
 
 # ------------------------------------------------------------------ port trace
-# The update flood with commands of scan_progress, traced at the bitmap port
-# of the grade's RTL at the grade's period. The trace counts the commands
-# that take the port, where the testbench counts those whose register access
-# has ended, and holds the update spacing to the rule of section 3.4.
-PORT_TRACE_DIR     = $(CURDIR)/build/waits/port_trace
-PORT_TRACE_RTL    ?= $(GRADE_SRC)/rtl
-PORT_TRACE_PERIOD ?= $(GRADE_PERIOD_NS)
+# The update flood with commands of scan_flood, traced at the bitmap port of
+# the release 1.1 RTL at 1.0 ns and at the grade's period, seeds 1 to 8 and
+# 16. Each run's trace counts the commands and clears that take the port and
+# holds the update spacing to the rule of section 3.4, and the testbench's
+# count of the same flood must equal it. The rows go to table.txt.
+PORT_TRACE_DIR     ?= $(CURDIR)/build/waits/port_trace
+PORT_TRACE_RTL     ?= $(ECO_SRC)/rtl
+PORT_TRACE_PERIODS ?= 1.0 $(GRADE_PERIOD_NS)
+PORT_TRACE_SEEDS   ?= 1 2 3 4 5 6 7 8 16
+PORT_TRACE_JOBS    ?= 4
+
+# One run, given its period and seed, in a folder of its own.
+PORT_TRACE_RUN = period=$$0 seed=$$1; dir=$(PORT_TRACE_DIR)/$$period.$$seed; mkdir -p $$dir; \
+	$(OWN_SIM) $(OWN_SIM_FILES) $(PORT_TRACE_DIR)/files.f $(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) port_monitor \
+		+test=scan_flood +seed=$$seed +period_ns=$$period +events=$$dir/events.txt > $$dir/run.log 2>&1; \
+	echo $$? > $$dir/status
 
 .PHONY: grade-port-trace
 grade-port-trace: OWN_THREADS = 1
-grade-port-trace: $(WAITS_CELLS) grade-src
+grade-port-trace: $(WAITS_CELLS) eco-src
 	@$(OWN_TOOLS_CHECK)
+	@test -n "$(wildcard $(PORT_TRACE_RTL)/*.sv)" \
+		|| { echo "PORT TRACE FAIL no RTL in $(PORT_TRACE_RTL)"; exit 1; }
 	@rm -rf $(PORT_TRACE_DIR) && mkdir -p $(PORT_TRACE_DIR)
 	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(PORT_TRACE_RTL)/*.sv)) \
 		$(addprefix $(CURDIR)/,$(shell python3 -c "import json; \
-		print(' '.join(json.load(open('$(GRADE_DIR)/design.json'))['bench']['files']))")) \
+		print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")) \
 		$(CURDIR)/tests/cases/port_monitor.sv > $(PORT_TRACE_DIR)/files.f
-	@$(OWN_SIM) $(OWN_SIM_FILES) $(PORT_TRACE_DIR)/files.f $(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) port_monitor \
-		+test=scan_flood +seed=16 +period_ns=$(PORT_TRACE_PERIOD) +events=$(PORT_TRACE_DIR)/events.txt \
-		> $(PORT_TRACE_DIR)/run.log 2>&1; \
-	grep -h -m1 "update flood with commands:" $(PORT_TRACE_DIR)/run.log \
-		|| { echo "PORT TRACE FAIL the run did not reach the flood, see $(PORT_TRACE_DIR)/run.log"; exit 1; }
-	@python3 $(CURDIR)/signoff/port_trace.py $(PORT_TRACE_DIR)/events.txt
+	@for period in $(PORT_TRACE_PERIODS); do for seed in $(PORT_TRACE_SEEDS); do \
+		echo $$period $$seed; done; done > $(PORT_TRACE_DIR)/jobs.txt
+	@start=$$(date +%s); \
+	xargs -P $(PORT_TRACE_JOBS) -L 1 $(SHELL) -c '$(PORT_TRACE_RUN)' < $(PORT_TRACE_DIR)/jobs.txt; \
+	echo "grade-port-trace: $$(wc -l < $(PORT_TRACE_DIR)/jobs.txt) runs, $(PORT_TRACE_JOBS) at a time, in $$(($$(date +%s) - start)) s"
+	@status=0; while read period seed; do dir=$(PORT_TRACE_DIR)/$$period.$$seed; \
+		if ! grep -qx 'BENCH PASS' $$dir/run.log || [ "$$(cat $$dir/status)" != 0 ]; then \
+			echo "PORT TRACE FAIL $$period ns seed $$seed: the run did not pass, see $$dir/run.log"; status=1; \
+			grep -h 'BENCH FAIL' $$dir/run.log; fi; \
+		python3 $(CURDIR)/signoff/port_trace.py "$$period ns seed $$seed" $$dir/events.txt $$dir/run.log \
+			|| status=1; \
+	done < $(PORT_TRACE_DIR)/jobs.txt > $(PORT_TRACE_DIR)/table.txt; \
+	cat $(PORT_TRACE_DIR)/table.txt; \
+	if [ $$status -eq 0 ]; then echo "PORT TRACE PASS $$(wc -l < $(PORT_TRACE_DIR)/jobs.txt) runs"; \
+	else echo "PORT TRACE FAIL"; fi; exit $$status
+
+# ------------------------------------------------------------------ command hold
+# The release 1.1 RTL with each BITMAP_CMD write holding the bitmap port one
+# cycle longer than the rule, a deliberate fault. The target passes only when
+# the update flood with commands fails its spacing check on it at both
+# periods.
+COMMAND_HOLD_DIR   = $(CURDIR)/build/waits/command_hold
+COMMAND_HOLD_PATCH = $(CURDIR)/tests/cases/command_hold.patch
+COMMAND_HOLD_CHECK = update flood with commands: updates taken [0-9]* cycles later than one every 3 cycles
+
+.PHONY: command-hold
+command-hold: eco-src
+	@rm -rf $(COMMAND_HOLD_DIR) && mkdir -p $(COMMAND_HOLD_DIR)
+	@cp -r $(ECO_SRC) $(COMMAND_HOLD_DIR)/src
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(COMMAND_HOLD_DIR)/src \
+		< $(COMMAND_HOLD_PATCH) > /dev/null || { echo "$(COMMAND_HOLD_PATCH) does not apply"; exit 1; }
+	@! find $(COMMAND_HOLD_DIR)/src -name '*.rej' | grep .
+	@$(MAKE) --no-print-directory grade-port-trace PORT_TRACE_RTL=$(COMMAND_HOLD_DIR)/src/rtl \
+		PORT_TRACE_DIR=$(COMMAND_HOLD_DIR)/trace PORT_TRACE_SEEDS=16 > $(COMMAND_HOLD_DIR)/trace.log 2>&1; \
+	status=$$?; cat $(COMMAND_HOLD_DIR)/trace.log; caught=0; \
+	for period in $(PORT_TRACE_PERIODS); do \
+		if grep -q "^BENCH FAIL scan_flood: $(COMMAND_HOLD_CHECK)" $(COMMAND_HOLD_DIR)/trace/$$period.16/run.log; \
+		then caught=$$((caught + 1)); fi; done; \
+	if [ $$status -ne 0 ] && [ $$caught -eq $(words $(PORT_TRACE_PERIODS)) ]; then \
+		echo "COMMAND HOLD PASS the flood's spacing check fails on the held port at $(PORT_TRACE_PERIODS) ns"; \
+	else echo "COMMAND HOLD FAIL the held port was caught at $$caught of $(words $(PORT_TRACE_PERIODS)) periods"; exit 1; fi
+
+# ------------------------------------------------------------------ release 1.0
+# The scan progress runs of the release 1.1 testbench on the release 1.0 RTL,
+# seed 16, at 1.0 ns. Each must end on the BENCH FAIL line that Run
+# eco_bench, section 2, records.
+RELEASE10_DIR      = $(CURDIR)/build/waits/release10
+RELEASE10_EXPECTED = $(CURDIR)/tests/cases/release_1_0_scan_fails.txt
+RELEASE10_RUN = name=$$0; \
+	$(OWN_SIM) $(OWN_SIM_FILES) $(RELEASE10_DIR)/files.f $(OWN_SIM_TOP) kava_rbe_tb \
+		+test=$$name +seed=16 +period_ns=1.0 > $(RELEASE10_DIR)/$$name.log 2>&1; true
+
+.PHONY: release10-scan
+release10-scan: OWN_THREADS = 1
+release10-scan: $(WAITS_CELLS) eco-src
+	@$(OWN_TOOLS_CHECK)
+	@rm -rf $(RELEASE10_DIR) && mkdir -p $(RELEASE10_DIR)
+	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(CURDIR)/rtl/*.sv)) $(WAITS_BENCH) \
+		> $(RELEASE10_DIR)/files.f
+	@grep -v '^#' $(RELEASE10_EXPECTED) | awk 'NF { print $$1 }' > $(RELEASE10_DIR)/runs.txt
+	@test -s $(RELEASE10_DIR)/runs.txt || { echo "RELEASE 1.0 FAIL no runs in $(RELEASE10_EXPECTED)"; exit 1; }
+	@xargs -P 4 -L 1 $(SHELL) -c '$(RELEASE10_RUN)' < $(RELEASE10_DIR)/runs.txt
+	@status=0; grep -v '^#' $(RELEASE10_EXPECTED) | while read name expected; do \
+		[ -n "$$name" ] || continue; \
+		got=$$(grep -h -m1 '^BENCH ' $(RELEASE10_DIR)/$$name.log); \
+		if [ "$$got" = "$$expected" ]; then echo "SAME $$name: $$got"; \
+		else echo "DIFFERENT $$name: $${got:-no BENCH line}, recorded $$expected"; fi; \
+	done | tee $(RELEASE10_DIR)/compare.txt; \
+	if grep -q '^DIFFERENT' $(RELEASE10_DIR)/compare.txt; then echo "RELEASE 1.0 FAIL"; exit 1; fi; \
+	echo "RELEASE 1.0 PASS every scan progress run fails on the release 1.0 RTL as recorded"
