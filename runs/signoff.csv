@@ -23,6 +23,9 @@ kava_rbe_1200,bench_beats_per_cycle,2
 kava_rbe_1200,bench_double_wait_cycles,36
 kava_rbe_1200,bench_idle_end_ns,19858.8
 kava_rbe_1200,bench_idle_start_ns,18190.8
+kava_rbe_1200,bench_scan_flood_wait_cycles,9
+kava_rbe_1200,bench_scan_sets_wait_cycles,9
+kava_rbe_1200,bench_scan_sweep_wait_cycles,775
 kava_rbe_1200,bench_stripe_cycles,4154
 kava_rbe_1200,bench_sustained_end_ns,14421.1
 kava_rbe_1200,bench_sustained_start_ns,4172.9
