@@ -758,6 +758,17 @@ taken at most 9 cycles apart, 162 cycles over with 4 completions and 50
 commands, which is exactly 3 cycles for each. In the sweep the first
 stripe sent its last request 237 cycles before the second stripe's first.
 
+Since the command stream stops one longest access before the flood's end
+(section 9.1), the flood beside the commands reads 147 cycles over with 4
+completions and 45 commands at 1.0 ns and 123 with 4 and 37 at 0.833 ns,
+again exactly 3 cycles for each, for seeds 1 to 8 and 16 (Run flood_count).
+A monitor of the bitmap port beside the testbench (``make
+grade-port-trace``) counts the same commands and clears granted in the
+window in each of these 18 runs. A copy of the RTL whose commands hold the
+port one cycle too long fails the check at both periods (``make
+command-hold``), and the release 1.0 RTL still fails every run of this
+section on its own check (``make release10-scan``).
+
 9.4 Sign-off bench
 ------------------
 

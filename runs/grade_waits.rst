@@ -92,6 +92,12 @@ compared too. Some lines of the verdict of the run that followed::
 3. scan_progress at 0.833 ns
 ============================
 
+This section records the testbench before its fix. The testbench now stops
+the command stream one longest register access before the flood's end and
+counts every command that took the port, and ``make grade-port-trace`` now
+compares its count with the grants on seeds 1 to 8 and 16 at both periods
+(Run flood_count).
+
 The second flood of ``scan_flood`` sends an update in every cycle that
 ``bu_ready`` allows while ``BITMAP_CMD`` writes run beside it. The testbench
 sums the cycles by which the update spacing exceeds 3 and allows 3 for each
