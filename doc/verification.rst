@@ -844,3 +844,10 @@ The runs leave the cases below open.
   release 1.0 failure on commands was shown only in a copy with the wait
   bound lifted.
 - The new runs have not run on a netlist of the release 1.1 RTL.
+- The count of commands in the flood with commands is held at the window's
+  end only. A command granted before the first handshake, or one counted
+  too many, would pass the testbench, and completions are counted from 8
+  cycles before the flood rather than from its first handshake. The port
+  trace compares both counts with the grants (Run flood_count, section 7).
+- The command stream stops 224 ns before the flood's end, so the last
+  eighth of the window at 0.833 ns carries no command.

@@ -238,7 +238,37 @@ and wrote these three figures to runs/signoff.csv, where the grade had none
 before. Coverage, mutants and netlist runs are in the whole sign-off of Run
 release_2_0b.
 
-7. Not run
+7. Weaknesses
+=============
+
+A separate probe of the fixed count read the host tasks, the acknowledge
+path and the port order, and ran the port trace on the unchanged testbench
+at 0.6, 0.75, 0.8325, 0.9, 1.25 and 2.0 ns with twelve seeds each, 72 runs
+beside the 18 above. Every count agreed with the grants. It also ran
+changed copies of the testbench, kept outside the repository, which show the
+limits below.
+
+- The testbench checks the end of the window but not its start. A command
+  that took the port before the flood's first handshake would be counted.
+  The first grant came 10 to 19 core cycles after the first handshake in all
+  90 runs, and a copy that held the first handshake back 40 cycles passed
+  the testbench while the port trace failed on it.
+- The testbench alone catches a command left out but not one counted too
+  many, since an extra count only gives the block 3 more cycles. Only the
+  port trace, which continuous integration runs, compares the count with
+  the grants.
+- Completions are counted from 8 cycles before the flood to its end, not
+  between its first and last handshakes. With the flood shortened to 1,804
+  to 1,806 cycles a clear was granted after the last handshake and still
+  counted. At the flood's length completions fall about every 512 cycles and
+  none came within 196 cycles of either end.
+- The check of a command in flight at the last handshake cannot fire on a
+  passing block, since a passing access takes at most 220 ns against the
+  224 ns stop. A copy with no stop margin failed on it in 4 of 6 runs.
+- The seeds move the ``cfg_clk`` phase and the flood words only, and every
+  seed gave the same counts at each period.
+
+8. Not run
 ==========
 
 The stop keeps commands out of the flood's last 224 ns, so the end of the
