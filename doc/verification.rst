@@ -613,7 +613,7 @@ below. None was fitted to a simulation.
 ============================= ============================== =========================
 Quantity                      Bound                          Source
 ============================= ============================== =========================
-wait of a double-loss stripe  16 cycles, 9 + 7              Interface Specification,
+wait of a double-loss stripe  16 cycles, 9 + 7               Interface Specification,
 that is the only one waiting                                 section 5.1, Block
 at its set                                                   Specification, section 3.4
 wait of a double-loss stripe  783 cycles, and 3 more for     Interface Specification,
