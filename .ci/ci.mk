@@ -30,12 +30,13 @@ ci:
 	$(call CI_STEP,grade-waits)
 	$(call CI_STEP,grade-port-trace)
 	$(call CI_STEP,command-hold)
+	$(call CI_STEP,command-turn)
 	$(call CI_STEP,release10-scan)
 	$(call CI_STEP,ci-flow)
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:

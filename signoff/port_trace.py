@@ -7,7 +7,8 @@
 # with commands is the stretch of handshakes made while the command stream
 # runs. The script counts the commands and completion clears granted the
 # bitmap port inside that stretch and holds each gap to the rule of the Block
-# specification, section 3.4. It then compares the testbench's line of the
+# specification, section 3.4, and each command's wait and order to the
+# rules there. It then compares the testbench's line of the
 # flood with the trace: the commands that the testbench counts must be the
 # commands granted, and its cycles over the spacing those of the trace.
 # One line, starting PORT TRACE PASS or PORT TRACE FAIL, gives the row of
@@ -17,11 +18,13 @@ import re
 import sys
 
 LINE = re.compile(r"(\d+) ([\d.]+) handshake=([01]) update=([01]) command=([01]) clear=([01]) "
-                  r"commands_on=([01]) command_count=(\d+)")
+                  r"commands_on=([01]) command_count=(\d+) command_wait=(\d+) "
+                  r"turn=([01]) held=([01])")
 BENCH = re.compile(r"update flood with commands: (\d+) updates in (\d+) cycles, spacing at most (\d+), "
                    r"(\d+) cycles over 3 with (\d+) completions and (\d+) commands")
 SPACING = 3
 PER_OPERATION = 3
+COMMAND_WAIT = 8
 
 
 def fail(text):
@@ -45,7 +48,8 @@ for number, line in enumerate(text, 1):
         fail(f"{name}: unparsed line {number} of {events}: {line}")
     values = match.groups()
     rows.append({"cycle": int(values[0]), "handshake": values[2] == "1", "command": values[4] == "1",
-                 "clear": values[5] == "1", "on": values[6] == "1", "count": int(values[7])})
+                 "clear": values[5] == "1", "on": values[6] == "1", "count": int(values[7]),
+                 "wait": int(values[8]), "turn": values[9] == "1", "held": values[10] == "1"})
 
 handshakes = [row for row in rows if row["handshake"] and row["on"]]
 if len(handshakes) < 2:
@@ -67,6 +71,21 @@ for before, after in zip(handshakes, handshakes[1:]):
     if gap - SPACING > PER_OPERATION * operations:
         faults.append(f"gap of {gap} cycles at cycle {after['cycle']} with {operations} operations")
 
+# A command waits at most 8 cycles for the port (Block specification,
+# section 3.4), whatever the updates around it.
+waits = [row["wait"] for row in rows if row["command"]]
+longest = max(waits, default=0)
+late = [row for row in rows if row["command"] and row["wait"] > COMMAND_WAIT]
+for row in late[:3]:
+    faults.append(f"command granted at cycle {row['cycle']} after waiting {row['wait']} cycles, "
+                  f"bound {COMMAND_WAIT}")
+
+# A held update goes ahead of a command that does not have the command
+# turn, which an update taken while the command waited gives it.
+ahead = [row for row in rows if row["command"] and row["held"] and not row["turn"]]
+for row in ahead[:3]:
+    faults.append(f"command granted at cycle {row['cycle']} ahead of a held update without the command turn")
+
 # ------------------------------------------------------------------ testbench
 try:
     found = [BENCH.search(line) for line in open(log)]
@@ -80,7 +99,8 @@ bench_excess, bench_clears, bench_commands = bench[3], bench[4], bench[5]
 allowed = PER_OPERATION * (bench_clears + bench_commands)
 
 row = (f"{name}: {commands} commands granted, {bench_commands} counted, {clears} clears granted, "
-       f"{bench_clears} completions counted, {bench_excess} cycles over {SPACING}, {allowed} allowed")
+       f"{bench_clears} completions counted, {bench_excess} cycles over {SPACING}, {allowed} allowed, "
+       f"longest command wait {longest} cycles")
 if bench_commands != commands:
     faults.append(f"the testbench counts {bench_commands} commands where {commands} took the port")
 if bench_clears != clears:

@@ -126,31 +126,39 @@ grade-port-trace: $(WAITS_CELLS) eco-src
 	if [ $$status -eq 0 ]; then echo "PORT TRACE PASS $$(wc -l < $(PORT_TRACE_DIR)/jobs.txt) runs"; \
 	else echo "PORT TRACE FAIL"; fi; exit $$status
 
-# ------------------------------------------------------------------ command hold
-# The release 1.1 RTL with each BITMAP_CMD write holding the bitmap port one
-# cycle longer than the rule, a deliberate fault. The target passes only when
-# the update flood with commands fails its spacing check on it at both
-# periods.
-COMMAND_HOLD_DIR   = $(CURDIR)/build/waits/command_hold
-COMMAND_HOLD_PATCH = $(CURDIR)/tests/cases/command_hold.patch
-COMMAND_HOLD_CHECK = update flood with commands: updates taken [0-9]* cycles later than one every 3 cycles
+# ------------------------------------------------------------------ deliberate faults
+# Copies of the release 1.1 RTL with a deliberate fault in the bitmap port,
+# run as the port trace with seed 16 at both periods. Each target passes
+# only when the line that it names fails at both periods: in command-hold
+# every BITMAP_CMD write holds the port one cycle too long and the
+# testbench's spacing check must fail, and in command-turn the command
+# turn is inverted and the port trace's order check must fail.
+FAULT_DIR = $(CURDIR)/build/waits
 
-.PHONY: command-hold
-command-hold: eco-src
-	@rm -rf $(COMMAND_HOLD_DIR) && mkdir -p $(COMMAND_HOLD_DIR)
-	@cp -r $(ECO_SRC) $(COMMAND_HOLD_DIR)/src
-	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(COMMAND_HOLD_DIR)/src \
-		< $(COMMAND_HOLD_PATCH) > /dev/null || { echo "$(COMMAND_HOLD_PATCH) does not apply"; exit 1; }
-	@! find $(COMMAND_HOLD_DIR)/src -name '*.rej' | grep .
-	@$(MAKE) --no-print-directory grade-port-trace PORT_TRACE_RTL=$(COMMAND_HOLD_DIR)/src/rtl \
-		PORT_TRACE_DIR=$(COMMAND_HOLD_DIR)/trace PORT_TRACE_SEEDS=16 > $(COMMAND_HOLD_DIR)/trace.log 2>&1; \
-	status=$$?; cat $(COMMAND_HOLD_DIR)/trace.log; caught=0; \
+command-hold: FAULT_PATCH = $(CURDIR)/tests/cases/command_hold.patch
+command-hold: FAULT_LINE  = ^BENCH FAIL scan_flood: update flood with commands: updates taken [0-9]* cycles later than one every 3 cycles
+command-hold: FAULT_LOG   = run.log
+command-turn: FAULT_PATCH = $(CURDIR)/tests/cases/command_turn.patch
+command-turn: FAULT_LINE  = ^PORT TRACE FAIL .* ahead of a held update without the command turn
+command-turn: FAULT_LOG   = trace.txt
+
+.PHONY: command-hold command-turn
+command-hold command-turn: eco-src
+	@rm -rf $(FAULT_DIR)/$@ && mkdir -p $(FAULT_DIR)/$@
+	@cp -r $(ECO_SRC) $(FAULT_DIR)/$@/src
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(FAULT_DIR)/$@/src \
+		< $(FAULT_PATCH) > /dev/null || { echo "$(FAULT_PATCH) does not apply"; exit 1; }
+	@! find $(FAULT_DIR)/$@/src -name '*.rej' | grep .
+	@$(MAKE) --no-print-directory grade-port-trace PORT_TRACE_RTL=$(FAULT_DIR)/$@/src/rtl \
+		PORT_TRACE_DIR=$(FAULT_DIR)/$@/trace PORT_TRACE_SEEDS=16 > $(FAULT_DIR)/$@/trace.log 2>&1; \
+	status=$$?; cat $(FAULT_DIR)/$@/trace.log; caught=0; \
 	for period in $(PORT_TRACE_PERIODS); do \
-		if grep -q "^BENCH FAIL scan_flood: $(COMMAND_HOLD_CHECK)" $(COMMAND_HOLD_DIR)/trace/$$period.16/run.log; \
-		then caught=$$((caught + 1)); fi; done; \
+		dir=$(FAULT_DIR)/$@/trace/$$period.16; \
+		grep "^PORT TRACE .* $$period ns seed 16:" $(FAULT_DIR)/$@/trace.log > $$dir/trace.txt; \
+		if grep -q "$(FAULT_LINE)" $$dir/$(FAULT_LOG); then caught=$$((caught + 1)); fi; done; \
 	if [ $$status -ne 0 ] && [ $$caught -eq $(words $(PORT_TRACE_PERIODS)) ]; then \
-		echo "COMMAND HOLD PASS the flood's spacing check fails on the held port at $(PORT_TRACE_PERIODS) ns"; \
-	else echo "COMMAND HOLD FAIL the held port was caught at $$caught of $(words $(PORT_TRACE_PERIODS)) periods"; exit 1; fi
+		echo "FAULT CAUGHT $@ at $(PORT_TRACE_PERIODS) ns"; \
+	else echo "FAULT MISSED $@ caught at $$caught of $(words $(PORT_TRACE_PERIODS)) periods"; exit 1; fi
 
 # ------------------------------------------------------------------ release 1.0
 # The scan progress runs of the release 1.1 testbench on the release 1.0 RTL,
