@@ -807,8 +807,13 @@ The two branches that release 1.0 left open are writes of a double-loss bit
 while its stripe is in stage 2 or 3 of the scanner, which ``scan_meet``
 reaches. The five mutants that survive lie where those of release 1.0
 survived, for the reasons of section 7. Mutant 100 of the control draw
-inverts the command turn of the port, and only ``scan_progress`` catches it,
-through the update spacing beside the commands.
+inverts the command turn of the port. With the first count of the flood
+only ``scan_progress`` caught it, and only because the last command was left
+out. With the exact count it survives, since a command that goes ahead of a
+held update still costs the updates 3 cycles, and sign-off then reads 17 of
+20 in control logic, above the bar of 70%. The port trace catches it by the
+order of the port (``make command-turn``, Run flood_count, section 3), and
+the testbench's own runs do not.
 
 9.5 Expected values
 -------------------
@@ -851,3 +856,5 @@ The runs leave the cases below open.
   trace compares both counts with the grants (Run flood_count, section 7).
 - The command stream stops 224 ns before the flood's end, so the last
   eighth of the window at 0.833 ns carries no command.
+- Mutant 100 of the control draw, the inverted command turn, survives the
+  sign-off bench. Only the port trace, outside sign-off, catches it.

@@ -186,21 +186,44 @@ the check has no margin for a further cycle. Before the fix seeds 1, 4, 7
 and 16 counted one command fewer than took the port at 0.833 ns and failed
 (Run grade_waits, section 3).
 
-3. A held port
-==============
+3. Deliberate faults
+====================
 
-``tests/cases/command_hold.patch`` is a deliberate fault in a copy of the
-release 1.1 RTL: each ``BITMAP_CMD`` write holds the bitmap port one cycle
-after its write, one longer than the rule. ``make command-hold`` runs
-``scan_flood`` seed 16 on it at both periods and passes only when the
-flood's spacing check fails at both. It failed at both::
+Two copies of the release 1.1 RTL hold a deliberate fault in the bitmap
+port, and each is run as the port trace with seed 16 at both periods. The
+target passes only when its check fails at both.
+
+``tests/cases/command_hold.patch`` makes each ``BITMAP_CMD`` write hold the
+port one cycle after its write, one longer than the rule. ``make
+command-hold`` needs the testbench's spacing check to fail, and it failed at
+both periods::
 
    BENCH FAIL scan_flood: update flood with commands: updates taken 192 cycles later than one every 3 cycles, with 4 completion clears and 45 commands (at 7769.600 ns)
    BENCH FAIL scan_flood: update flood with commands: updates taken 172 cycles later than one every 3 cycles, with 4 completion clears and 40 commands (at 6558.259 ns)
 
 The first line is at 1.0 ns (147 allowed) and the second at 0.833 ns (132
-allowed). The port trace of the same runs shows gaps of 7 cycles around
-single commands, one more than 3 plus 3.
+allowed). The trace of the same runs shows gaps of 7 cycles around single
+commands, one more than 3 plus 3.
+
+``tests/cases/command_turn.patch`` inverts the command turn, as mutant 100
+of sign-off's control draw does. Commands then go ahead of a held update
+whenever the turn is clear, and each still costs the updates 3 cycles, so
+the fixed testbench passes this copy at both periods (50 commands and 162
+cycles over 3 at 1.0 ns, 41 and 135 at 0.833 ns). Before the fix the
+mutant failed ``scan_progress`` only through the command left out of the
+count (Run eco_bench, section 5). The port monitor therefore logs each
+granted command's wait and whether an update took the port while it waited,
+and ``signoff/port_trace.py`` fails a command that waited more than the 8
+cycles of the Block specification, section 3.4, or that was granted ahead of
+a held update without the command turn. ``make command-turn`` needs the
+order check to fail, and it failed at both periods::
+
+   PORT TRACE FAIL 1.0 ns seed 16: ... command granted at cycle 5783 ahead of a held update without the command turn
+   PORT TRACE FAIL 0.833 ns seed 16: ... command granted at cycle 5876 ahead of a held update without the command turn
+
+On the release 1.1 RTL the longest command wait is 5 or 6 cycles in every
+run of section 2. Each target reported a miss on a copy with only a comment
+changed, and the wait check failed on a trace with one wait raised to 9.
 
 4. Release 1.0
 ==============
