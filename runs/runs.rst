@@ -265,6 +265,15 @@ SRAM area with its share of the core.
      - 2
      - 0
      - 10,339 (61%)
+   * - ``release_2_0b``
+     - three layouts, whole sign-off on the fixed testbench; all three PASS
+     - 52,747
+     - +15.4
+     - 0
+     - +9.4
+     - 2
+     - 0
+     - 10,339 (61%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -319,7 +328,10 @@ Run ``grade_record`` is that layout signed off whole, open on one testbench
 fault (runs/grade.rst). Run ``release_2_0`` is a fresh clone that built all
 three layouts and signed them off under the release bars. Its row gives the
 grade, and its release 1.0 and 1.1 layouts are byte-identical to those of
-``release_1_1`` (runs/release_2_0.rst).
+``release_1_1`` (runs/release_2_0.rst). Run ``release_2_0b`` is a fresh
+clone after the testbench's count of the update flood with commands was
+fixed (runs/flood_count.rst). It rebuilt the same three layouts byte for
+byte and gave SIGNOFF PASS on all three (runs/release_2_0b.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
