@@ -193,6 +193,8 @@ release 1.1 and `grade/` holds no RTL patch. The runs and their figures are
 in `runs/grade.rst`, and the plan's review of the grade is section 5 of
 `doc/design_review.rst`.
 
+![Final layout of the 1.2 GHz grade (runs grade_record, release_2_0 and release_2_0b, final DEF e390a16a): units by colour, SRAMs named, pin groups on their edges](doc/layout_1200.png)
+
 The table gives the grade's targets and its figures from run `release_2_0b`,
 a fresh clone of commit d6ba68e that built the grade (final DEF e390a16a, as
 in runs `grade_record` and `release_2_0`) and signed it off whole under the
