@@ -125,3 +125,8 @@ those of the grade, and the LEF views compared equal::
 The port trace, the deliberate-fault copies and ``make release10-scan`` are
 not part of ``make signoff``. They ran in the working tree (Run flood_count)
 and run in continuous integration.
+
+Continuous integration (``.ci/run``) ran from a fresh clone of commit
+9dd4d56 with an empty home folder and passed its 14 steps in 11 minutes,
+the port trace and the three deliberate-fault and release 1.0 targets among
+them. Later commits change records and the README only.
