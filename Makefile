@@ -6,6 +6,7 @@
 include flow/settings.mk
 include flow/eco_settings.mk
 include flow/grade_settings.mk
+include flow/spare_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -201,9 +202,9 @@ views: $(VIEW_CHAINS) $(VIEW_CHECK)
 # views never starts a stage of the grade. make grade builds the layout.
 VIEWS_GRADE_LAYOUT = $(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.gds final.odb)
 
-ifneq ($(GRADE),1200)
-.PHONY: views-grade views-compare
-views: views-grade
+ifeq ($(GRADE)$(SPARE_VIEWS),)
+.PHONY: views-grade views-spare views-compare
+views: views-grade views-spare
 
 views-grade:
 	@for file in $(VIEWS_GRADE_LAYOUT); do \
@@ -211,12 +212,36 @@ views-grade:
 	done
 	@$(GRADE_MAKE) views HANDOFF_DIR=$(GRADE_BLOCK_DIR) $(addprefix -o ,$(VIEWS_GRADE_LAYOUT))
 
-# The grade takes the site of release 1.1, so its LEF view must match that
-# of release 1.1 in outline and in the name, order and shapes of its pins.
+# The base's views, in a make call of their own whose folders are the
+# base's. Its layout is read as it stands (-o), as the grade's is.
+VIEWS_SPARE_LAYOUT = $(addprefix $(SPARE_BLOCK_DIR)/final/,final.def final.gds final.odb) $(SPARE_TABLE)
+
+views-spare:
+	@for file in $(VIEWS_SPARE_LAYOUT); do \
+		test -s $$file || { echo "$$file is missing: build the base first (make spare)"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory views SPARE_VIEWS=1 HANDOFF_DIR=$(SPARE_BLOCK_DIR) VIEWS_WORK=$(SPARE_DIR)/flow/views \
+		LOGS_DIR=$(SPARE_LOGS_DIR) REPORTS_DIR=$(SPARE_REPORTS_DIR) SUMS_DIR=$(SPARE_SUMS_DIR)/views \
+		$(addprefix -o ,$(VIEWS_SPARE_LAYOUT))
+
+# The grade and the base take the site of release 1.1, so their LEF views
+# must match that of release 1.1 in outline and in the name, order and
+# shapes of its pins.
 views-compare:
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
 		$(GRADE_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(SPARE_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+endif
+
+# The base hands off its spare table beside the other views.
+ifeq ($(SPARE_VIEWS),1)
+SPARE_TABLE_VIEW = $(VIEWS_DIR)/$(DESIGN_TOP)_spare_table.txt
+views: $(SPARE_TABLE_VIEW)
+
+$(SPARE_TABLE_VIEW): $(call sums,$(SPARE_TABLE)) | $(VIEWS_DIR)
+	cp $(SPARE_TABLE) $@
 endif
 
 # ------------------------------------------------------------------ picture
@@ -267,6 +292,7 @@ clean:
 
 include signoff/own.mk
 include signoff/waits.mk
+include signoff/spare.mk
 
 # ------------------------------------------------------------------ continuous integration
 include .ci/ci.mk
@@ -277,20 +303,24 @@ include .ci/ci.mk
 # gives, and either one failing fails the target.
 .PHONY: signoff signoff-command
 # Release 1.0 is built first, because the ECO starts from its routed layout,
-# and the ECO of release 1.1 after it. The 1.2 GHz grade is built last,
-# because its frozen checks read the release 1.1 layout. Each configuration
-# runs the whole sign-off and the own checks run on each layout.
+# and the ECO of release 1.1 after it. The 1.2 GHz grade and the spare-cell
+# base of release 3.0 follow, because they read the release 1.1 layout.
+# Each configuration runs the whole sign-off and the own checks run on each
+# layout, the spare check and its deliberate faults on the base.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory grade
+	@$(MAKE) --no-print-directory spare
 	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco \
-		signoff-command-grade signoff-own-grade
+		signoff-command-grade signoff-own-grade signoff-command-spare signoff-own-spare spare-check spare-faults \
+		SPARE_CHECK_SPEF=$(CURDIR)/build/signoff/$(DESIGN_TOP)_spare/parasitics/SS.spef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG   = signoff/kava_rbe_eco.toml
 GRADE_SIGNOFF_CONFIG = signoff/kava_rbe_1200.toml
-.PHONY: signoff-command-eco signoff-command-grade
+SPARE_SIGNOFF_CONFIG = signoff/kava_rbe_spare.toml
+.PHONY: signoff-command-eco signoff-command-grade signoff-command-spare
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
@@ -299,6 +329,9 @@ signoff-command-eco:
 
 signoff-command-grade:
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-command-spare:
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------ functional ECO
 # The patched sources, their netlist and the ECO layout stay under build/eco
@@ -433,6 +466,86 @@ eco-frozen: $(ECO_RESULTS_DIR)/eco_1_patch.odb
 	python3 $(FLOW_DIR)/eco_diff.py frozen --cells $(ECO_REPORTS_DIR)/eco_1_patch_cells.rpt \
 		--scan $(ECO_REPORTS_DIR)/eco_1_patch_scan.rpt --out $(CURDIR)/eco/frozen.toml
 endif
+
+# ------------------------------------------------------------------ spare-cell base
+# Release 3.0 adds spare groups to the routed release 1.1 layout, which is
+# read as it stands: it is summed by name and never named as a
+# prerequisite, so that no spare target starts a stage of 1.0 or 1.1.
+SPARE_SUMS_DIR   = $(SPARE_DIR)/sums
+SPARE_START_SUMS = $(SPARE_SUMS_DIR)/start
+spare_sums       = $(patsubst $(CURDIR)/%,$(SPARE_SUMS_DIR)/%.md5,$(abspath $(1)))
+spare_start_sums = $(patsubst $(CURDIR)/%,$(SPARE_START_SUMS)/%.md5,$(abspath $(1)))
+
+$(SPARE_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+$(SPARE_START_SUMS)/%.md5: FORCE
+	@test -s $(CURDIR)/$* || { echo "$(CURDIR)/$* is missing: build release 1.1 first (make eco)"; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(CURDIR)/$* | cmp -s - $@ || md5sum $(CURDIR)/$* > $@
+
+SPARE_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
+	mkdir -p $(SPARE_RESULTS_DIR) $(SPARE_REPORTS_DIR) $(SPARE_LOGS_DIR); \
+	RESULTS_DIR=$(SPARE_RESULTS_DIR) REPORTS_DIR=$(SPARE_REPORTS_DIR) LOGS_DIR=$(SPARE_LOGS_DIR) \
+	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(SPARE_LOGS_DIR)/$(2).log 2>&1 \
+	|| { tail -30 $(SPARE_LOGS_DIR)/$(2).log; exit 1; }
+SPARE_INPUTS = $(call spare_sums,$(1) $(COMMON) $(FLOW_DIR)/spare_settings.mk $(FLOW_DIR)/spare_walk.tcl $(MODE_SDCS))
+
+.PHONY: spare spare-place spare-route spare-swap spare-final
+spare-place: $(SPARE_RESULTS_DIR)/spare_1_place.odb
+spare-route: $(SPARE_RESULTS_DIR)/spare_2_route.odb
+spare-swap:  $(SPARE_RESULTS_DIR)/spare_3_swap.odb
+spare-final: $(SPARE_BLOCK_DIR)/final/final.def
+spare:       $(SPARE_BLOCK_DIR)/final/final.gds
+
+$(SPARE_RESULTS_DIR)/spare_1_place.odb: $(call SPARE_INPUTS,$(FLOW_DIR)/spare_place.tcl) \
+		$(call spare_start_sums,$(SPARE_START))
+	$(call SPARE_STAGE,spare_place,spare_1_place)
+
+$(SPARE_RESULTS_DIR)/spare_2_route.odb: $(call SPARE_INPUTS,$(SPARE_RESULTS_DIR)/spare_1_place.odb $(FLOW_DIR)/spare_route.tcl)
+	$(call SPARE_STAGE,spare_route,spare_2_route)
+
+$(SPARE_RESULTS_DIR)/spare_3_swap.odb: $(call SPARE_INPUTS,$(SPARE_RESULTS_DIR)/spare_2_route.odb $(FLOW_DIR)/spare_swap.tcl)
+	$(call SPARE_STAGE,spare_swap,spare_3_swap)
+
+$(SPARE_RESULTS_DIR)/spare_4_final.odb: $(call SPARE_INPUTS,$(SPARE_RESULTS_DIR)/spare_3_swap.odb $(FLOW_DIR)/spare_final.tcl)
+	$(call SPARE_STAGE,spare_final,spare_4_final)
+
+$(SPARE_BLOCK_DIR)/final/final.def $(SPARE_TABLE): $(SPARE_RESULTS_DIR)/spare_4_final.odb
+	test -s $(SPARE_BLOCK_DIR)/final/final.def -a -s $(SPARE_TABLE)
+
+SPARE_GDS_INPUTS = $(SPARE_BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk
+$(SPARE_BLOCK_DIR)/final/final.gds: $(call spare_sums,$(SPARE_GDS_INPUTS))
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(SPARE_BLOCK_DIR)/final/final.def $@ > $(SPARE_LOGS_DIR)/spare_5_gds.log 2>&1 \
+		|| { tail -30 $(SPARE_LOGS_DIR)/spare_5_gds.log; exit 1; }
+
+# The base's picture marks its spare cells over the units.
+.PHONY: spare-picture
+spare-picture: $(CURDIR)/doc/layout_spare.png
+
+$(CURDIR)/doc/layout_spare.png: $(call spare_sums,$(SPARE_BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.py)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	mkdir -p $(SPARE_LOGS_DIR)
+	PICTURE_SPARES=1 $(PYTHON_EXE) $(FLOW_DIR)/picture.py $(SPARE_BLOCK_DIR)/final/final.def $@ \
+		> $(SPARE_LOGS_DIR)/spare_picture.log 2>&1 || { tail -30 $(SPARE_LOGS_DIR)/spare_picture.log; exit 1; }
+	test -s $@
+
+# The armed-flag fix of release 3.1 connected in memory on the base and
+# timed, without saving, to show that the spares within reach can take it.
+.PHONY: spare-armed-map
+spare-armed-map: $(SPARE_BLOCK_DIR)/final/final.def
+	$(call SPARE_STAGE,spare_armed_map,spare_armed_map)
+	cat $(SPARE_REPORTS_DIR)/spare_armed_map.rpt | head -24
+
+# The spare groups, the chain flops that a spare flop precedes and the LVT
+# swaps are excepted from the frozen checks of the base's sign-off. The list
+# is written to spare/ and committed, so that sign-off holds the base to it.
+.PHONY: spare-frozen
+spare-frozen: $(SPARE_RESULTS_DIR)/spare_3_swap.odb
+	python3 $(FLOW_DIR)/spare_frozen.py --scan $(SPARE_REPORTS_DIR)/spare_1_scan.rpt \
+		--swaps $(SPARE_REPORTS_DIR)/spare_3_swaps.rpt --out $(CURDIR)/spare/frozen.toml
 
 # ------------------------------------------------------------------ speed grade
 # The 1.2 GHz grade is built by the stages of release 1.0 from its own

@@ -14,6 +14,8 @@ import klayout.lay as lay
 def_file, png_file = sys.argv[1:3]
 platform = os.environ["PLATFORM_DIR"]
 width_px = int(os.environ.get("PICTURE_WIDTH", "800"))
+with_spares = os.environ.get("PICTURE_SPARES", "") == "1"
+SPARE_COLOUR = "#000000"
 
 # ------------------------------------------------------------------ units
 # Colours go by instance name prefix, the more specific prefix first.
@@ -193,6 +195,7 @@ layout = db.Layout()
 layout.dbu = 1.0 / dbu_per_um
 top = layout.create_cell("picture")
 unit_layers = [layout.layer(index + 1, 0) for index in range(len(UNITS) + 1)]
+spare_layer = layout.layer(23, 0)
 macro_layer = layout.layer(20, 0)
 outline_layer = layout.layer(21, 0)
 text_layer = layout.layer(22, 0)
@@ -200,8 +203,22 @@ text_layer = layout.layer(22, 0)
 # Cells are grown a little so that a unit reads as one area at this scale.
 grow = round(0.12 * dbu_per_um)
 for name, box in cells.items():
+    if with_spares and name.startswith("spare_"):
+        continue
     if name not in macros:
         top.shapes(unit_layers[unit[name]]).insert(db.Box(*box).enlarged(grow, grow))
+
+# Spare cells are drawn over the units, each grown to a visible mark.
+spare_count = 0
+if with_spares:
+    spare_grow = round(0.5 * dbu_per_um)
+    for name, box in cells.items():
+        if name.startswith("spare_"):
+            top.shapes(spare_layer).insert(db.Box(*box).enlarged(spare_grow, spare_grow))
+            spare_count += 1
+    if spare_count == 0:
+        sys.exit(f"picture: no spare cell in {def_file}")
+    print(f"picture: {'spare cells':14s} {spare_count:6d} cells")
 
 def place_text(text, x_um, y_um, height=TEXT_HEIGHT, rotate=False, halign=db.DText.HAlignLeft):
     label = db.DText(text, db.DTrans(db.DTrans.R90 if rotate else db.DTrans.R0, x_um, y_um))
@@ -268,15 +285,18 @@ for group, (low, high, side) in spans.items():
         place_text(group, die_box.right + tick + 1.0, middle)
 
 # ------------------------------------------------------------------ legend
-legend = [label for _, label, _ in UNITS] + [OTHER_LABEL]
-columns = 4
+legend = [(label, unit_layers[number]) for number, (_, label, _) in enumerate(UNITS)]
+if with_spares:
+    legend.append(("spare cells", spare_layer))
+legend.append((OTHER_LABEL, unit_layers[OTHER]))
+columns = 3 if with_spares else 4
 column_width = die_box.width() / columns
 legend_top = die_box.bottom - tick - 7.5
-for number, label in enumerate(legend):
+for number, (label, layer) in enumerate(legend):
     row, column = divmod(number, columns)
     x = die_box.left + column * column_width
     y = legend_top - row * 4.6
-    top.shapes(unit_layers[number]).insert(db.DBox(x, y - 1.4, x + 2.8, y + 1.4))
+    top.shapes(layer).insert(db.DBox(x, y - 1.4, x + 2.8, y + 1.4))
     place_text(label, x + 4.0, y)
 place_text(f"die {die_box.width():.1f} x {die_box.height():.1f} um", die_box.right, y, halign=db.DText.HAlignRight)
 legend_bottom = legend_top - (len(legend) - 1) // columns * 4.6 - 2.5
@@ -303,6 +323,7 @@ def show_layer(layer_index, fill, frame=None, width=0, hollow=False):
 for index, layer_index in enumerate(unit_layers):
     show_layer(layer_index, UNITS[index][2] if index < len(UNITS) else OTHER_COLOUR)
 show_layer(macro_layer, "#dcdcdc", "#202020", 1)
+show_layer(spare_layer, SPARE_COLOUR)
 show_layer(outline_layer, "#202020", "#202020", 1, hollow=True)
 show_layer(text_layer, "#000000")
 
