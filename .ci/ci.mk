@@ -13,7 +13,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade
+.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -27,6 +27,8 @@ ci:
 	$(call CI_STEP,ci-eco)
 	$(call CI_STEP,bench-rtl-eco)
 	$(call CI_STEP,ci-grade)
+	$(call CI_STEP,ci-spare)
+	$(call CI_STEP,spare-check-cases)
 	$(call CI_STEP,grade-waits)
 	$(call CI_STEP,grade-port-trace)
 	$(call CI_STEP,command-hold)
@@ -36,7 +38,7 @@ ci:
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 14 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
@@ -100,3 +102,8 @@ bench-rtl-eco: eco-src
 # at the grade's period. The grade's layout is built by make signoff.
 ci-grade: grade-src
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/grade
+
+# The base keeps the sources and bench of release 1.1 under its own
+# configuration, with its spare exceptions.
+ci-spare: eco-src
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/spare

@@ -22,10 +22,20 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) < 4:
-    sys.exit("usage: floorplan_target.py FLOORPLAN_DEF SYNTH_NETLIST LEF...")
-floorplan, netlist, *lefs = (pathlib.Path(name) for name in sys.argv[1:])
-for path in [floorplan, netlist, *lefs]:
+# A base with spare groups names its final netlist after --spares, and the
+# spares' area is given beside the starting utilization.
+arguments = sys.argv[1:]
+spare_netlist = None
+if "--spares" in arguments:
+    at = arguments.index("--spares")
+    if at + 1 >= len(arguments):
+        sys.exit("usage: floorplan_target.py [--spares FINAL_NETLIST] FLOORPLAN_DEF SYNTH_NETLIST LEF...")
+    spare_netlist = pathlib.Path(arguments[at + 1])
+    del arguments[at:at + 2]
+if len(arguments) < 3:
+    sys.exit("usage: floorplan_target.py [--spares FINAL_NETLIST] FLOORPLAN_DEF SYNTH_NETLIST LEF...")
+floorplan, netlist, *lefs = (pathlib.Path(name) for name in arguments)
+for path in [floorplan, netlist, *lefs] + ([spare_netlist] if spare_netlist else []):
     if not path.is_file():
         fail(f"file not found: {path}")
 
@@ -83,9 +93,25 @@ if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
 if abs(aspect / ASPECT - 1.0) > ASPECT_BAND:
     misses.append(f"core aspect {aspect:.3f} against {ASPECT:.2f}")
 
+# ------------------------------------------------------------------ spares
+spare_text = ""
+if spare_netlist:
+    spare_area = 0.0
+    spare_count = 0
+    for master, name in instance.findall(spare_netlist.read_text()):
+        if name.startswith("spare_"):
+            if master not in sizes:
+                fail(f"spare {name} is a {master}, which has no LEF size")
+            spare_area += sizes[master]
+            spare_count += 1
+    if spare_count == 0:
+        fail(f"no spare cell in {spare_netlist.name}")
+    spare_text = (f", spares and ties {spare_count} cells, {spare_area:.1f} um2 or "
+                  f"{100.0 * spare_area / (core_width * core_height):.2f} points of utilization in {spare_netlist.name}")
+
 verdict = "FAIL" if misses else "PASS"
 print(f"FLOORPLAN {verdict} utilization {utilization:.1f}%, core {core_width:.3f} x {core_height:.3f} um "
       f"(aspect {aspect:.3f}), die {die_width:.3f} x {die_height:.3f} um, "
-      f"cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 from {netlist.name}"
+      f"cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 from {netlist.name}" + spare_text
       + (f": {'; '.join(misses)}" if misses else ""))
 sys.exit(1 if misses else 0)

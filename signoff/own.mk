@@ -147,7 +147,8 @@ own-power: $(OWN_CELLS)
 
 # ------------------------------------------------------------------ outline
 own-floorplan:
-	@python3 $(CURDIR)/signoff/floorplan_target.py $(OWN_FLOORPLAN) $(OWN_SYNTH) $(OWN_LEFS)
+	@python3 $(CURDIR)/signoff/floorplan_target.py $(if $(OWN_SPARES),--spares $(OWN_NETLIST)) \
+		$(OWN_FLOORPLAN) $(OWN_SYNTH) $(OWN_LEFS)
 
 # ------------------------------------------------------------------ ECO layout
 # The same checks on the ECO layout, in a make call of their own. It reads
@@ -164,6 +165,25 @@ signoff-own-eco: $(ECO_DIR)/design.json
 		OWN_CHAINS=$(ECO_REPORTS_DIR)/eco_scan_chains.rpt \
 		OWN_SYNTH=$(ECO_BLOCK_DIR)/synth/synth.v \
 		OWN_FLOORPLAN=$(RESULTS_DIR)/2_1_floorplan.def \
+		RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" \
+		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")"
+
+# ------------------------------------------------------------------ spare-cell base
+# The same checks on the base, which keeps the sources, bench and netlist
+# of release 1.1. Its chain table and parasitics are its own, and the
+# floorplan check gives the spares' share beside the starting utilization.
+.PHONY: signoff-own-spare
+signoff-own-spare: $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+		RESULTS_DIR=$(SPARE_DIR)/own/results REPORTS_DIR=$(SPARE_DIR)/own/reports LOGS_DIR=$(SPARE_DIR)/own/logs \
+		OWN_DIR=$(SPARE_DIR)/own \
+		OWN_NETLIST=$(SPARE_BLOCK_DIR)/final/final.v \
+		OWN_DEF=$(SPARE_BLOCK_DIR)/final/final.def \
+		OWN_SPEF=$(SPARE_RESULTS_DIR)/spare_4_final.spef \
+		OWN_CHAINS=$(SPARE_REPORTS_DIR)/spare_scan_chains.rpt \
+		OWN_SYNTH=$(ECO_BLOCK_DIR)/synth/synth.v \
+		OWN_FLOORPLAN=$(RESULTS_DIR)/2_1_floorplan.def \
+		OWN_SPARES=1 \
 		RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" \
 		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")"
 

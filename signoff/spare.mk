@@ -1,0 +1,119 @@
+# ==============================================================================
+# spare.mk
+# Spare check of the spare-cell base and its faults
+# ==============================================================================
+
+ifndef SPARE_REACH_UM
+include $(CURDIR)/flow/spare_settings.mk
+endif
+
+# ------------------------------------------------------------------ inputs
+SPARE_CHECK_DEF   ?= $(SPARE_BLOCK_DIR)/final/final.def
+SPARE_CHECK_ODB   ?= $(SPARE_BLOCK_DIR)/final/final.odb
+SPARE_CHECK_SPEF  ?= $(SPARE_RESULTS_DIR)/spare_4_final.spef
+SPARE_CHECK_TABLE ?= $(SPARE_TABLE)
+SPARE_CHECK_DIR   ?= $(SPARE_DIR)/check
+SPARE_FAULT_DIR    = $(SPARE_CHECK_DIR)/faults
+SPARE_CASES_DIR    = $(CURDIR)/tests/cases/spare
+SPARE_CASES_WORK   = $(SPARE_CHECK_DIR)/cases
+
+SPARE_CHECK = python3 $(CURDIR)/signoff/spare_check.py
+SPARE_RULES = --reach $(SPARE_REACH_UM) --control-units "$(SPARE_CONTROL_UNITS)" \
+              --array-bits $(SPARE_ARRAY_BITS) --margin $(SPARE_SETUP_MARGIN_PS)
+
+# Failed items shown on the console, the rest stay in the report
+SPARE_SHOWN ?= 30
+
+# The rule that each fault must fail and the rules that it may fail besides.
+# A removed group leaves the leaf of u_regport.armed without a spare flop and
+# can leave control flops out of reach. A gate output that drives a spare
+# also takes that spare's input off its tie.
+SPARE_FAULTS                   = no_group output_connected entry_gate
+SPARE_EXPECT_no_group          = --expect table --allow port,reach
+SPARE_EXPECT_output_connected  = --expect open --allow tied
+SPARE_EXPECT_entry_gate        = --expect leaf
+SPARE_EXPECT_incomplete        = --expect input
+SPARE_CASES                    = $(SPARE_FAULTS) incomplete
+
+.PHONY: spare-check spare-faults spare-check-cases
+
+# The dumps run at four threads beside the other checks.
+SPARE_THREADS ?= 4
+spare-check spare-faults: THREADS = $(SPARE_THREADS)
+
+# ------------------------------------------------------------------ commands
+# $(1) layout DEF, $(2) facts file, $(3) log
+spare_dump = SPARE_CHECK_DEF=$(1) SPARE_CHECK_SPEF=$(SPARE_CHECK_SPEF) SPARE_CHECK_FACTS=$(2) \
+	$(OPENROAD_CMD) $(CURDIR)/signoff/spare_dump.tcl > $(3) 2>&1
+
+# Shows the first failed items of report $(1) and its verdict line $(2),
+# and passes only on exit status 0 with a PASS line.
+define spare_verdict
+status=$$?; failed=$$(grep -c '^FAIL' $(1)); \
+grep '^FAIL' $(1) | head -n $(SPARE_SHOWN); \
+test $$failed -le $(SPARE_SHOWN) || echo "... $$((failed - $(SPARE_SHOWN))) more items in $(1)"; \
+line=$$(grep -h -o "$(2) \(PASS\|FAIL\).*" $(1) | tail -1); \
+echo "$${line:-$(2) FAIL no verdict, see $(1)}"; \
+case "$$line" in "$(2) PASS"*) test $$status -eq 0 ;; *) false ;; esac
+endef
+
+SPARE_LAYOUT_TEST = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
+	for file in $(1); do test -s $$file || { echo "$(2) FAIL $$file not found"; exit 1; }; done
+
+# ------------------------------------------------------------------ base layout
+spare-check:
+	@$(call SPARE_LAYOUT_TEST,$(SPARE_CHECK_DEF) $(SPARE_CHECK_SPEF),SPARE CHECK)
+	@mkdir -p $(SPARE_CHECK_DIR)
+	@rm -f $(SPARE_CHECK_DIR)/base.facts $(SPARE_CHECK_DIR)/base.rpt
+	@$(call spare_dump,$(SPARE_CHECK_DEF),$(SPARE_CHECK_DIR)/base.facts,$(SPARE_CHECK_DIR)/base_dump.log) \
+		|| { tail -20 $(SPARE_CHECK_DIR)/base_dump.log; echo "SPARE CHECK FAIL the dump stopped, see $(SPARE_CHECK_DIR)/base_dump.log"; exit 1; }
+	@$(SPARE_CHECK) $(SPARE_CHECK_DIR)/base.facts $(SPARE_CHECK_TABLE) $(SPARE_RULES) > $(SPARE_CHECK_DIR)/base.rpt 2>&1; \
+	$(call spare_verdict,$(SPARE_CHECK_DIR)/base.rpt,SPARE CHECK)
+
+# ------------------------------------------------------------------ faults
+# Each fault is made in a copy of the base database, dumped with the base's
+# parasitics and checked against the base's table. Every fault runs, and the
+# target fails if one of them is not caught.
+define spare_fault
+report=$(SPARE_FAULT_DIR)/$(1).rpt; status=1; rm -f $$report $(SPARE_FAULT_DIR)/$(1).def $(SPARE_FAULT_DIR)/$(1).facts; \
+if ! SPARE_FAULT=$(1) SPARE_FAULT_ODB=$(SPARE_CHECK_ODB) SPARE_FAULT_DEF=$(SPARE_FAULT_DIR)/$(1).def \
+		$(OPENROAD_CMD) $(CURDIR)/signoff/spare_faults.tcl > $(SPARE_FAULT_DIR)/$(1)_copy.log 2>&1; then \
+	tail -10 $(SPARE_FAULT_DIR)/$(1)_copy.log; \
+	echo "SPARE FAULT $(1) FAIL no copy, see $(SPARE_FAULT_DIR)/$(1)_copy.log" > $$report; \
+elif ! $(call spare_dump,$(SPARE_FAULT_DIR)/$(1).def,$(SPARE_FAULT_DIR)/$(1).facts,$(SPARE_FAULT_DIR)/$(1)_dump.log); then \
+	tail -10 $(SPARE_FAULT_DIR)/$(1)_dump.log; \
+	echo "SPARE FAULT $(1) FAIL the dump stopped, see $(SPARE_FAULT_DIR)/$(1)_dump.log" > $$report; \
+else \
+	grep -h '^spare_faults:' $(SPARE_FAULT_DIR)/$(1)_copy.log; \
+	$(SPARE_CHECK) $(SPARE_FAULT_DIR)/$(1).facts $(SPARE_CHECK_TABLE) $(SPARE_RULES) --fault $(1) \
+		$(SPARE_EXPECT_$(1)) > $$report 2>&1; status=$$?; \
+fi; \
+line=$$(grep -h -o "SPARE FAULT $(1) \(PASS\|FAIL\).*" $$report | tail -1); \
+echo "$${line:-SPARE FAULT $(1) FAIL no verdict, see $$report}"; \
+case "$$line" in "SPARE FAULT $(1) PASS"*) test $$status -eq 0 || failed=$$((failed + 1)) ;; *) failed=$$((failed + 1)) ;; esac;
+endef
+
+spare-faults:
+	@$(call SPARE_LAYOUT_TEST,$(SPARE_CHECK_ODB) $(SPARE_CHECK_SPEF) $(SPARE_CHECK_TABLE),SPARE FAULTS)
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@failed=0; $(foreach fault,$(SPARE_FAULTS),$(call spare_fault,$(fault))) \
+	if [ $$failed -eq 0 ]; then echo "SPARE FAULTS PASS $(words $(SPARE_FAULTS)) of $(words $(SPARE_FAULTS)) faults caught"; \
+	else echo "SPARE FAULTS FAIL $$failed of $(words $(SPARE_FAULTS)) faults not caught"; exit 1; fi
+
+# ------------------------------------------------------------------ hand-written cases
+# The checker alone on small facts, for continuous integration. The good
+# case must pass and every fault case must fail on its own rule.
+define spare_case
+$(SPARE_CHECK) $(SPARE_CASES_DIR)/$(1).facts $(SPARE_CASES_DIR)/table.txt $(SPARE_RULES) --fault $(1) \
+	$(SPARE_EXPECT_$(1)) > $(SPARE_CASES_WORK)/$(1).rpt 2>&1; status=$$?; \
+line=$$(grep -h -o "SPARE FAULT $(1) \(PASS\|FAIL\).*" $(SPARE_CASES_WORK)/$(1).rpt | tail -1); \
+echo "$${line:-SPARE FAULT $(1) FAIL no verdict, see $(SPARE_CASES_WORK)/$(1).rpt}"; \
+case "$$line" in "SPARE FAULT $(1) PASS"*) test $$status -eq 0 || failed=1 ;; *) failed=1 ;; esac;
+endef
+
+spare-check-cases:
+	@mkdir -p $(SPARE_CASES_WORK)
+	@$(SPARE_CHECK) $(SPARE_CASES_DIR)/good.facts $(SPARE_CASES_DIR)/table.txt $(SPARE_RULES) \
+		> $(SPARE_CASES_WORK)/good.rpt 2>&1; \
+	$(call spare_verdict,$(SPARE_CASES_WORK)/good.rpt,SPARE CHECK)
+	@failed=0; $(foreach case,$(SPARE_CASES),$(call spare_case,$(case))) test $$failed -eq 0
