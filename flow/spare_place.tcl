@@ -237,10 +237,7 @@ foreach plan $plans {
             set box [list [expr {max($core_x0, $bx0 - 2.0)}] [expr {max($core_y0, $by0 - 2.0)}] \
                 [expr {min($core_x1, $bx1 + 2.0)}] [expr {min($core_y1, $by1 + 2.0)}]]
         }
-        if {![llength $site]} {
-            puts "keepouts near: [llength $near_keepouts] target $target width [$master getWidth]"
-            error "$name: no free site for $role in [format {%.1f %.1f %.1f %.1f} {*}$box]"
-        }
+        if {![llength $site]} { error "$name: no free site for $role in [format {%.1f %.1f %.1f %.1f} {*}$box]" }
         lassign $site x y row
         take_sites $x $y [$master getWidth]
         set inst [odb::dbInst_create $block $master ${name}_$role]

@@ -12,7 +12,6 @@ export SPARE_REPORTS_DIR  = $(SPARE_DIR)/flow/reports
 export SPARE_LOGS_DIR     = $(SPARE_DIR)/flow/logs
 export SPARE_BLOCK_DIR    = $(CURDIR)/build/$(DESIGN_TOP)_spare
 export SPARE_START        = $(ECO_BLOCK_DIR)/final/final.odb
-export SPARE_START_SPEF   = $(ECO_RESULTS_DIR)/eco_3_final.spef
 export SPARE_TABLE        = $(SPARE_BLOCK_DIR)/final/spare_table.txt
 
 # ------------------------------------------------------------------ groups
