@@ -65,3 +65,26 @@ kava_rbe_eco,setup_slack_ns,0.059756
 kava_rbe_eco,synth_cells,42549
 kava_rbe_eco,timed_endpoints,52598
 kava_rbe_eco,wire_length_um,302690
+kava_rbe_spare,bench_beats_per_cycle,2
+kava_rbe_spare,bench_double_wait_cycles,35
+kava_rbe_spare,bench_idle_end_ns,23687.5
+kava_rbe_spare,bench_idle_start_ns,21687.5
+kava_rbe_spare,bench_scan_flood_wait_cycles,9
+kava_rbe_spare,bench_scan_sets_wait_cycles,9
+kava_rbe_spare,bench_scan_sweep_wait_cycles,775
+kava_rbe_spare,bench_stripe_cycles,4154
+kava_rbe_spare,bench_sustained_end_ns,17200.5
+kava_rbe_spare,bench_sustained_start_ns,4912.5
+kava_rbe_spare,cell_area_um2,7498.68
+kava_rbe_spare,core_area_um2,16854.6
+kava_rbe_spare,die_area_um2,17780.5
+kava_rbe_spare,excepted_endpoints,170
+kava_rbe_spare,exceptions,12
+kava_rbe_spare,hold_slack_ns,0.005073
+kava_rbe_spare,max_delays_ns,1
+kava_rbe_spare,period_ns,1
+kava_rbe_spare,power_mw,55.0625
+kava_rbe_spare,setup_slack_ns,0.117639
+kava_rbe_spare,synth_cells,42549
+kava_rbe_spare,timed_endpoints,53024
+kava_rbe_spare,wire_length_um,305047
