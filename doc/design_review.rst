@@ -504,3 +504,86 @@ was fixed there (``eco/tb.patch``).
        periods; ``scan_progress`` in the sign-off benches of release 1.1
        and of the grade; and ``make grade-waits``, whose lines are the same
        on both RTL copies.
+
+6. Review of the spare-cell base
+================================
+
+The plan of the spare-cell base of release 3.0 (specification, section 14)
+was reviewed against the requirements and the plan alone. Delays, areas and
+loads were recomputed from the kit's Liberty and LEF files, and the first
+expected fix, the register port's ``armed`` flag, was worked through the
+spares. Five faults were shown, and the plan was fixed as the table below
+gives. The runs in the last column are recorded in ``runs/release_3_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The worst setup path of release 1.1 (+59.8 ps at SS) is the
+       scanner's scan move, where fixes are likely. One spare ``NAND2xp5``
+       15 um away adds about 65 ps at SS with OCV and the flop's setup
+       time, and 78 to 94 ps at 20 um of routing, so the path would end
+       near -5 ps, and a metal-only fix can neither upsize nor swap a cell.
+     - high
+     - The spare gates are x1 sizes on a control grid of 12 um, and every
+       control endpoint within reach of a group keeps at least 100 ps of
+       setup slack at SS in the base. Paths that keep less have their cells
+       swapped to LVT. The spare table gives the worst setup and hold within
+       reach of each group, so that a fix is made in metal only where its
+       cost fits.
+     - The spare table, and the spare check, which fails on a control
+       endpoint within reach with less than 100 ps.
+   * - Most leaves in the issue queue are entry gates of descriptor bits,
+       loaded about once per stripe, and the nearest leaf to the register
+       port is a ``core_clk`` leaf, while the ``armed`` flag is an ungated
+       ``cfg_clk`` flop. A spare flop on the nearest leaf would load under
+       the wrong enable or in the wrong domain, so a fix would have to move
+       a clock pin in metal. An accumulator leaf already holds 32 flops.
+     - medium
+     - Spare flops take a leaf chosen by domain and enable: a unit gate's
+       leaf or the free clock, never an entry gate, and never past 32 sinks.
+       The ungated handshake leaf of each port gets a group, the register
+       port's ``cfg_clk`` front end included, and the table gives each
+       flop's leaf, domain and enable.
+     - The spare check, which fails on a spare flop behind an entry gate or
+       past 32 sinks and on a port leaf without a spare flop.
+   * - With ``SE`` tied low and no stitching, a spare flop taken by a fix is
+       in no chain, so the block is no longer full scan, its state after
+       capture is unknown and no check reports it. About 100 spare flops add
+       6 or 7 to each chain, within 1%, so chain balance is no reason to
+       leave them out.
+     - medium
+     - Spare flops are stitched into the 16 chains in the base with ``D``
+       tied low and ``SE`` on ``scan_en``.
+     - The shift simulation through all 16 chains of the base, the chain
+       table, and the spare check, which fails on a spare flop in no chain.
+   * - The group held 13 spares and 2 ties, not 14 cells, its area was
+       about 1.6 to 1.9 um2, and the stated grid needed fewer groups than
+       planned.
+     - low
+     - The group is 13 spares and 2 ties of 1.94 um2 with x1 gates. The
+       number of groups follows from the regions of the release 1.1
+       placement (specification, section 14.2).
+     - The spare count by type and region in the run record.
+   * - A ``dont_touch`` spare flop refuses a clock connection, so setting it
+       when the spares are made fails the base's clock and scan hook-up and
+       every later use of a spare in a fix.
+     - low
+     - Ties, clocks and scan are connected first and ``dont_touch`` is set
+       last. A metal-only fix clears it on the spares that it takes.
+     - The base's placement stage, whose script sets ``dont_touch`` after
+       the hook-up, and the first metal-only fix of release 3.1.
+
+Area, outline and cell ceiling, leakage, insertion and skew with the spare
+flops' pins of about 0.5 fF, the idle ratio, IR drop and the SLVT share, hold
+through a spare gate, the ``armed`` fix's logic on one group at 4 ns, the
+absence of a sign-off entry for spares in equivalence and structure, the
+kit's lack of antenna rules and base layers with fill as the freeze of a
+metal-only fix were found sound. Room in the free rows near each grid point,
+pin access under existing wires, leaf-to-leaf skew at FF and the DRC deck's
+density rules were not checked by the review. The base's flow and sign-off
+cover the first two and the last.

@@ -24,7 +24,8 @@ Figures that come from a layout run stand in table columns or cells that name
 the run. The ones in sections 2 to 8 are those of run ``release_record``, the
 release 1.0 layout made from commit 0427c9a. Release 1.1 keeps that layout's
 pins, outline, grid, SRAM places and clock tree, and section 1.1 gives the
-figures that it changes. Section 1.2 gives what the 1.2 GHz grade changes.
+figures that it changes. Section 1.2 gives what the 1.2 GHz grade changes,
+and section 1.3 what the spare-cell base of release 3.0 changes.
 All other figures follow from the constraints, the flow settings or the
 specification and do not move with a run.
 
@@ -190,6 +191,53 @@ The grade's first layout had failed it, because the pin placer moved the 83
 pins of the ``sv0_*`` group 1.632 um west. The grade's flow now copies every
 pin shape from the release 1.1 layout, and the frozen check of its sign-off
 holds the ports, pins, pin order and outline to that layout.
+
+1.3 The spare-cell base
+-----------------------
+
+Release 3.0 is release 1.1 with 71 groups of spare cells added in its base
+layers (Block Specification, section 14), so that later fixes can be made in
+the metal and via layers alone. It takes the site of release 1.1. Its
+function, ports, registers, clocks and modes are those of release 1.1, and
+sign-off holds its ports, pin shapes, pin order, outline and the place of
+every release 1.1 cell to the release 1.1 layout. The figures below come
+from the layout of run ``release_3_0`` and from its views.
+
+``make views`` builds the base's views beside those of release 1.1 and of
+the grade, and they change for the top level as the table below gives.
+
+======================== =====================================================
+View                     Change against release 1.1
+======================== =====================================================
+LEF                      none. ``make views-compare`` finds the outline and
+                         the 465 pins and 511 pin shapes alike in name, order,
+                         direction, use, layer and shape, and the blockages
+                         alike.
+GDS                      923 spares and 142 tie cells in former filler sites,
+                         the new wires of 601 nets, and 220 gates in their LVT
+                         flavour
+netlist                  the spare cells with their tie nets, 142 spare flops
+                         on clock leaves and ``scan_en``
+scan chains              16 chains of 527 to 537 flops with the spare flops,
+                         in the chain table of the views
+timing models            the base's own, at SS, TT and FF. At SS and the
+                         smallest load and slew of each table, clock-to-output
+                         moves by up to +12.5 ps (``rc_tdata``), and the setup
+                         and hold of ``rq_ready`` by -18.8 and +18.0 ps,
+                         because of the LVT swaps on its paths. At the largest
+                         load and slew the moves reach about 50 ps. The
+                         internal minimum period falls by 66 ps.
+spare table              new, ``kava_rbe_spare_table.txt``, which names every
+                         spare and gives each group's timing margin
+======================== =====================================================
+
+A top level that places the base reads the base's timing models, netlist
+and scan chain table, never those of release 1.1, and may keep the release
+1.1 LEF. The clock tree gained the 142 spare flops. At SS its ``core_clk``
+insertion is 291.1 ps and skew 46.4 ps, and ``cfg_clk`` 255.7 ps and
+14.0 ps, within 0.1 ps of release 1.1. A later metal-only release on the
+base changes the GDS, the netlist, the timing models and possibly the scan
+chain table, and keeps the LEF.
 
 2. Pins
 =======

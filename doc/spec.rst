@@ -825,3 +825,243 @@ report of the grade's timing called for restructuring or precompute.
 later RTL change of the grade must cite the timing report that calls for it,
 and one that alters the microarchitecture or a port's behaviour in cycles is
 reviewed first.
+
+14. Release 3.0 spare-cell base
+===============================
+
+Release 3.0 is release 1.1 with spare cells in its base layers, so that a
+later functional fix can be made in the metal and via layers alone. Its level
+is ``kava_rbe_spare``, signed off by ``signoff/kava_rbe_spare.toml``, and its
+RTL, testbench, netlist and constraints are those of release 1.1. ``make
+spare`` builds it as an ECO on the routed and filled release 1.1 layout, in
+the stages below, each of which saves a database. Every release 1.1 cell
+keeps its place and footprint, so the outline, pins and pin order are those
+of release 1.1 and the top level places either release in one site.
+Releases 1.0, 1.1 and 2.0 still build from the same sources. The 1.2 GHz
+grade gets no spares.
+
+====== ====================================================================
+Step   Action
+====== ====================================================================
+S1     regions and groups from the release 1.1 placement, spares placed in
+       free rows, ties, clocks and scan connected, then ``dont_touch``, and
+       incremental global route of the changed nets
+S2     detailed route of the changed nets
+S3     extraction and LVT swaps for the ECO margin, with hold at FF checked
+       again
+S4     refill, checks, extraction, spare table and the sign-off copies of
+       the layout
+S5     GDS merge
+====== ====================================================================
+
+14.1 Spare group
+----------------
+
+Each group holds the 13 spares and 2 ties of the table below, all RVT, in
+1.94 um2. The gates are x1 sizes, because the smaller sizes are slower than
+the logic they would patch.
+
+============ ===== =========================== ==============
+Cell         Count Inputs tied to              Role name
+============ ===== =========================== ==============
+INVx2        2     low                         ``inv0``, ``inv1``
+NAND2x1      2     high                        ``nand0``, ``nand1``
+NOR2x1       2     low                         ``nor0``, ``nor1``
+AOI22x1      1     high                        ``aoi``
+OAI22x1      1     low                         ``oai``
+XOR2x1       1     low                         ``xor``
+AO21x1       1     high                        ``ao``
+BUFx4        1     low                         ``buf``
+SDFHx1       2     ``D`` low, see 14.4         ``flop0``, ``flop1``
+TIELOx1      1     (drives the low ties)       ``tielo``
+TIEHIx1      1     (drives the high ties)      ``tiehi``
+============ ===== =========================== ==============
+
+Every cell of group GG is named ``spare_GG_<role>``. Each group has one net
+from its ``TIELOx1`` and one from its ``TIEHIx1``, so a fix cuts a tie in
+metal and never needs a new tie cell. Spare outputs are left open.
+
+14.2 Regions, grid and reach
+----------------------------
+
+Late fixes are likeliest in the control logic, and the wide datapaths are
+too regular for a fix in metal. The control flops are the registers of the
+register port, scanner, issue queue, staging and reconstruction lane and of
+the two reset synchronizers, outside register arrays of 64 bits or more,
+which hold data rather than state. The release 1.1 layout has 1,463 of them.
+The regions are found by query on that placement:
+
+* Each 12 um tile of the core that holds a control flop is a control region.
+  Its group is placed at the mean place of those flops.
+* The core is also cut into 5 x 3 tiles of 31.8 x 35.3 um. Each such tile
+  with 64 or more other flops is a datapath region, with a group at the
+  mean place of those flops.
+
+A spare is within reach of a cell at 16 um of Manhattan distance between
+their centres. On a 12 um grid the centre of a tile is at most 12 um from
+any point of it, and the group's cells lie within about 2 um of their
+target, so 16 um covers the tile with a small overlap into the next. The
+reach keeps a fix to about 20 um of routing, which costs one spare gate 55
+to 95 ps at SS (design review, section 6). Every control flop must have a
+spare of each of the nine types within reach.
+
+The release 1.1 placement gives 57 control regions and 14 datapath regions,
+so the base has 71 groups, 923 spares and 142 ties. That is more than the
+plan's estimate of about 50 groups, because control flops of the staging
+unit spread over the west third of the core. The spares and ties add 1,065
+cells, 2.1% of the 50,603 cells of the base, and 137.7 um2, or 0.82 points
+of utilization on top of the starting 53.2% of release 1.1.
+
+14.3 Placement
+--------------
+
+Spares are placed only on sites that filler cells held in release 1.1,
+nearest first to the group's target and inside its region, and never within
+3 um of a macro or of a signal pin. Where a macro's keep-out fills a tile,
+the region grows by 2 um on each side, up to three times, and the grown box
+is the group's region. Only the filler cells under a spare are taken out,
+and the gaps beside the spares are filled again afterwards. No release 1.1
+cell moves, and ``check_placement`` runs on the result.
+
+14.4 Spare flops
+----------------
+
+Each spare flop takes a clock leaf chosen by domain and enable rather than by
+distance. A leaf is allowed if it is driven through clock buffers from a
+clock port (the free clock) or from a unit gate (``*.u_unit_gate.u_icg``),
+never from an entry gate of the accumulator or the issue queue, and if it
+has room for the flop within 32 sinks. The first flop of a group goes on a
+free leaf of the group's domain, and the second on a leaf behind the unit
+gate of the unit whose control flops are most numerous in the region. Each
+takes the nearest such leaf that reaches within 8 um of it, measured to the
+leaf's nearest flop, and only where none does, the next choice (another unit
+gate, then the free clock), because a long stub breaks the clock slew limit
+at the flop. The longest stub of the base is 12.3 um, on a datapath group
+beside the reconstruction lane. Of the 142 spare flops, 44 are on free
+``core_clk`` leaves, 4 on ``cfg_clk`` leaves and 94 behind unit gates.
+
+The handshake flop of each port (``u_regport.armed`` on ``cfg_clk``,
+``ready_q`` of both staging streams, ``u_recon.rc_tvalid``,
+``u_issue_queue.out_valid`` and ``u_scanner.bu_ready``) lends its leaf to
+the first flop of the group nearest it. The group nearest ``armed`` puts both
+flops on its ``cfg_clk`` leaf, because the fix of section 14.8 needs two
+``cfg_clk`` flops.
+
+``D`` is tied low and ``SE`` joins the ``scan_en`` net of the chain flop
+that follows. Each spare flop enters a chain just ahead of a flop on its own
+leaf, so that the shift paths into and out of it keep that leaf's skew, and
+the chain with the fewest spare flops is taken first. The chains then hold
+527 to 537 flops. A flop taken by a fix stays scanned, and its ``D`` is
+moved from the tie to the fix's logic.
+
+14.5 ECO margin
+---------------
+
+Every control endpoint within reach of a group keeps at least 100 ps of setup
+slack at SS with OCV and uncertainty in the base. Where a path keeps less,
+the RVT cells of its worst path are swapped to their LVT twins, which have the
+same footprint and pins, so no wire changes. The flow swaps up to 110 ps in
+its own extraction, since that reads close to, but not exactly as,
+sign-off's. A swap also quickens the short paths through its cell, so hold
+at FF is checked again after the swaps, in every mode, and a swap whose
+flop then falls below the flow's hold margin of 10 ps goes back to RVT.
+Flops keep their threshold, because a faster clock-to-output takes hold
+margin from the scan path behind each of them. In the base, 107 control
+endpoints read less than 110 ps in the flow's extraction, and 220 gates on
+their paths were swapped, most of them on the scanner's scan move and
+``row_pointer``, the staging window check, the register file's read data
+and the issue queue's select.
+
+14.6 Spare table
+----------------
+
+The flow writes ``spare_table.txt`` beside the layout, and ``make views``
+hands it off. It has one line for each group (region, box, target, the worst
+setup slack at SS and hold slack at FF of the control endpoints within reach
+of its spares, and their number), one for each cell (instance, cell, place)
+and one for each spare flop (leaf, domain, enable, chain and position). Places
+are in um. The slacks come from the flow's own extraction.
+
+14.7 What the base freezes
+--------------------------
+
+Sign-off holds the base to the release 1.1 final layout under ``[frozen]``:
+ports, pin shapes, pin order, outline, the place of every cell and the clock
+tree. The listed exceptions are the spare groups with their ties, the chain
+flops whose scan input now comes from a spare flop, and the cells swapped to
+LVT, which ``make spare-frozen`` writes to ``spare/frozen.toml`` from the
+base's own reports. No release 1.1 cell may move or be removed, and filler
+cells are not counted.
+
+14.8 Metal-only fixes
+---------------------
+
+A fix on this base is made in the metal and via layers alone, as release 3.1
+and later (level ``kava_rbe_metal``). The base's cells, places and fill are
+frozen against release 3.0, only the changed nets are routed again, and
+every other wire is held. A fix may use only spares within reach of the
+logic that it changes and only where the spare table's slack covers its
+cost, and it clears ``dont_touch`` on the spares that it takes. It may not
+add a macro, a clock gate, a synchronizer or any cell, change a cell's
+footprint or threshold, or move a clock pin to another leaf. A fix that
+needs more goes to a full-layer ECO, as release 1.1 did.
+
+14.9 Release 3.1 on this base
+-----------------------------
+
+The first metal-only fix is the register port's ``armed`` flag (KAVA-RBE
+Interface Specification, section 8.2). In a configuration reset the flag is
+loaded with ``~rp_req | (armed & ~cfg_up)``. At power-up ``cfg_up`` and
+``armed`` are both unknown, so with ``rp_req`` held high through the reset
+the flag stays unknown and the request held through the reset may be taken
+as new. No known signal marks the first cycle of a reset from power-up, so
+the fix keeps the flag's rule in terms of the request alone: two
+``cfg_clk`` flops (``request_seen``) hold ``rp_req`` of the two cycles
+before, and in reset the flag is loaded with
+``~rp_req | (armed & ~(request_seen[0] & request_seen[1]))``. A request
+high for three cycles of the reset is then never armed, and one raised in
+the last two cycles of the reset is taken once it ends, as before. Both
+flops are known two cycles after the clock starts, before the synchronized
+reset reaches the flag.
+
+The fix is mapped onto group 28, whose 15 cells lie within 8.6 um of
+``u_regport.armed``, and whose two flops are on the flag's own leaf,
+``clknet_leaf_4_cfg_clk``. The table below lists the connections. Every
+other pin of the group keeps its tie. The flag's old next-state inverter is
+left without a load, and every spare that the fix takes has
+``dont_touch`` cleared.
+
+================= ===== ===================== ==================================
+Spare             Pin   Tie cut               New net
+================= ===== ===================== ==================================
+``flop0``         D     ``spare_28_lo``       buffered ``rp_req``
+``flop1``         D     ``spare_28_lo``       ``flop0`` QN
+``inv0``          A     ``spare_28_lo``       ``flop1`` QN
+``nor0``          A, B  ``spare_28_lo``       ``flop0`` QN, ``inv0`` Y
+``aoi``           A1    ``spare_28_hi``       synchronized reset (``u_cfg_reset.held`` QN)
+``aoi``           A2    ``spare_28_hi``       ``nor0`` Y
+``aoi``           B1    ``spare_28_hi``       inverted reset
+``aoi``           B2    ``spare_28_hi``       ``accept``
+``inv1``          A     ``spare_28_lo``       ``aoi`` Y
+``oai``           A1    ``spare_28_lo``       buffered ``rp_req``
+``oai``           B1    ``spare_28_lo``       ``armed`` QN
+``oai``           B2    ``spare_28_lo``       ``inv1`` Y
+``armed``         D     (old inverter)        ``oai`` Y
+================= ===== ===================== ==================================
+
+The two flops stay where the base stitched them in chain 0, ahead of
+``u_regport.held_wdata[26]`` and ``[12]``, and their QN pins keep driving
+the chain. ``make
+spare-armed-map`` makes these connections in memory on the base's layout and
+times them with parasitics estimated from its placement, without saving.
+The table below gives the worst slack at each new endpoint (run
+release_3_0). The paths run on ``cfg_clk`` at 4 ns, so setup has about
+1.8 ns to spare, and hold at FF keeps at least 21.4 ps.
+
+======================== ============ ============ ========== ==========
+Endpoint                 Setup at SS  Setup at FF  Hold at SS Hold at FF
+======================== ============ ============ ========== ==========
+``u_regport.armed``      +1,773.4 ps  +1,978.4 ps  +65.7 ps   +28.3 ps
+``spare_28_flop0``       +1,977.9 ps  +2,072.1 ps  +39.8 ps   +21.4 ps
+``spare_28_flop1``       +3,817.0 ps  +3,897.0 ps  +88.8 ps   +36.6 ps
+======================== ============ ============ ========== ==========

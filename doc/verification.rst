@@ -524,6 +524,16 @@ utilization and       ``own-floorplan``       Synthesized cell and SRAM area ove
 outline               ``floorplan_target.py`` rows of the floorplan DEF (53% within one
                                               point), and the core aspect ratio (1.5 within
                                               5%).
+spare cells of the    ``spare-check``         The base's layout is dumped with its
+base                  ``spare_dump.tcl``,     connections, clock leaves, chains and the
+                      ``spare_check.py``      setup slack of every control flop at SS in
+                                              ``func``, and held to the rules of the
+                                              specification, section 14: ties, open
+                                              outputs, regions, reach of each spare type,
+                                              leaves, chains, port leaves and the 100 ps
+                                              margin. ``spare-faults`` runs it on three
+                                              faulted copies, each of which must fail on
+                                              its own rule.
 hand-off views        ``views``               The views read in fresh sessions with the kit
                       ``view_check.py``       alone. LEF size and pins against the final
                                               DEF and GDS, netlist ports against the LEF
@@ -575,6 +585,16 @@ idle power            log of a workload run that stopped with      error, no win
                       BENCH FAIL
 utilization and       final netlist, fill cells included, in       FAIL, 93.4%
 outline               place of the synthesized one
+utilization and       release 1.1 netlist given as the base's      FAIL, no spare cell
+outline               (``--spares``)
+spare check           release 1.1 layout without a table           FAIL, 1,472 items
+spare check           base with group 28 removed                   FAIL on table and port
+spare check           base with ``spare_00_nand0`` driving         FAIL on tied and open
+                      ``spare_00_nor0``
+spare check           base with a spare flop moved behind the      FAIL on leaf
+                      issue queue's entry gate 3
+spare check           hand-written facts, good and with each of    good passes, each fault fails on
+                      the three faults or cut short                its own rule
 view check            LEF with ``sv0_tvalid`` moved 0.096 um east  FAIL on the LEF against the DEF
                                                                    and the GDS
 view check            TT Liberty with the setup table of           FAIL on Liberty timing at TT,
