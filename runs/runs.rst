@@ -274,6 +274,24 @@ SRAM area with its share of the core.
      - 2
      - 0
      - 10,339 (61%)
+   * - ``spare_1``
+     - spare-cell base, whole sign-off; FAIL on frozen, clocks and record
+     - 53,691
+     - +118.6
+     - 0
+     - +3.3
+     - incremental
+     - 0
+     - 10,468 (62%)
+   * - ``spare_2``
+     - spare-cell base, whole sign-off with ``--record``, PASS
+     - 53,691
+     - +117.6
+     - 0
+     - +5.1
+     - incremental
+     - 0
+     - 10,468 (62%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -332,6 +350,13 @@ grade, and its release 1.0 and 1.1 layouts are byte-identical to those of
 clone after the testbench's count of the update flood with commands was
 fixed (runs/flood_count.rst). It rebuilt the same three layouts byte for
 byte and gave SIGNOFF PASS on all three (runs/release_2_0b.rst).
+
+The runs named ``spare`` are the spare-cell base of release 3.0 on the
+release 1.1 layout, with 71 spare groups, 923 spares and 142 ties. Run
+``spare_1`` failed the frozen check on exceptions that matched no change,
+the clock slew limit at four spare flops on long stubs, and the record.
+Run ``spare_2`` has the fixes and wrote the base's rows of
+runs/signoff.csv (runs/spare_base.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
