@@ -292,6 +292,15 @@ SRAM area with its share of the core.
      - incremental
      - 0
      - 10,468 (62%)
+   * - ``release_3_0``
+     - four layouts, whole sign-off under the release bars; all four PASS
+     - 53,691
+     - +117.6
+     - 0
+     - +5.1
+     - incremental
+     - 0
+     - 10,468 (62%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -356,7 +365,11 @@ release 1.1 layout, with 71 spare groups, 923 spares and 142 ties. Run
 ``spare_1`` failed the frozen check on exceptions that matched no change,
 the clock slew limit at four spare flops on long stubs, and the record.
 Run ``spare_2`` has the fixes and wrote the base's rows of
-runs/signoff.csv (runs/spare_base.rst).
+runs/signoff.csv (runs/spare_base.rst). Run ``release_3_0`` is a fresh
+clone that built all four layouts, with those of releases 1.0, 1.1 and 2.0
+byte-identical to run ``release_2_0b`` and the base to run ``spare_2``, and
+gave SIGNOFF PASS on all four under the release bars. Its row gives the base
+(runs/release_3_0.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
