@@ -10,20 +10,25 @@ and returns the lost chunks on East. The block is closed flat on ASAP7 at
 1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
 macro that the controller places twice. Release 2.0 adds a 1.2 GHz speed
 grade of release 1.1, placed and routed anew on the same outline and pins,
-so that either grade takes the same site.
+so that either grade takes the same site. Release 3.0 is release 1.1 with
+spare cells in its base layers, ready for fixes in metal alone.
 
-![Final layout of release 1.1 (runs release_1_1 and release_2_0b, final DEF d299f976), the release 1.1 ECO on the release 1.0 layout: units by colour, SRAMs named, pin groups on their edges](doc/layout.png)
+![Final layout of release 1.1 (runs release_1_1, release_2_0b and release_3_0, final DEF d299f976), the release 1.1 ECO on the release 1.0 layout: units by colour, SRAMs named, pin groups on their edges](doc/layout.png)
 
-Status, from run `release_2_0b` (a fresh clone of commit d6ba68e, `make
-signoff SIGNOFF_FLAGS=--release` and `make views`):
+Status, from run `release_3_0` (a fresh clone of commit 3d30f95, `make
+signoff SIGNOFF_FLAGS=--release` and `make views views-compare
+spare-armed-map`):
 
-- Closed: releases 1.0, 1.1 and 2.0 are signed off. Sign-off gave SIGNOFF
-  PASS under the release bars for all three layouts (`kava_rbe`,
-  `kava_rbe_eco` and the 1.2 GHz grade `kava_rbe_1200`), every own check
-  passed on each, and the final DEFs are byte-identical to those of run
-  `release_2_0`. The hand-off views of release 1.1 and of the grade pass the
-  view check.
-- Open: the hand-off of either grade is not accepted until the controller's
+- Closed: releases 1.0, 1.1, 2.0 and 3.0 are signed off. Sign-off gave
+  SIGNOFF PASS under the release bars for all four layouts (`kava_rbe`,
+  `kava_rbe_eco`, the 1.2 GHz grade `kava_rbe_1200` and the spare-cell base
+  `kava_rbe_spare`), every own check passed on each, the spare check passed
+  on the base and failed on its three deliberate faults, and the final DEFs
+  of releases 1.0, 1.1 and 2.0 are byte-identical to those of run
+  `release_2_0b`. The hand-off views of release 1.1, the grade and the base
+  pass the view check, and the LEF views of the grade and the base equal
+  that of release 1.1.
+- Open: the hand-off of each release is not accepted until the controller's
   top-level team accepts it. The known weaknesses below fail no check.
 
 ## Targets and results
@@ -31,9 +36,9 @@ signoff SIGNOFF_FLAGS=--release` and `make views`):
 The block meets every target of the requirements at 1.0 GHz. The figures
 below come from run `release_1_1`, a whole `make signoff` with the release
 bars from a fresh clone of commit bd187dd with an empty build folder, and
-runs `release_2_0` and `release_2_0b` rebuilt the same two layouts byte for
-byte and signed them off again with the same figures, but for one mutant
-(see Mutants). That run rebuilt release 1.0 to GDS, then the
+runs `release_2_0`, `release_2_0b` and `release_3_0` rebuilt the same two
+layouts byte for byte and signed them off again with the same figures, but
+for one mutant (see Mutants). That run rebuilt release 1.0 to GDS, then the
 functional ECO of release 1.1 on its routed layout, and signed off both. The
 figures are those of the release 1.1 layout, which is the one handed off,
 and its release 1.0 figures stand beside them where they differ. Figures that rest on the SRAMs are estimates,
@@ -93,8 +98,9 @@ new testbench runs, which fail on the release 1.0 RTL.
 
 Run `release_1_1` gave SIGNOFF PASS for both configurations, `kava_rbe` (the
 1.0 layout) and `kava_rbe_eco` (the 1.1 layout), with every own check
-passing on both layouts, and runs `release_2_0` and `release_2_0b` gave
-the same (`runs/release_2_0.rst`, `runs/release_2_0b.rst`). `make views` then built every hand-off view from
+passing on both layouts, and runs `release_2_0`, `release_2_0b` and
+`release_3_0` gave the same (`runs/release_2_0.rst`, `runs/release_2_0b.rst`,
+`runs/release_3_0.rst`). `make views` then built every hand-off view from
 the 1.1 layout and checked it (`runs/release_1_1.rst`). Release 1.0 and its
 records are described in `runs/release.rst`.
 
@@ -177,6 +183,21 @@ Known weaknesses, none of which fails a check:
   sign-off times only in shift and capture.
 - The sign-off DRC samples the die in windows, as it does for a block of this
   size, and every SRAM figure is an estimate.
+- The spare-cell base has 71 groups where the plan estimated about 50,
+  because the control flops of staging spread over the west third of the
+  core. The spare table's slacks come from the flow's own extraction, while
+  the spare check in `make signoff` times the margin with sign-off's
+  parasitics. Five control flops have no timed path at their data input
+  (constant inputs) and are left out of the margin.
+- Two datapath groups beside the reconstruction lane found no allowed clock
+  leaf within the 8 um stub that the flow aims for, and their flops hang on
+  stubs of up to 12.3 um. The clock slew limit holds at them.
+- The armed-flag fix of release 3.1 is mapped onto the base's spares and
+  timed with parasitics estimated from placement only. It is not routed,
+  simulated or proved, and its rule for a request that rises during a reset
+  differs from release 1.1 (specification, section 14.9).
+- The spare check matches a spare gate's tied inputs by pin direction, not
+  by function.
 
 ## Release 2.0: the 1.2 GHz grade
 
@@ -193,13 +214,14 @@ release 1.1 and `grade/` holds no RTL patch. The runs and their figures are
 in `runs/grade.rst`, and the plan's review of the grade is section 5 of
 `doc/design_review.rst`.
 
-![Final layout of the 1.2 GHz grade (runs grade_record, release_2_0 and release_2_0b, final DEF e390a16a): units by colour, SRAMs named, pin groups on their edges](doc/layout_1200.png)
+![Final layout of the 1.2 GHz grade (runs grade_record, release_2_0, release_2_0b and release_3_0, final DEF e390a16a): units by colour, SRAMs named, pin groups on their edges](doc/layout_1200.png)
 
 The table gives the grade's targets and its figures from run `release_2_0b`,
 a fresh clone of commit d6ba68e that built the grade (final DEF e390a16a, as
 in runs `grade_record` and `release_2_0`) and signed it off whole under the
-release bars with SIGNOFF PASS, with the own checks on that layout. Figures
-that rest on the SRAMs are estimates.
+release bars with SIGNOFF PASS, with the own checks on that layout. Run
+`release_3_0` rebuilt the same layout byte for byte and gave the same
+figures. Figures that rest on the SRAMs are estimates.
 
 | Target | Limit | Measured, 1.2 GHz grade | Check |
 |---|---|---|---|
@@ -251,6 +273,60 @@ command-hold`), and the release 1.0 RTL still fails every scan progress run
 as before (`make release10-scan`). Run `flood_count` records these, and run
 `release_2_0b` the sign-off.
 
+## Release 3.0: the spare-cell base
+
+Release 3.0 is release 1.1 with spare cells in its base layers, so that a
+later functional fix can be made in the metal and via layers alone
+(specification, section 14). `make spare` builds it as an ECO on the routed
+and filled release 1.1 layout with every release 1.1 cell in its place: 71
+groups of 13 spares (x1 gates and two scan flops, RVT) and two ties, one on
+each 12 um tile of the core that holds a control flop and one on each 35 um
+tile of the datapath, in former filler sites away from macro halos and pin
+columns. Inputs are tied to the group's own tie cells and outputs left open.
+Spare flops take a clock leaf by domain and enable (a unit gate or the free
+clock, never an entry gate), each port's handshake leaf holds one, and all
+are stitched into the 16 chains. Cells on the paths of 107 control endpoints
+were swapped to LVT, so that every control endpoint within reach of a spare
+keeps 100 ps of setup at SS for a fix. `signoff/kava_rbe_spare.toml` signs
+it off with the release limits and a frozen table against the release 1.1
+layout, whose exceptions `spare/frozen.toml` lists. The plan's review is
+section 6 of `doc/design_review.rst`, and the runs are in
+`runs/spare_base.rst` and `runs/release_3_0.rst`.
+
+![Final layout of the spare-cell base (runs spare_2 and release_3_0, final DEF f89cdd0b): units by colour, the 1,065 spare and tie cells in black](doc/layout_spare.png)
+
+The table gives the base's targets against release 1.1, from run
+`release_3_0`, a fresh clone of commit 3d30f95 that built releases 1.0, 1.1,
+2.0 and the base and signed all four off under the release bars. Figures
+that rest on the SRAMs are estimates.
+
+| Target | Limit | Base (release 1.1) | Check |
+|---|---|---|---|
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +117.6 ps worst setup slack (+59.8) | sign-off slack, all modes |
+| Hold | SS and FF, 8 ps uncertainty | +5.1 ps at FF, `sv1_tuser[7]` (+8.3) | sign-off slack, all modes |
+| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | every budget met; port registers within 17.2 ps of the mean arrival (13.7) | sign-off sdc, slack and clocks |
+| Clock insertion delay | at most 350 ps | 291.1 ps core, 255.7 ps cfg at SS, spare flops counted (291.0, 255.6) | own clock-tree check, every mode and corner |
+| Clock skew | at most 80 ps | 46.4 ps core, 14.0 ps cfg at SS (46.3, 14.0) | own clock-tree check |
+| SLVT share | at most 28% of cells | 1.9% (962 of 50,603) (1.9%) | own SLVT check |
+| Idle power | at most 15% of sustained | 8.4% (1.196 of 14.312 mW) (8.0%) | own power-ratio check |
+| Starting utilization | 53% within one point | 53.2%, spares and ties 137.7 um2 or 0.82 points beside it (53.2%) | own floorplan check |
+| Static IR drop | at most 3% per rail | 2.04% (2.03%) | sign-off ir |
+| Scan | 16 chains within 10% | 16 chains of 527 to 537 flops with the 142 spare flops, shift passes at 100 MHz (523 to 525) | own scan check |
+| Reset X, both resets | no control output unknown after reset; both resets on the netlist | pass, pass | own reset checks |
+| Frozen against release 1.1 | no cell moved or removed; pins, order, outline | 0 moved, 0 removed, 1,065 added, 220 swapped to LVT; LEF view equal to release 1.1 | sign-off frozen and goals, `make views-compare` |
+| ECO margin | 100 ps of setup at SS within reach of a spare | every control flop within 16 um of each spare type, worst +115.3 ps with sign-off's parasitics | spare check |
+| DRC and LVS | clean | 0 markers beyond stock, LVS clean | sign-off drc, lvs |
+| Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 27 of 30 and 17 of 20 (same RTL) | sign-off coverage, mutants |
+
+Closed on the base: sign-off under the release bars, every own check, the
+spare check with its three deliberate faults, the hand-off views (GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF, each mode's SDC, scan chain table
+and spare table) with their view check, and the drop-in footprint. What
+changes for the top level is in `doc/integration.rst`, section 1.3. The
+armed-flag fix of release 3.1 is mapped onto group 28 beside the register
+port, with its timing, in section 14.9 of the specification, and is not
+made yet.
+
 ## Contents
 
 | Folder         | Contents                                                      |
@@ -259,6 +335,7 @@ as before (`make release10-scan`). Run `flood_count` records these, and run
 | `models/`      | behavioural models of the three SRAM macros                   |
 | `tb/`          | self-checking testbench                                       |
 | `eco/`         | release 1.1 patches of the RTL, testbench and run list, and the ECO's frozen exceptions |
+| `spare/`       | frozen exceptions of the release 3.0 spare-cell base          |
 | `grade/`       | the 1.2 GHz grade's accepted testbench differences (it has no RTL patch) |
 | `model/`       | Python reference model and the generator of `tests/cases/`    |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes               |
@@ -282,16 +359,22 @@ equivalence proof of the placed netlist against the RTL, the early sign-off
 on the placed DEF and the placement rules. It also runs the lock, design and
 bench checks of the grade, `make grade-waits`, `make grade-port-trace`,
 the two deliberate-fault copies of the bitmap port (`make command-hold` and
-`make command-turn`) and `make release10-scan`. `make signoff` builds
-release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on its
-routed layout (`make eco`), then the grade (`make grade`), and runs the whole
-sign-off and the project's own checks on all three, and
-`SIGNOFF_FLAGS=--release` applies the release bars. `make final`, `make gds`,
-`make eco` and `make grade` build the layouts, `make picture` and
-`make grade-picture` draw the release 1.1 and grade layouts, `make views`
-builds the hand-off views of both and checks them, and `make paths` and
-`make grade-paths` report the worst paths of the 1.0 and grade layouts after
-a sign-off run.
+`make command-turn`), `make release10-scan`, the lock, design and bench
+checks of the spare-cell base and the spare check on its hand-written cases
+(`make spare-check-cases`). `make signoff` builds release 1.0 from a clean
+checkout to GDS, then the release 1.1 ECO on its routed layout (`make eco`),
+then the grade (`make grade`) and the spare-cell base on the release 1.1
+layout (`make spare`), and runs the whole sign-off and the project's own
+checks on all four, and on the base the spare check (`make spare-check`)
+and its deliberate faults (`make spare-faults`). `SIGNOFF_FLAGS=--release`
+applies the release bars. `make final`, `make gds`, `make eco`, `make grade`
+and `make spare` build the layouts, `make picture`, `make grade-picture`
+and `make spare-picture` draw them, `make views` builds the hand-off views
+of release 1.1, the grade and the base and checks them, `make views-compare`
+holds the LEF views of the grade and the base to that of release 1.1, `make
+spare-armed-map` times the armed-flag fix on the base's spares, and `make
+paths` and `make grade-paths` report the worst paths of the 1.0 and grade
+layouts after a sign-off run.
 
 The flow needs the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, KLayout, Verilator, ABC (`yosys-abc`), `patch`, Python 3 and the
