@@ -86,6 +86,52 @@ frozen check                   FAIL, 486 unmatched   PASS, 142 clock-tree
 sign-off verdict               FAIL                  PASS
 ============================== ===================== =====================
 
+The spares of run spare_2 are counted by type and region in the table
+below. Each group holds the same cells, so the columns differ only in the
+number of groups, 57 on control tiles and 14 on datapath tiles.
+
+============ ============ ============ ============
+Cell         Control      Datapath     All
+============ ============ ============ ============
+INVx2        114          28           142
+NAND2x1      114          28           142
+NOR2x1       114          28           142
+AOI22x1      57           14           71
+OAI22x1      57           14           71
+XOR2x1       57           14           71
+AO21x1       57           14           71
+BUFx4        57           14           71
+SDFHx1       114          28           142
+spares       741          182          923
+TIELOx1      57           14           71
+TIEHIx1      57           14           71
+============ ============ ============ ============
+
+By the unit whose flops are most numerous in its region, the control groups
+lie over staging (27), the issue queue (10), the register port (8), the
+reconstruction lane (7) and the scanner (5), and the datapath groups over
+the accumulator (6), staging (4), the issue queue (3) and the
+reconstruction lane (1).
+
+In the flow's extraction 107 control endpoints read less than the 110 ps
+target before the swaps, and 220 gates on their worst paths went to LVT.
+The endpoints that called for them are listed below by register, with the
+number of swaps that each register's paths took.
+
+=========================================== =====
+Register                                    Swaps
+=========================================== =====
+``u_regport.u_regfile.access_rdata``        66
+``u_scanner.row_pointer``                   55
+``u_scanner.again_valid``                   12
+``u_staging.g_stream.in_window``            11
+``u_issue_queue.clr_stripe``                10
+``u_issue_queue.win``                       9
+``u_scanner.s3_double_bit``                 9
+other registers of the scanner              26
+other registers of the issue queue          22
+=========================================== =====
+
 The worst hold of run spare_2 is ``sv1_tuser[7]`` into
 ``u_staging.g_stream[1].in_tag[7]`` at FF, 3.4 ps below release 1.1. Port
 budgets count from the register nearest the mean clock arrival, and the
