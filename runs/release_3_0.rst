@@ -122,7 +122,9 @@ standard cells                  49,538              50,603
 ``make ci`` ran on a second fresh clone of commit 3d30f95 with an empty home
 folder, at 4 threads beside this run, and passed its 16 steps in 21 minutes.
 The base's lock, design and bench checks took 118 s and the spare check's
-hand-written cases 2 s.
+hand-written cases 2 s. ``.ci/run`` then ran alone on a fresh clone of
+commit 344f5b3, which adds only records and the README, with an empty home
+folder and 8 threads, and passed the 16 steps in 782 s.
 
 7. Not run
 ==========
