@@ -7,6 +7,7 @@ include flow/settings.mk
 include flow/eco_settings.mk
 include flow/grade_settings.mk
 include flow/spare_settings.mk
+include flow/metal_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -546,6 +547,39 @@ spare-armed-map: $(SPARE_BLOCK_DIR)/final/final.def
 spare-frozen: $(SPARE_RESULTS_DIR)/spare_3_swap.odb
 	python3 $(FLOW_DIR)/spare_frozen.py --scan $(SPARE_REPORTS_DIR)/spare_1_scan.rpt \
 		--swaps $(SPARE_REPORTS_DIR)/spare_3_swaps.rpt --out $(CURDIR)/spare/frozen.toml
+
+# ------------------------------------------------------------------ release 3.1 sources
+# Release 3.1 changes the register port of release 1.1 by the patches in
+# metal/, applied after the release 1.1 patches to a copy under build/metal.
+# Its netlist is synthesized from that copy by the script of release 1.0,
+# for the equivalence proof of the metal-only layout.
+METAL_MANIFEST = $(METAL_SRC)/manifest.md5
+METAL_SUMS_DIR = $(METAL_DIR)/sums
+metal_sums     = $(patsubst $(CURDIR)/%,$(METAL_SUMS_DIR)/%.md5,$(abspath $(1)))
+
+$(METAL_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: metal-src metal-synth
+metal-src:   $(METAL_MANIFEST) $(METAL_DIR)/design.json
+metal-synth: $(METAL_BLOCK_DIR)/synth/synth.v
+
+$(METAL_MANIFEST): $(call metal_sums,$(ECO_SOURCES) $(METAL_PATCHES))
+	test -n "$(strip $(wildcard $(CURDIR)/metal/*.patch))" || { echo "no patch in metal/"; exit 1; }
+	$(call patched_copy,$(METAL_SRC),$(METAL_PATCHES))
+
+$(METAL_DIR)/design.json: $(METAL_MANIFEST) $(CURDIR)/signoff/design_copy.py
+	python3 $(CURDIR)/signoff/design_copy.py $(METAL_SRC)/design.json \
+		$(patsubst $(CURDIR)/%,%,$(METAL_SRC)) $@
+
+ifeq ($(GRADE),)
+include tools/metal.mk
+
+$(METAL_BLOCK_DIR)/synth/synth.v: $(call metal_sums,$(METAL_RESULTS_DIR)/1_synth.v)
+	mkdir -p $(@D)
+	cp $(METAL_RESULTS_DIR)/1_synth.v $@
+endif
 
 # ------------------------------------------------------------------ speed grade
 # The 1.2 GHz grade is built by the stages of release 1.0 from its own
