@@ -204,8 +204,8 @@ views: $(VIEW_CHAINS) $(VIEW_CHECK)
 VIEWS_GRADE_LAYOUT = $(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.gds final.odb)
 
 ifeq ($(GRADE)$(SPARE_VIEWS),)
-.PHONY: views-grade views-spare views-compare
-views: views-grade views-spare
+.PHONY: views-grade views-spare views-metal views-compare
+views: views-grade views-spare views-metal
 
 views-grade:
 	@for file in $(VIEWS_GRADE_LAYOUT); do \
@@ -225,18 +225,32 @@ views-spare:
 		LOGS_DIR=$(SPARE_LOGS_DIR) REPORTS_DIR=$(SPARE_REPORTS_DIR) SUMS_DIR=$(SPARE_SUMS_DIR)/views \
 		$(addprefix -o ,$(VIEWS_SPARE_LAYOUT))
 
-# The grade and the base take the site of release 1.1, so their LEF views
-# must match that of release 1.1 in outline and in the name, order and
-# shapes of its pins.
+# Release 3.1's views, from its own layout in the same way. Its spare
+# table is the base's with the spares that the fix takes marked.
+VIEWS_METAL_LAYOUT = $(addprefix $(METAL_BLOCK_DIR)/final/,final.def final.gds final.odb) $(METAL_SPARE_TABLE)
+
+views-metal:
+	@for file in $(VIEWS_METAL_LAYOUT); do \
+		test -s $$file || { echo "$$file is missing: build release 3.1 first (make metal)"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory views SPARE_VIEWS=1 HANDOFF_DIR=$(METAL_BLOCK_DIR) VIEWS_WORK=$(METAL_DIR)/flow/views \
+		LOGS_DIR=$(METAL_LOGS_DIR) REPORTS_DIR=$(METAL_REPORTS_DIR) SUMS_DIR=$(METAL_SUMS_DIR)/views \
+		SPARE_TABLE=$(METAL_SPARE_TABLE) $(addprefix -o ,$(VIEWS_METAL_LAYOUT))
+
+# The grade, the base and release 3.1 take the site of release 1.1, so
+# their LEF views must match that of release 1.1 in outline and in the
+# name, order and shapes of its pins.
 views-compare:
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
 		$(GRADE_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
 		$(SPARE_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(METAL_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 endif
 
-# The base hands off its spare table beside the other views.
+# The base and release 3.1 hand off their spare table beside the other views.
 ifeq ($(SPARE_VIEWS),1)
 SPARE_TABLE_VIEW = $(VIEWS_DIR)/$(DESIGN_TOP)_spare_table.txt
 views: $(SPARE_TABLE_VIEW)
@@ -294,6 +308,7 @@ clean:
 include signoff/own.mk
 include signoff/waits.mk
 include signoff/spare.mk
+include signoff/metal_tests.mk
 
 # ------------------------------------------------------------------ continuous integration
 include .ci/ci.mk
@@ -305,15 +320,19 @@ include .ci/ci.mk
 .PHONY: signoff signoff-command
 # Release 1.0 is built first, because the ECO starts from its routed layout,
 # and the ECO of release 1.1 after it. The 1.2 GHz grade and the spare-cell
-# base of release 3.0 follow, because they read the release 1.1 layout.
-# Each configuration runs the whole sign-off and the own checks run on each
-# layout, the spare check and its deliberate faults on the base.
+# base of release 3.0 follow, because they read the release 1.1 layout, and
+# release 3.1 last, on the base. Each configuration runs the whole sign-off
+# and the own checks run on each layout, the spare check and its deliberate
+# faults on the base, and the armed flag's power-up run on the netlists of
+# 3.0 and 3.1.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory grade
 	@$(MAKE) --no-print-directory spare
+	@$(MAKE) --no-print-directory metal
 	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco \
 		signoff-command-grade signoff-own-grade signoff-command-spare signoff-own-spare spare-check spare-faults \
+		signoff-command-metal signoff-own-metal metal-tests-netlist \
 		SPARE_CHECK_SPEF=$(CURDIR)/build/signoff/$(DESIGN_TOP)_spare/parasitics/SS.spef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -321,7 +340,8 @@ SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_CONFIG   = signoff/kava_rbe_eco.toml
 GRADE_SIGNOFF_CONFIG = signoff/kava_rbe_1200.toml
 SPARE_SIGNOFF_CONFIG = signoff/kava_rbe_spare.toml
-.PHONY: signoff-command-eco signoff-command-grade signoff-command-spare
+METAL_SIGNOFF_CONFIG = signoff/kava_rbe_metal.toml
+.PHONY: signoff-command-eco signoff-command-grade signoff-command-spare signoff-command-metal
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
@@ -333,6 +353,9 @@ signoff-command-grade:
 
 signoff-command-spare:
 	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-command-metal:
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------ functional ECO
 # The patched sources, their netlist and the ECO layout stay under build/eco
@@ -580,6 +603,65 @@ $(METAL_BLOCK_DIR)/synth/synth.v: $(call metal_sums,$(METAL_RESULTS_DIR)/1_synth
 	mkdir -p $(@D)
 	cp $(METAL_RESULTS_DIR)/1_synth.v $@
 endif
+
+# ------------------------------------------------------------------ release 3.1 layout
+# The fix is made on the final release 3.0 database, which is read as it
+# stands: summed by name, never named as a prerequisite, so that no target
+# of release 3.1 starts a stage of an earlier release.
+METAL_START_SUMS = $(METAL_SUMS_DIR)/start
+metal_start_sums = $(patsubst $(CURDIR)/%,$(METAL_START_SUMS)/%.md5,$(abspath $(1)))
+
+$(METAL_START_SUMS)/%.md5: FORCE
+	@test -s $(CURDIR)/$* || { echo "$(CURDIR)/$* is missing: build release 3.0 first (make spare)"; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(CURDIR)/$* | cmp -s - $@ || md5sum $(CURDIR)/$* > $@
+
+METAL_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
+	mkdir -p $(METAL_RESULTS_DIR) $(METAL_REPORTS_DIR) $(METAL_LOGS_DIR); \
+	RESULTS_DIR=$(METAL_RESULTS_DIR) REPORTS_DIR=$(METAL_REPORTS_DIR) LOGS_DIR=$(METAL_LOGS_DIR) \
+	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(METAL_LOGS_DIR)/$(2).log 2>&1 \
+	|| { tail -30 $(METAL_LOGS_DIR)/$(2).log; exit 1; }
+METAL_INPUTS = $(call metal_sums,$(1) $(COMMON) $(FLOW_DIR)/metal_settings.mk $(FLOW_DIR)/spare_walk.tcl $(MODE_SDCS))
+
+.PHONY: metal metal-connect metal-route metal-final
+metal-connect: $(METAL_RESULTS_DIR)/metal_1_connect.odb
+metal-route:   $(METAL_RESULTS_DIR)/metal_2_route.odb
+metal-final:   $(METAL_BLOCK_DIR)/final/final.def
+metal:         $(METAL_BLOCK_DIR)/final/final.gds $(METAL_BLOCK_DIR)/synth/synth.v $(METAL_DIR)/design.json
+
+$(METAL_RESULTS_DIR)/metal_1_connect.odb: $(call METAL_INPUTS,$(FLOW_DIR)/metal_connect.tcl $(FLOW_DIR)/armed_fix.tcl) \
+		$(call metal_start_sums,$(METAL_START))
+	$(call METAL_STAGE,metal_connect,metal_1_connect)
+	cat $(METAL_REPORTS_DIR)/metal_1_connect.rpt
+
+$(METAL_RESULTS_DIR)/metal_2_route.odb: $(call METAL_INPUTS,$(METAL_RESULTS_DIR)/metal_1_connect.odb $(FLOW_DIR)/metal_route.tcl)
+	$(call METAL_STAGE,metal_route,metal_2_route)
+
+$(METAL_RESULTS_DIR)/metal_3_final.odb: $(call METAL_INPUTS,$(METAL_RESULTS_DIR)/metal_2_route.odb $(FLOW_DIR)/metal_final.tcl) \
+		$(call metal_start_sums,$(SPARE_TABLE))
+	$(call METAL_STAGE,metal_final,metal_3_final)
+	head -12 $(METAL_REPORTS_DIR)/metal.rpt
+
+$(METAL_BLOCK_DIR)/final/final.def $(METAL_SPARE_TABLE): $(METAL_RESULTS_DIR)/metal_3_final.odb
+	test -s $(METAL_BLOCK_DIR)/final/final.def -a -s $(METAL_SPARE_TABLE)
+
+METAL_GDS_INPUTS = $(METAL_BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk
+$(METAL_BLOCK_DIR)/final/final.gds: $(call metal_sums,$(METAL_GDS_INPUTS))
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(METAL_BLOCK_DIR)/final/final.def $@ > $(METAL_LOGS_DIR)/metal_4_gds.log 2>&1 \
+		|| { tail -30 $(METAL_LOGS_DIR)/metal_4_gds.log; exit 1; }
+
+# Release 3.1's picture: the whole block beside a close view of the fix's
+# spare group with its rerouted nets.
+.PHONY: metal-picture
+metal-picture: $(CURDIR)/doc/layout_metal.png
+
+$(CURDIR)/doc/layout_metal.png: $(call metal_sums,$(METAL_BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture_fix.py)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	mkdir -p $(METAL_LOGS_DIR)
+	$(PYTHON_EXE) $(FLOW_DIR)/picture_fix.py $(METAL_BLOCK_DIR)/final/final.def $(METAL_REPORTS_DIR)/metal_1_nets.rpt $@ \
+		> $(METAL_LOGS_DIR)/metal_picture.log 2>&1 || { tail -30 $(METAL_LOGS_DIR)/metal_picture.log; exit 1; }
+	test -s $@
 
 # ------------------------------------------------------------------ speed grade
 # The 1.2 GHz grade is built by the stages of release 1.0 from its own

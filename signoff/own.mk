@@ -187,6 +187,24 @@ signoff-own-spare: $(ECO_DIR)/design.json
 		RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" \
 		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))")"
 
+# ------------------------------------------------------------------ release 3.1
+# The same checks on release 3.1, with its patched sources and bench, its
+# netlist and parasitics, and the chain table traced in its final layout.
+.PHONY: signoff-own-metal
+signoff-own-metal: $(METAL_DIR)/design.json
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+		RESULTS_DIR=$(METAL_DIR)/own/results REPORTS_DIR=$(METAL_DIR)/own/reports LOGS_DIR=$(METAL_DIR)/own/logs \
+		OWN_DIR=$(METAL_DIR)/own \
+		OWN_NETLIST=$(METAL_BLOCK_DIR)/final/final.v \
+		OWN_DEF=$(METAL_BLOCK_DIR)/final/final.def \
+		OWN_SPEF=$(METAL_RESULTS_DIR)/metal_3_final.spef \
+		OWN_CHAINS=$(METAL_REPORTS_DIR)/metal_scan_chains.rpt \
+		OWN_SYNTH=$(METAL_BLOCK_DIR)/synth/synth.v \
+		OWN_FLOORPLAN=$(RESULTS_DIR)/2_1_floorplan.def \
+		OWN_SPARES=1 \
+		RTL_FILES="$(sort $(wildcard $(METAL_SRC)/rtl/*.sv))" \
+		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(METAL_DIR)/design.json'))['bench']['files']))")"
+
 # ------------------------------------------------------------------ speed grade
 # The same checks on the 1.2 GHz grade, which is a layout of its own. The
 # clock-tree and power checks read the grade's functional constraints, and
