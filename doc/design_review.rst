@@ -587,3 +587,82 @@ metal-only fix were found sound. Room in the free rows near each grid point,
 pin access under existing wires, leaf-to-leaf skew at FF and the DRC deck's
 density rules were not checked by the review. The base's flow and sign-off
 cover the first two and the last.
+
+7. Review of the release 3.1 fix
+================================
+
+The plan of release 3.1, the metal-only fix of the register port's ``armed``
+flag on the release 3.0 base (KAVA-RBE Block Specification, section 14.9),
+was reviewed against the requirements and the plan alone. Power-up, reset
+and request cases were worked through the RTL of releases 3.0 and 3.1, in
+four-state and two-state terms, and through the gate map on the spares of
+group 28. Four faults were shown, and the plan and its tests were fixed as
+the table below gives. The runs in the last column belong to the tests and
+the sign-off of release 3.1, and their results are recorded with that
+release once they have run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Run
+   * - The power-up tests would pass on the unfixed release 3.0 RTL. In a
+       four-state RTL run with ``rp_req`` high and the reset pins low from 0
+       to 16 ns, ``cfg_rst`` is X before the second ``cfg_clk`` edge, and
+       ``if (cfg_rst)`` takes its else branch, so ``cfg_up`` becomes 1. At
+       the third edge ``armed`` is loaded with ``~1 | (X & ~1)``, which is
+       0, and the run passes on release 3.0. Only the netlist, where the D
+       input of ``cfg_up`` is ``~cfg_rst`` and so X, leaves ``armed``
+       unknown. In two-state runs release 3.0 takes the held request from
+       one start state in 16 (``u_cfg_reset.stage`` 0, ``u_cfg_reset.held``
+       0, ``cfg_up`` 0, ``armed`` 1), which 16 random starts miss with a
+       probability of about 36%.
+     - medium
+     - The four-state power-up run is made on the routed netlists of
+       release 3.0, where it must fail, and of release 3.1, where it must
+       pass. The two-state run forces that start state as well as its
+       random ones.
+     - ``powerup`` on the netlists (``make metal-tests-netlist``), and
+       ``forced_start`` and ``random_start`` (``make metal-tests-rtl``).
+   * - Equivalence would pair the spare ``flop1`` with an inverted
+       register. The D input of ``flop1`` is the QN output of ``flop0``, so
+       after edge n it holds ``~rp_req(n-1)``, where a history register of
+       the RTL would hold ``rp_req(n-1)``. Paired by name, the two
+       next-state functions differ.
+     - medium
+     - The RTL keeps the older sample as its complement, a request-low flag
+       (``req_low_prior <= ~req_last``), so the two designs pair register
+       for register.
+     - Sign-off equivalence, ``kava_rbe_metal``.
+   * - A mutant of the new rule survives every planned test. With the most
+       recent history term dropped, the mutant disarms on
+       ``rp_req(n) & rp_req(n-2)``, and a request that is raised once and
+       held is disarmed at the same edge as by the real rule. With a long
+       reset and ``rp_req`` at 1, 0, 1 and 1 on edges 3 to 6, the real rule
+       takes the request after the reset and the mutant never does.
+     - low
+     - The raise sweep adds a request that drops for one cycle in the
+       reset's last cycles and rises again. This is also how the host
+       recovers by dropping and raising its request.
+     - ``drop_rise``.
+   * - A four-state run of the configuration reset alone from power-up
+       cannot pass. With ``core_rst_n`` never asserted from X,
+       ``irq_core`` and ``ready_seen`` stay X, so ``rp_irq`` is X from the
+       seventh edge on, on release 3.1 as on release 3.0.
+     - low
+     - The four-state power-up run asserts the core reset as well, ending
+       before or with the configuration reset. The configuration reset
+       alone is tested after both domains have been reset once, warm and in
+       mid-traffic, and in two-state runs from random starts.
+     - ``powerup``, ``warm_reset`` and ``random_start``.
+
+The worked cases showed the rest of the plan to hold for the following:
+the polarities of the gate map, the four-state netlist of release 3.1 with
+``rp_req`` high from X, the minimum reset length even with both pin edges in
+the synchronizer's metastability window, a request accepted at the first
+reset edge, the raise sweep, 16 random starts on release 3.1, the core reset
+alone, an access in the first cycle after a reset, scan shift and capture,
+and the timing of the new paths.

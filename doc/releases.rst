@@ -1,0 +1,558 @@
+.. ============================================================================
+.. releases.rst
+.. Releases of KAVA-RBE and their sign-off figures
+.. ============================================================================
+
+=====================================
+KAVA-RBE Releases
+=====================================
+
+1. Release 1.0
+==============
+
+Release 1.0 is the first full-layer release of the block, signed off as
+level ``kava_rbe``. It is commit bf79f41, whose RTL, testbench and flow are
+those of commit 0427c9a. Run ``release_record``, a fresh clone of 0427c9a,
+renewed the sign-off record, and run ``release_1_0``, a fresh clone of
+bf79f41 with an empty build folder, built the block to GDS, gave SIGNOFF
+PASS under the release bars with every own check passing, and built and
+checked every hand-off view (Runs release_record and release_1_0).
+
+Release 1.0 stays as it was signed off. ``rtl/``, ``tb/``, ``constraints/``
+and its flow scripts are unchanged, and ``make final gds`` still builds its
+layout. Runs ``release_1_1``, ``release_2_0``, ``release_2_0b`` and
+``release_3_0`` rebuilt it (final DEF 28e5080e) and signed it off again by
+its own level. Its figures are given beside those of release 1.1 in the
+table of section 2, in parentheses where they differ.
+
+``ACC_ENTRIES`` is 16. The entry count was chosen on the routed count with
+well taps, 52,025 cells for the frozen RTL, which came nearest the planned
+50,000 against the trial synthesis of 12 to 24 entries (KAVA-RBE
+Implementation Runs, section 1).
+
+The known weaknesses of release 1.0 are listed below. Releases 1.1 to 3.0
+keep them, and none of them fails a check.
+
+- A register read that completed in the core just before a core reset may
+  return its value rather than zero, and the register port's ``armed`` flag
+  is undefined at power-up when ``rp_req`` is held high through the reset.
+  Release 3.1 is the fix of the flag (section 5).
+- After a pattern change the reconstruction lane loses about three cycles,
+  which lowers East throughput for N of 3 or less when stripes interleave.
+- The timing models carry the block's derates in setup and hold only, so the
+  top level derates the block's clock-to-output and insertion delay as one of
+  its cells. Mirrored instances put pins off the top's track grid unless the
+  origin is chosen for it (KAVA-RBE Integration Notes).
+- In the simulator of the RTL-only runs the seed does not reach the
+  testbench's main process, so the extra seeds of ``make bench-rtl`` vary
+  mainly the phase of the configuration clock.
+- The sign-off DRC samples the die in windows, as it does for a block of
+  this size, and every SRAM figure is an estimate.
+
+2. Release 1.1
+==============
+
+Release 1.1 fixes two ways in which bitmap updates from North could hold a
+waiting double-loss stripe back, and with it all single-loss work, for as
+long as the traffic lasted. Updates took the bitmap port ahead of scan reads,
+so an update every two cycles left the scanner no read, and every set moved
+the scan back to its row. Scan reads and ``BITMAP_CMD`` writes now take turns
+with updates, and a set moves the double-loss scan only when no other
+double-loss stripe waits. The KAVA-RBE Block Specification derives the
+bounds (section 3.4), and the KAVA-RBE Interface Specification gives the new
+``bu_ready`` rule, by which North can rely on one update every 3 cycles
+(sections 5.1 and 5.5). The rule change was reviewed against the
+requirements and the specification first (KAVA-RBE Design Review,
+section 4).
+
+Release 1.1 is a functional ECO on the routed release 1.0 layout, signed off
+as level ``kava_rbe_eco``. The RTL and test changes are patches in ``eco/``
+that ``make eco`` applies to a copy, and the ECO stages copy the changed
+logic into the 1.0 layout with every 1.0 cell held in place (KAVA-RBE Block
+Specification, section 12). The level has the same limits, a frozen table
+against the 1.0 layout and goals of its own. The ECO is recorded in run
+``eco_record``, and the new testbench runs, which fail on the release 1.0
+RTL, in run ``eco_bench``.
+
+.. figure:: layout.png
+   :width: 480px
+   :alt: Final layout of release 1.1
+
+   Final layout of release 1.1 (runs release_1_1, release_2_0b and
+   release_3_0, final DEF d299f976), the release 1.1 ECO on the release 1.0
+   layout: units by colour, SRAMs named, pin groups on their edges.
+
+The block meets every target of the requirements at 1.0 GHz. The figures
+come from run ``release_1_1``, a whole ``make signoff`` with the release bars
+from a fresh clone of commit bd187dd with an empty build folder. That run
+rebuilt release 1.0 to GDS, then the functional ECO of release 1.1 on its
+routed layout, and signed off both. The figures are those of the release 1.1
+layout, and the release 1.0 figures stand beside them in parentheses where
+they differ. Runs ``release_2_0``, ``release_2_0b`` and ``release_3_0``
+rebuilt the same two layouts byte for byte and signed them off again with
+the same figures, but for one mutant (last row). Figures that rest on the
+SRAMs are estimates, because the macros have a typical timing view only. The
+table gives each target, its measured figure and the check that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 36 22
+
+   * - Target
+     - Limit
+     - Measured, release 1.1 (1.0)
+     - Check
+   * - Core clock
+     - 1.0 GHz, setup at SS with 5% OCV and 30 ps
+     - +59.8 ps worst setup slack (+96.6)
+     - sign-off slack, all modes
+   * - Hold
+     - SS and FF, 8 ps uncertainty
+     - +8.3 ps worst hold slack at FF (+8.5)
+     - sign-off slack, all modes
+   * - Port budgets
+     - 400, 500, 450, 550 ps in func; register port 45%
+     - every budget met; worst output +233.1 ps (``rq_data``) at SS; port
+       registers within 13.7 ps of the mean clock arrival
+     - sign-off sdc, slack and clocks
+   * - Clock insertion delay
+     - at most 350 ps
+     - 291.0 ps core, 255.6 ps cfg (SS)
+     - own clock-tree check
+   * - Clock skew
+     - at most 80 ps
+     - 46.3 ps core (46.6), 14.0 ps cfg (SS)
+     - own clock-tree check
+   * - SLVT share
+     - at most 28% of cells
+     - 1.9% (962 of 49,538 routed standard cells)
+     - own SLVT check
+   * - Idle power
+     - at most 15% of sustained
+     - 8.0% (1.128 of 14.115 mW, TT, from reset)
+     - own power-ratio check
+   * - Starting utilization, outline
+     - 53%, about 3:2, die at most 17,781 um2
+     - 53.2%, 159.2 x 105.8 um core, 161.4 x 110.2 um die
+     - own floorplan check, sign-off goals
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - no signal above M7
+     - sign-off routing
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.03%
+     - sign-off ir
+   * - Scan
+     - 16 chains within 10%
+     - 16 chains of 523 to 525 flops, shift passes at 100 MHz
+     - own scan check
+   * - Stripe time
+     - at most 4,200 cycles
+     - 4,154 cycles
+     - testbench ``workload``
+   * - Sustained rate
+     - 2.0 beats per cycle
+     - 2.000 (N = 16 and N = 15)
+     - testbench ``workload``, ``n15``
+   * - Double-loss first
+     - single-loss stripes only when none remain
+     - no single-loss group starts while a double-loss stripe waits; wait
+       35 cycles at most with every slot in use (36)
+     - testbench ``double_first``
+   * - Scan progress under update traffic
+     - a waiting double-loss stripe admitted within a fixed bound
+     - 9 cycles under a flood of updates and under a stream of sets (bound
+       16), 775 cycles in a pass of the bitmap (bound 786)
+     - testbench ``scan_progress``, sign-off goals
+   * - Size
+     - about 50,000 cells
+     - 42,549 synthesized, 49,538 routed standard cells without taps and
+       fill
+     - sign-off size, placement
+   * - ECO size
+     - cells added at most 400, nets rerouted at most 1,330
+     - 335 added, 198 removed, 1,100 nets rerouted
+     - sign-off frozen and goals
+   * - DRC and LVS
+     - clean
+     - 0 markers beyond stock, LVS clean
+     - sign-off drc, lvs
+   * - Coverage
+     - 90% of lines and branches
+     - 100% of lines, 100% of branches (99.5%)
+     - sign-off coverage
+   * - Mutants
+     - 85% over all, 70% in control
+     - 27 of 30 and 17 of 20 in run ``release_2_0b`` (18 of 20 before the
+       fixed flood count; 1.0: 27 of 30 and 18 of 20)
+     - sign-off mutants
+
+Run ``release_1_1`` gave SIGNOFF PASS for both levels, ``kava_rbe`` (the 1.0
+layout) and ``kava_rbe_eco`` (the 1.1 layout), with every own check passing
+on both layouts, and runs ``release_2_0``, ``release_2_0b`` and
+``release_3_0`` gave the same. ``make views`` then built every hand-off view
+from the 1.1 layout and checked it (Runs release_check and release_1_1).
+
+The following items are closed on release 1.1.
+
+- Every target above, on the release 1.1 layout, with SIGNOFF PASS, and the
+  release 1.0 layout still signed off by its own level.
+- The hand-off views of release 1.1 (GDS, LEF, Liberty at SS, TT and FF,
+  netlist, SPEF, standalone SDC of each mode, scan chain table), built by
+  ``make views`` and checked by the project's own view check. What changed
+  for the top level is given in the KAVA-RBE Integration Notes, section 1.1.
+- The gap between the port slacks of ``make paths`` and those of sign-off is
+  traced to the two timers (Run worst_paths, section 8). The layout tool
+  times an output port against the reference register's early clock with
+  reconvergence credit, where sign-off takes the data path's own side (21 to
+  34 ps at SS), picks another register near the mean clock arrival (2.9 ps
+  on inputs) and times gate inputs on one net as switching together (0.5 ps
+  at the worst path). Sign-off's port figures stand.
+
+The known weaknesses of release 1.1 are listed below. None of them fails a
+check.
+
+- Three mutants over all modules and three in control survive the sign-off
+  bench. Five have the reason that no port shows them (KAVA-RBE
+  Verification, section 7). The sixth, mutant 100 of the control draw,
+  inverts the command turn of the bitmap port. The testbench caught it only
+  while its flood count left a command out, and a command ahead of an update
+  still costs the updates 3 cycles, so only the port trace catches it now
+  (``make command-turn``).
+- The order in which waiting double-loss stripes are admitted is free, so
+  under a stream of sets of new double-loss stripes no bound holds for any
+  one of them, though each set points the scan at a stripe that is admitted.
+  The same holds for single-loss stripes under a stream of single-loss sets.
+- The bound for a stripe that waits after a rebuild that left its bit set
+  (780 cycles from its last East beat) is derived but no testbench run
+  measures it. No directed run makes an update meet a stripe in the
+  scanner's stages 2 and 3 for the per-descriptor flag, which the random
+  runs reach only by chance.
+- The double-loss wait with every slot in use is held to 15 + 4N cycles, a
+  bound of the testbench's own derivation (35 of 47 cycles measured at
+  N = 8 in run ``release_1_1``, 36 on release 1.0).
+- The ECO stages copy logic and add flops, but stop with an error on a patch
+  that adds or removes a clock gate, a latch or an SRAM, or moves a register
+  to another clock. A removed register was tried only in a scratch build.
+- The sign-off bench of release 1.1 and of the grade replaced
+  ``both_resets`` seed 7 with ``scan_progress``, so sign-off's netlist runs
+  (three random starts and all ones) hold no reset of both domains at once
+  on those netlists. The twelve runs that the sign-off bench allows are full
+  with the eleven of release 1.0 and ``scan_progress``. An own check runs
+  ``both_resets`` seed 7 on each final netlist instead, four-state from X,
+  and it passes on all three, from one start state rather than four.
+
+3. Release 2.0, the 1.2 GHz grade
+=================================
+
+Release 2.0 is a 1.2 GHz speed grade of release 1.1, placed and routed anew
+on the same outline and pins, so that either grade takes the same site. It is
+the release 1.1 RTL and testbench with ``core_clk`` at 0.833 ns in ``func``
+(KAVA-RBE Block Specification, section 13). ``make grade`` builds it anew
+with the stages of release 1.0 from a patched copy, and level
+``kava_rbe_1200`` signs it off with its own locked limits: the same port
+budgets in ps, 400 ps for the clock, reset, scan and test ports, the
+0.833 ns crossing bound, SRAM power scaled to 1.2 GHz and a stripe goal of
+4,192 cycles. Its frozen table holds ports, pin shapes, pin order and
+outline to the release 1.1 layout, and the flow copies every pin from that
+layout. Synthesis and placement at the new period closed it with no RTL
+change, so the grade's RTL is that of release 1.1 and ``grade/`` holds no
+RTL patch. The runs and their figures are recorded in Runs grade_1 to
+grade_record, and the plan's review of the grade is section 5 of the
+KAVA-RBE Design Review.
+
+.. figure:: layout_1200.png
+   :width: 480px
+   :alt: Final layout of the 1.2 GHz grade
+
+   Final layout of the 1.2 GHz grade (runs grade_record, release_2_0,
+   release_2_0b and release_3_0, final DEF e390a16a): units by colour, SRAMs
+   named, pin groups on their edges.
+
+The table gives the grade's targets and its figures from run
+``release_2_0b``, a fresh clone of commit d6ba68e that built the grade
+(final DEF e390a16a, as in runs ``grade_record`` and ``release_2_0``) and
+signed it off whole under the release bars with SIGNOFF PASS, with the own
+checks on that layout. Run ``release_3_0`` rebuilt the same layout byte for
+byte and gave the same figures. Figures that rest on the SRAMs are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 36 22
+
+   * - Target
+     - Limit
+     - Measured, 1.2 GHz grade
+     - Check
+   * - Core clock
+     - 1.2 GHz (0.833 ns), setup at SS with 5% OCV and 30 ps
+     - +15.4 ps worst setup slack (``rq_ready`` into the issue queue)
+     - sign-off slack, all modes
+   * - Hold
+     - SS and FF, 8 ps uncertainty
+     - +9.4 ps at FF
+     - sign-off slack, all modes
+   * - Port budgets
+     - 400, 500, 450, 550 ps in func; clock, reset, scan and test ports
+       400 ps; register port 45%
+     - every budget met; reset inputs +20.3 and +21.3 ps; port registers
+       within 15.1 ps of the mean arrival
+     - sign-off sdc, slack and clocks
+   * - Clock insertion delay
+     - at most 350 ps
+     - 288.1 ps core, 259.1 ps cfg (SS)
+     - own clock-tree check, every mode
+   * - Clock skew
+     - at most 80 ps
+     - 47.4 ps core, 12.7 ps cfg (SS)
+     - own clock-tree check, every mode
+   * - SLVT share
+     - at most 28% of cells, 15% planned
+     - 4.4% (2,176 of 49,659 routed standard cells)
+     - own SLVT check
+   * - Idle power
+     - at most 15% of sustained
+     - 8.7% (1.478 of 17.058 mW, TT, workload at 0.834 ns)
+     - own power-ratio check
+   * - Starting utilization, outline
+     - 53% within one point on the release 1.1 outline
+     - 53.4%, same 159.2 x 105.8 um core and 161.4 x 110.2 um die
+     - own floorplan check, sign-off goals
+   * - Pins
+     - release 1.1's places and order
+     - 465 pins and 511 shapes equal to release 1.1
+     - sign-off frozen, ``make views-compare``
+   * - Static IR drop
+     - at most 3% per rail, SRAMs at 2.4, 2.16, 1.44 mW
+     - 2.43%
+     - sign-off ir
+   * - Scan
+     - 16 chains within 10%
+     - 16 chains of 523 to 524 flops, shift passes at 100 MHz
+     - own scan check
+   * - Both resets on the netlist
+     - a run of both resets on the final netlist
+     - ``both_resets`` seed 7 passes, four-state
+     - own both-resets check
+   * - Stripe time
+     - at most 4,192 cycles on the bench
+     - 4,154 cycles
+     - testbench ``workload``
+   * - Sustained rate
+     - 2.0 beats per cycle
+     - 2.000
+     - testbench ``workload``, ``n15``
+   * - Waits against release 1.1
+     - every printed wait and figure the same at 0.833 ns
+     - 20 runs, every line the same, no difference accepted
+     - ``make grade-waits``
+   * - Scan progress
+     - 16, 16 and 786 cycles
+     - 9, 9 and 775 cycles
+     - testbench ``scan_progress``, sign-off goals
+   * - DRC and LVS
+     - clean
+     - 0 markers beyond stock, LVS clean
+     - sign-off drc, lvs
+   * - Coverage
+     - 90% of lines and branches
+     - 100% of lines (977), 100% of branches (416)
+     - sign-off coverage
+   * - Mutants
+     - 85% over all, 70% in control
+     - 27 of 30 and 17 of 20
+     - sign-off mutants
+
+``make views`` builds the grade's hand-off views from its layout beside
+those of release 1.1. In run ``release_2_0b`` the view check passed 19 of 19
+on each, and ``make views-compare`` found the two LEF views equal in outline,
+pin names, order and shapes. What differs for the top level between the
+grades is given in the KAVA-RBE Integration Notes, section 1.2.
+
+Sign-off under the release bars (SIGNOFF PASS, 30 checks), every own check,
+the hand-off views and their view check, and the drop-in footprint are
+closed on the grade.
+
+In run ``release_2_0`` the grade's ``scan_progress`` run failed at 0.833 ns
+on a fault of the testbench. The update flood with commands counted a
+``BITMAP_CMD`` once its register access had ended, and the command stream
+ran to the flood's end, so the last command, which took the bitmap port 25
+cycles before the end, was left out of its allowance. The testbench patch
+now stops the stream one longest access (224 ns) before the flood's end and
+fails if a command is still in flight at its last handshake, so it counts
+exactly the commands that took the port (KAVA-RBE Design Review, section
+5.1, and KAVA-RBE Verification, section 9.1). No bound, seed, run or
+stimulus mix changed. A monitor of the bitmap port (``make
+grade-port-trace``) counts the same commands as the testbench on seeds 1 to
+8 and 16 at 1.0 and 0.833 ns on the release 1.1 RTL, and holds each
+command's wait and order to the rules of section 3.4 of the KAVA-RBE Block
+Specification. A copy of the RTL whose commands hold the port one cycle too
+long fails the testbench at both periods (``make command-hold``), and the
+release 1.0 RTL still fails every scan progress run as before (``make
+release10-scan``). Run ``flood_count`` records these, and run
+``release_2_0b`` the sign-off.
+
+The known weaknesses of the grade are listed below. None of them fails a
+check.
+
+- The update flood with commands holds its command count at the window's
+  end only. A command granted before the flood's first handshake or counted
+  twice would pass the testbench, completions are counted from 8 cycles
+  before the flood, and the stream sends no command in the last 224 ns. The
+  port trace compares both counts with the port grants on seeds 1 to 8 and
+  16 at both periods (Run flood_count, section 7).
+- The testbench rounds each half period to 1 ps, so the grade's runs clock
+  the core at 0.834 ns, and its idle ratio comes from that run.
+- The grade's worst setup path, ``rq_ready`` into the issue queue, keeps
+  +15.4 ps, and the reset inputs +20.3 ps (run ``release_2_0b``). The
+  grade's flow drops the setup check of the free scan enable into the
+  configuration registers, which sign-off times only in shift and capture.
+
+4. Release 3.0, the spare-cell base
+===================================
+
+Release 3.0 is release 1.1 with spare cells in its base layers, so that a
+later functional fix can be made in the metal and via layers alone
+(KAVA-RBE Block Specification, section 14). It is signed off as level
+``kava_rbe_spare``. ``make spare`` builds it as an ECO on the routed and
+filled release 1.1 layout with every release 1.1 cell in its place: 71
+groups of 13 spares (x1 gates and two scan flops, RVT) and two ties, one on
+each 12 um tile of the core that holds a control flop and one on each 35 um
+tile of the datapath, in former filler sites away from macro halos and pin
+columns. Inputs are tied to the group's own tie cells and outputs left open.
+Spare flops take a clock leaf by domain and enable (a unit gate or the free
+clock, never an entry gate), each port's handshake leaf holds one, and all
+are stitched into the 16 chains. Cells on the paths of 107 control endpoints
+were swapped to LVT, so that every control endpoint within reach of a spare
+keeps 100 ps of setup at SS for a fix. The level signs it off with the
+release limits and a frozen table against the release 1.1 layout, whose
+exceptions ``spare/frozen.toml`` lists. The plan's review is section 6 of
+the KAVA-RBE Design Review, and the runs are recorded in Runs spare_1 and
+spare_2 and in Run release_3_0.
+
+.. figure:: layout_spare.png
+   :width: 480px
+   :alt: Final layout of the spare-cell base
+
+   Final layout of the spare-cell base (runs spare_2 and release_3_0, final
+   DEF f89cdd0b): units by colour, the 1,065 spare and tie cells in black.
+
+The table gives the base's targets against release 1.1, from run
+``release_3_0``, a fresh clone of commit 3d30f95 that ran ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make views views-compare spare-armed-map``.
+It built releases 1.0, 1.1, 2.0 and the base and signed all four off under
+the release bars. The release 1.1 figures, from the same run, are given in
+parentheses. Figures that rest on the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 36 22
+
+   * - Target
+     - Limit
+     - Base (release 1.1)
+     - Check
+   * - Core clock
+     - 1.0 GHz, setup at SS with 5% OCV and 30 ps
+     - +117.6 ps worst setup slack (+59.8)
+     - sign-off slack, all modes
+   * - Hold
+     - SS and FF, 8 ps uncertainty
+     - +5.1 ps at FF, ``sv1_tuser[7]`` (+8.3)
+     - sign-off slack, all modes
+   * - Port budgets
+     - 400, 500, 450, 550 ps in func; register port 45%
+     - every budget met; port registers within 17.2 ps of the mean arrival
+       (13.7)
+     - sign-off sdc, slack and clocks
+   * - Clock insertion delay
+     - at most 350 ps
+     - 291.1 ps core, 255.7 ps cfg at SS, spare flops counted (291.0,
+       255.6)
+     - own clock-tree check, every mode and corner
+   * - Clock skew
+     - at most 80 ps
+     - 46.4 ps core, 14.0 ps cfg at SS (46.3, 14.0)
+     - own clock-tree check
+   * - SLVT share
+     - at most 28% of cells
+     - 1.9% (962 of 50,603) (1.9%)
+     - own SLVT check
+   * - Idle power
+     - at most 15% of sustained
+     - 8.4% (1.196 of 14.312 mW) (8.0%)
+     - own power-ratio check
+   * - Starting utilization
+     - 53% within one point
+     - 53.2%, spares and ties 137.7 um2 or 0.82 points beside it (53.2%)
+     - own floorplan check
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.04% (2.03%)
+     - sign-off ir
+   * - Scan
+     - 16 chains within 10%
+     - 16 chains of 527 to 537 flops with the 142 spare flops, shift passes
+       at 100 MHz (523 to 525)
+     - own scan check
+   * - Reset X, both resets
+     - no control output unknown after reset; both resets on the netlist
+     - pass, pass
+     - own reset checks
+   * - Frozen against release 1.1
+     - no cell moved or removed; pins, order, outline
+     - 0 moved, 0 removed, 1,065 added, 220 swapped to LVT; LEF view equal
+       to release 1.1
+     - sign-off frozen and goals, ``make views-compare``
+   * - ECO margin
+     - 100 ps of setup at SS within reach of a spare
+     - every control flop within 16 um of each spare type, worst +115.3 ps
+       with sign-off's parasitics
+     - spare check
+   * - DRC and LVS
+     - clean
+     - 0 markers beyond stock, LVS clean
+     - sign-off drc, lvs
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 27 of 30 and 17 of 20 (same RTL)
+     - sign-off coverage, mutants
+
+Sign-off under the release bars, every own check, the spare check with its
+three deliberate faults, the hand-off views (GDS, LEF, Liberty at SS, TT and
+FF, netlist, SPEF, each mode's SDC, scan chain table and spare table) with
+their view check, and the drop-in footprint are closed on the base. What
+changes for the top level is given in the KAVA-RBE Integration Notes,
+section 1.3. The armed-flag fix of release 3.1 is mapped onto group 28
+beside the register port, with its timing, in section 14.9 of the KAVA-RBE
+Block Specification, and is not made yet.
+
+The known weaknesses of the base are listed below. None of them fails a
+check.
+
+- The base has 71 groups where the plan estimated about 50, because the
+  control flops of staging spread over the west third of the core. The
+  spare table's slacks come from the flow's own extraction, while the spare
+  check in ``make signoff`` times the margin with sign-off's parasitics.
+  Five control flops have no timed path at their data input (constant
+  inputs) and are left out of the margin.
+- Two datapath groups beside the reconstruction lane found no allowed clock
+  leaf within the 8 um stub that the flow aims for, and their flops hang on
+  stubs of up to 12.3 um (run ``spare_2``). The clock
+  slew limit holds at them.
+- The armed-flag fix of release 3.1 is mapped onto the base's spares and
+  timed with parasitics estimated from placement only (run
+  ``release_3_0``). It is not routed, simulated or proved, and its rule for
+  a request that rises during a reset differs from release 1.1 (KAVA-RBE
+  Block Specification, section 14.9).
+- The spare check matches a spare gate's tied inputs by pin direction, not
+  by function.
+
+5. Release 3.1
+==============
+
+Release 3.1 is a metal-only fix of the register port's ``armed`` flag on the
+release 3.0 base, signed off as level ``kava_rbe_metal``. Its record follows
+its sign-off run.
