@@ -1010,26 +1010,35 @@ needs more goes to a full-layer ECO, as release 1.1 did.
 -----------------------------
 
 The first metal-only fix is the register port's ``armed`` flag (KAVA-RBE
-Interface Specification, section 8.2). In a configuration reset the flag is
-loaded with ``~rp_req | (armed & ~cfg_up)``. At power-up ``cfg_up`` and
-``armed`` are both unknown, so with ``rp_req`` held high through the reset
-the flag stays unknown and the request held through the reset may be taken
-as new. No known signal marks the first cycle of a reset from power-up, so
-the fix keeps the flag's rule in terms of the request alone: two
-``cfg_clk`` flops (``request_seen``) hold ``rp_req`` of the two cycles
-before, and in reset the flag is loaded with
-``~rp_req | (armed & ~(request_seen[0] & request_seen[1]))``. A request
-high for three cycles of the reset is then never armed, and one raised in
-the last two cycles of the reset is taken once it ends, as before. Both
+Interface Specification, section 8.2). In a configuration reset releases
+1.1 and 3.0 load the flag with ``~rp_req | (armed & ~cfg_up)``. At power-up
+``cfg_up`` and ``armed`` are both unknown, so with ``rp_req`` held high
+through the reset the flag stays unknown and the request held through the
+reset may be taken as new. No known signal marks the first cycle of a reset
+from power-up, so release 3.1 states the rule in terms of the request
+alone. Two ``cfg_clk`` flops without reset hold ``rp_req`` of the cycle
+before (``req_last``) and the complement of the cycle before that
+(``req_low_prior``), and in reset the flag is loaded with
+``~rp_req | (armed & ~(req_last & ~req_low_prior))``. A request high at
+three successive edges of the synchronized reset is then never armed, and
+one raised in the last two cycles of the reset is taken once it ends. Both
 flops are known two cycles after the clock starts, before the synchronized
-reset reaches the flag.
+reset reaches the flag. The second flop is written as a request-low flag
+because the spare ``flop1`` takes ``flop0``'s QN, so the routed netlist and
+the RTL pair register for register.
 
-The fix is mapped onto group 28, whose 15 cells lie within 8.6 um of
+The fix is built on group 28, whose 15 cells lie within 8.6 um of
 ``u_regport.armed``, and whose two flops are on the flag's own leaf,
-``clknet_leaf_4_cfg_clk``. The table below lists the connections. Every
-other pin of the group keeps its tie. The flag's old next-state inverter is
-left without a load, and every spare that the fix takes has
-``dont_touch`` cleared.
+``clknet_leaf_4_cfg_clk``. ``make metal`` finds every object by query on
+the final release 3.0 database, clears ``dont_touch`` on the seven spares
+that it takes, cuts their ties, makes the connections below, takes the old
+next-state net off the flag and routes the changed nets, with every other
+wire held. The nets that it uses are the buffered request ``net3113``, the
+synchronized reset ``_08267_`` (``u_cfg_reset.held`` QN), the inverted
+reset ``_18414_`` (an inverter of ``_08267_``, equal to ``~cfg_rst``), the
+accept term ``_15447_`` and the flag's QN ``_08055_``. The table below
+lists the connections. Every other pin of the group keeps its tie, and
+``oai`` A2 stays on ``spare_28_lo``.
 
 ================= ===== ===================== ==================================
 Spare             Pin   Tie cut               New net
@@ -1038,7 +1047,7 @@ Spare             Pin   Tie cut               New net
 ``flop1``         D     ``spare_28_lo``       ``flop0`` QN
 ``inv0``          A     ``spare_28_lo``       ``flop1`` QN
 ``nor0``          A, B  ``spare_28_lo``       ``flop0`` QN, ``inv0`` Y
-``aoi``           A1    ``spare_28_hi``       synchronized reset (``u_cfg_reset.held`` QN)
+``aoi``           A1    ``spare_28_hi``       synchronized reset
 ``aoi``           A2    ``spare_28_hi``       ``nor0`` Y
 ``aoi``           B1    ``spare_28_hi``       inverted reset
 ``aoi``           B2    ``spare_28_hi``       ``accept``
@@ -1046,22 +1055,28 @@ Spare             Pin   Tie cut               New net
 ``oai``           A1    ``spare_28_lo``       buffered ``rp_req``
 ``oai``           B1    ``spare_28_lo``       ``armed`` QN
 ``oai``           B2    ``spare_28_lo``       ``inv1`` Y
-``armed``         D     (old inverter)        ``oai`` Y
+``armed``         D     ``_45090_``           ``oai`` Y
 ================= ===== ===================== ==================================
 
-The two flops stay where the base stitched them in chain 0, ahead of
-``u_regport.held_wdata[26]`` and ``[12]``, and their QN pins keep driving
-the chain. ``make
-spare-armed-map`` makes these connections in memory on the base's layout and
-times them with parasitics estimated from its placement, without saving.
-The table below gives the worst slack at each new endpoint (run
-release_3_0). The paths run on ``cfg_clk`` at 4 ns, so setup has about
-1.8 ns to spare, and hold at FF keeps at least 21.4 ps.
+The old next-state inverter ``_79019_`` keeps its input and is left without
+an output net, and ``_45090_`` is removed. Fourteen nets are routed again.
+Five are new (``fix_seen1_n``, ``fix_seen_both``, ``fix_hold_n``,
+``fix_clear`` and ``fix_armed_next``). The chain nets of the two spare
+flops' QN pins and the request, synchronized reset, inverted reset, accept
+and ``armed`` QN nets gain loads, and the group's two ties lose them. No cell is added, removed, moved, resized or
+swapped. The two flops stay where the base stitched them in chain 0, ahead
+of ``u_regport.held_wdata[26]`` and ``[12]``, so the chains keep their
+lengths.
+
+The table below gives the worst slack at each new endpoint in the routed
+layout, from the flow's own extraction (``make metal``, stage
+``metal_final``). The paths run on ``cfg_clk`` at 4 ns, so setup has about
+1.8 ns to spare, and hold at FF keeps at least 18.5 ps.
 
 ======================== ============ ============ ========== ==========
 Endpoint                 Setup at SS  Setup at FF  Hold at SS Hold at FF
 ======================== ============ ============ ========== ==========
-``u_regport.armed``      +1,773.4 ps  +1,978.4 ps  +65.7 ps   +28.3 ps
-``spare_28_flop0``       +1,977.9 ps  +2,072.1 ps  +39.8 ps   +21.4 ps
-``spare_28_flop1``       +3,817.0 ps  +3,897.0 ps  +88.8 ps   +36.6 ps
+``u_regport.armed``      +1,761.5 ps  +1,978.4 ps  +72.3 ps   +27.3 ps
+``spare_28_flop0``       +1,972.9 ps  +2,075.0 ps  +43.5 ps   +18.5 ps
+``spare_28_flop1``       +3,816.3 ps  +3,896.7 ps  +89.3 ps   +36.8 ps
 ======================== ============ ============ ========== ==========
