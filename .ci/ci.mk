@@ -13,7 +13,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare
+.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -29,6 +29,8 @@ ci:
 	$(call CI_STEP,ci-grade)
 	$(call CI_STEP,ci-spare)
 	$(call CI_STEP,spare-check-cases)
+	$(call CI_STEP,ci-metal)
+	$(call CI_STEP,metal-tests-rtl)
 	$(call CI_STEP,grade-waits)
 	$(call CI_STEP,grade-port-trace)
 	$(call CI_STEP,command-hold)
@@ -38,7 +40,7 @@ ci:
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: 18 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
@@ -107,3 +109,7 @@ ci-grade: grade-src
 # configuration, with its spare exceptions.
 ci-spare: eco-src
 	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/spare
+
+# Release 3.1 has its own sources and bench copy, patched after those of 1.1.
+ci-metal: metal-src
+	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/metal

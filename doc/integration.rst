@@ -25,7 +25,8 @@ the run. The ones in sections 2 to 8 are those of run ``release_record``, the
 release 1.0 layout made from commit 0427c9a. Release 1.1 keeps that layout's
 pins, outline, grid, SRAM places and clock tree, and section 1.1 gives the
 figures that it changes. Section 1.2 gives what the 1.2 GHz grade changes,
-and section 1.3 what the spare-cell base of release 3.0 changes.
+section 1.3 what the spare-cell base of release 3.0 changes, and section 1.4
+what release 3.1 changes at the register port.
 All other figures follow from the constraints, the flow settings or the
 specification and do not move with a run.
 
@@ -238,6 +239,30 @@ insertion is 291.1 ps and skew 46.4 ps, and ``cfg_clk`` 255.7 ps and
 14.0 ps, within 0.1 ps of release 1.1. A later metal-only release on the
 base changes the GDS, the netlist, the timing models and possibly the scan
 chain table, and keeps the LEF.
+
+1.4 Release 3.1: the register port after a reset
+------------------------------------------------
+
+Release 3.1 changes which request the register port takes after a
+configuration reset (Interface Specification, sections 7 and 8.2). A
+request that is high when the port leaves the reset is taken only if
+``rp_req`` was low at one of three ``cfg_clk`` edges: the last rising edge
+before ``cfg_rst_n`` rises and the two after it. So the top level's driver
+may raise a request as it releases ``cfg_rst_n`` or in the next two cycles,
+and the port takes it; it is acknowledged within 24 ``cfg_clk`` cycles of the
+later of its raise and the pin's rise. A request raised earlier in the reset, or held through it, is
+never taken while it stays high: the driver drops ``rp_req`` for at least one
+cycle and raises it again. The same holds for an access in flight when the
+reset began, which gets no acknowledge.
+
+Releases 1.1 and 3.0 take a request that was low at any edge of the
+synchronized reset, so a driver that raised its request during a long reset
+got it taken, and under release 3.1 must drop and raise it. At power-up,
+with ``rp_req`` held high through the first resets, release 3.1 never takes
+the request and drives ``rp_ack`` low, where the release 3.0 netlist drives
+``rp_ack`` unknown and may take the request. A driver that holds
+``rp_req`` low in every reset and raises requests only after
+``cfg_rst_n`` rises sees no change.
 
 2. Pins
 =======

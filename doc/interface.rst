@@ -454,6 +454,16 @@ block drops ``rp_ack``. The host holds the request fields until it sees
 ``BITMAP_CMD`` write, which also waits for the bitmap port (up to 300
 ``core_clk`` cycles after a core reset).
 
+The bound covers every request that the port takes: one raised while the
+port is out of reset, counted from its raise, and one that section 8.2 has
+taken after a configuration reset, counted from the later of its raise and
+the rise of ``cfg_rst_n``. It does not cover a request that a reset left
+unacknowledged: an access in flight when a configuration reset began, or a
+request that section 8.2 does not take after the reset. The port never takes
+such a request while ``rp_req`` stays high. The host drops ``rp_req`` for at
+least one ``cfg_clk`` cycle and raises it again, and the bound then counts
+from the new raise.
+
 8. Resets
 =========
 
@@ -491,6 +501,58 @@ core side completes its half of the handshake, and the held address, data and
 write enable keep their values until it has, so the core never sees them
 change under a request. After the reset the port accepts a new access only
 once it has seen ``rp_req`` low.
+
+In release 3.1 the edges that decide are fixed by the reset pin. Let E1 be
+the first rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, E0 the last
+one before it, and E(k) the edge k cycles from E1. The synchronized reset
+holds from the third rising edge after the pin falls to E2, so a reset of
+the minimum 16 ns holds at E-1 to E2. A request that is high at E3 is taken
+after the reset if ``rp_req`` was low at E0, E1 or E2, and otherwise never
+until the port has seen ``rp_req`` low after the reset (section 7). This
+holds from power-up, whatever the port held before the reset. The table
+below gives, for a configuration reset of 16 ns, a request raised in each
+cycle from six before ``cfg_rst_n`` rises to two after and then held
+(cycle c starts at E(c) and the request is first high at E(c+1); cycle 0 is
+the one in which the pin rises), a request held through the whole reset,
+and a request that drops for one cycle in the last cycles of a longer reset
+and rises again. It holds with the core reset asserted too, at power-up as
+in mid-traffic. Rows marked * differ from releases 1.1 and 3.0.
+
+============================== =========== ========================= =========================
+Request                        First high  Release 3.1               Releases 1.1 and 3.0
+============================== =========== ========================= =========================
+raised in cycle -6             E-5         never (an access taken    as 3.1
+                                           before the reset is
+                                           abandoned)
+raised in cycle -5             E-4         never, as cycle -6        as 3.1
+raised in cycle -4 (the pin    E-3         never, as cycle -6        as 3.1
+falls in it)
+raised in cycle -3             E-2         never, as cycle -6        as 3.1
+raised in cycle -2             E-1         never                     never
+raised in cycle -1 *           E0          never                     taken after the reset
+raised in cycle 0, as the pin  E1          taken after the reset     taken after the reset
+rises
+raised in cycle 1              E2          taken after the reset     taken after the reset
+raised in cycle 2              E3          taken (the first cycle    taken
+                                           out of reset)
+held through the whole reset * before the  never                     never from a known
+                               reset                                 state; from power-up
+                                                                     unknown in a netlist, or
+                                                                     taken in some start
+                                                                     states
+low at E(d) only, d <= -1, in  ..          never                     taken after the reset
+a longer reset *
+low at E0, E1 or E2 only, in   ..          taken after the reset     taken after the reset
+a longer reset
+============================== =========== ========================= =========================
+
+"Never" means never until ``rp_req`` has dropped: the host then drops and
+raises the request (section 7). A request taken after the reset was
+acknowledged within 10 ``cfg_clk`` cycles of the later of its raise and the
+pin's rise in the release 3.1 runs. Releases 1.1 and 3.0 take a request that
+was low at any edge of the synchronized reset, so in a longer reset they
+take one raised anywhere in it, where release 3.1 takes one raised in the
+reset's last two cycles or as the pin rises.
 
 8.3 Both resets
 ---------------

@@ -878,3 +878,124 @@ The runs leave the cases below open.
   eighth of the window at 0.833 ns carries no command.
 - Mutant 100 of the control draw, the inverted command turn, survives the
   sign-off bench. Only the port trace, outside sign-off, catches it.
+
+10. Release 3.1 armed-flag runs
+===============================
+
+Release 3.1 changes the rule by which the register port takes a request
+held through a configuration reset (Interface Specification, sections 7 and
+8.2). The bench ``metal/armed_tb.sv`` (module ``armed_tb``) drives the real
+top ``kava_rbe`` with the SRAM models, a run chosen by ``+test=NAME``, and
+ends each run in one line ``ARMED <NAME> PASS ...`` or ``ARMED <NAME> FAIL
+<reason>``, the latter by ``$fatal``. It observes only the ports, so the same
+bench runs the netlists; only ``forced_start`` and the start-state notes of
+``random_start`` name flops inside the RTL. Every input changes at a falling
+edge of ``cfg_clk``, and a reset is 16 ns unless said otherwise.
+
+10.1 Runs
+---------
+
+The runs, their checks and their outcome on the release 3.0 sources
+(``build/eco/src``, and the routed base for ``powerup``) and the release 3.1
+sources (``build/metal/src``, and the routed 3.1 layout) are below. A run
+that the rule does not change passes on both, as expected.
+
+============= ============================================ ============= =======
+Run           Checks                                       3.0           3.1
+============= ============================================ ============= =======
+powerup       four-state from X, ``rp_req`` high from      FAIL on the   PASS
+              time 0 through the 16 ns configuration       routed base:
+              reset, with the core reset ending 0.1 ns     ``rp_ack``,
+              before it (instance a) and with it           ``rp_irq``,
+              (instance b): the seven control outputs of   ``rc_tvalid``
+              interface section 8 known from the third     and
+              edge after each pin falls, the request not   ``rq_valid``
+              acknowledged in 40 cycles after the reset,   unknown, the
+              then dropped for one cycle, raised and       request never
+              acknowledged within 24 cycles with the ID    acknowledged
+              value. Meant for netlists: the RTL takes
+              the else branch of ``if (cfg_rst)`` while
+              ``cfg_rst`` is X, so on the RTL it passes
+              on both releases
+random_start  as powerup from 64 two-state random start    FAIL (1 of 64 PASS
+              states (32 draws of ``kava_rbe`` on two      states takes
+              instances, redrawn in one run)               the request)
+forced_start  the start state stage 0, held 0, cfg_up 0,   FAIL          PASS
+              armed 1 forced at time 0 on both instances,
+              the rest from the two-state start
+raise_sweep   a request raised in each cycle from -6 to 2  FAIL at cycle PASS
+              and held, and one raised 14 cycles before    -1, at
+              the pin rises, at power-up (after both       power-up and
+              resets once, the tested reset with a 16 ns   in
+              core reset ending a cycle before it) and in  mid-traffic
+              mid-traffic (accesses up to the reset, one
+              in flight when the pin falls): taken after
+              the reset or never, against the table of
+              interface section 8.2; each row then drops
+              and raises the request
+drop_rise     a 48 ns reset with the request raised in it  FAIL at d =   PASS
+              and low at one edge E(d) only, d from -3 to  -3, -2 and
+              2: taken only for d >= 0; and an access in   -1 (taken)
+              flight at a reset, held, not taken, then
+              dropped and raised
+warm_reset    configuration reset alone after both         PASS          PASS
+              resets, idle and with a write in flight
+              held through it; accesses work after each
+both_resets   both resets together, idle and with an       PASS          PASS
+              access dropped as the pins fall; accesses
+              work
+first_access  an ID read raised in cycle 0, 1 or 2 after   PASS          PASS
+              a configuration reset, a core reset and
+              both, acknowledged within 24 cycles (10 at
+              most)
+============= ============================================ ============= =======
+
+The runs use the simulator through the command lines of the tool notes.
+The two-state runs start every flop of ``kava_rbe`` from a random value
+drawn from a seed, untimed, and with the design's own assertions off, since
+a random state breaks them before any reset (``count_copy`` of the staging
+buffer fired at the redraws). ``random_start`` draws a new start state 32
+times in one run.
+
+``make metal-tests-rtl OWN_CPUS=0-3`` runs ``random_start`` to
+``first_access`` on both sources, expecting PASS on 3.1 and, on 3.0, FAIL
+for ``random_start``, ``forced_start``, ``raise_sweep`` and ``drop_rise`` and
+PASS for the others; it passes only if all 14 outcomes are the expected
+ones (8 s in all). ``make metal-tests-netlist OWN_CPUS=0-3`` runs
+``powerup`` on ``build/kava_rbe_spare/final/final.v`` (expects FAIL) and
+``build/kava_rbe_metal/final/final.v`` (expects PASS), 5 s;
+``METAL_TESTS_NETLIST`` names another 3.1 netlist, such as
+``build/kava_rbe_metal/synth/synth.v``, which also passes. ``make
+metal-tests-mutant OWN_CPUS=0-3`` copies the 3.1 RTL to
+``build/metal_tests/mutant`` with the newest history term dropped from the
+rule (``armed <= ~rp_req | (armed & req_low_prior)``, disarming on
+``rp_req`` now and two edges before only), and passes if ``drop_rise``
+fails on it. It does: d = 0 (``rp_req`` 1, 0, 1, 1 at E-1 to E2) and d = 1
+are never taken. ``raise_sweep`` also fails on the mutant (mid-traffic,
+cycles 0 and 1, where the traffic request was high until the cycle before),
+and the other five runs pass on it. Logs are under ``build/metal_tests``.
+
+10.2 Not run
+------------
+
+- ``powerup`` ran on the routed netlists and the synthesized 3.1 netlist,
+  and the other runs only on the RTL. No run has timing (``-nospecify``).
+- The two-state starts are those of seed 1, 64 states, of which one is in
+  the state that release 3.0 takes the request from; another seed may have
+  none, so the 3.0 outcome of ``random_start`` depends on the seed, while
+  ``forced_start`` holds it to that state.
+- The reset pins change at falling edges of ``cfg_clk`` only (0.1 ns off
+  them at power-up); a pin edge close to a rising edge, which the
+  synchronizer may take a cycle early or late, moves the table by one row
+  and is not run.
+- Long resets are run only by ``drop_rise`` (48 ns), and only with the
+  configuration reset alone.
+- The sign-off bench does not test the new rule. Sign-off of the 3.1 sources
+  (``signoff run signoff/kava_rbe_metal.toml --only
+  lock,design,bench,coverage,mutants``) passed bench, coverage and mutants,
+  but none of its 52 drawn mutants lies in the new lines of
+  ``rbe_regport``, and its ``cfg_reset`` and ``both_resets`` runs pass on the
+  mutant above, as they do on the release 3.0 rule, since no run of it raises
+  a request inside a configuration reset. A run for the sign-off bench
+  (``metal/tb.patch``) was not written: it would change the manifest of
+  ``build/metal/src``, from which the 3.1 netlist is synthesized.
