@@ -264,6 +264,34 @@ the request and drives ``rp_ack`` low, where the release 3.0 netlist drives
 ``rp_req`` low in every reset and raises requests only after
 ``cfg_rst_n`` rises sees no change.
 
+Release 3.1 is made in the metal and via layers of the base alone, so its
+LEF view is that of releases 1.1 and 3.0, byte for byte. The table below
+lists what changes in the other views (run ``metal_1``).
+
+======================== =====================================================
+View                     Change against release 3.0
+======================== =====================================================
+GDS                      metal and via shapes of 14 nets around spare group
+                         28, with the same cells in the same places
+netlist                  seven spares of group 28 connected, the old
+                         next-state inverter of ``armed`` without a load
+timing models            the ``rp_req`` arcs, which now reach the spare flop
+                         ``spare_28_flop0`` too. At SS, at the smallest slew,
+                         setup grows from 282.1 to 322.6 ps (rise) and from
+                         237.5 to 268.5 ps (fall), and hold from 141.6 to
+                         146.5 ps (rise) and from 134.7 to 175.4 ps (fall).
+                         The ``cfg_clk`` minimum period grows from 680.2 to
+                         704.1 ps, ``rp_ack``'s clock-to-output by up to
+                         10.6 ps, and every other arc moves by 1.4 ps or less
+scan chains              unchanged, the two flops taken stay in chain 0
+spare table              the seven spares taken are marked ``used``
+======================== =====================================================
+
+Pins, pin order, outline, the power grid, the clock tree and its figures
+(``core_clk`` insertion 291.2 ps and skew 46.4 ps at SS, ``cfg_clk``
+255.7 ps and 14.0 ps) and the test modes stay those of release 3.0. The top level reads the 3.1 netlist, GDS and timing models
+and keeps the LEF.
+
 2. Pins
 =======
 

@@ -121,6 +121,11 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# Fourteen nets routed again and the old next-state net removed
+[[goal]]
+figure = "nets_rerouted"
+max    = 15
+
 # ---------------------------------------------------------------- scan progress
 # The scan_progress run of the sign-off bench holds a double-loss stripe to
 # the waits of the Block specification, section 3.4, counted from the
