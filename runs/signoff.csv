@@ -65,6 +65,29 @@ kava_rbe_eco,setup_slack_ns,0.059756
 kava_rbe_eco,synth_cells,42549
 kava_rbe_eco,timed_endpoints,52598
 kava_rbe_eco,wire_length_um,302690
+kava_rbe_metal,bench_beats_per_cycle,2
+kava_rbe_metal,bench_double_wait_cycles,35
+kava_rbe_metal,bench_idle_end_ns,23687.5
+kava_rbe_metal,bench_idle_start_ns,21687.5
+kava_rbe_metal,bench_scan_flood_wait_cycles,9
+kava_rbe_metal,bench_scan_sets_wait_cycles,9
+kava_rbe_metal,bench_scan_sweep_wait_cycles,775
+kava_rbe_metal,bench_stripe_cycles,4154
+kava_rbe_metal,bench_sustained_end_ns,17200.5
+kava_rbe_metal,bench_sustained_start_ns,4912.5
+kava_rbe_metal,cell_area_um2,7498.68
+kava_rbe_metal,core_area_um2,16854.6
+kava_rbe_metal,die_area_um2,17780.5
+kava_rbe_metal,excepted_endpoints,170
+kava_rbe_metal,exceptions,12
+kava_rbe_metal,hold_slack_ns,0.005551
+kava_rbe_metal,max_delays_ns,1
+kava_rbe_metal,period_ns,1
+kava_rbe_metal,power_mw,55.0628
+kava_rbe_metal,setup_slack_ns,0.117628
+kava_rbe_metal,synth_cells,42397
+kava_rbe_metal,timed_endpoints,53030
+kava_rbe_metal,wire_length_um,305080
 kava_rbe_spare,bench_beats_per_cycle,2
 kava_rbe_spare,bench_double_wait_cycles,35
 kava_rbe_spare,bench_idle_end_ns,23687.5
