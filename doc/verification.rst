@@ -975,6 +975,17 @@ are never taken. ``raise_sweep`` also fails on the mutant (mid-traffic,
 cycles 0 and 1, where the traffic request was high until the cycle before),
 and the other five runs pass on it. Logs are under ``build/metal_tests``.
 
+The ``cfg_reset`` run of the sign-off bench (``+test=cfg_reset +seed=6``,
+extended by ``metal/tb.patch``) takes twelve rows of the table of the
+Interface Specification, section 8.2, with the run bit set: a request raised
+in each cycle from -2 to 2 of a 16 ns reset, one held through it, and one
+low at E(d) only in a 48 ns reset for d from -3 to 2. A request not taken
+must be acknowledged within 24 cycles once the host drops and raises it. In
+the simulator the run passes on the 3.1 sources, fails on the 3.0 sources
+at the first row that differs (cycle -1, taken), and fails on the mutant
+above at d = 0 (not acknowledged within 24 cycles). The rows add 1.8 us to
+the 16 us of the run.
+
 10.2 Not run
 ------------
 
@@ -985,17 +996,17 @@ and the other five runs pass on it. Logs are under ``build/metal_tests``.
   none, so the 3.0 outcome of ``random_start`` depends on the seed, while
   ``forced_start`` holds it to that state.
 - The reset pins change at falling edges of ``cfg_clk`` only (0.1 ns off
-  them at power-up); a pin edge close to a rising edge, which the
+  them at power-up), and 0.2 ns after a rising edge in the ``cfg_reset``
+  rows, all without timing; a pin edge close to a rising edge, which the
   synchronizer may take a cycle early or late, moves the table by one row
   and is not run.
-- Long resets are run only by ``drop_rise`` (48 ns), and only with the
-  configuration reset alone.
-- The sign-off bench does not test the new rule. Sign-off of the 3.1 sources
-  (``signoff run signoff/kava_rbe_metal.toml --only
+- Long resets are run only by ``drop_rise`` and the ``cfg_reset`` rows
+  (48 ns), and only with the configuration reset alone.
+- The sign-off command has not been run with the extended ``cfg_reset``
+  run, which has run only on the RTL, outside it (section 10.1). Sign-off of
+  the 3.1 sources before it (``signoff run signoff/kava_rbe_metal.toml --only
   lock,design,bench,coverage,mutants``) passed bench, coverage and mutants,
-  but none of its 52 drawn mutants lies in the new lines of
-  ``rbe_regport``, and its ``cfg_reset`` and ``both_resets`` runs pass on the
-  mutant above, as they do on the release 3.0 rule, since no run of it raises
-  a request inside a configuration reset. A run for the sign-off bench
-  (``metal/tb.patch``) was not written: it would change the manifest of
-  ``build/metal/src``, from which the 3.1 netlist is synthesized.
+  but none of its 52 drawn mutants lies in the new lines of ``rbe_regport``,
+  and its ``cfg_reset`` and ``both_resets`` runs pass on the mutant above.
+  The patch changes the manifest of ``build/metal/src``, so the next ``make
+  metal`` synthesizes the 3.1 netlist again, from unchanged RTL.
