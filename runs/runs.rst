@@ -301,6 +301,24 @@ SRAM area with its share of the core.
      - incremental
      - 0
      - 10,468 (62%)
+   * - ``metal_1``
+     - release 3.1, whole sign-off; FAIL on record alone
+     - 53,691
+     - +117.6
+     - 0
+     - +5.6
+     - incremental
+     - 0
+     - 10,468 (62%)
+   * - ``metal_2``
+     - release 3.1, whole sign-off with ``--record``, PASS
+     - 53,691
+     - +117.6
+     - 0
+     - +5.6
+     - incremental
+     - 0
+     - 10,468 (62%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -370,6 +388,11 @@ clone that built all four layouts, with those of releases 1.0, 1.1 and 2.0
 byte-identical to run ``release_2_0b`` and the base to run ``spare_2``, and
 gave SIGNOFF PASS on all four under the release bars. Its row gives the base
 (runs/release_3_0.rst).
+
+The runs named ``metal`` are release 3.1, the armed-flag fix made in the
+metal and via layers of the base on the seven spares of group 28. Run
+``metal_1`` failed only on the record, and run ``metal_2`` wrote the rows
+of runs/signoff.csv (runs/metal_fix.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
