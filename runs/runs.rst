@@ -319,6 +319,15 @@ SRAM area with its share of the core.
      - incremental
      - 0
      - 10,468 (62%)
+   * - ``release_3_1``
+     - five layouts, whole sign-off under the release bars; all five PASS
+     - 53,691
+     - +117.6
+     - 0
+     - +5.6
+     - incremental
+     - 0
+     - 10,468 (62%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -392,7 +401,11 @@ gave SIGNOFF PASS on all four under the release bars. Its row gives the base
 The runs named ``metal`` are release 3.1, the armed-flag fix made in the
 metal and via layers of the base on the seven spares of group 28. Run
 ``metal_1`` failed only on the record, and run ``metal_2`` wrote the rows
-of runs/signoff.csv (runs/metal_fix.rst).
+of runs/signoff.csv (runs/metal_fix.rst). Run ``release_3_1`` is a fresh
+clone that built all five layouts, with those of releases 1.0 to 3.0
+byte-identical to run ``release_3_0`` and release 3.1 to run ``metal_2``,
+and gave SIGNOFF PASS on all five under the release bars. Its row gives
+release 3.1 (runs/release_3_1.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
