@@ -597,9 +597,10 @@ was reviewed against the requirements and the plan alone. Power-up, reset
 and request cases were worked through the RTL of releases 3.0 and 3.1, in
 four-state and two-state terms, and through the gate map on the spares of
 group 28. Four faults were shown, and the plan and its tests were fixed as
-the table below gives. The runs in the last column belong to the tests and
-the sign-off of release 3.1, and their results are recorded with that
-release once they have run.
+the table below gives. Each run in the last column fails on release 3.0 where
+its rule differs and passes on release 3.1, and sign-off's equivalence
+proves the routed 3.1 netlist against the patched RTL register for register
+(run release_3_1, and KAVA-RBE Verification, section 10).
 
 .. list-table::
    :header-rows: 1

@@ -550,9 +550,126 @@ check.
 - The spare check matches a spare gate's tied inputs by pin direction, not
   by function.
 
-5. Release 3.1
-==============
+5. Release 3.1, the armed flag in metal
+=======================================
 
-Release 3.1 is a metal-only fix of the register port's ``armed`` flag on the
-release 3.0 base, signed off as level ``kava_rbe_metal``. Its record follows
-its sign-off run.
+Release 3.1 is the release 3.0 base with the register port's ``armed`` flag
+defined at power-up, changed in the metal and via layers alone (KAVA-RBE
+Block Specification, section 14.9). It is signed off as level
+``kava_rbe_metal``. In a configuration reset the flag was loaded with
+``~rp_req | (armed & ~cfg_up)``, which stays unknown at power-up when
+``rp_req`` is held high through the reset. Release 3.1 keeps the request of
+the two cycles before in two flops and disarms on a request high in both.
+``make metal`` builds it on the final release 3.0 database: it takes seven
+spares of group 28 beside the flag, both spare flops included, cuts their
+ties, makes 13 connections and routes the 14 changed nets, with every other
+wire held. No cell is added, removed, moved, resized or swapped. The RTL
+change and the sign-off bench rows that test it are patches in ``metal/``
+applied after those of release 1.1. The rule that the host sees after a
+configuration reset changes for a request raised in the reset, as the
+KAVA-RBE Interface Specification, section 8.2, states. The plan's review is
+section 7 of the KAVA-RBE Design Review, and the runs are recorded in Runs
+metal_1 and metal_2 and in Run release_3_1.
+
+.. figure:: layout_metal.png
+   :width: 720px
+   :alt: Release 3.1 with a close view of group 28
+
+   Release 3.1 (runs metal_2 and release_3_1, final DEF 4422fc8b): the
+   whole block, and group 28 enlarged with the seven spares taken, the
+   armed flop and the 14 rerouted nets coloured by metal layer.
+
+The table gives the targets of release 3.1 against release 3.0, from run
+``release_3_1``, a fresh clone of commit 1522171 that ran ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make views views-compare``. It built
+releases 1.0, 1.1, 2.0, 3.0 and 3.1 and signed all five off under the
+release bars. The release 3.0 figures, from the same run, are given in
+parentheses. Figures that rest on the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 36 22
+
+   * - Target
+     - Limit
+     - Release 3.1 (release 3.0)
+     - Check
+   * - Core clock
+     - 1.0 GHz, setup at SS with 5% OCV and 30 ps
+     - +117.6 ps worst setup slack (+117.6)
+     - sign-off slack, all modes
+   * - Hold
+     - SS and FF, 8 ps uncertainty
+     - +5.6 ps at FF, ``sv1_tuser[7]`` (+5.1)
+     - sign-off slack, all modes
+   * - Port budgets
+     - 400, 500, 450, 550 ps in func; register port 45%
+     - every budget met; port registers within 16.9 ps of the mean arrival
+       on ``core_clk`` and 2.0 ps on ``cfg_clk``, the new flop behind
+       ``rp_req`` among the 81 (16.8, 2.0 of 80)
+     - sign-off sdc, slack and clocks
+   * - Clock insertion delay
+     - at most 350 ps
+     - 291.2 ps core, 255.7 ps cfg at SS (291.1, 255.7)
+     - own clock-tree check, every mode and corner
+   * - Clock skew
+     - at most 80 ps
+     - 46.4 ps core, 14.0 ps cfg at SS (46.4, 14.0)
+     - own clock-tree check
+   * - SLVT share
+     - at most 28% of cells
+     - 1.9% (962 of 50,603) (1.9%)
+     - own SLVT check
+   * - Idle power
+     - at most 15% of sustained
+     - 8.4% (1.197 of 14.312 mW) (8.4%)
+     - own power-ratio check
+   * - Starting utilization
+     - 53% within one point
+     - 53.2%, spares and ties 137.7 um2 or 0.82 points beside it (same)
+     - own floorplan check
+   * - Static IR drop
+     - at most 3% per rail
+     - 2.04% (2.04%)
+     - sign-off ir
+   * - Scan
+     - 16 chains within 10%
+     - 16 chains of 527 to 537 flops, the two taken spare flops now
+       functional, shift passes at 100 MHz (same)
+     - own scan check
+   * - Reset X, both resets
+     - no control output unknown after reset; both resets on the netlist
+     - pass, pass; the held request of a power-up reset not taken (3.0
+       leaves ``rp_ack`` unknown)
+     - own reset checks, ``make metal-tests-netlist``
+   * - Frozen against release 3.0
+     - base layers, placement, clock tree, pins, order, outline
+     - 0 added, removed, moved or resized, 15 nets rerouted; LEF view equal
+       to releases 1.1 and 3.0
+     - sign-off frozen and goals, ``make views-compare``
+   * - DRC and LVS
+     - clean
+     - 0 markers beyond stock, LVS clean
+     - sign-off drc, lvs
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 27 of 30 and 17 of 20
+     - sign-off coverage, mutants
+
+The known weaknesses of release 3.1 are listed below. None of them fails a
+check.
+
+- A request raised more than two cycles before the synchronized
+  configuration reset ends and held is no longer taken after the reset, as
+  it was in releases 1.1 and 3.0. The host must drop and raise it.
+- The armed-flag runs have no timing, and move the reset pins only at
+  falling edges of ``cfg_clk``. A pin edge near a rising edge, which the
+  synchronizer may take a cycle early or late, moves the table by a row and
+  is not run.
+- ``random_start`` meets the one start state that release 3.0 takes the
+  request from in one of its 64 draws at seed 1. Another seed may miss it,
+  and ``forced_start`` holds that state instead.
+- The 1.2 GHz grade has no spares and keeps the release 1.1 rule, with the
+  flag undefined at power-up.
+- ``flow/picture_fix.py`` names group 28 and its seven spares, so a later
+  fix needs its own list there.
