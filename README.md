@@ -56,7 +56,7 @@ described in [doc/releases.rst](doc/releases.rst).
 | 1.1 | functional ECO on release 1.0 | `kava_rbe_eco` | bd187dd, `release_1_1` | signed off |
 | 2.0 | 1.2 GHz speed grade of release 1.1 | `kava_rbe_1200` | d6ba68e, `release_2_0b` | signed off |
 | 3.0 | spare-cell base of release 1.1 | `kava_rbe_spare` | 3d30f95, `release_3_0` | signed off |
-| 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off, handed off |
+| 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
 
 ## Status
 
