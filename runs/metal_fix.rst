@@ -109,3 +109,9 @@ The armed-flag runs have no timing, and the reset pin changes only at
 falling edges of ``cfg_clk``. The spare check of release 3.0 was not run on
 3.1, because its rules are those of free spares and seven are now used.
 The 1.2 GHz grade has no spares and keeps the release 1.1 rule.
+
+``flow/picture_fix.py`` was seen to stop with a message and no picture on
+a nets list that names a net missing from the DEF, on a net without
+routing, on a DEF without group 28, on a route line with a word it cannot
+read and on an empty nets list. Those inputs were scratch copies and are
+not kept as test cases.
