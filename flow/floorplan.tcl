@@ -26,9 +26,11 @@ if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
     set width  $::env(CORE_WIDTH)
     set height $::env(CORE_HEIGHT)
 } else {
+    # From the area: the height is the whole number of track periods nearest
+    # the aspect, and the width follows from the area at that height.
     set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-    set width  [expr {sqrt($core_area * $::env(CORE_ASPECT))}]
-    set height [expr {$core_area / $width}]
+    set height [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / 2.16) * 2.16}]
+    set width  [expr {$core_area / $height}]
 }
 set width  [expr {round($width / $site_width) * $site_width}]
 # The SRAM pins are 24 nm squares on M4, reached only along an M4 track.

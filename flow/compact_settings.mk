@@ -1,0 +1,55 @@
+# ==============================================================================
+# compact_settings.mk
+# Settings of release 4.0, the compact derivative of release 3.1
+# ==============================================================================
+
+# ------------------------------------------------------------------ folders
+# Release 4.0 is built by the stages of release 1.0 from the release 3.1
+# patched copy (build/metal/src). Under COMPACT=1 every stage reads and
+# writes under COMPACT_DIR. The routed layout before the spares lands in
+# COMPACT_DIR/flow/block; the spare stages of release 3.0 then write the
+# level's sign-off copies under build/kava_rbe_compact.
+export COMPACT_NAME       = $(DESIGN_TOP)_compact
+COMPACT_DIR              ?= $(CURDIR)/build/compact
+export COMPACT_DIR
+COMPACT_BLOCK_DIR        ?= $(CURDIR)/build/$(COMPACT_NAME)
+export COMPACT_BLOCK_DIR
+export COMPACT_SPARE_TABLE = $(COMPACT_BLOCK_DIR)/final/spare_table.txt
+
+# ------------------------------------------------------------------ spares
+# The groups of release 3.0 (flow/spare_settings.mk). On the denser rows a
+# tile may grow by 2 um a side up to seven times to find free sites; the
+# spare check then holds every control flop to the 16 um reach.
+COMPACT_SPARE_GROW_STEPS  = 8
+
+ifeq ($(COMPACT),1)
+COMPACT_SETTINGS          = $(FLOW_DIR)/compact_settings.mk
+export RESULTS_DIR        = $(COMPACT_DIR)/flow/results
+export REPORTS_DIR        = $(COMPACT_DIR)/flow/reports
+export LOGS_DIR           = $(COMPACT_DIR)/flow/logs
+export BLOCK_DIR          = $(COMPACT_DIR)/flow/block
+export RTL_FILES          = $(sort $(wildcard $(METAL_SRC)/rtl/*.sv))
+ifeq ($(RTL_FILES),)
+$(error the release 3.1 sources are missing: run make metal-src first)
+endif
+
+# ------------------------------------------------------------------ outline
+# The core was sized by the trial (run compact_trial) from the synthesized
+# area, 6,079.9 um2 of cells and 2,879.2 um2 of SRAMs, at 65% starting
+# utilization: the height is the whole number of 2.16 um periods nearest a
+# 3:2 core (44 periods) and the width follows from the area. It is fixed
+# here and does not change. A trial of another figure sets
+# CORE_UTILIZATION on the command line with CORE_WIDTH and CORE_HEIGHT
+# empty, which sizes the core in the same way (flow/floorplan.tcl).
+export CORE_UTILIZATION   = 0.65
+export CORE_WIDTH         = 145.044
+export CORE_HEIGHT        = 95.040
+
+# ------------------------------------------------------------------ macros
+# Staging pairs on the south edge under the lanes; the bitmap pair on the
+# north edge over the west pair, clear of the accumulator region above the
+# east pair; the coefficient SRAM on the east edge.
+export STAGING_PAIR_CENTERS = 0.25 0.62
+export BITMAP_PAIR_CENTER   = 0.19
+export COEFFICIENT_CENTER   = 0.62
+endif
