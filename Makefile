@@ -8,6 +8,7 @@ include flow/eco_settings.mk
 include flow/grade_settings.mk
 include flow/spare_settings.mk
 include flow/metal_settings.mk
+include flow/compact_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -39,15 +40,16 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v) \
 STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
-COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(GRADE_SETTINGS) $(SDC_FILE)
+COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(GRADE_SETTINGS) $(COMPACT_SETTINGS) $(SDC_FILE)
 INPUTS = $(call sums,$(1) $(COMMON))
 MODE_SDCS = $(foreach mode,$(TEST_MODES),$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
-.PHONY: synth floorplan place cts route final gds views picture check clean
+.PHONY: synth floorplan place cts groute route final gds views picture check clean
 synth:     $(RESULTS_DIR)/1_synth.v $(BLOCK_DIR)/synth/synth.v
 floorplan: $(RESULTS_DIR)/2_5_scan_swap.odb
 place:     $(RESULTS_DIR)/3_3_place.odb
 cts:       $(RESULTS_DIR)/4_cts.odb
+groute:    $(RESULTS_DIR)/5_1_global_route.odb
 route:     $(RESULTS_DIR)/5_2_route.odb
 final:     $(BLOCK_DIR)/final/final.def $(BLOCK_DIR)/synth/synth.v
 gds:       $(BLOCK_DIR)/final/final.gds
@@ -125,6 +127,8 @@ $(BLOCK_DIR)/final/final.gds: $(call sums,$(GDS_INPUTS))
 # the same rules under GRADE=1200, from the layout of make grade.
 ifeq ($(GRADE),1200)
 VIEWS_WORK = $(GRADE_DIR)/flow/views
+else ifeq ($(COMPACT),1)
+VIEWS_WORK = $(COMPACT_DIR)/flow/views
 else
 VIEWS_WORK = $(CURDIR)/build/flow/views
 endif
@@ -203,9 +207,9 @@ views: $(VIEW_CHAINS) $(VIEW_CHECK)
 # views never starts a stage of the grade. make grade builds the layout.
 VIEWS_GRADE_LAYOUT = $(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.gds final.odb)
 
-ifeq ($(GRADE)$(SPARE_VIEWS),)
-.PHONY: views-grade views-spare views-metal views-compare
-views: views-grade views-spare views-metal
+ifeq ($(GRADE)$(COMPACT)$(SPARE_VIEWS),)
+.PHONY: views-grade views-spare views-metal views-compact views-compare
+views: views-grade views-spare views-metal views-compact
 
 views-grade:
 	@for file in $(VIEWS_GRADE_LAYOUT); do \
@@ -237,9 +241,23 @@ views-metal:
 		LOGS_DIR=$(METAL_LOGS_DIR) REPORTS_DIR=$(METAL_REPORTS_DIR) SUMS_DIR=$(METAL_SUMS_DIR)/views \
 		SPARE_TABLE=$(METAL_SPARE_TABLE) $(addprefix -o ,$(VIEWS_METAL_LAYOUT))
 
+# Release 4.0's views, from its own layout in the same way, with its spare
+# table.
+VIEWS_COMPACT_LAYOUT = $(addprefix $(COMPACT_BLOCK_DIR)/final/,final.def final.gds final.odb) $(COMPACT_SPARE_TABLE)
+
+views-compact:
+	@for file in $(VIEWS_COMPACT_LAYOUT); do \
+		test -s $$file || { echo "$$file is missing: build release 4.0 first (make compact)"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory views SPARE_VIEWS=1 HANDOFF_DIR=$(COMPACT_BLOCK_DIR) VIEWS_WORK=$(COMPACT_DIR)/flow/views \
+		LOGS_DIR=$(COMPACT_DIR)/spare/logs REPORTS_DIR=$(COMPACT_DIR)/spare/reports SUMS_DIR=$(COMPACT_SUMS_DIR)/views \
+		SPARE_TABLE=$(COMPACT_SPARE_TABLE) $(addprefix -o ,$(VIEWS_COMPACT_LAYOUT))
+
 # The grade, the base and release 3.1 take the site of release 1.1, so
 # their LEF views must match that of release 1.1 in outline and in the
-# name, order and shapes of its pins.
+# name, order and shapes of its pins. Release 4.0 has an outline of its
+# own, so its pins alone are compared: names, directions, edges, order
+# along each edge and layers.
 views-compare:
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
@@ -248,6 +266,8 @@ views-compare:
 		$(SPARE_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
 		$(METAL_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py --pins $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(COMPACT_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 endif
 
 # The base and release 3.1 hand off their spare table beside the other views.
@@ -321,18 +341,20 @@ include .ci/ci.mk
 # Release 1.0 is built first, because the ECO starts from its routed layout,
 # and the ECO of release 1.1 after it. The 1.2 GHz grade and the spare-cell
 # base of release 3.0 follow, because they read the release 1.1 layout, and
-# release 3.1 last, on the base. Each configuration runs the whole sign-off
-# and the own checks run on each layout, the spare check and its deliberate
-# faults on the base, and the armed flag's power-up run on the netlists of
-# 3.0 and 3.1.
+# release 3.1 on the base, and the compact derivative of release 4.0 last.
+# Each configuration runs the whole sign-off and the own checks run on each
+# layout, the spare check and its deliberate faults on the base and on 4.0,
+# and the armed flag's power-up run on the netlists of 3.0, 3.1 and 4.0.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory grade
 	@$(MAKE) --no-print-directory spare
 	@$(MAKE) --no-print-directory metal
+	@$(MAKE) --no-print-directory compact
 	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco \
 		signoff-command-grade signoff-own-grade signoff-command-spare signoff-own-spare spare-check spare-faults \
 		signoff-command-metal signoff-own-metal metal-tests-netlist \
+		signoff-command-compact signoff-own-compact compact-spare-check compact-tests-netlist \
 		SPARE_CHECK_SPEF=$(CURDIR)/build/signoff/$(DESIGN_TOP)_spare/parasitics/SS.spef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -341,7 +363,8 @@ ECO_SIGNOFF_CONFIG   = signoff/kava_rbe_eco.toml
 GRADE_SIGNOFF_CONFIG = signoff/kava_rbe_1200.toml
 SPARE_SIGNOFF_CONFIG = signoff/kava_rbe_spare.toml
 METAL_SIGNOFF_CONFIG = signoff/kava_rbe_metal.toml
-.PHONY: signoff-command-eco signoff-command-grade signoff-command-spare signoff-command-metal
+COMPACT_SIGNOFF_CONFIG = signoff/kava_rbe_compact.toml
+.PHONY: signoff-command-eco signoff-command-grade signoff-command-spare signoff-command-metal signoff-command-compact
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
@@ -356,6 +379,9 @@ signoff-command-spare:
 
 signoff-command-metal:
 	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-command-compact:
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------ functional ECO
 # The patched sources, their netlist and the ECO layout stay under build/eco
@@ -426,8 +452,9 @@ $(ECO_DIR)/design.json: $(ECO_MANIFEST)
 		$(ECO_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(ECO_SRC)) $@
 
 # Under GRADE=1200 the flow variables name the grade's results, so the ECO
-# stages are left out there, to avoid a grade target reaching into them.
-ifeq ($(GRADE),)
+# stages are left out there, to avoid a grade target reaching into them,
+# and so under COMPACT=1.
+ifeq ($(GRADE)$(COMPACT),)
 include tools/eco.mk
 
 $(ECO_BLOCK_DIR)/synth/synth.v: $(call eco_sums,$(ECO_RESULTS_DIR)/1_synth.v)
@@ -596,7 +623,7 @@ $(METAL_DIR)/design.json: $(METAL_MANIFEST) $(CURDIR)/signoff/design_copy.py
 	python3 $(CURDIR)/signoff/design_copy.py $(METAL_SRC)/design.json \
 		$(patsubst $(CURDIR)/%,%,$(METAL_SRC)) $@
 
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(COMPACT),)
 include tools/metal.mk
 
 $(METAL_BLOCK_DIR)/synth/synth.v: $(call metal_sums,$(METAL_RESULTS_DIR)/1_synth.v)
@@ -707,4 +734,86 @@ $(CURDIR)/doc/layout_1200.png: $(call grade_sums,$(GRADE_BLOCK_DIR)/final/final.
 	mkdir -p $(GRADE_DIR)/flow/logs
 	$(PYTHON_EXE) $(FLOW_DIR)/picture.py $(GRADE_BLOCK_DIR)/final/final.def $@ \
 		> $(GRADE_DIR)/flow/logs/6_picture.log 2>&1 || { tail -30 $(GRADE_DIR)/flow/logs/6_picture.log; exit 1; }
+	test -s $@
+
+# ------------------------------------------------------------------ release 4.0, compact derivative
+# Release 4.0 is built by the stages of release 1.0 from the release 3.1
+# patched copy on its own outline, with COMPACT=1 moving every result under
+# build/compact. The spare stages of release 3.0 then add the spare groups
+# to the routed layout, and write the level's copies to build/kava_rbe_compact.
+COMPACT_SUMS_DIR   = $(COMPACT_DIR)/sums
+COMPACT_MAKE       = $(MAKE) --no-print-directory COMPACT=1 COMPACT_DIR=$(COMPACT_DIR) SUMS_DIR=$(COMPACT_SUMS_DIR)
+COMPACT_FLOW_BLOCK = $(COMPACT_DIR)/flow/block
+COMPACT_SPARE_DIR  = $(COMPACT_DIR)/spare
+compact_sums       = $(patsubst $(CURDIR)/%,$(COMPACT_SUMS_DIR)/%.md5,$(abspath $(1)))
+
+$(COMPACT_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: compact compact-place compact-groute compact-route compact-flow compact-spares
+compact-place: metal-src
+	@$(COMPACT_MAKE) place
+
+compact-groute: metal-src
+	@$(COMPACT_MAKE) groute
+
+compact-route: metal-src
+	@$(COMPACT_MAKE) route
+
+compact-flow: metal-src
+	@$(COMPACT_MAKE) final
+
+compact: compact-flow $(METAL_DIR)/design.json
+	@$(MAKE) --no-print-directory compact-spares
+
+compact-spares: $(COMPACT_BLOCK_DIR)/final/final.gds $(COMPACT_BLOCK_DIR)/synth/synth.v
+
+# The spare stages read the routed layout of the flow as it stands.
+COMPACT_SPARE_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
+	mkdir -p $(COMPACT_SPARE_DIR)/results $(COMPACT_SPARE_DIR)/reports $(COMPACT_SPARE_DIR)/logs; \
+	RESULTS_DIR=$(COMPACT_SPARE_DIR)/results REPORTS_DIR=$(COMPACT_SPARE_DIR)/reports LOGS_DIR=$(COMPACT_SPARE_DIR)/logs \
+	SPARE_START=$(COMPACT_FLOW_BLOCK)/final/final.odb SPARE_BLOCK_DIR=$(COMPACT_BLOCK_DIR) SPARE_TABLE=$(COMPACT_SPARE_TABLE) \
+	SPARE_GROW_STEPS=$(COMPACT_SPARE_GROW_STEPS) SPARE_LEVEL=$(COMPACT_NAME) \
+	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(COMPACT_SPARE_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -30 $(COMPACT_SPARE_DIR)/logs/$(2).log; exit 1; }
+COMPACT_SPARE_INPUTS = $(call compact_sums,$(1) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(FLOW_DIR)/compact_settings.mk \
+	$(FLOW_DIR)/spare_settings.mk $(FLOW_DIR)/spare_walk.tcl $(SDC_FILE) $(MODE_SDCS))
+
+$(COMPACT_SPARE_DIR)/results/spare_1_place.odb: $(call COMPACT_SPARE_INPUTS,$(COMPACT_FLOW_BLOCK)/final/final.odb $(FLOW_DIR)/spare_place.tcl)
+	$(call COMPACT_SPARE_STAGE,spare_place,spare_1_place)
+
+$(COMPACT_SPARE_DIR)/results/spare_2_route.odb: $(call COMPACT_SPARE_INPUTS,$(COMPACT_SPARE_DIR)/results/spare_1_place.odb $(FLOW_DIR)/spare_route.tcl)
+	$(call COMPACT_SPARE_STAGE,spare_route,spare_2_route)
+
+$(COMPACT_SPARE_DIR)/results/spare_3_swap.odb: $(call COMPACT_SPARE_INPUTS,$(COMPACT_SPARE_DIR)/results/spare_2_route.odb $(FLOW_DIR)/spare_swap.tcl)
+	$(call COMPACT_SPARE_STAGE,spare_swap,spare_3_swap)
+
+$(COMPACT_SPARE_DIR)/results/spare_4_final.odb: $(call COMPACT_SPARE_INPUTS,$(COMPACT_SPARE_DIR)/results/spare_3_swap.odb $(FLOW_DIR)/spare_final.tcl)
+	$(call COMPACT_SPARE_STAGE,spare_final,spare_4_final)
+
+$(COMPACT_BLOCK_DIR)/final/final.def $(COMPACT_SPARE_TABLE): $(COMPACT_SPARE_DIR)/results/spare_4_final.odb
+	test -s $(COMPACT_BLOCK_DIR)/final/final.def -a -s $(COMPACT_SPARE_TABLE)
+
+COMPACT_GDS_INPUTS = $(COMPACT_BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk
+$(COMPACT_BLOCK_DIR)/final/final.gds: $(call compact_sums,$(COMPACT_GDS_INPUTS))
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(COMPACT_BLOCK_DIR)/final/final.def $@ > $(COMPACT_SPARE_DIR)/logs/spare_5_gds.log 2>&1 \
+		|| { tail -30 $(COMPACT_SPARE_DIR)/logs/spare_5_gds.log; exit 1; }
+
+$(COMPACT_BLOCK_DIR)/synth/synth.v: $(call compact_sums,$(COMPACT_DIR)/flow/results/1_synth.v)
+	mkdir -p $(@D)
+	cp $(COMPACT_DIR)/flow/results/1_synth.v $@
+
+# Release 4.0 beside release 3.1 at one scale, for the README.
+.PHONY: compact-picture
+compact-picture: $(CURDIR)/doc/layout_compact.png
+
+$(CURDIR)/doc/layout_compact.png: $(call compact_sums,$(COMPACT_BLOCK_DIR)/final/final.def $(METAL_BLOCK_DIR)/final/final.def \
+		$(FLOW_DIR)/picture.py $(FLOW_DIR)/picture_pair.py)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	mkdir -p $(COMPACT_SPARE_DIR)/logs
+	$(PYTHON_EXE) $(FLOW_DIR)/picture_pair.py $@ 3.0 $(METAL_BLOCK_DIR)/final/final.def "release 3.1, 53% starting utilization" \
+		$(COMPACT_BLOCK_DIR)/final/final.def "release 4.0, 65% starting utilization" \
+		> $(COMPACT_SPARE_DIR)/logs/compact_picture.log 2>&1 || { tail -30 $(COMPACT_SPARE_DIR)/logs/compact_picture.log; exit 1; }
 	test -s $@

@@ -13,7 +13,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal
+.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal ci-compact ci-compact-flow
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -31,6 +31,8 @@ ci:
 	$(call CI_STEP,spare-check-cases)
 	$(call CI_STEP,ci-metal)
 	$(call CI_STEP,metal-tests-rtl)
+	$(call CI_STEP,ci-compact)
+	$(call CI_STEP,ci-compact-flow)
 	$(call CI_STEP,grade-waits)
 	$(call CI_STEP,grade-port-trace)
 	$(call CI_STEP,command-hold)
@@ -40,7 +42,7 @@ ci:
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 18 passed, 0 failed"
+	@echo "ci: 20 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
@@ -113,3 +115,24 @@ ci-spare: eco-src
 # Release 3.1 has its own sources and bench copy, patched after those of 1.1.
 ci-metal: metal-src
 	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/metal
+
+# ------------------------------------------------------------------ release 4.0
+# The compact derivative has the sources and bench of release 3.1, whose
+# bench runs in ci-metal. Its own configuration gets the lock and design
+# checks, and its flow on the compact outline runs through placement with
+# the stage checks of each mode, equivalence, early sign-off and the
+# placement rules, under build/ci/compact. The placement rules read the
+# compact floorplan and placement, named here because the top-level make
+# exports those of release 1.0. Its layout, spares and sign-off are built
+# by make signoff.
+COMPACT_CI_DIR = $(CI_DIR)/compact
+
+ci-compact: metal-src
+	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design --out $(COMPACT_CI_DIR)/function
+
+ci-compact-flow: metal-src
+	@mkdir -p $(COMPACT_CI_DIR)/equivalence
+	@$(COMPACT_MAKE) ci-flow equivalence ci-early check CI_DIR=$(COMPACT_CI_DIR) \
+		SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) EQUIV_DIR=$$(cd $(COMPACT_CI_DIR)/equivalence && pwd -P) \
+		CHECK_FLOORPLAN_DEF=$(COMPACT_DIR)/flow/results/2_1_floorplan.def \
+		CHECK_PLACED_DEF=$(COMPACT_DIR)/flow/results/3_3_place.def

@@ -78,7 +78,11 @@ verdict outline [expr {abs($aspect - $::env(CORE_ASPECT)) <= 0.05}] \
 # ------------------------------------------------------------------ placed design
 lassign [instance_areas $block] cells macros
 set placed [expr {($cells + $macros) / ($core_width * $core_height)}]
-verdict placed_utilization [expr {$placed <= 0.70}] [format "%.3f of the core after repair, at most 0.70" $placed]
+# The bound is the level's density budget: 0.70 for the 53% outline of
+# releases 1.0 to 3.1, PLACED_UTILIZATION_LIMIT where a level sets its own.
+set placed_limit [expr {[info exists ::env(PLACED_UTILIZATION_LIMIT)] ? $::env(PLACED_UTILIZATION_LIMIT) : 0.70}]
+verdict placed_utilization [expr {$placed <= $placed_limit}] \
+    [format "%.3f of the core after repair, at most %.2f" $placed $placed_limit]
 
 # ------------------------------------------------------------------ macros
 # Every SRAM lies flush with its own core edge, unturned, with its pins

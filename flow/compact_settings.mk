@@ -45,6 +45,11 @@ export CORE_UTILIZATION   = 0.65
 export CORE_WIDTH         = 145.044
 export CORE_HEIGHT        = 95.040
 
+# The placement rules bound the placed utilization by the density budget
+# (Block specification, section 15.2): 6,080 um2 of cells grown by 23.5%,
+# with 2,879 um2 of SRAMs, fill 75.4% of the core, so at most 0.76.
+export PLACED_UTILIZATION_LIMIT = 0.76
+
 # ------------------------------------------------------------------ macros
 # Staging pairs on the south edge under the lanes; the bitmap pair on the
 # north edge over the west pair, clear of the accumulator region above the
@@ -52,4 +57,14 @@ export CORE_HEIGHT        = 95.040
 export STAGING_PAIR_CENTERS = 0.25 0.62
 export BITMAP_PAIR_CENTER   = 0.19
 export COEFFICIENT_CENTER   = 0.62
+
+# ------------------------------------------------------------------ repair
+# The spare groups of release 3.0 need 100 ps of setup at every control
+# endpoint within reach (ECO margin). With repair aiming at zero, the
+# layout left u_issue_queue.busy_q at 99.2 ps, on a path from rq_ready whose
+# gates are SLVT already and whose two hold buffers serve a shorter branch,
+# so no threshold swap could give the margin (run compact_spares_1). Repair
+# therefore aims 110 ps above zero: the routed layout then kept +135.4 ps
+# at SS for 45 um2 more cells (run compact_spares_2).
+export SETUP_SLACK_MARGIN = 110
 endif

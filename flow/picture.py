@@ -14,6 +14,10 @@ import klayout.lay as lay
 def_file, png_file = sys.argv[1:3]
 platform = os.environ["PLATFORM_DIR"]
 width_px = int(os.environ.get("PICTURE_WIDTH", "800"))
+# PICTURE_SCALE in pixels per um sets the width from the frame instead, so
+# that two pictures share a scale; PICTURE_TITLE is written over the die.
+scale_px = float(os.environ.get("PICTURE_SCALE", "0"))
+title = os.environ.get("PICTURE_TITLE", "")
 with_spares = os.environ.get("PICTURE_SPARES", "") == "1"
 SPARE_COLOUR = "#000000"
 
@@ -298,8 +302,13 @@ for number, (label, layer) in enumerate(legend):
     y = legend_top - row * 4.6
     top.shapes(layer).insert(db.DBox(x, y - 1.4, x + 2.8, y + 1.4))
     place_text(label, x + 4.0, y)
-place_text(f"die {die_box.width():.1f} x {die_box.height():.1f} um", die_box.right, y, halign=db.DText.HAlignRight)
-legend_bottom = legend_top - (len(legend) - 1) // columns * 4.6 - 2.5
+if title:
+    # Beside another picture the die's size takes a row of its own.
+    y -= 4.6
+    place_text(f"die {die_box.width():.1f} x {die_box.height():.1f} um", die_box.left, y)
+else:
+    place_text(f"die {die_box.width():.1f} x {die_box.height():.1f} um", die_box.right, y, halign=db.DText.HAlignRight)
+legend_bottom = y - 2.5
 
 # ------------------------------------------------------------------ draw
 view = lay.LayoutView()
@@ -327,8 +336,14 @@ show_layer(spare_layer, SPARE_COLOUR)
 show_layer(outline_layer, "#202020", "#202020", 1, hollow=True)
 show_layer(text_layer, "#000000")
 
+title_room = 0.0
+if title:
+    title_room = 6.0
+    place_text(title, die_box.left, die_box.top + tick + 7.0)
 view.max_hier()
-frame = db.DBox(die_box.left - 23.0, legend_bottom - 1.5, die_box.right + 7.0, die_box.top + tick + 5.0)
+frame = db.DBox(die_box.left - 23.0, legend_bottom - 1.5, die_box.right + 7.0, die_box.top + tick + 5.0 + title_room)
+if scale_px > 0:
+    width_px = round(scale_px * frame.width())
 height_px = round(width_px * frame.height() / frame.width())
 view.save_image_with_options(png_file, width_px, height_px, 0, 2, 0, frame, False)
 print(f"picture: wrote {png_file}, {width_px} x {height_px} px")

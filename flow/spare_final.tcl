@@ -98,7 +98,9 @@ foreach row $chain_rows { puts $channel $row }
 close $channel
 
 set table [open $::env(SPARE_TABLE) w]
-puts $table "# Spare table of $::env(DESIGN_TOP)_spare, written by flow/spare_final.tcl"
+# The level is the base's unless the caller names another (release 4.0).
+set level [expr {[info exists ::env(SPARE_LEVEL)] ? $::env(SPARE_LEVEL) : "$::env(DESIGN_TOP)_spare"}]
+puts $table "# Spare table of $level, written by flow/spare_final.tcl"
 puts $table "# group GG region x0 y0 x1 y1 cx cy worst_setup_ss_ps worst_hold_ff_ps endpoints"
 puts $table "# cell  GG instance master x y"
 puts $table "# flop  GG instance leaf domain enable chain position"

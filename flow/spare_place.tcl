@@ -214,6 +214,7 @@ proc take_sites {x y width} {
 # ------------------------------------------------------------------ placement
 global_route -start_incremental
 
+set grow_steps [expr {[info exists ::env(SPARE_GROW_STEPS)] ? $::env(SPARE_GROW_STEPS) : 4}]
 set group 0
 set group_plans {}
 foreach plan $plans {
@@ -224,8 +225,9 @@ foreach plan $plans {
         if {$master eq "NULL"} { error "no cell ${cell}_ASAP7_75t_R" }
 
         # A tile that a macro's keep-out fills grows by 2 um a side, up to
-        # three times, and the group's region is the grown box.
-        for {set grow 0} {$grow < 4} {incr grow} {
+        # three times (SPARE_GROW_STEPS less one), and the group's region is
+        # the grown box.
+        for {set grow 0} {$grow < $grow_steps} {incr grow} {
             lassign $box bx0 by0 bx1 by1
             set near_keepouts {}
             foreach keepout $keepouts {

@@ -23,8 +23,17 @@ def fail(message):
 
 
 # A base with spare groups names its final netlist after --spares, and the
-# spares' area is given beside the starting utilization.
+# spares' area is given beside the starting utilization. A level with an
+# outline of its own names its starting utilization in percent after
+# --target (release 4.0 takes its own figure; 53 is the mission's).
 arguments = sys.argv[1:]
+if "--target" in arguments:
+    at = arguments.index("--target")
+    try:
+        UTILIZATION = float(arguments[at + 1])
+    except (IndexError, ValueError):
+        sys.exit("usage: floorplan_target.py [--target PERCENT] [--spares FINAL_NETLIST] FLOORPLAN_DEF SYNTH_NETLIST LEF...")
+    del arguments[at:at + 2]
 spare_netlist = None
 if "--spares" in arguments:
     at = arguments.index("--spares")
@@ -89,7 +98,7 @@ aspect = core_width / core_height
 
 misses = []
 if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
-    misses.append(f"utilization {utilization:.1f}% against {UTILIZATION:.0f}%")
+    misses.append(f"utilization {utilization:.1f}% against {UTILIZATION:g}%")
 if abs(aspect / ASPECT - 1.0) > ASPECT_BAND:
     misses.append(f"core aspect {aspect:.3f} against {ASPECT:.2f}")
 
@@ -110,7 +119,7 @@ if spare_netlist:
                   f"{100.0 * spare_area / (core_width * core_height):.2f} points of utilization in {spare_netlist.name}")
 
 verdict = "FAIL" if misses else "PASS"
-print(f"FLOORPLAN {verdict} utilization {utilization:.1f}%, core {core_width:.3f} x {core_height:.3f} um "
+print(f"FLOORPLAN {verdict} utilization {utilization:.1f}% (target {UTILIZATION:g}%), core {core_width:.3f} x {core_height:.3f} um "
       f"(aspect {aspect:.3f}), die {die_width:.3f} x {die_height:.3f} um, "
       f"cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 from {netlist.name}" + spare_text
       + (f": {'; '.join(misses)}" if misses else ""))

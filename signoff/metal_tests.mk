@@ -22,6 +22,10 @@ METAL_TESTS_STARTS ?= 32
 METAL_TESTS_NETLIST    ?= $(METAL_BLOCK_DIR)/final/final.v
 METAL_TESTS_NETLIST_30 ?= $(SPARE_BLOCK_DIR)/final/final.v
 
+# Each pair is release:netlist:expected outcome of the powerup run.
+METAL_TESTS_PAIRS     ?= 3.1:$(METAL_TESTS_NETLIST):PASS 3.0:$(METAL_TESTS_NETLIST_30):FAIL
+METAL_TESTS_PASS_TEXT ?= powerup fails on 3.0 and passes on 3.1 as expected
+
 # The mutant drops the newest history term of the 3.1 rule: in reset it
 # disarms on rp_req now and two edges before only.
 METAL_TESTS_MUTANT_FROM = armed <= ~rp_req | (armed & ~(req_last & ~req_low_prior));
@@ -74,7 +78,7 @@ metal-tests-rtl: $(METAL_MANIFEST) $(ECO_MANIFEST) $(OWN_CELLS)
 
 metal-tests-netlist: $(OWN_CELLS)
 	@$(OWN_TOOLS_CHECK)
-	@wrong=0; for pair in 3.1:$(METAL_TESTS_NETLIST):PASS 3.0:$(METAL_TESTS_NETLIST_30):FAIL; do \
+	@wrong=0; for pair in $(METAL_TESTS_PAIRS); do \
 		release=$${pair%%:*}; rest=$${pair#*:}; netlist=$${rest%:*}; expected=$${rest##*:}; \
 		dir=$(METAL_TESTS_DIR)/netlist_$$(echo $$release | tr . _); mkdir -p $$dir; \
 		if [ ! -s $$netlist ]; then echo "$$release netlist: ARMED powerup FAIL netlist not found: $$netlist"; \
@@ -84,7 +88,7 @@ metal-tests-netlist: $(OWN_CELLS)
 		$(call metal_expect,powerup,$$dir/powerup.log,$$expected,$$release netlist $$(basename $$(dirname $$(dirname $$netlist)))/$$(basename $$(dirname $$netlist))/$$(basename $$netlist):) \
 			|| wrong=$$((wrong + 1)); \
 	done; \
-	if [ $$wrong -eq 0 ]; then echo "METAL TESTS NETLIST PASS powerup fails on 3.0 and passes on 3.1 as expected"; \
+	if [ $$wrong -eq 0 ]; then echo "METAL TESTS NETLIST PASS $(METAL_TESTS_PASS_TEXT)"; \
 	else echo "METAL TESTS NETLIST FAIL $$wrong outcomes not as expected, logs in $(METAL_TESTS_DIR)/netlist_*"; exit 1; fi
 
 # The mutant's runs: drop_rise must fail on it. The other runs are listed.
@@ -103,3 +107,11 @@ metal-tests-mutant: $(METAL_MANIFEST) $(OWN_CELLS)
 	done
 	@$(call metal_run,$(METAL_TESTS_DIR)/mutant,drop_rise); \
 	$(call metal_expect,drop_rise,$(METAL_TESTS_DIR)/mutant/drop_rise.log,FAIL,METAL TESTS MUTANT killed by drop_rise:)
+
+# The powerup run on the routed netlist of release 4.0, which carries the
+# release 3.1 rule and must pass, with its logs under build/compact.
+.PHONY: compact-tests-netlist
+compact-tests-netlist:
+	@$(MAKE) --no-print-directory metal-tests-netlist METAL_TESTS_DIR=$(COMPACT_DIR)/armed \
+		METAL_TESTS_PAIRS=4.0:$(COMPACT_BLOCK_DIR)/final/final.v:PASS \
+		METAL_TESTS_PASS_TEXT="powerup passes on 4.0 as expected"

@@ -147,7 +147,8 @@ own-power: $(OWN_CELLS)
 
 # ------------------------------------------------------------------ outline
 own-floorplan:
-	@python3 $(CURDIR)/signoff/floorplan_target.py $(if $(OWN_SPARES),--spares $(OWN_NETLIST)) \
+	@python3 $(CURDIR)/signoff/floorplan_target.py $(if $(OWN_UTILIZATION),--target $(OWN_UTILIZATION)) \
+		$(if $(OWN_SPARES),--spares $(OWN_NETLIST)) \
 		$(OWN_FLOORPLAN) $(OWN_SYNTH) $(OWN_LEFS)
 
 # ------------------------------------------------------------------ ECO layout
@@ -225,3 +226,25 @@ signoff-own-grade: $(GRADE_DIR)/design.json
 		OWN_SLVT_PLAN=15 \
 		RTL_FILES="$(sort $(wildcard $(GRADE_SRC)/rtl/*.sv))" \
 		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DIR)/design.json'))['bench']['files']))")"
+
+# ------------------------------------------------------------------ release 4.0
+# The same checks on the compact derivative, which has the sources and bench
+# of release 3.1, its own layout, chain table and parasitics, and its own
+# starting utilization for the floorplan check, with the spares' share
+# beside it.
+COMPACT_OWN_UTILIZATION = 65
+.PHONY: signoff-own-compact
+signoff-own-compact: $(METAL_DIR)/design.json
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+		RESULTS_DIR=$(COMPACT_DIR)/own/results REPORTS_DIR=$(COMPACT_DIR)/own/reports LOGS_DIR=$(COMPACT_DIR)/own/logs \
+		OWN_DIR=$(COMPACT_DIR)/own \
+		OWN_NETLIST=$(COMPACT_BLOCK_DIR)/final/final.v \
+		OWN_DEF=$(COMPACT_BLOCK_DIR)/final/final.def \
+		OWN_SPEF=$(COMPACT_DIR)/spare/results/spare_4_final.spef \
+		OWN_CHAINS=$(COMPACT_DIR)/spare/reports/spare_scan_chains.rpt \
+		OWN_SYNTH=$(COMPACT_BLOCK_DIR)/synth/synth.v \
+		OWN_FLOORPLAN=$(COMPACT_DIR)/flow/results/2_1_floorplan.def \
+		OWN_UTILIZATION=$(COMPACT_OWN_UTILIZATION) \
+		OWN_SPARES=1 \
+		RTL_FILES="$(sort $(wildcard $(METAL_SRC)/rtl/*.sv))" \
+		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(METAL_DIR)/design.json'))['bench']['files']))")"

@@ -117,3 +117,14 @@ spare-check-cases:
 		> $(SPARE_CASES_WORK)/good.rpt 2>&1; \
 	$(call spare_verdict,$(SPARE_CASES_WORK)/good.rpt,SPARE CHECK)
 	@failed=0; $(foreach case,$(SPARE_CASES),$(call spare_case,$(case))) test $$failed -eq 0
+
+# ------------------------------------------------------------------ release 4.0
+# The same check and faults on the compact derivative's layout, with its
+# spare table and the sign-off parasitics of its own run.
+COMPACT_SPARE_SPEF ?= $(CURDIR)/build/signoff/$(DESIGN_TOP)_compact/parasitics/SS.spef
+.PHONY: compact-spare-check
+compact-spare-check:
+	@$(MAKE) --no-print-directory -k spare-check spare-faults \
+		SPARE_CHECK_DEF=$(COMPACT_BLOCK_DIR)/final/final.def SPARE_CHECK_ODB=$(COMPACT_BLOCK_DIR)/final/final.odb \
+		SPARE_CHECK_SPEF=$(COMPACT_SPARE_SPEF) SPARE_CHECK_TABLE=$(COMPACT_SPARE_TABLE) \
+		SPARE_CHECK_DIR=$(COMPACT_DIR)/spare_check

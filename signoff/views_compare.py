@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # views_compare.py
-# Footprint and pins of two LEF views compared
+# Footprint and pins of two LEF views compared, or with --pins the pins
+# alone (names, directions, edges, order and layers) of views on different
+# outlines
 # ==============================================================================
 
 import sys
@@ -65,17 +67,80 @@ def compare(reference_path, candidate_path):
                       f"use, layer and shape; blockages {blockages}")
 
 
+# ------------------------------------------------------------------ pins alone
+# For a view on another outline: each pin's edge is the die edge nearest its
+# first shape, and the pins of an edge are ordered along it (west and east
+# from south to north, south and north from west to east).
+def pin_sides(macro):
+    width, height = macro["size"]
+    sides = {}
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            raise ValueError(f"pin {name} has no shape")
+        _, (x0, y0, x1, y1) = pin["shapes"][0]
+        distances = {"west": x0, "east": width - x1, "south": y0, "north": height - y1}
+        side = min(distances, key=distances.get)
+        along = (y0 + y1) / 2 if side in ("west", "east") else (x0 + x1) / 2
+        sides[name] = (side, along, sorted({layer for layer, _ in pin["shapes"]}))
+    return sides
+
+
+def compare_pins(reference_path, candidate_path):
+    reference = read_lef(reference_path)
+    candidate = read_lef(candidate_path)
+    problems = []
+    if candidate["name"] != reference["name"]:
+        problems.append(f"macro {candidate['name']}, {reference['name']} in the reference")
+    ours, theirs = pin_sides(candidate), pin_sides(reference)
+    for name in theirs:
+        if name not in ours:
+            problems.append(f"{name} missing")
+    for name in ours:
+        if name not in theirs:
+            problems.append(f"{name} not in the reference")
+    common = [name for name in ours if name in theirs]
+    for name in common:
+        for key in ("direction", "use"):
+            if candidate["pins"][name][key] != reference["pins"][name][key]:
+                problems.append(f"{name} {key} {candidate['pins'][name][key]}, "
+                                f"{reference['pins'][name][key]} in the reference")
+        if ours[name][0] != theirs[name][0]:
+            problems.append(f"{name} on the {ours[name][0]} edge, {theirs[name][0]} in the reference")
+        if ours[name][2] != theirs[name][2]:
+            problems.append(f"{name} on {ours[name][2]}, {theirs[name][2]} in the reference")
+    edges = {}
+    for side in ("west", "east", "south", "north"):
+        order = [name for name in sorted(common, key=lambda n: ours[n][1]) if ours[name][0] == side]
+        reference_order = [name for name in sorted(common, key=lambda n: theirs[n][1]) if theirs[name][0] == side]
+        edges[side] = len(order)
+        if order != reference_order:
+            at = next((i for i, (a, b) in enumerate(zip(order, reference_order)) if a != b), min(len(order), len(reference_order)))
+            problems.append(f"{side} edge order differs at pin {at}: "
+                            f"{order[at] if at < len(order) else 'end'}, "
+                            f"{reference_order[at] if at < len(reference_order) else 'end'} in the reference")
+    counts = ", ".join(f"{side} {count}" for side, count in edges.items())
+    return problems, (f"{candidate['name']} {candidate['size'][0] / 1000:g} x {candidate['size'][1] / 1000:g} um, "
+                      f"{len(common)} signal pins alike in name, direction, use, edge, order along the edge "
+                      f"and layer ({counts})")
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: views_compare.py REFERENCE_LEF LEF")
-    reference_path, candidate_path = (Path(argument) for argument in sys.argv[1:])
+    arguments = sys.argv[1:]
+    pins_only = "--pins" in arguments
+    if pins_only:
+        arguments.remove("--pins")
+    if len(arguments) != 2:
+        sys.exit("usage: views_compare.py [--pins] REFERENCE_LEF LEF")
+    reference_path, candidate_path = (Path(argument) for argument in arguments)
     label = f"{candidate_path} against {reference_path}"
     for path in (reference_path, candidate_path):
         if not path.is_file() or path.stat().st_size == 0:
             print(f"VIEWS COMPARE FAIL {path} missing or empty")
             return 1
     try:
-        problems, summary = compare(reference_path, candidate_path)
+        problems, summary = (compare_pins if pins_only else compare)(reference_path, candidate_path)
     except Exception as error:
         print(f"VIEWS COMPARE FAIL could not run: {type(error).__name__}: {error}")
         return 1
