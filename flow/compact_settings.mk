@@ -58,6 +58,14 @@ export STAGING_PAIR_CENTERS = 0.25 0.62
 export BITMAP_PAIR_CENTER   = 0.19
 export COEFFICIENT_CENTER   = 0.62
 
+# ------------------------------------------------------------------ power grid
+# The grid of release 1.1 with the top straps (M7, M8 and M9) at half its
+# pitch. At 21.6 um the static drop at sign-off's power basis read 2.18%
+# over the staging banks of the smaller die (run compact_1), over the
+# block's share of 2.03%; at 10.8 um it read 1.09% (run compact_2). The mesh
+# on M5 and M6 keeps 5.4 um.
+export TOP_STRAP_PITCH    = 10.8
+
 # ------------------------------------------------------------------ repair
 # The spare groups of release 3.0 need 100 ps of setup at every control
 # endpoint within reach (ECO margin). With repair aiming at zero, the
