@@ -42,6 +42,29 @@ kava_rbe_1200,setup_slack_ns,0.015378
 kava_rbe_1200,synth_cells,42797
 kava_rbe_1200,timed_endpoints,52598
 kava_rbe_1200,wire_length_um,294181
+kava_rbe_compact,bench_beats_per_cycle,2
+kava_rbe_compact,bench_double_wait_cycles,35
+kava_rbe_compact,bench_idle_end_ns,23687.5
+kava_rbe_compact,bench_idle_start_ns,21687.5
+kava_rbe_compact,bench_scan_flood_wait_cycles,9
+kava_rbe_compact,bench_scan_sets_wait_cycles,9
+kava_rbe_compact,bench_scan_sweep_wait_cycles,775
+kava_rbe_compact,bench_stripe_cycles,4154
+kava_rbe_compact,bench_sustained_end_ns,17200.5
+kava_rbe_compact,bench_sustained_start_ns,4912.5
+kava_rbe_compact,cell_area_um2,7421.22
+kava_rbe_compact,core_area_um2,13785
+kava_rbe_compact,die_area_um2,14626.2
+kava_rbe_compact,excepted_endpoints,170
+kava_rbe_compact,exceptions,12
+kava_rbe_compact,hold_slack_ns,0.009594
+kava_rbe_compact,max_delays_ns,1
+kava_rbe_compact,period_ns,1
+kava_rbe_compact,power_mw,54.8393
+kava_rbe_compact,setup_slack_ns,0.144832
+kava_rbe_compact,synth_cells,42397
+kava_rbe_compact,timed_endpoints,53030
+kava_rbe_compact,wire_length_um,286863
 kava_rbe_eco,bench_beats_per_cycle,2
 kava_rbe_eco,bench_double_wait_cycles,35
 kava_rbe_eco,bench_idle_end_ns,23687.5
