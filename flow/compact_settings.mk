@@ -53,9 +53,13 @@ export PLACED_UTILIZATION_LIMIT = 0.76
 # ------------------------------------------------------------------ macros
 # Staging pairs on the south edge under the lanes; the bitmap pair on the
 # north edge over the west pair, clear of the accumulator region above the
-# east pair; the coefficient SRAM on the east edge.
+# east pair; the coefficient SRAM on the east edge. The bitmap pair sits at
+# 0.22 rather than the trial's 0.19: at 0.19 the 6.6 um strip between the
+# rp_* pins and the pair held register-port flops with no spare flop within
+# reach (run compact_2); at 0.22 the strip is 11 um and the spare check
+# passes (run compact_3).
 export STAGING_PAIR_CENTERS = 0.25 0.62
-export BITMAP_PAIR_CENTER   = 0.19
+export BITMAP_PAIR_CENTER   = 0.22
 export COEFFICIENT_CENTER   = 0.62
 
 # ------------------------------------------------------------------ power grid
