@@ -667,3 +667,78 @@ the synchronizer's metastability window, a request accepted at the first
 reset edge, the raise sweep, 16 random starts on release 3.1, the core reset
 alone, an access in the first cycle after a reset, scan shift and capture,
 and the timing of the new paths.
+
+8. Review of the release 4.0 plan
+=================================
+
+The plan of release 4.0, the compact derivative of release 3.1 (KAVA-RBE
+Block Specification, section 15), was reviewed against the requirements and
+the plan alone, by arithmetic on the figures of releases 1.0 to 3.0; no flow
+was run for the review. Cases that held: the pin counts against the shorter
+edges at two tracks a pin, the 1.0 GHz slack of the accumulator loop and of
+the lane and bank paths (wire is 1 to 5% of them), clock insertion and skew
+on a smaller die, and the spares' area. One answer and four fixes follow,
+each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or answer
+     - Run
+   * - The derivative's 65% departs from the requirements' 53%: the
+       floorplan check's band is 52 to 54%, 12 points below.
+     - answered, no change
+     - The derivative is a level of its own with its own outline target, as
+       the speed grade has its own period. Releases 1.0 to 3.1 keep 53% and
+       stay signed off beside it. A denser outline tightens the area; it
+       relaxes nothing. The specification states the derivative's starting
+       utilization as its own target, and the README gives both.
+     - The floorplan check at 53% on releases 1.0 to 3.1 and at 65% on
+       release 4.0, run release_4_0.
+   * - A core height off the 2.16 um period breaks the die limit. 95.9 um is
+       44.4 periods; at 6,130 um2 of cells the height rounds up to 97.2 um,
+       and the die becomes 146.34 x 101.52 = 14,856 um2, over a limit of
+       14,850, within the 0.9% spread that synthesis has shown on one RTL.
+     - high
+     - The core height is a whole number of 2.16 um periods (the nearest to
+       a 3:2 core) and the width follows from the area. The limit is set at
+       the 61% end of the 62% band with room for that spread: 15,600 um2.
+       The chosen outline is 145.044 x 95.040 um of core (44 periods) and
+       14,626 um2 of die.
+     - The floorplan check and the die-area goal in sign-off, run
+       release_4_0.
+   * - The density budget understates the cells. Release 1.1 grew 23.5%
+       from synthesis to routing, not 19%; with 137.7 um2 of spares and
+       about 1,080 um2 of rows under the SRAM keep-outs, the cells fill
+       about 79% of the rows at 65%, against 58.8% for the densest layout
+       routed before (release 3.0).
+     - high
+     - The budget counts the 23.5% growth, the spares and the halo rows, and
+       the outline is chosen by a trial of the 62% and 65% outlines through
+       clock tree, repair and global route: the densest with no overflow and
+       setup at SS within 5% of the period, at least 62%.
+     - compact_trial: both outlines, two floorplans each, with overflow,
+       fullest area, slacks and congestion maps.
+   * - A strap pitch derived at the requirements' macro powers would be too
+       sparse. Sign-off's drop analysis adds the SRAM views' internal power,
+       54.7 mW in all against 24.7 mW at those figures; a grid thinned until
+       it reads 3% on the smaller basis reads about 6.6% in sign-off, and
+       deriving for the whole 3% leaves nothing of the 0.97% given to the
+       top level.
+     - high
+     - The drop is derived at sign-off's power basis and kept within the
+       block's 2.03% share; no pitch is sparser than release 1.1's (mesh
+       5.4 um, top straps 21.6 um). Release 4.0 keeps both pitches.
+     - Sign-off's drop on release 4.0 and the share table of the
+       integration notes, run release_4_0.
+   * - A spare reach of 12 um fails on the base's own 12 um tiles: a control
+       flop in a tile's corner is 12 um from its centre, and the group's
+       cells sit about 2 um round that, so the nearest spare of a type can
+       be 14 um away.
+     - low
+     - The derivative keeps release 3.0's tiles and its reach of 16 um.
+     - The spare check on the 4.0 layout and its three deliberate faults,
+       run release_4_0.

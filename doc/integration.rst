@@ -25,8 +25,9 @@ the run. The ones in sections 2 to 8 are those of run ``release_record``, the
 release 1.0 layout made from commit 0427c9a. Release 1.1 keeps that layout's
 pins, outline, grid, SRAM places and clock tree, and section 1.1 gives the
 figures that it changes. Section 1.2 gives what the 1.2 GHz grade changes,
-section 1.3 what the spare-cell base of release 3.0 changes, and section 1.4
-what release 3.1 changes at the register port.
+section 1.3 what the spare-cell base of release 3.0 changes, section 1.4
+what release 3.1 changes at the register port, and section 1.5 the
+outline, pins and models of the compact release 4.0.
 All other figures follow from the constraints, the flow settings or the
 specification and do not move with a run.
 
@@ -291,6 +292,112 @@ Pins, pin order, outline, the power grid, the clock tree and its figures
 (``core_clk`` insertion 291.2 ps and skew 46.4 ps at SS, ``cfg_clk``
 255.7 ps and 14.0 ps) and the test modes stay those of release 3.0. The top level reads the 3.1 netlist, GDS and timing models
 and keeps the LEF.
+
+1.5 Release 4.0: the compact derivative
+----------------------------------------
+
+Release 4.0 carries the function of release 3.1 on a smaller outline
+(Block Specification, section 15): a new layout with all layers, a new LEF,
+and the register port rule of release 3.1 (section 1.4). The figures below
+come from run ``compact_3`` (final DEF 4386dc60) and its views.
+
+=============================== ============================ ============================
+Figure                          Releases 1.1 to 3.1          Release 4.0
+=============================== ============================ ============================
+outline (um)                    161.406 x 110.160            147.204 x 99.360
+die area (um2)                  17,781                       14,626
+core margins (um)               1.08 west and east, 2.16     the same
+                                south and north
+pins                            463 signal pins, 2 supply    the same names, edges and
+                                                             order
+pin shape and pitch             0.024 x 0.084 um, M4 west    the same
+                                and east, M5 south and
+                                north, 0.096 um pitch
+=============================== ============================ ============================
+
+The pin groups lie as below at R0; a span gives the first and last pin
+centre, from the south on the west and east edges and from the west on the
+south and north edges.
+
+====== ======================== ==== ===== ==================== ====================
+Edge   Interface                Pins Layer Release 1.1 (um)     Release 4.0 (um)
+====== ======================== ==== ===== ==================== ====================
+west   clocks, resets and test  38   M4    62.508 to 66.060     55.980 to 59.532
+west   register port            80   M4    68.364 to 75.948     61.644 to 69.228
+south  survivor stream 0        83   M5    37.164 to 45.036     30.924 to 38.796
+south  survivor stream 1        83   M5    91.884 to 99.756     83.052 to 90.924
+east   reconstructed stream     95   M4    35.724 to 44.748     29.004 to 38.028
+north  bitmap updates           34   M5    59.244 to 62.412     33.804 to 36.972
+north  read requests            50   M5    83.148 to 87.852     72.684 to 77.388
+====== ======================== ==== ===== ==================== ====================
+
+A mirrored instance keeps its pins on grid as in section 4.1. The M4 and M5
+tracks start 0.012 um from the outline at a pitch of 0.048 um. The 4.0
+height, 99.360 um, is a whole number of pitches, as 110.160 um is, so after
+MX the west and east pins lie 0.036 um past a multiple of the pitch from the
+new lower edge, as in release 1.1. The 4.0 width, 147.204 um, leaves the
+south and north pins 0.024 um past a multiple of the pitch from the new west
+edge after MY (0.018 um in release 1.1). The top level sets the origin of
+each mirrored instance by these offsets. The orientation table of section
+4.1 holds unchanged.
+
+The Liberty models are written from the 4.0 layout at SS, TT and FF, one
+corner a session, and the view check holds every port slack within 5 ps of
+flat timing of the layout (largest gap 3.9 ps, setup at SS). The figures that
+matter most to the top level, in ps:
+
+=================================== ====== ================ ================
+Figure                              Corner Release 3.1      Release 4.0
+=================================== ====== ================ ================
+``core_clk`` insertion              SS     236.1 to 280.6   228.1 to 271.8
+..                                  TT     177.0 to 211.5   169.6 to 205.2
+..                                  FF     142.7 to 174.5   136.5 to 168.2
+``cfg_clk`` insertion               SS     232.7 to 246.3   227.0 to 243.1
+..                                  TT     168.1 to 178.3   163.9 to 175.1
+..                                  FF     130.6 to 139.0   127.2 to 136.1
+internal minimum period of          SS     891.4            864.3
+``core_clk``                        TT     662.6            642.2
+..                                  FF     577.2            556.1
+internal minimum period of          SS     704.1            741.8
+``cfg_clk``                         TT     470.4            499.6
+..                                  FF     342.5            368.4
+=================================== ====== ================ ================
+
+The power grid keeps release 1.1's mesh and has its top straps (M7, M8 and
+M9) at 10.8 um instead of 21.6 um, so the block has 39 VDD and 42 VSS pin
+shapes on M9, against 21 and 21. The M9 straps (1.6 um wide, 1.6 um apart,
+full height) have their centres at VSS 3.080 + 10.8 k um (k = 0 to 13) and
+VDD 6.280 + 10.8 k um (k = 0 to 12) at R0 and MX, and at VSS 3.724 + 10.8 k
+um and VDD 11.324 + 10.8 k um at MY and R180 (run ``compact_3``).
+A top-level M9 grid at 21.6 um continues every
+other strap of the block; the top level joins each M9 pin shape, as section
+6.1 says for release 1.1. The static drop, analysed by sign-off as
+in section 6.2 (TT rail of 0.70 V, the block alone with its M9 pins as
+ideal sources, the sustained-rebuild workload), gives the top level a larger
+share than release 1.1 did (run ``compact_3``):
+
+=================================== ============================= =============================
+..                                  Run compact_3
+----------------------------------- -----------------------------------------------------------
+Figure                              VDD                           VSS
+=================================== ============================= =============================
+drop inside the block               1.10% (7.7 mV)                0.97% (6.8 mV)
+left for the top level              1.90% (13.3 mV)               2.03% (14.2 mV)
+worst point in the block            ``clkbuf_sram_3`` at (30.024, ``clkbuf_sram_3`` at (30.024,
+                                    33.750) um                    34.020) um
+block power at TT, workload         54.8 mW, 42.4 mW of it in     as VDD
+                                    the SRAMs
+=================================== ============================= =============================
+
+A top level that keeps the 0.97% budget of release 1.1 for its own grid
+meets the 3% rail limit with either release.
+
+Unchanged: the port names, directions, edges and order, the port budgets
+and constraints of every mode, the supply pins on M9 and the grid pitches,
+the clock and test modes, the 16 scan chains (530 to 535 flops), the
+register port rule of release 3.1, and the orientation rules. The top level
+takes a new LEF, GDS, netlist, SPEF, Liberty models, SDC views, chain table
+and spare table, and a new site of 147.204 x 99.360 um for each instance.
 
 2. Pins
 =======

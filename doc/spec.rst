@@ -1080,3 +1080,243 @@ Endpoint                 Setup at SS  Setup at FF  Hold at SS Hold at FF
 ``spare_28_flop0``       +1,972.9 ps  +2,075.0 ps  +43.5 ps   +18.5 ps
 ``spare_28_flop1``       +3,816.3 ps  +3,896.7 ps  +89.3 ps   +36.8 ps
 ======================== ============ ============ ========== ==========
+
+15. Release 4.0 compact derivative
+==================================
+
+Release 4.0 is the function of release 3.1 placed and routed anew, with all
+layers, on a smaller outline, for a controller floorplan with less room per
+fabric half. Its level is ``kava_rbe_compact``, signed off by
+``signoff/kava_rbe_compact.toml`` under its own locked limits, which are
+those of release 1.0 with the die at 15,600 um2 or less. Its sources are
+the release 3.1 patched copy (the release 1.0 RTL with the release 1.1 and
+3.1 patches) and its bench is the release 3.1 bench; no RTL changed. The
+clock (1.0 GHz), the modes and constraint files, the port budgets, the port
+names, pin sides and pin order, and every target of releases 1.0 to 3.1 but
+the outline hold. ``make compact`` builds it by the release 1.0 stages with
+the settings of ``flow/compact_settings.mk``, then adds the spare groups of
+release 3.0 by the spare stages (section 14). Releases 1.0 to 3.1 build
+unchanged beside it. The 1.2 GHz grade is not rebuilt on this outline.
+
+============================= ==================== ====================
+Figure                        Releases 1.0 to 3.1  Release 4.0
+============================= ==================== ====================
+starting utilization target   53%                  65%
+core (um)                     159.246 x 105.840    145.044 x 95.040
+die (um)                      161.406 x 110.160    147.204 x 99.360
+die area (um2)                17,781               14,626 (-17.7%)
+============================= ==================== ====================
+
+The starting utilization is this level's own target, chosen by the trial of
+section 15.3 and held within one point by the floorplan check. Releases 1.0
+to 3.1 keep the 53% of the requirements.
+
+15.1 Outline
+------------
+
+The starting utilization follows the release 1.0 definition: synthesized
+cell area plus SRAM area, over the core. The release 3.1 sources synthesize
+by the release 1.0 script to 42,397 cells and 8,384 flops, 6,079.9 um2 of
+cells, beside 2,879.2 um2 of SRAMs: 8,959.1 um2 in all, or 13,783 um2 of
+core at 65%. The core height is a whole number of 2.16 um periods, the
+common period of the rows (0.27 um) and the M4 tracks (0.048 um), so that an
+SRAM flush with the south or north edge has its pins on track. At 3:2 the
+height would be 95.86 um, or 44.4 periods; 44 periods give 95.040 um, and
+the width follows from the area, 145.044 um on the site grid. With release
+1.0's margins (1.08 um west and east, 2.16 um south and north) the die is
+147.204 x 99.360 um, 14,626 um2, 974 um2 under the limit. The core aspect is
+1.526.
+
+15.2 Density budget
+-------------------
+
+Release 1.1 grew 23.5% from synthesized cells to routed cells (scan, clock
+tree, repair and ties), and release 3.0 added 137.7 um2 of spares. On 6,080
+um2 that predicts about 7,650 um2 of standard cells. The SRAM keep-outs
+(2.0 um west and east and 1.08 um south and north of each macro) take about
+1,100 um2 of rows, so the core's 13,785 um2 leave about 9,800 um2 of rows,
+and the cells were to fill about 78% of them, against 58.8% in release 3.0,
+the densest layout routed before.
+
+The routed layout (run compact_3) holds 7,294.9 um2 of cells (20.0% over
+synthesis, repair included), 139.6 um2 of spares and ties and 83.1 um2 of
+well taps: 7,517.6 um2 in 9,799.3 um2 of rows, or 76.7%. The rows under the
+SRAMs and their keep-outs are 1,106.5 um2. Global placement runs at the
+target density of release 1.0 (0.62); the accumulator region needs no
+density of its own, since the trial's global route ended with no overflow
+and its fullest area at 92% of what detailed routing can fill, in the bitmap
+channel rather than over the accumulator.
+
+15.3 Outline trial
+------------------
+
+Before the outline was fixed, the netlist was placed on the 62% and 65%
+outlines side by side, each in its own build folder, through clock tree,
+repair and global route, with scan flops, clock gates, OCV and uncertainty
+in, and with two floorplans on each (run compact_trial): A, the macro shares
+of release 1.0, and B, the floorplan of section 15.4.
+
+=========== ================= ======== ================ ===========
+Trial       Die (um2)         Overflow Fullest area     Setup at SS
+=========== ================= ======== ================ ===========
+A, 62%      15,311            1        102%             +68.3 ps
+A, 65%      14,626            0        101%             +22.1 ps
+B, 62%      15,311            0        91%              +37.9 ps
+B, 65%      14,626            0        92%              +86.3 ps
+=========== ================= ======== ================ ===========
+
+With floorplan A the strip between the bitmap pair and the staging banks,
+about 19 um at 65% against 30 um in release 1.0, is the hot spot, where the
+scanner, the issue queue and the register port meet the lanes. Floorplan B on
+the 65% outline is the densest candidate whose global route ends with no
+overflow and whose setup at SS lies within 5% of the period, so it was
+taken.
+
+15.4 Floorplan
+--------------
+
+The regions follow the data flow and lie on the same sides as in release
+1.0. SRAMs sit flush with the core edge and are never turned by 90 degrees.
+
+============ ====================================== ===============================
+Region       Contents                               Reason
+============ ====================================== ===============================
+south        staging banks as two mirrored pairs,   survivor beats enter on the
+             centred at 0.25 and 0.62 of the core   south edge and are staged
+             width, 20 um channels, ``sv0_*`` and   beside their pins; each
+             ``sv1_*`` under the channels           channel holds its stream's
+                                                    skid buffer and read registers
+centre       the two lanes in the channels, the     the bank-to-lane paths and the
+             accumulator over the east pair and the accumulator loop are the
+             gap between the pairs, with no macro   critical paths and the
+             above it up to the north edge          congestion hot spot
+north        bitmap pair at 0.22 of the core width, the scanner reads both bitmaps;
+             flush with the north edge, over the    placed in x clear of the
+             west pair, ``bu_*`` in their channel;  accumulator region
+             issue queue and ``rq_*`` to the east
+east         reconstruction lane and output buffer  the lane reads the coefficient
+             by ``rc_*``, coefficient SRAM on the   SRAM and drives ``rc_*``
+             east edge at 0.62 of the height, pins
+             facing west
+west         register port by ``rp_*``; clocks,     as release 1.0
+             resets and scan at mid height
+============ ====================================== ===============================
+
+The trial placed the bitmap pair at 0.19 of the core width. The layout
+takes 0.22, which leaves an 11 um strip between the ``rp_*`` pins and the
+pair instead of 6.6 um: at 0.19 the register-port flops in that strip had
+no spare flop within reach (run compact_2). The outline did not change,
+and the global route at 0.22 also ended with no overflow and its fullest
+area at 92% (run compact_3).
+
+The SRAM places (um from the die's lower left corner) are:
+
+=================================== ====== ================ ================
+SRAM                                Orient Lower left       Upper right
+=================================== ====== ================ ================
+``u_staging.g_stream[0].u_bank0``   MY     18.954, 2.160    27.314, 35.760
+``u_staging.g_stream[0].u_bank1``   R0     47.358, 2.160    55.718, 35.760
+``u_staging.g_stream[1].u_bank0``   MY     72.630, 2.160    80.990, 35.760
+``u_staging.g_stream[1].u_bank1``   R0     101.034, 2.160   109.394, 35.760
+``u_scanner.u_double_map``          MY     10.260, 55.200   26.980, 97.200
+``u_scanner.u_single_map``          R0     38.988, 55.200   55.708, 97.200
+``u_recon.u_coef_ram``              R0     137.764, 40.080  146.124, 82.080
+=================================== ====== ================ ================
+
+15.5 Pins
+---------
+
+The pins keep the names, sides and order of release 1.1. Each is a 0.024 x
+0.084 um shape on M4 (west and east) or M5 (south and north), on alternate
+tracks at a pitch of 0.096 um, as in release 1.1; the longest group, the 95
+pins of ``rc_*``, takes 9.0 um of the 99.36 um east edge. The groups'
+regions are derived from the SRAM places as in release 1.0, and the
+integration notes (section 1.5) give each group's span and the origin of a
+mirrored instance. The sign-off's frozen check holds the ports and the pin
+order to release 3.1, and ``make views-compare`` compares the pins of the
+4.0 LEF with those of release 1.1 by name, direction, edge, order and
+layer.
+
+15.6 Power grid and drop
+------------------------
+
+The grid is that of release 1.1 (rails on M1 and M2, a mesh on M5 and M6
+at 5.4 um, M5 straps over each SRAM's M4 supply pins) with the top straps
+on M7, M8 and M9 at 10.8 um, half release 1.1's 21.6 um. Neither pitch is
+sparser than release 1.1's. The drop is judged at sign-off's power basis,
+the sustained-rebuild workload with the SRAMs' own views (54.8 mW at TT,
+42.4 mW of it in the SRAMs), and must stay within the block's share of
+2.03% of the 0.70 V rail, so that the top level keeps its 0.97%.
+
+The pitch was derived by sign-off's drop analysis on the routed layout. At
+21.6 um the drop read 2.18% (15.3 mV) at the staging bank
+``u_staging.g_stream[1].u_bank0`` (run compact_1): the south band holds the
+four banks and the densest logic, and the smaller die gives each bank fewer
+straps. Halving the top pitch doubles the straps over every bank and the
+block's M9 supply shapes (39 on VDD and 42 on VSS, against 21 each), and
+the drop fell to 1.09% (7.6 mV, VDD) and 0.99% (VSS) (run compact_2). The
+final layout reads 1.10% (7.7 mV) on VDD and 0.97% on VSS (run compact_3),
+leaving the top level 1.90%. M8 and M9 carry no signals, and the M7 straps,
+a VDD and a VSS strap of 0.544 um in each 10.8 um, take about 11% of M7's
+tracks; M7 carried 5% of the signal wire in run compact_1.
+
+15.7 Clock, test and spares
+---------------------------
+
+The clock tree has the structure of release 1.0 (root gates per unit, entry
+gates of the accumulator and queue, LVT buffers). The own clock-tree check
+read ``core_clk`` at 282.8 ps of insertion and 45.5 ps of skew at SS, and
+``cfg_clk`` at 253.9 ps and 16.5 ps, alike in every mode (limits 350 and
+80 ps); the idle ratio is 8.8% (limit 15%) (run compact_3). Full scan uses
+16 chains of 531 to 536 flops, within 1%, shifted at 100 MHz.
+
+The spare groups are those of release 3.0 (section 14): the same group, 12
+um control tiles and datapath tiles of about 35 um, a reach of 16 um, spare
+flops on a leaf of their own clock and enable, stitched into the chains. On
+the denser rows a tile whose free sites are taken grows by 2 um a side up to
+seven times rather than three (``COMPACT_SPARE_GROW_STEPS``), and the spare
+check holds every control flop to the reach. The layout has 60 control and
+12 datapath groups: 936 spares and 144 ties, 1,080 cells and 139.6 um2, or
+1.01 points of utilization on top of the starting 65%. Of the 144 spare
+flops, 43 are on free ``core_clk`` leaves, 3 on free ``cfg_clk`` leaves
+(the group nearest ``u_regport.armed`` has both its flops on one) and 98
+behind unit gates; the longest clock stub is 7.9 um.
+
+The ECO margin of section 14.5 holds: every control endpoint within reach
+of a group keeps 100 ps of setup at SS. With repair aiming at zero, one
+port path from ``rq_ready`` into ``u_issue_queue.busy_q`` kept 99.2 ps
+through gates that were SLVT already, so no swap could help; repair in
+placement and global routing therefore aims 110 ps above zero on this
+level (``SETUP_SLACK_MARGIN``), which cost 45 um2 of cells (run
+compact_spares_2). In the layout the 1,465 control endpoints within reach
+keep at least 135.7 ps in the flow's extraction, and no swap was needed
+(run compact_3).
+
+15.8 Results
+------------
+
+Sign-off and the own checks on the layout of run compact_3 (final DEF
+4386dc60), which run release_4_0 rebuilt byte for byte from a fresh clone:
+
+=============================== ===================== ============================
+Target                          Limit                 Release 4.0
+=============================== ===================== ============================
+setup at SS, every mode         1.0 GHz, 5% OCV,      +137.0 ps (``rq_ready`` to
+                                30 ps uncertainty     ``u_issue_queue.spare_data``)
+hold at FF, every mode          8 ps uncertainty      +5.4 ps (``sv0_tuser[2]``)
+port-register skew              50 ps core, 200 ps    10.4 ps core, 0.9 ps cfg
+                                cfg (func)
+clock insertion and skew        350 ps, 80 ps         282.8 and 45.5 ps at SS
+idle power                      15% of sustained      8.8%
+SLVT share                      28% of cells          3.0%
+static drop                     3%; share 2.03%       1.10%
+die area                        15,600 um2            14,626 um2
+starting utilization            65% within one point  65.0%, spares 1.01 points
+scan                            16 chains within 10%  531 to 536 flops
+spares                          release 3.0 rules     72 groups, check passes,
+                                                      3 of 3 faults caught
+=============================== ===================== ============================
+
+Sign-off gave SIGNOFF PASS with 30 checks, the record included. The 16 own
+checks, the armed-flag power-up run on the routed netlist, the view check
+(19 of 19) and the pin compare against release 1.1 passed.

@@ -151,3 +151,9 @@ well inside 5% of the period. The outline is fixed in
 ``flow/compact_settings.mk`` (core 145.044 x 95.040 um, die 147.204 x
 99.360 um, 14,626 um2, 17.7% below release 1.0's 17,781 um2 and under the
 limit of 15,600) and does not change afterwards.
+
+The layout later moved the bitmap pair from 0.19 to 0.22 of the core
+width, within the same outline, so that the register port's flops beside
+the ``rp_*`` pins have spare flops within reach (runs compact_2 and
+compact_3). Its global route also ended with no overflow, with the fullest
+area at 92%.
