@@ -673,3 +673,133 @@ check.
   flag undefined at power-up.
 - ``flow/picture_fix.py`` names group 28 and its seven spares, so a later
   fix needs its own list there.
+
+6. Release 4.0, the compact derivative
+======================================
+
+Release 4.0 is the function of release 3.1 placed and routed anew, with all
+layers, on an outline 17.7% smaller (KAVA-RBE Block Specification, section
+15): 147.204 x 99.360 um, 14,626 um2, at a starting utilization of 65%,
+this level's own target beside the 53% of releases 1.0 to 3.1. It is signed
+off as level ``kava_rbe_compact`` under its own locked limits, with the
+release 3.1 sources and bench. ``make compact`` builds it by the release
+1.0 stages with the settings of ``flow/compact_settings.mk`` and adds the
+release 3.0 spare groups by the spare stages. The outline was chosen by a
+trial of the 62% and 65% outlines with two floorplans each (Run
+compact_trial). The spare groups first found no room by the bitmaps and
+missed the ECO margin on one port path by 0.8 ps (Runs compact_spares_1
+and _2), and the first signed-off layout read a static drop of 2.18%, over
+the block's 2.03% share, which straps at half the pitch brought to 1.09%
+(Runs compact_1 and compact_2). The plan's review is section 8 of the
+KAVA-RBE Design Review, and the integration notes give the new outline,
+pins, grid and models in section 1.5.
+
+.. figure:: layout_compact.png
+   :width: 720px
+   :alt: Releases 3.1 and 4.0 side by side at one scale
+
+   Release 3.1 (left, run release_3_1) and release 4.0 (right, runs
+   compact_2 and release_4_0, final DEF 5e53bfd7) at one scale, cells
+   coloured by unit and spare cells in black.
+
+The table gives the targets of release 4.0 against release 3.1, from the
+layout of run ``compact_3`` (final DEF 4386dc60), which run
+``release_4_0``, a fresh clone of commit 541616a that ran ``make signoff
+SIGNOFF_FLAGS=--release``, rebuilt byte for byte and signed off with the
+five earlier releases. The release 3.1 figures are given in parentheses.
+Figures that rest on the SRAMs are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 36 22
+
+   * - Target
+     - Limit
+     - Release 4.0 (release 3.1)
+     - Check
+   * - Core clock
+     - 1.0 GHz, setup at SS with 5% OCV and 30 ps
+     - +137.0 ps, ``rq_ready`` to ``u_issue_queue.spare_data[26]`` (+117.6)
+     - sign-off slack, all modes
+   * - Hold
+     - SS and FF, 8 ps uncertainty
+     - +5.4 ps at FF, ``sv0_tuser[2]`` (+5.6)
+     - sign-off slack, all modes
+   * - Port budgets
+     - 400, 500, 450, 550 ps in func; register port 45%
+     - every budget met; port registers within 10.4 ps of the mean arrival on ``core_clk`` and 0.9 ps on ``cfg_clk`` (16.9, 2.0)
+     - sign-off sdc, slack and clocks
+   * - Clock insertion delay
+     - at most 350 ps
+     - 282.8 ps core, 253.9 ps cfg at SS (291.2, 255.7)
+     - own clock-tree check, every mode and corner
+   * - Clock skew
+     - at most 80 ps
+     - 45.5 ps core, 16.5 ps cfg at SS (46.4, 14.0)
+     - own clock-tree check
+   * - SLVT share
+     - at most 28% of cells
+     - 3.0%, 1,498 of 50,044 (1.9%)
+     - own SLVT check
+   * - Idle power
+     - at most 15% of sustained
+     - 8.8%, 1.225 of 13.974 mW (8.4%)
+     - own power-ratio check
+   * - Starting utilization
+     - 65% within one point, this level's own target (53% for 1.0 to 3.1)
+     - 65.0%, spares and ties 139.6 um2 or 1.01 points beside it (53.2%, 0.82 points)
+     - own floorplan check
+   * - Die area
+     - at most 15,600 um2 (17,781 for 1.0 to 3.1)
+     - 14,626 um2, 147.204 x 99.360 um (17,781)
+     - sign-off goals
+   * - Static IR drop
+     - at most 3% per rail, within the block's 2.03% share
+     - 1.10% VDD, 0.97% VSS (2.04%)
+     - sign-off ir
+   * - Scan
+     - 16 chains within 10%
+     - 16 chains of 531 to 536 flops, shift passes at 100 MHz (527 to 537)
+     - own scan check
+   * - Reset X, both resets, power-up
+     - no control output unknown after reset; both resets on the netlist
+     - pass, pass; the held request of a power-up reset not taken on the routed netlist (same)
+     - own reset checks, ``make compact-tests-netlist``
+   * - Spares
+     - release 3.0 groups, reach 16 um, 100 ps ECO margin
+     - 72 groups, 936 spares; every control flop within reach; margin +142.3 ps; 3 of 3 faults caught (71 groups)
+     - ``make compact-spare-check``
+   * - Frozen, pins
+     - ports and pin order of release 3.1
+     - kept; pins alike to release 1.1 in name, direction, edge, order and layer
+     - sign-off frozen, ``make views-compare``
+   * - DRC and LVS
+     - clean
+     - 0 markers beyond stock, LVS clean (same)
+     - sign-off drc, lvs
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 100% and 100%; 27 of 30 and 17 of 20 (same)
+     - sign-off coverage, mutants
+
+The known weaknesses of release 4.0 are listed below. None of them fails a
+check.
+
+- The outline trial's congestion maps count whole routing guides, which are
+  a gcell wide, so they overstate the use; the router's own overflow and
+  fullest-area figures decided the outline.
+- On the denser rows a spare tile may grow by 2 um a side up to seven times
+  instead of three, and the bitmap pair sits at 0.22 of the core width
+  rather than the trial's 0.19, so that the register port's flops have
+  spare flops within reach.
+- Repair aims 110 ps above zero on this level to give the ECO margin, which
+  cost about 45 um2 of cells, and the placement rules bound placed
+  utilization at 0.76 from the level's density budget, where the 53%
+  outline has 0.70.
+- The top straps stand at 10.8 um, so the top level joins 39 VDD and 42 VSS
+  M9 pin shapes and continues every other strap with a 21.6 um grid.
+- Hold at FF keeps +5.4 ps, a margin as thin as that of releases 3.0 and
+  3.1 (+5.1 and +5.6 ps).
+- The release keeps the register port rule of release 3.1 and its
+  weaknesses (section 5), and the 1.2 GHz grade is not rebuilt on this
+  outline.

@@ -1010,3 +1010,27 @@ the 16 us of the run.
   and its ``cfg_reset`` and ``both_resets`` runs pass on the mutant above.
   The patch changes the manifest of ``build/metal/src``, so the next ``make
   metal`` synthesizes the 3.1 netlist again, from unchanged RTL.
+
+11. Release 4.0 runs
+====================
+
+Release 4.0 carries the sources and the bench of release 3.1 unchanged, so
+its sign-off runs the 3.1 bench, coverage and mutants on those sources, and
+its netlist runs on the 4.0 layout (``signoff/kava_rbe_compact.toml``). Two
+project runs are added on the 4.0 layout:
+
+- ``make compact-tests-netlist`` runs ``powerup`` of ``metal/armed_tb.sv``
+  four-state from X on the routed 4.0 netlist, which must pass, as on the
+  3.1 netlist. It passed in runs compact_1 to compact_3 and release_4_0.
+- ``make compact-spare-check`` runs the spare check and its three
+  deliberate faults on the 4.0 layout with the SS parasitics of its
+  sign-off. It failed on the layouts of compact_1 and compact_2 (11
+  register-port flops without a spare flop within reach) and passed on
+  compact_3, where the three faults were caught.
+
+The other armed-flag runs (section 10.1) run on the RTL only and are not
+repeated, since the RTL is that of release 3.1. ``make views-compare``
+compares the pins of the 4.0 LEF with those of release 1.1 by name,
+direction, edge, order along the edge and layer; it was seen to fail on
+copies of a LEF with a pin renamed, two pins swapped along the east edge, a
+pin moved to the other edge and a pin's direction changed.

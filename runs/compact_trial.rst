@@ -120,7 +120,9 @@ The maps (``flow/congestion_map.py``) show, for each 2.28 um bin, the
 routing guides' track count over the bin's tracks after the router's
 adjustment of 0.25, the higher of the horizontal and vertical layers. A
 guide is a whole gcell wide, so the map overstates the use and serves to
-compare the floorplans; the router's own figures above are the judge.
+compare the floorplans; the router's own figures above are the judge. The
+script stops with an error on an empty guide file and on a guide on a layer
+that it does not know (M9), and was seen to do so.
 
 .. list-table::
 

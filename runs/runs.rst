@@ -328,6 +328,51 @@ SRAM area with its share of the core.
      - incremental
      - 0
      - 10,468 (62%)
+   * - ``compact_trial``
+     - release 4.0 outline trial, global route, four builds; row: 65%, floorplan B
+     - 51,043
+     - +86.3
+     - 0
+     - +10.5
+     - 0
+     - not routed
+     - 10,204 (74%)
+   * - ``compact_spares_2``
+     - release 4.0 with repair aiming 110 ps, spares placed, flow only
+     - 51,604
+     - +135.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 10,249 (74%)
+   * - ``compact_1``
+     - release 4.0, whole sign-off with ``--record``, PASS; drop 2.18%
+     - 49,797
+     - +137.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 10,301 (75%)
+   * - ``compact_2``
+     - top straps at 10.8 um, whole sign-off with ``--record``, PASS; spare check FAIL
+     - 49,817
+     - +144.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 10,300 (75%)
+   * - ``compact_3``
+     - bitmap pair at 0.22, whole sign-off, PASS; every own check PASS
+     - 50,044
+     - +137.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 10,314 (75%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -406,6 +451,16 @@ clone that built all five layouts, with those of releases 1.0 to 3.0
 byte-identical to run ``release_3_0`` and release 3.1 to run ``metal_2``,
 and gave SIGNOFF PASS on all five under the release bars. Its row gives
 release 3.1 (runs/release_3_1.rst).
+
+The runs named ``compact`` are release 4.0, the function of release 3.1 on
+the compact outline. Run ``compact_trial`` placed and routed globally the
+62% and 65% outlines with two floorplans each and chose 65%
+(runs/compact_trial.rst). Runs ``compact_spares_1`` and ``_2`` fitted the
+spare groups and their ECO margin (runs/compact_spares.rst). Run
+``compact_1`` read a drop over the block's share, run ``compact_2`` failed
+the spare check by the register port, and run ``compact_3`` passed every
+check (runs/compact_layout.rst). Their area column is sign-off's cell and
+SRAM area with its share of the 13,785 um2 core.
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
