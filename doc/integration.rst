@@ -394,7 +394,7 @@ meets the 3% rail limit with either release.
 
 Unchanged: the port names, directions, edges and order, the port budgets
 and constraints of every mode, the supply pins on M9 and the grid pitches,
-the clock and test modes, the 16 scan chains (530 to 535 flops), the
+the clock and test modes, the 16 scan chains (531 to 536 flops), the
 register port rule of release 3.1, and the orientation rules. The top level
 takes a new LEF, GDS, netlist, SPEF, Liberty models, SDC views, chain table
 and spare table, and a new site of 147.204 x 99.360 um for each instance.

@@ -690,7 +690,9 @@ compact_trial). The spare groups first found no room by the bitmaps and
 missed the ECO margin on one port path by 0.8 ps (Runs compact_spares_1
 and _2), and the first signed-off layout read a static drop of 2.18%, over
 the block's 2.03% share, which straps at half the pitch brought to 1.09%
-(Runs compact_1 and compact_2). The plan's review is section 8 of the
+(Runs compact_1 and compact_2). That layout then failed the spare check by
+the register port, which the bitmap pair moved to 0.22 of the core width
+mended (Run compact_3, in runs/compact_layout.rst). The plan's review is section 8 of the
 KAVA-RBE Design Review, and the integration notes give the new outline,
 pins, grid and models in section 1.5.
 
@@ -699,14 +701,15 @@ pins, grid and models in section 1.5.
    :alt: Releases 3.1 and 4.0 side by side at one scale
 
    Release 3.1 (left, run release_3_1) and release 4.0 (right, runs
-   compact_2 and release_4_0, final DEF 5e53bfd7) at one scale, cells
+   compact_3 and release_4_0, final DEF 4386dc60) at one scale, cells
    coloured by unit and spare cells in black.
 
 The table gives the targets of release 4.0 against release 3.1, from the
 layout of run ``compact_3`` (final DEF 4386dc60), which run
-``release_4_0``, a fresh clone of commit 541616a that ran ``make signoff
-SIGNOFF_FLAGS=--release``, rebuilt byte for byte and signed off with the
-five earlier releases. The release 3.1 figures are given in parentheses.
+``release_4_0``, a fresh clone of commit 971ce12 that runs ``make signoff
+SIGNOFF_FLAGS=--release``, rebuilt byte for byte; that run's sign-off of
+the six releases was still running when this was written. The release 3.1
+figures are given in parentheses.
 Figures that rest on the SRAMs are estimates.
 
 .. list-table::

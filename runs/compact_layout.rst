@@ -137,5 +137,5 @@ compact_2:
 
 All 16 own checks passed: ``core_clk`` insertion 282.8 ps and skew 45.5 ps
 at SS, ``cfg_clk`` 253.9 and 16.5 ps, idle ratio 8.8%, SLVT 3.0%, chains of
-531 to 536 flops. Run release_4_0 is the fresh-clone release run of this
-commit.
+531 to 536 flops. Run release_4_0 is the fresh-clone release run of
+commit 971ce12, which holds these settings (runs/release_4_0.rst).

@@ -10,37 +10,42 @@ and returns the lost chunks on East. The block is closed flat on ASAP7 at
 1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
 macro that the controller places twice.
 
-<img src="doc/layout_metal.png" width="600" alt="Release 3.1: the whole block and a close view of its metal-only fix (runs metal_2 and release_3_1, final DEF 4422fc8b)">
+<img src="doc/layout_compact.png" width="720" alt="Releases 3.1 and 4.0 side by side at one scale (runs release_3_1 and release_4_0)">
 
-Release 3.1 (runs `metal_2` and `release_3_1`, final DEF 4422fc8b): the
-whole block, and the spare group that takes the fix enlarged beside it with
-its rerouted nets coloured by metal layer.
+Release 3.1 (left, run `release_3_1`, final DEF 4422fc8b) and release 4.0,
+the compact derivative (right, run `compact_3`, final DEF 4386dc60), at
+one scale: cells coloured by unit, spare cells in black.
 
 ## Targets and results
 
-The table gives the targets of release 3.1, the metal-only fix of the
-register port's `armed` flag on the release 3.0 base (level
-`kava_rbe_metal`), against the figures of run `release_3_1`. That run is a
-fresh clone of commit 1522171 that built releases 1.0, 1.1, 2.0, 3.0 and
-3.1 and signed all five off under the release bars. Figures that rest on
-the SRAMs are estimates, because the macros have a typical timing view only.
+The table gives the targets of release 3.1 (level `kava_rbe_metal`) and of
+release 4.0 (level `kava_rbe_compact`), the release 3.1 function placed and
+routed anew on an outline 17.7% smaller. The 3.1 column comes from run
+`release_3_1`, and the 4.0 column from run `compact_3` on the settings of
+commit 971ce12 (sign-off and every own check on its layout). Run
+`release_4_0`, a fresh clone of commit 971ce12 building and signing off all
+six releases, rebuilt both layouts byte for byte and was still running
+when this was committed (see Status). Figures that rest on the SRAMs are estimates, because the
+macros have a typical timing view only.
 
-| Target | Limit | Measured, run `release_3_1` | Check |
-|---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +117.6 ps worst setup slack | sign-off slack, all modes |
-| Hold | SS and FF, 8 ps uncertainty | +5.6 ps at FF (`sv1_tuser[7]`) | sign-off slack, all modes |
-| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | every budget met; port registers within 16.9 ps (core) and 2.0 ps (cfg, with the new flop behind `rp_req`) of the mean arrival | sign-off sdc, slack and clocks |
-| Clock insertion delay | at most 350 ps | 291.2 ps core, 255.7 ps cfg at SS | own clock-tree check, every mode and corner |
-| Clock skew | at most 80 ps | 46.4 ps core, 14.0 ps cfg at SS | own clock-tree check |
-| SLVT share | at most 28% of cells | 1.9% (962 of 50,603) | own SLVT check |
-| Idle power | at most 15% of sustained | 8.4% (1.197 of 14.312 mW) | own power-ratio check |
-| Starting utilization | 53% within one point | 53.2%, spares and ties 0.82 points beside it | own floorplan check |
-| Static IR drop | at most 3% per rail | 2.04% | sign-off ir |
-| Scan | 16 chains within 10% | 16 chains of 527 to 537 flops, shift passes at 100 MHz | own scan check |
-| Reset X, both resets | no control output unknown after reset; both resets on the netlist | pass, pass; a request held through a power-up reset is not taken | own reset checks, armed-flag runs |
-| Frozen against release 3.0 | metal only: base layers, places, clock tree, pins, order, outline | 0 cells added, removed, moved or resized, 15 nets rerouted; LEF view equal to releases 1.1 and 3.0 | sign-off frozen and goals, `make views-compare` |
-| DRC and LVS | clean | 0 markers beyond stock, LVS clean | sign-off drc, lvs |
-| Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 27 of 30 and 17 of 20 | sign-off coverage, mutants |
+| Target | Limit | Release 3.1 | Release 4.0 | Check |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +117.6 ps | +137.0 ps (`rq_ready`) | sign-off slack, all modes |
+| Hold | SS and FF, 8 ps uncertainty | +5.6 ps at FF | +5.4 ps at FF (`sv0_tuser[2]`) | sign-off slack, all modes |
+| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | met; port registers within 16.9 ps (core) and 2.0 ps (cfg) of the mean arrival | met; within 10.4 ps and 0.9 ps | sign-off sdc, slack and clocks |
+| Clock insertion delay | at most 350 ps | 291.2 ps core, 255.7 ps cfg at SS | 282.8 ps, 253.9 ps | own clock-tree check, every mode and corner |
+| Clock skew | at most 80 ps | 46.4 ps core, 14.0 ps cfg at SS | 45.5 ps, 16.5 ps | own clock-tree check |
+| SLVT share | at most 28% of cells | 1.9% | 3.0% | own SLVT check |
+| Idle power | at most 15% of sustained | 8.4% | 8.8% | own power-ratio check |
+| Starting utilization | 53% within one point (1.0 to 3.1); 65% within one point (4.0, its own target) | 53.2%, spares 0.82 points beside it | 65.0%, spares 1.01 points beside it | own floorplan check |
+| Die area | 17,781 um2 (1.0 to 3.1); 15,600 um2 (4.0) | 17,781 um2 | 14,626 um2 | sign-off goals |
+| Static IR drop | at most 3% per rail; 4.0 within the block's 2.03% share | 2.04% | 1.10% | sign-off ir |
+| Scan | 16 chains within 10% | 527 to 537 flops, shift at 100 MHz | 531 to 536 flops, shift at 100 MHz | own scan check |
+| Reset X, both resets, power-up | no control output unknown after reset | pass, pass; held request of a power-up reset not taken | pass, pass, pass | own reset checks, armed-flag run on the netlist |
+| Spares | release 3.0 groups, reach 16 um, 100 ps margin | 71 groups; check and 3 faults pass | 72 groups; check and 3 faults pass | own spare check |
+| Frozen, pins | 3.1: metal only on 3.0; 4.0: ports and pin order of 3.1 | 0 cells changed, 15 nets rerouted; LEF equal to 1.1 | ports and pin order kept; pins alike to 1.1 by name, edge, order and layer | sign-off frozen, `make views-compare` |
+| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
+| Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 27 of 30 and 17 of 20 | the same | sign-off coverage, mutants |
 
 ## Releases
 
@@ -57,29 +62,40 @@ described in [doc/releases.rst](doc/releases.rst).
 | 2.0 | 1.2 GHz speed grade of release 1.1 | `kava_rbe_1200` | d6ba68e, `release_2_0b` | signed off |
 | 3.0 | spare-cell base of release 1.1 | `kava_rbe_spare` | 3d30f95, `release_3_0` | signed off |
 | 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
+| 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `compact_3` | signed off in `compact_3`; release run `release_4_0` running |
 
 ## Status
 
 Closed:
 
 - Releases 1.0, 1.1, 2.0, 3.0 and 3.1 gave SIGNOFF PASS under the release
-  bars in run `release_3_1`, with every own check passing on each layout,
-  the spare check passing on the base and failing on its three deliberate
-  faults, and the armed-flag power-up run failing on the 3.0 netlist and
-  passing on the 3.1 netlist. The final DEFs of 1.0, 1.1, 2.0 and 3.0 are
-  byte-identical to those of run `release_3_0`.
+  bars in run `release_3_1`, with every own check passing on each layout.
+- Release 4.0 gave SIGNOFF PASS (30 checks, the record included) in run
+  `compact_3`, with the 16 own checks, the spare check and its three
+  faults, the armed-flag power-up run on its routed netlist, the view check
+  (19 of 19) and the pin compare against release 1.1 passing. It meets
+  every target of release 1.0 on its own outline: 65% starting utilization,
+  chosen by a trial of 62% and 65% (run `compact_trial`), a die of
+  14,626 um2 against the limit of 15,600, and a static drop of 1.10%,
+  within the block's 2.03% share.
 - Release 3.1 is made in metal and vias alone: sign-off's frozen check holds
   its base layers, placement and clock tree to release 3.0.
-- The hand-off views of release 1.1, the grade, the base and release 3.1
-  pass the view check, and the LEF views of the grade, the base and 3.1
-  equal that of release 1.1 (run `release_3_1`).
+- `.ci/run` passed on a fresh clone of commit 971ce12 with an empty home
+  folder.
 
 Open:
 
+- Run `release_4_0`, the one `make signoff SIGNOFF_FLAGS=--release` from a
+  fresh clone of commit 971ce12 that builds and signs off all six levels,
+  was running when this was committed. It had rebuilt every final DEF byte
+  for byte (1.0 to 3.1 as in run `release_3_1`, 4.0 as in run `compact_3`)
+  and given SIGNOFF PASS on releases 1.0 and 1.1; its record is to follow.
 - No hand-off is accepted until the controller's top-level team accepts it.
   The views are checked by the project's own view check, and no more.
 - Releases 1.0 to 3.0 and the grade leave `armed` undefined at power-up
-  with `rp_req` held high. Only release 3.1 has the fix.
+  with `rp_req` held high. Only releases 3.1 and 4.0 have the fix.
+- Release 4.0 needs a new site and abstract at the top level, and its M9
+  straps stand at 10.8 um (integration notes, section 1.5).
 
 ## Known weaknesses
 
@@ -107,6 +123,11 @@ runs, under its release in [doc/releases.rst](doc/releases.rst).
 - The 64 random starts of `random_start` meet the one start state that fails 3.0 only at seed 1, so `forced_start` holds that state.
 - The picture of the fix names group 28 and its seven spares.
 - The spare check matches a spare gate's tied inputs by pin direction, not by function.
+- Releases 3.0 and 3.1 read a static drop of 2.04%, 0.01 point over the 2.03% share that release 1.1 states for the block; only release 4.0 was held to that share.
+- The outline trial's congestion maps count whole routing guides and so overstate the use; the router's own overflow and fullest-area figures decided.
+- On the denser rows of 4.0 a spare tile may grow by 2 um a side up to seven times instead of three, and the bitmap pair moved from the trial's 0.19 to 0.22 of the core width so that the register port's flops have spare flops within reach.
+- Release 4.0's repair aims 110 ps above zero to give the ECO margin, and its placement rule bounds placed utilization at 0.76 from its own density budget, where the 53% outline has 0.70.
+- The 1.2 GHz grade is not rebuilt on the compact outline.
 
 ## Build and test
 
@@ -116,28 +137,32 @@ The test command, which continuous integration calls through `.ci/run`, is
 
 It runs the lock, design, bench, coverage and mutant checks of `kava_rbe`,
 the RTL-only testbench runs of releases 1.0 and 1.1, the lock, design and
-bench checks of the 1.1, grade, base and 3.1 levels, the armed-flag runs on
-the 3.1 and 3.0 sources, the checks in the table below that need no layout, and the flow through global placement with its
-stage checks, the equivalence proof of the placed netlist against the RTL,
-the early sign-off on the placed DEF and the placement rules.
+bench checks of the 1.1, grade, base and 3.1 levels, the lock and design
+checks of 4.0, the armed-flag runs on the 3.1 and 3.0 sources, the checks in
+the table below that need no layout, and, for release 1.0 and for 4.0 on its
+compact outline, the flow through placement with its stage checks, the
+equivalence proof of the placed netlist against the RTL, the early sign-off
+on the placed DEF and the placement rules. It took 20 min 19 s on a fresh
+clone of commit 971ce12 with an empty home folder, beside the release run.
 
     make signoff SIGNOFF_FLAGS=--release
 
 builds release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on
 its routed layout, the grade and the spare-cell base on the release 1.1
-layout, and release 3.1 on the base, and runs the whole sign-off and the
-project's own checks on all five, with the spare check and its deliberate
-faults on the base and the armed-flag power-up run on the netlists of 3.0
-and 3.1.
+layout, release 3.1 on the base, and release 4.0 anew on its compact
+outline, and runs the whole sign-off and the project's own checks on all
+six, with the spare check and its deliberate faults on the base and on
+4.0, and the armed-flag power-up run on the netlists of 3.0, 3.1 and 4.0.
 `SIGNOFF_FLAGS=--release` applies the release bars. The other targets are
 listed below.
 
 | Command | Purpose |
 |---|---|
 | `make final`, `make gds` | release 1.0 layout and GDS |
-| `make eco`, `make grade`, `make spare`, `make metal` | layouts of release 1.1, the grade, the base and release 3.1 |
+| `make eco`, `make grade`, `make spare`, `make metal`, `make compact` | layouts of release 1.1, the grade, the base, release 3.1 and release 4.0 |
+| `make compact-groute COMPACT_DIR=... CORE_UTILIZATION=... CORE_WIDTH= CORE_HEIGHT=` | outline trial of release 4.0 to global route in a folder of its own |
 | `make metal-src`, `make metal-synth` | patched sources of release 3.1 and their synthesis |
-| `make picture`, `make grade-picture`, `make spare-picture`, `make metal-picture` | layout pictures |
+| `make picture`, `make grade-picture`, `make spare-picture`, `make metal-picture`, `make compact-picture` | layout pictures (the last, releases 3.1 and 4.0 at one scale) |
 | `make views` | hand-off views of release 1.1, the grade, the base and release 3.1, with the view check |
 | `make views-compare` | LEF views of the grade, the base and release 3.1 against that of release 1.1 |
 | `make spare-armed-map` | armed-flag fix mapped and timed on the base's spares |
