@@ -706,10 +706,9 @@ pins, grid and models in section 1.5.
 
 The table gives the targets of release 4.0 against release 3.1, from the
 layout of run ``compact_3`` (final DEF 4386dc60), which run
-``release_4_0``, a fresh clone of commit 971ce12 that runs ``make signoff
-SIGNOFF_FLAGS=--release``, rebuilt byte for byte; that run's sign-off of
-the six releases was still running when this was written. The release 3.1
-figures are given in parentheses.
+``release_4_0``, a fresh clone of commit 971ce12 that ran ``make signoff
+SIGNOFF_FLAGS=--release``, rebuilt byte for byte and signed off with the
+five earlier releases. The release 3.1 figures are given in parentheses.
 Figures that rest on the SRAMs are estimates.
 
 .. list-table::

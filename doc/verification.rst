@@ -1021,7 +1021,7 @@ project runs are added on the 4.0 layout:
 
 - ``make compact-tests-netlist`` runs ``powerup`` of ``metal/armed_tb.sv``
   four-state from X on the routed 4.0 netlist, which must pass, as on the
-  3.1 netlist. It passed in runs compact_1 to compact_3.
+  3.1 netlist. It passed in runs compact_1 to compact_3 and release_4_0.
 - ``make compact-spare-check`` runs the spare check and its three
   deliberate faults on the 4.0 layout with the SS parasitics of its
   sign-off. It failed on the layouts of compact_1 and compact_2 (11

@@ -373,6 +373,15 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,314 (75%)
+   * - ``release_4_0``
+     - six layouts, whole sign-off under the release bars; all six PASS
+     - 50,044
+     - +137.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 10,314 (75%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -460,7 +469,11 @@ spare groups and their ECO margin (runs/compact_spares.rst). Run
 ``compact_1`` read a drop over the block's share, run ``compact_2`` failed
 the spare check by the register port, and run ``compact_3`` passed every
 check (runs/compact_layout.rst). Their area column is sign-off's cell and
-SRAM area with its share of the 13,785 um2 core.
+SRAM area with its share of the 13,785 um2 core. Run ``release_4_0`` is a
+fresh clone that built all six layouts, with those of releases 1.0 to 3.1
+byte-identical to run ``release_3_1`` and release 4.0 to run ``compact_3``,
+and gave SIGNOFF PASS on all six under the release bars. Its row gives
+release 4.0 (runs/release_4_0.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.

@@ -13,19 +13,18 @@ macro that the controller places twice.
 <img src="doc/layout_compact.png" width="720" alt="Releases 3.1 and 4.0 side by side at one scale (runs release_3_1 and release_4_0)">
 
 Release 3.1 (left, run `release_3_1`, final DEF 4422fc8b) and release 4.0,
-the compact derivative (right, run `compact_3`, final DEF 4386dc60), at
+the compact derivative (right, run `release_4_0`, final DEF 4386dc60), at
 one scale: cells coloured by unit, spare cells in black.
 
 ## Targets and results
 
 The table gives the targets of release 3.1 (level `kava_rbe_metal`) and of
 release 4.0 (level `kava_rbe_compact`), the release 3.1 function placed and
-routed anew on an outline 17.7% smaller. The 3.1 column comes from run
-`release_3_1`, and the 4.0 column from run `compact_3` on the settings of
-commit 971ce12 (sign-off and every own check on its layout). Run
-`release_4_0`, a fresh clone of commit 971ce12 building and signing off all
-six releases, rebuilt both layouts byte for byte and was still running
-when this was committed (see Status). Figures that rest on the SRAMs are estimates, because the
+routed anew on an outline 17.7% smaller. Both columns come from run
+`release_4_0`, a fresh clone of commit 971ce12 that built releases 1.0,
+1.1, 2.0, 3.0, 3.1 and 4.0 and signed all six off under the release bars;
+the 3.1 figures equal those of run `release_3_1`, whose layout it rebuilt
+byte for byte. Figures that rest on the SRAMs are estimates, because the
 macros have a typical timing view only.
 
 | Target | Limit | Release 3.1 | Release 4.0 | Check |
@@ -50,9 +49,9 @@ macros have a typical timing view only.
 ## Releases
 
 Each release is signed off as its own level of the sign-off command. The
-table gives the commit and run of each release's figures. Run `release_3_1`
-also rebuilt the layouts of releases 1.0, 1.1, 2.0 and 3.0 byte for byte
-and signed them off again. Every release's figures, pictures and records are
+table gives the commit and run of each release's figures. Run `release_4_0`
+also rebuilt the layouts of releases 1.0, 1.1, 2.0, 3.0 and 3.1 byte for
+byte and signed them off again. Every release's figures, pictures and records are
 described in [doc/releases.rst](doc/releases.rst).
 
 | Release | What it is | Level | Commit, run | State |
@@ -62,34 +61,31 @@ described in [doc/releases.rst](doc/releases.rst).
 | 2.0 | 1.2 GHz speed grade of release 1.1 | `kava_rbe_1200` | d6ba68e, `release_2_0b` | signed off |
 | 3.0 | spare-cell base of release 1.1 | `kava_rbe_spare` | 3d30f95, `release_3_0` | signed off |
 | 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
-| 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `compact_3` | signed off in `compact_3`; release run `release_4_0` running |
+| 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `release_4_0` | signed off |
 
 ## Status
 
 Closed:
 
-- Releases 1.0, 1.1, 2.0, 3.0 and 3.1 gave SIGNOFF PASS under the release
-  bars in run `release_3_1`, with every own check passing on each layout.
-- Release 4.0 gave SIGNOFF PASS (30 checks, the record included) in run
-  `compact_3`, with the 16 own checks, the spare check and its three
-  faults, the armed-flag power-up run on its routed netlist, the view check
-  (19 of 19) and the pin compare against release 1.1 passing. It meets
-  every target of release 1.0 on its own outline: 65% starting utilization,
-  chosen by a trial of 62% and 65% (run `compact_trial`), a die of
-  14,626 um2 against the limit of 15,600, and a static drop of 1.10%,
-  within the block's 2.03% share.
+- Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 gave SIGNOFF PASS under the
+  release bars in run `release_4_0`, with every own check passing on each
+  layout, the spare check passing on the base and on 4.0 and failing on its
+  three deliberate faults on both, and the armed-flag power-up run failing
+  on the 3.0 netlist and passing on the 3.1 and 4.0 netlists. The final
+  DEFs of 1.0 to 3.1 are byte-identical to those of run `release_3_1`.
+- Release 4.0 meets every target of release 1.0 on its own outline: 65%
+  starting utilization, chosen by a trial of 62% and 65% (run
+  `compact_trial`), a die of 14,626 um2 against the limit of 15,600, and a
+  static drop of 1.10%, within the block's 2.03% share.
 - Release 3.1 is made in metal and vias alone: sign-off's frozen check holds
   its base layers, placement and clock tree to release 3.0.
-- `.ci/run` passed on a fresh clone of commit 971ce12 with an empty home
-  folder.
+- The hand-off views of release 1.1, the grade, the base, 3.1 and 4.0 pass
+  the view check; the LEF views of the grade, the base and 3.1 equal that
+  of release 1.1, and the pins of the 4.0 LEF match release 1.1 in name,
+  direction, edge, order and layer (run `release_4_0`).
 
 Open:
 
-- Run `release_4_0`, the one `make signoff SIGNOFF_FLAGS=--release` from a
-  fresh clone of commit 971ce12 that builds and signs off all six levels,
-  was running when this was committed. It had rebuilt every final DEF byte
-  for byte (1.0 to 3.1 as in run `release_3_1`, 4.0 as in run `compact_3`)
-  and given SIGNOFF PASS on releases 1.0 and 1.1; its record is to follow.
 - No hand-off is accepted until the controller's top-level team accepts it.
   The views are checked by the project's own view check, and no more.
 - Releases 1.0 to 3.0 and the grade leave `armed` undefined at power-up
