@@ -159,8 +159,8 @@ listed below.
 | `make compact-groute COMPACT_DIR=... CORE_UTILIZATION=... CORE_WIDTH= CORE_HEIGHT=` | outline trial of release 4.0 to global route in a folder of its own |
 | `make metal-src`, `make metal-synth` | patched sources of release 3.1 and their synthesis |
 | `make picture`, `make grade-picture`, `make spare-picture`, `make metal-picture`, `make compact-picture` | layout pictures (the last, releases 3.1 and 4.0 at one scale) |
-| `make views` | hand-off views of release 1.1, the grade, the base and release 3.1, with the view check |
-| `make views-compare` | LEF views of the grade, the base and release 3.1 against that of release 1.1 |
+| `make views` | hand-off views of release 1.1, the grade, the base, release 3.1 and release 4.0, with the view check |
+| `make views-compare` | LEF views of the grade, the base and release 3.1 against that of release 1.1, and the pins of the 4.0 LEF against it |
 | `make spare-armed-map` | armed-flag fix mapped and timed on the base's spares |
 | `make paths`, `make grade-paths` | worst paths of the 1.0 and grade layouts after a sign-off run |
 | `make bench-rtl` | RTL-only testbench runs |
@@ -169,6 +169,7 @@ listed below.
 | `make release10-scan` | scan progress runs on the release 1.0 RTL, which must fail |
 | `make spare-check`, `make spare-faults`, `make spare-check-cases` | spare check on the base, on its deliberate faults and on its hand-written cases |
 | `make metal-tests-rtl`, `make metal-tests-netlist`, `make metal-tests-mutant` | armed-flag runs on the 3.1 and 3.0 sources, on their routed netlists, and on a mutant of the 3.1 rule |
+| `make signoff-own-compact`, `make compact-spare-check`, `make compact-tests-netlist` | own checks, spare check with its faults, and the armed-flag power-up run on release 4.0 |
 
 ## Tools
 
