@@ -1,0 +1,105 @@
+// ------------------------------------------------------------------------------
+// power_checks.sv
+// Held-value checks of the release 5.0 clock gates
+// ------------------------------------------------------------------------------
+
+// ---------------------------------------------------------------- scanner
+// The scanner's stage registers load on every edge that its unit gate passes.
+// An edge that release 4.0 passed and 5.0 holds back (a quiet cycle) leaves
+// them stale until the next edge that passes. They must not be read while
+// stale, and no bitmap access may meet a closed unit gate.
+module rbe_scanner_power_check (
+  input logic       clk,
+  input logic       rst,
+  input logic       busy,
+  input logic       quiet,
+  input logic       s1_valid,
+  input logic       s2_valid,
+  input logic       s3_valid,
+  input logic       again_valid,
+  input logic       ram_ce [2]
+);
+
+  logic gate_before;
+  logic gate_now;
+  logic stale;
+
+  assign gate_before = busy | rst;
+  assign gate_now    = (busy & ~quiet) | rst;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      stale <= 1'b0;
+    end else if (gate_now) begin
+      stale <= 1'b0;
+    end else if (gate_before) begin
+      stale <= 1'b1;
+    end
+  end
+
+  stage_read_fresh : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (s1_valid | s2_valid | s3_valid | again_valid) |-> !stale);
+
+  double_map_open : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ram_ce[0] |-> gate_now);
+
+  single_map_open : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ram_ce[1] |-> gate_now);
+
+endmodule
+
+bind rbe_scanner rbe_scanner_power_check u_power_check (
+  .clk         (clk),
+  .rst         (rst),
+  .busy        (busy),
+  .quiet       (quiet),
+  .s1_valid    (s1_valid),
+  .s2_valid    (s2_valid),
+  .s3_valid    (s3_valid),
+  .again_valid (again_valid),
+  .ram_ce      (ram_ce)
+);
+
+// ---------------------------------------------------------------- East register
+// The East register loads only when a free register would change, so after
+// every cycle in which it was free it must hold what it would have taken.
+module rbe_recon_power_check (
+  input logic        clk,
+  input logic        rst,
+  input logic        out_ready,
+  input logic [63:0] out_data_next,
+  input logic [27:0] out_user_next,
+  input logic [3:0]  out_desc_next,
+  input logic [63:0] rc_tdata,
+  input logic [27:0] rc_tuser,
+  input logic [3:0]  out_desc
+);
+
+  logic        was_free;
+  logic [63:0] data_expected;
+  logic [27:0] user_expected;
+  logic [3:0]  desc_expected;
+
+  always_ff @(posedge clk) begin
+    was_free      <= (rst === 1'b0) & out_ready;
+    data_expected <= out_data_next;
+    user_expected <= out_user_next;
+    desc_expected <= out_desc_next;
+  end
+
+  east_register_current : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    was_free |-> rc_tdata === data_expected && rc_tuser === user_expected && out_desc === desc_expected);
+
+endmodule
+
+bind rbe_recon rbe_recon_power_check u_power_check (
+  .clk           (clk),
+  .rst           (rst),
+  .out_ready     (out_ready),
+  .out_data_next (out_data_next),
+  .out_user_next (out_user_next),
+  .out_desc_next (out_desc_next),
+  .rc_tdata      (rc_tdata),
+  .rc_tuser      (rc_tuser),
+  .out_desc      (out_desc)
+);
