@@ -1,0 +1,159 @@
+# ==============================================================================
+# lockstep.mk
+# Release 5.0 against release 4.0 in one simulation
+# ==============================================================================
+
+# ------------------------------------------------------------------ sources
+# Release 5.0 is the release 3.1 copy with the power patches, made by make
+# power-src. Release 4.0 has the release 3.1 sources, copied here with every
+# module renamed, so both sets elaborate in one simulation.
+LOCKSTEP_DIR       = $(CURDIR)/build/lockstep
+LOCKSTEP_NEW_SRC  ?= $(POWER_SRC)
+LOCKSTEP_PREFIX    = release40_
+LOCKSTEP_REFERENCE = $(LOCKSTEP_DIR)/release40
+LOCKSTEP_CHECK     = $(CURDIR)/signoff/lockstep_check.sv
+LOCKSTEP_DESIGN    = $(METAL_DIR)/design.json
+
+# One run per core of OWN_CPUS, each on one thread. The longest run takes
+# about 15 s, so a run still going after LOCKSTEP_TIMEOUT seconds has hung.
+LOCKSTEP_JOBS    ?= 4
+LOCKSTEP_TIMEOUT ?= 300
+lockstep lockstep-short lockstep-faults: OWN_THREADS = 1
+
+# ------------------------------------------------------------------ runs
+# Plusargs of a run are joined by colons. The short runs go into CI:
+# core_reset is the shortest run and takes the core ports through resets
+# with traffic, and scan_progress floods the bitmap port, which works the
+# scanner's gates hardest. Each fault has one of the two reset runs, which
+# stops on its mismatch about 1 us into the run.
+LOCKSTEP_SHORT_RUNS ?= +test=core_reset:+seed=5 +test=scan_progress:+seed=16
+LOCKSTEP_FAULTS     ?= lane_hold:+test=core_reset:+seed=5 input_gate:+test=cfg_reset:+seed=6
+LOCKSTEP_CASES       = $(CURDIR)/tests/cases/lockstep
+
+# The release 5.0 copy comes from its own rule where make has one. Without
+# it, a missing copy stops the target here.
+$(LOCKSTEP_NEW_SRC)/%.md5:
+	@echo "LOCKSTEP FAIL no release 5.0 copy in $(@D): run make power-src"; exit 1
+
+# ------------------------------------------------------------------ release 4.0 copy
+$(LOCKSTEP_REFERENCE)/manifest.md5: $(METAL_MANIFEST)
+	@rm -rf $(LOCKSTEP_REFERENCE) && mkdir -p $(LOCKSTEP_REFERENCE)/rtl
+	@modules=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(METAL_SRC)/rtl/*.sv); \
+	rename=$$(for module in $$modules; do printf ' -e s/\\<%s\\>/$(LOCKSTEP_PREFIX)%s/g' $$module $$module; done); \
+	for file in $(METAL_SRC)/rtl/*.sv; do \
+		sed $$rename $$file > $(LOCKSTEP_REFERENCE)/rtl/$(LOCKSTEP_PREFIX)$$(basename $$file); done
+	@! grep -h '^module ' $(LOCKSTEP_REFERENCE)/rtl/*.sv | grep -v '^module $(LOCKSTEP_PREFIX)' \
+		|| { echo "LOCKSTEP FAIL a module of the release 4.0 copy kept its name"; exit 1; }
+	@cd $(LOCKSTEP_REFERENCE) && md5sum rtl/*.sv > manifest.md5
+
+# ------------------------------------------------------------------ commands
+# $(call lockstep_list,FILE,RTL_DIR) lists the release 5.0 sources of RTL_DIR
+# beside the renamed release 4.0 copy, the bench, the comparator and the
+# held-value checks of the 5.0 gates.
+define lockstep_list
+test -n "$$(ls $(2)/*.sv 2> /dev/null)" || { echo "LOCKSTEP FAIL no RTL in $(2)"; exit 1; }; \
+mkdir -p $(dir $(1)); \
+{ printf '%s\n' $(OWN_CELLS) $(OWN_MACROS); ls $(2)/*.sv $(LOCKSTEP_REFERENCE)/rtl/*.sv; \
+  python3 -c "import json, sys; print('\n'.join('$(CURDIR)/' + name for name in json.load(open(sys.argv[1]))['bench']['files']))" \
+	$(LOCKSTEP_DESIGN); echo $(LOCKSTEP_CHECK); echo $(POWER_CHECKS); } > $(1)
+endef
+
+# The ports of the two tops must be declared alike, since the comparator
+# names them once.
+define lockstep_ports
+ports() { sed -n '/^module /,/^);/p' $$1 | sed 's://.*::' | grep -E '^ *(input|output)' | tr -s ' '; }; \
+ports $(1)/kava_rbe.sv > $(LOCKSTEP_DIR)/ports_new.txt; \
+ports $(METAL_SRC)/rtl/kava_rbe.sv > $(LOCKSTEP_DIR)/ports_old.txt; \
+test -s $(LOCKSTEP_DIR)/ports_old.txt && cmp -s $(LOCKSTEP_DIR)/ports_new.txt $(LOCKSTEP_DIR)/ports_old.txt \
+	|| { echo "LOCKSTEP FAIL the ports of kava_rbe in $(1) differ from release 4.0"; exit 1; }
+endef
+
+# A run's log is named after its plusargs (+test=mixed:+seed=1 writes
+# mixed.1.log).
+LOCKSTEP_LOG = $$(echo $(1) | sed 's/+test=//; s/:+seed=/./; s/[:+=]/_/g').log
+
+# One run, given its file list, log and plusargs. The exit status and time
+# in ms are kept beside the log.
+LOCKSTEP_RUN = list=$$0 log=$$1 args=$$(echo $$2 | tr : " "); mkdir -p $$(dirname $$log); start=$$(date +%s%3N); \
+	timeout $(LOCKSTEP_TIMEOUT) $(OWN_SIM) $(OWN_SIM_FILES) $$list $(OWN_SIM_TOP) kava_rbe_tb $$args > $$log 2>&1; \
+	echo $$? $$(($$(date +%s%3N) - start)) > $$log.status
+
+# The first line that tells why a run stopped, when no mismatch did
+LOCKSTEP_STOPPED = '^BENCH FAIL\|^FATAL\|^ERROR\|: error:'
+
+# $(call lockstep_verdict,LOG,ARGS) prints one line for a run. It passes with
+# exit status 0, BENCH PASS, one comparator summary with edges of both
+# clocks and no mismatch.
+define lockstep_verdict
+read status millis < $(1).status || { status=1; millis=0; }; seconds=$$(awk "BEGIN { printf \"%.1f\", $$millis / 1000 }"); \
+mismatch=$$(grep -m1 '^LOCKSTEP MISMATCH' $(1) | cut -d' ' -f3-); \
+summary=$$(grep '^LOCKSTEP SUMMARY' $(1)); \
+if [ -n "$$mismatch" ]; then echo "LOCKSTEP RUN FAIL $(2): $$mismatch, see $(1)"; false; \
+elif [ $$status -eq 124 ]; then echo "LOCKSTEP RUN FAIL $(2): no end within $(LOCKSTEP_TIMEOUT) s, see $(1)"; false; \
+elif [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(1); then \
+	echo "LOCKSTEP RUN FAIL $(2): $$(grep -h -m1 $(LOCKSTEP_STOPPED) $(1) || echo 'no BENCH PASS'), see $(1)"; false; \
+elif [ $$(echo "$$summary" | grep -c .) -ne 1 ] \
+	|| ! echo "$$summary" | grep -q ' [1-9][0-9]* core_clk edges, [1-9][0-9]* cfg_clk edges, 0 mismatches$$'; then \
+	echo "LOCKSTEP RUN FAIL $(2): no comparator summary, see $(1)"; false; \
+else echo "LOCKSTEP RUN PASS $(2): $$(echo "$$summary" | awk '{ print $$3, "core_clk and", $$6, "cfg_clk edges" }'), $$seconds s"; fi
+endef
+
+# ------------------------------------------------------------------ lockstep
+.PHONY: lockstep lockstep-short lockstep-faults
+
+lockstep lockstep-short: $(LOCKSTEP_NEW_SRC)/manifest.md5 $(LOCKSTEP_REFERENCE)/manifest.md5 $(LOCKSTEP_DESIGN) $(OWN_CELLS)
+	@$(OWN_TOOLS_CHECK)
+	@$(call lockstep_ports,$(LOCKSTEP_NEW_SRC)/rtl)
+	@diff -rq $(METAL_SRC)/tb $(LOCKSTEP_NEW_SRC)/tb > /dev/null \
+		|| { echo "LOCKSTEP FAIL the bench of $(LOCKSTEP_NEW_SRC) is not that of release 4.0"; exit 1; }
+	@rm -rf $(LOCKSTEP_DIR)/$@ && mkdir -p $(LOCKSTEP_DIR)/$@
+	@$(call lockstep_list,$(LOCKSTEP_DIR)/$@/files.f,$(LOCKSTEP_NEW_SRC)/rtl)
+	@if [ $@ = lockstep ]; then \
+		python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" \
+			$(LOCKSTEP_DESIGN) | tr ' ' :; \
+	else printf '%s\n' $(LOCKSTEP_SHORT_RUNS); fi > $(LOCKSTEP_DIR)/$@/runs.txt
+	@test -s $(LOCKSTEP_DIR)/$@/runs.txt || { echo "LOCKSTEP FAIL no bench runs in $(LOCKSTEP_DESIGN)"; exit 1; }
+	@start=$$(date +%s); \
+	while read args; do echo $(LOCKSTEP_DIR)/$@/files.f $(LOCKSTEP_DIR)/$@/$(call LOCKSTEP_LOG,$$args) $$args; \
+	done < $(LOCKSTEP_DIR)/$@/runs.txt | xargs -P $(LOCKSTEP_JOBS) -L 1 $(SHELL) -c '$(LOCKSTEP_RUN)'; \
+	echo "$@: $$(wc -l < $(LOCKSTEP_DIR)/$@/runs.txt) runs, $(LOCKSTEP_JOBS) at a time, in $$(($$(date +%s) - start)) s"
+	@failed=0; runs=0; while read args; do runs=$$((runs + 1)); \
+		log=$(LOCKSTEP_DIR)/$@/$(call LOCKSTEP_LOG,$$args); \
+		$(call lockstep_verdict,$$log,$$(echo $$args | tr : ' ')) || failed=$$((failed + 1)); \
+	done < $(LOCKSTEP_DIR)/$@/runs.txt; \
+	if [ $$failed -eq 0 ]; then \
+		awk '$$1 == "LOCKSTEP" && $$2 == "PORT" { changes[$$3] += $$4 } \
+			END { for (port in changes) if (changes[port] == 0) idle = idle " " port; \
+			if (idle != "") print "LOCKSTEP NOTE never changed in these runs:" idle }' $(LOCKSTEP_DIR)/$@/*.log; \
+		echo "LOCKSTEP PASS $$runs runs of release 5.0 against release 4.0, no mismatch"; \
+	else echo "LOCKSTEP FAIL $$failed of $$runs runs"; exit 1; fi
+
+# ------------------------------------------------------------------ deliberate faults
+# Each fault is a patch on the release 5.0 copy and has one run, which must
+# pass on the copy as it is and stop on a mismatch with the fault.
+lockstep-faults: $(LOCKSTEP_NEW_SRC)/manifest.md5 $(LOCKSTEP_REFERENCE)/manifest.md5 $(LOCKSTEP_DESIGN) $(OWN_CELLS)
+	@$(OWN_TOOLS_CHECK)
+	@rm -rf $(LOCKSTEP_DIR)/faults && mkdir -p $(LOCKSTEP_DIR)/faults
+	@$(call lockstep_list,$(LOCKSTEP_DIR)/faults/clean/files.f,$(LOCKSTEP_NEW_SRC)/rtl)
+	@for fault in $(LOCKSTEP_FAULTS); do \
+		name=$${fault%%:*}; dir=$(LOCKSTEP_DIR)/faults/$$name; mkdir -p $$dir; \
+		cp -r $(LOCKSTEP_NEW_SRC)/rtl $$dir/rtl; \
+		patch -p1 --batch --forward --no-backup-if-mismatch -d $$dir < $(LOCKSTEP_CASES)/$$name.patch > $$dir/patch.log 2>&1 \
+			&& ! find $$dir -name '*.rej' | grep -q . || { echo "LOCKSTEP FAIL $(LOCKSTEP_CASES)/$$name.patch does not apply"; exit 1; }; \
+		$(call lockstep_list,$$dir/files.f,$$dir/rtl); \
+		echo $(LOCKSTEP_DIR)/faults/clean/files.f $(LOCKSTEP_DIR)/faults/clean/$$name.log $${fault#*:} \
+			>> $(LOCKSTEP_DIR)/faults/jobs.txt; \
+		echo $$dir/files.f $$dir/run.log $${fault#*:} >> $(LOCKSTEP_DIR)/faults/jobs.txt; \
+	done
+	@xargs -P $(LOCKSTEP_JOBS) -L 1 $(SHELL) -c '$(LOCKSTEP_RUN)' < $(LOCKSTEP_DIR)/faults/jobs.txt
+	@missed=0; for fault in $(LOCKSTEP_FAULTS); do \
+		name=$${fault%%:*}; args=$$(echo $${fault#*:} | tr : ' '); log=$(LOCKSTEP_DIR)/faults/$$name/run.log; \
+		$(call lockstep_verdict,$(LOCKSTEP_DIR)/faults/clean/$$name.log,$$args on the copy as it is) > /dev/null \
+			|| { echo "FAULT MISSED $$name: $$args does not pass without the fault"; missed=$$((missed + 1)); continue; }; \
+		caught=$$(grep -m1 '^LOCKSTEP MISMATCH' $$log | cut -d' ' -f3-); \
+		if [ -n "$$caught" ]; then echo "FAULT CAUGHT $$name by $$args: $$caught"; \
+		else echo "FAULT MISSED $$name by $$args: $$(grep -h -m1 $(LOCKSTEP_STOPPED) $$log || echo 'no mismatch'), see $$log"; \
+			missed=$$((missed + 1)); fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "LOCKSTEP FAULTS PASS $(words $(LOCKSTEP_FAULTS)) faults, each stopped on a mismatch"; \
+	else echo "LOCKSTEP FAULTS FAIL $$missed of $(words $(LOCKSTEP_FAULTS)) faults missed"; exit 1; fi
