@@ -9,6 +9,7 @@ include flow/grade_settings.mk
 include flow/spare_settings.mk
 include flow/metal_settings.mk
 include flow/compact_settings.mk
+include flow/power_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -40,7 +41,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v) \
 STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
-COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(GRADE_SETTINGS) $(COMPACT_SETTINGS) $(SDC_FILE)
+COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(GRADE_SETTINGS) $(COMPACT_SETTINGS) $(POWER_SETTINGS) $(SDC_FILE)
 INPUTS = $(call sums,$(1) $(COMMON))
 MODE_SDCS = $(foreach mode,$(TEST_MODES),$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
@@ -60,15 +61,19 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOGS_DIR):
 	mkdir -p $@
 
 # ------------------------------------------------------------------ floorplan
-$(RESULTS_DIR)/2_1_floorplan.odb: $(call INPUTS,$(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl)
+# Release 5.0 takes its outline and pins from a start layout, which is
+# summed under OUTLINE_START_SUMS without a rule that could rebuild it.
+$(RESULTS_DIR)/2_1_floorplan.odb: $(call INPUTS,$(RESULTS_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl) $(OUTLINE_START_SUMS)
 	$(call STAGE,floorplan,2_1_floorplan)
 
 $(RESULTS_DIR)/2_2_macros.odb: $(call INPUTS,$(RESULTS_DIR)/2_1_floorplan.odb $(FLOW_DIR)/macros.tcl)
 	$(call STAGE,macros,2_2_macros)
 
-# The speed grade copies its pins from the release 1.1 layout.
+# The speed grade copies its pins from the release 1.1 layout, and release
+# 5.0 from the release 4.0 layout.
 PIN_SCRIPT ?= pins
-$(RESULTS_DIR)/2_3_pins.odb: $(call INPUTS,$(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/$(PIN_SCRIPT).tcl $(PIN_INPUTS))
+$(RESULTS_DIR)/2_3_pins.odb: $(call INPUTS,$(RESULTS_DIR)/2_2_macros.odb $(FLOW_DIR)/$(PIN_SCRIPT).tcl $(PIN_INPUTS)) \
+		$(OUTLINE_START_SUMS)
 	$(call STAGE,$(PIN_SCRIPT),2_3_pins)
 
 $(RESULTS_DIR)/2_4_power.odb: $(call INPUTS,$(RESULTS_DIR)/2_3_pins.odb $(FLOW_DIR)/power.tcl)
@@ -208,8 +213,8 @@ views: $(VIEW_CHAINS) $(VIEW_CHECK)
 VIEWS_GRADE_LAYOUT = $(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.gds final.odb)
 
 ifeq ($(GRADE)$(COMPACT)$(SPARE_VIEWS),)
-.PHONY: views-grade views-spare views-metal views-compact views-compare
-views: views-grade views-spare views-metal views-compact
+.PHONY: views-grade views-spare views-metal views-compact views-low-power views-compare
+views: views-grade views-spare views-metal views-compact views-low-power
 
 views-grade:
 	@for file in $(VIEWS_GRADE_LAYOUT); do \
@@ -253,11 +258,24 @@ views-compact:
 		LOGS_DIR=$(COMPACT_DIR)/spare/logs REPORTS_DIR=$(COMPACT_DIR)/spare/reports SUMS_DIR=$(COMPACT_SUMS_DIR)/views \
 		SPARE_TABLE=$(COMPACT_SPARE_TABLE) $(addprefix -o ,$(VIEWS_COMPACT_LAYOUT))
 
+# Release 5.0's views, from its own layout in the same way, with its spare
+# table.
+VIEWS_POWER_LAYOUT = $(addprefix $(POWER_BLOCK_DIR)/final/,final.def final.gds final.odb) $(POWER_SPARE_TABLE)
+
+views-low-power:
+	@for file in $(VIEWS_POWER_LAYOUT); do \
+		test -s $$file || { echo "$$file is missing: build release 5.0 first (make low-power)"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory views SPARE_VIEWS=1 HANDOFF_DIR=$(POWER_BLOCK_DIR) VIEWS_WORK=$(POWER_DIR)/flow/views \
+		LOGS_DIR=$(POWER_DIR)/spare/logs REPORTS_DIR=$(POWER_DIR)/spare/reports SUMS_DIR=$(POWER_SUMS_DIR)/views \
+		SPARE_TABLE=$(POWER_SPARE_TABLE) $(addprefix -o ,$(VIEWS_POWER_LAYOUT))
+
 # The grade, the base and release 3.1 take the site of release 1.1, so
 # their LEF views must match that of release 1.1 in outline and in the
 # name, order and shapes of its pins. Release 4.0 has an outline of its
 # own, so its pins alone are compared: names, directions, edges, order
-# along each edge and layers.
+# along each edge and layers. Release 5.0 keeps the outline and pins of
+# release 4.0, so its LEF view must match that of 4.0 in full.
 views-compare:
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
@@ -268,6 +286,8 @@ views-compare:
 		$(METAL_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py --pins $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
 		$(COMPACT_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(COMPACT_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(POWER_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 endif
 
 # The base and release 3.1 hand off their spare table beside the other views.
@@ -329,6 +349,8 @@ include signoff/own.mk
 include signoff/waits.mk
 include signoff/spare.mk
 include signoff/metal_tests.mk
+include signoff/power_figure.mk
+include signoff/lockstep.mk
 
 # ------------------------------------------------------------------ continuous integration
 include .ci/ci.mk
@@ -341,20 +363,28 @@ include .ci/ci.mk
 # Release 1.0 is built first, because the ECO starts from its routed layout,
 # and the ECO of release 1.1 after it. The 1.2 GHz grade and the spare-cell
 # base of release 3.0 follow, because they read the release 1.1 layout, and
-# release 3.1 on the base, and the compact derivative of release 4.0 last.
-# Each configuration runs the whole sign-off and the own checks run on each
-# layout, the spare check and its deliberate faults on the base and on 4.0,
-# and the armed flag's power-up run on the netlists of 3.0, 3.1 and 4.0.
+# release 3.1 on the base. The compact derivative of release 4.0 is built
+# once its flow through placement has passed the checks that continuous
+# integration ran on it up to release 4.0 (ci-compact-flow), and release 5.0
+# last, because it takes the outline and pins of the final 4.0 layout. Each
+# configuration runs the whole sign-off and the own checks run on each
+# layout, the spare check and its deliberate faults on the base, on 4.0 and
+# on 5.0, the armed flag's power-up run on the netlists of 3.0, 3.1, 4.0
+# and 5.0, and the power figure and lockstep runs of 5.0 against 4.0.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory grade
 	@$(MAKE) --no-print-directory spare
 	@$(MAKE) --no-print-directory metal
+	@$(MAKE) --no-print-directory ci-compact-flow
 	@$(MAKE) --no-print-directory compact
+	@$(MAKE) --no-print-directory low-power
 	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco \
 		signoff-command-grade signoff-own-grade signoff-command-spare signoff-own-spare spare-check spare-faults \
 		signoff-command-metal signoff-own-metal metal-tests-netlist \
 		signoff-command-compact signoff-own-compact compact-spare-check compact-tests-netlist \
+		signoff-command-low-power signoff-own-low-power low-power-spare-check low-power-tests-netlist \
+		power-figure lockstep lockstep-faults \
 		SPARE_CHECK_SPEF=$(CURDIR)/build/signoff/$(DESIGN_TOP)_spare/parasitics/SS.spef
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -364,7 +394,9 @@ GRADE_SIGNOFF_CONFIG = signoff/kava_rbe_1200.toml
 SPARE_SIGNOFF_CONFIG = signoff/kava_rbe_spare.toml
 METAL_SIGNOFF_CONFIG = signoff/kava_rbe_metal.toml
 COMPACT_SIGNOFF_CONFIG = signoff/kava_rbe_compact.toml
-.PHONY: signoff-command-eco signoff-command-grade signoff-command-spare signoff-command-metal signoff-command-compact
+POWER_SIGNOFF_CONFIG   = signoff/kava_rbe_low_power.toml
+.PHONY: signoff-command-eco signoff-command-grade signoff-command-spare signoff-command-metal signoff-command-compact \
+	signoff-command-low-power
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
@@ -382,6 +414,9 @@ signoff-command-metal:
 
 signoff-command-compact:
 	$(SIGNOFF) run $(COMPACT_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+signoff-command-low-power:
+	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------ functional ECO
 # The patched sources, their netlist and the ECO layout stay under build/eco
@@ -816,4 +851,117 @@ $(CURDIR)/doc/layout_compact.png: $(call compact_sums,$(COMPACT_BLOCK_DIR)/final
 	$(PYTHON_EXE) $(FLOW_DIR)/picture_pair.py $@ 3.0 $(METAL_BLOCK_DIR)/final/final.def "release 3.1, 53% starting utilization" \
 		$(COMPACT_BLOCK_DIR)/final/final.def "release 4.0, 65% starting utilization" \
 		> $(COMPACT_SPARE_DIR)/logs/compact_picture.log 2>&1 || { tail -30 $(COMPACT_SPARE_DIR)/logs/compact_picture.log; exit 1; }
+	test -s $@
+
+# ------------------------------------------------------------------ release 5.0, low-power recovery
+# Release 5.0 is release 4.0 with the clock-gate and load enables that the
+# patches in power/ change, applied after the release 3.1 patches to a copy
+# under build/low_power. It is built by the stages of release 1.0 on the
+# outline and pins of the final 4.0 layout, with COMPACT=1 POWER=1 moving
+# every result under build/low_power (flow/power_settings.mk), and the
+# spare stages then write the level's copies to build/kava_rbe_low_power.
+POWER_MANIFEST    = $(POWER_SRC)/manifest.md5
+POWER_MAKE        = $(MAKE) --no-print-directory COMPACT=1 POWER=1 POWER_DIR=$(POWER_DIR) SUMS_DIR=$(POWER_SUMS_DIR)
+POWER_FLOW_BLOCK  = $(POWER_DIR)/flow/block
+POWER_SPARE_DIR   = $(POWER_DIR)/spare
+power_sums        = $(patsubst $(CURDIR)/%,$(POWER_SUMS_DIR)/%.md5,$(abspath $(1)))
+power_start_sums  = $(patsubst $(CURDIR)/%,$(POWER_START_SUMS)/%.md5,$(abspath $(1)))
+
+$(POWER_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# Layouts of release 4.0 are summed by name and never named as
+# prerequisites, so that no target of release 5.0 starts a stage of 4.0.
+$(POWER_START_SUMS)/%.md5: FORCE
+	@test -s $(CURDIR)/$* || { echo "$(CURDIR)/$* is missing: build release 4.0 first (make compact)"; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(CURDIR)/$* | cmp -s - $@ || md5sum $(CURDIR)/$* > $@
+
+# ------------------------------------------------------------------ release 5.0 sources
+# The held-value checks of power/ are bound into the sources by a file of
+# the design description, not of the bench, because sign-off holds the
+# bench to the ports. Synthesis reads no such file, and the checks hold no
+# logic that reaches an output. The description is written on every call
+# and kept only when it differs.
+POWER_DESIGN_EXTRA = $(POWER_CHECKS)
+
+.PHONY: power-src
+power-src: $(POWER_MANIFEST) $(POWER_DIR)/design.json
+
+$(POWER_MANIFEST): $(call power_sums,$(ECO_SOURCES) $(POWER_PATCHES))
+	test -n "$(strip $(POWER_OWN_PATCHES))" || { echo "no patch in power/"; exit 1; }
+	$(call patched_copy,$(POWER_SRC),$(POWER_PATCHES))
+
+$(POWER_DIR)/design.json: $(POWER_MANIFEST) FORCE
+	@python3 $(CURDIR)/signoff/design_copy.py $(POWER_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(POWER_SRC)) $@.new \
+		$(addprefix --design-file ,$(patsubst $(CURDIR)/%,%,$(POWER_DESIGN_EXTRA)))
+	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "wrote $@"; }
+
+# ------------------------------------------------------------------ release 5.0 layout
+.PHONY: low-power low-power-place low-power-groute low-power-route low-power-flow low-power-spares
+low-power-place: metal-src power-src
+	@$(POWER_MAKE) place
+
+low-power-groute: metal-src power-src
+	@$(POWER_MAKE) groute
+
+low-power-route: metal-src power-src
+	@$(POWER_MAKE) route
+
+low-power-flow: metal-src power-src
+	@$(POWER_MAKE) final
+
+low-power: low-power-flow
+	@$(MAKE) --no-print-directory low-power-spares
+
+low-power-spares: $(POWER_BLOCK_DIR)/final/final.gds $(POWER_BLOCK_DIR)/synth/synth.v
+
+# The spare stages read the routed layout of the flow as it stands.
+POWER_SPARE_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
+	mkdir -p $(POWER_SPARE_DIR)/results $(POWER_SPARE_DIR)/reports $(POWER_SPARE_DIR)/logs; \
+	RESULTS_DIR=$(POWER_SPARE_DIR)/results REPORTS_DIR=$(POWER_SPARE_DIR)/reports LOGS_DIR=$(POWER_SPARE_DIR)/logs \
+	SPARE_START=$(POWER_FLOW_BLOCK)/final/final.odb SPARE_BLOCK_DIR=$(POWER_BLOCK_DIR) SPARE_TABLE=$(POWER_SPARE_TABLE) \
+	SPARE_GROW_STEPS=$(COMPACT_SPARE_GROW_STEPS) SPARE_LEVEL=$(POWER_NAME) \
+	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(POWER_SPARE_DIR)/logs/$(2).log 2>&1 \
+	|| { tail -30 $(POWER_SPARE_DIR)/logs/$(2).log; exit 1; }
+POWER_SPARE_INPUTS = $(call power_sums,$(1) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(FLOW_DIR)/compact_settings.mk \
+	$(FLOW_DIR)/power_settings.mk $(FLOW_DIR)/spare_settings.mk $(FLOW_DIR)/spare_walk.tcl $(SDC_FILE) $(MODE_SDCS))
+
+$(POWER_SPARE_DIR)/results/spare_1_place.odb: $(call POWER_SPARE_INPUTS,$(POWER_FLOW_BLOCK)/final/final.odb $(FLOW_DIR)/spare_place.tcl)
+	$(call POWER_SPARE_STAGE,spare_place,spare_1_place)
+
+$(POWER_SPARE_DIR)/results/spare_2_route.odb: $(call POWER_SPARE_INPUTS,$(POWER_SPARE_DIR)/results/spare_1_place.odb $(FLOW_DIR)/spare_route.tcl)
+	$(call POWER_SPARE_STAGE,spare_route,spare_2_route)
+
+$(POWER_SPARE_DIR)/results/spare_3_swap.odb: $(call POWER_SPARE_INPUTS,$(POWER_SPARE_DIR)/results/spare_2_route.odb $(FLOW_DIR)/spare_swap.tcl)
+	$(call POWER_SPARE_STAGE,spare_swap,spare_3_swap)
+
+$(POWER_SPARE_DIR)/results/spare_4_final.odb: $(call POWER_SPARE_INPUTS,$(POWER_SPARE_DIR)/results/spare_3_swap.odb $(FLOW_DIR)/spare_final.tcl)
+	$(call POWER_SPARE_STAGE,spare_final,spare_4_final)
+
+$(POWER_BLOCK_DIR)/final/final.def $(POWER_SPARE_TABLE): $(POWER_SPARE_DIR)/results/spare_4_final.odb
+	test -s $(POWER_BLOCK_DIR)/final/final.def -a -s $(POWER_SPARE_TABLE)
+
+POWER_GDS_INPUTS = $(POWER_BLOCK_DIR)/final/final.def $(FLOW_DIR)/gds.py $(FLOW_DIR)/settings.mk
+$(POWER_BLOCK_DIR)/final/final.gds: $(call power_sums,$(POWER_GDS_INPUTS))
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py $(POWER_BLOCK_DIR)/final/final.def $@ > $(POWER_SPARE_DIR)/logs/spare_5_gds.log 2>&1 \
+		|| { tail -30 $(POWER_SPARE_DIR)/logs/spare_5_gds.log; exit 1; }
+
+$(POWER_BLOCK_DIR)/synth/synth.v: $(call power_sums,$(POWER_DIR)/flow/results/1_synth.v)
+	mkdir -p $(@D)
+	cp $(POWER_DIR)/flow/results/1_synth.v $@
+
+# Release 5.0 beside release 4.0 at one scale, for the README.
+.PHONY: low-power-picture
+low-power-picture: $(CURDIR)/doc/layout_low_power.png
+
+$(CURDIR)/doc/layout_low_power.png: $(call power_sums,$(POWER_BLOCK_DIR)/final/final.def $(FLOW_DIR)/picture.py \
+		$(FLOW_DIR)/picture_pair.py) $(call power_start_sums,$(COMPACT_BLOCK_DIR)/final/final.def)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	mkdir -p $(POWER_SPARE_DIR)/logs
+	$(PYTHON_EXE) $(FLOW_DIR)/picture_pair.py $@ 3.0 $(COMPACT_BLOCK_DIR)/final/final.def "release 4.0" \
+		$(POWER_BLOCK_DIR)/final/final.def "release 5.0, outline and pins of 4.0" \
+		> $(POWER_SPARE_DIR)/logs/low_power_picture.log 2>&1 || { tail -30 $(POWER_SPARE_DIR)/logs/low_power_picture.log; exit 1; }
 	test -s $@

@@ -115,3 +115,11 @@ compact-tests-netlist:
 	@$(MAKE) --no-print-directory metal-tests-netlist METAL_TESTS_DIR=$(COMPACT_DIR)/armed \
 		METAL_TESTS_PAIRS=4.0:$(COMPACT_BLOCK_DIR)/final/final.v:PASS \
 		METAL_TESTS_PASS_TEXT="powerup passes on 4.0 as expected"
+
+# The powerup run on the routed netlist of release 5.0, which keeps the
+# release 3.1 rule and must pass, with its logs under build/low_power.
+.PHONY: low-power-tests-netlist
+low-power-tests-netlist:
+	@$(MAKE) --no-print-directory metal-tests-netlist METAL_TESTS_DIR=$(POWER_DIR)/armed \
+		METAL_TESTS_PAIRS=5.0:$(POWER_BLOCK_DIR)/final/final.v:PASS \
+		METAL_TESTS_PASS_TEXT="powerup passes on 5.0 as expected"

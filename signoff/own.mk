@@ -248,3 +248,24 @@ signoff-own-compact: $(METAL_DIR)/design.json
 		OWN_SPARES=1 \
 		RTL_FILES="$(sort $(wildcard $(METAL_SRC)/rtl/*.sv))" \
 		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(METAL_DIR)/design.json'))['bench']['files']))")"
+
+# ------------------------------------------------------------------ release 5.0
+# The same checks on release 5.0, with its patched sources and bench, its own
+# layout, chain table and parasitics, and the spares of release 4.0. It keeps
+# the 4.0 outline, on which its smaller netlist starts at 63%.
+POWER_OWN_UTILIZATION = 63
+.PHONY: signoff-own-low-power
+signoff-own-low-power: $(POWER_DIR)/design.json
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+		RESULTS_DIR=$(POWER_DIR)/own/results REPORTS_DIR=$(POWER_DIR)/own/reports LOGS_DIR=$(POWER_DIR)/own/logs \
+		OWN_DIR=$(POWER_DIR)/own \
+		OWN_NETLIST=$(POWER_BLOCK_DIR)/final/final.v \
+		OWN_DEF=$(POWER_BLOCK_DIR)/final/final.def \
+		OWN_SPEF=$(POWER_DIR)/spare/results/spare_4_final.spef \
+		OWN_CHAINS=$(POWER_DIR)/spare/reports/spare_scan_chains.rpt \
+		OWN_SYNTH=$(POWER_BLOCK_DIR)/synth/synth.v \
+		OWN_FLOORPLAN=$(POWER_DIR)/flow/results/2_1_floorplan.def \
+		OWN_UTILIZATION=$(POWER_OWN_UTILIZATION) \
+		OWN_SPARES=1 \
+		RTL_FILES="$(sort $(wildcard $(POWER_SRC)/rtl/*.sv))" \
+		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(POWER_DIR)/design.json'))['bench']['files']))")"

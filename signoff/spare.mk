@@ -128,3 +128,14 @@ compact-spare-check:
 		SPARE_CHECK_DEF=$(COMPACT_BLOCK_DIR)/final/final.def SPARE_CHECK_ODB=$(COMPACT_BLOCK_DIR)/final/final.odb \
 		SPARE_CHECK_SPEF=$(COMPACT_SPARE_SPEF) SPARE_CHECK_TABLE=$(COMPACT_SPARE_TABLE) \
 		SPARE_CHECK_DIR=$(COMPACT_DIR)/spare_check
+
+# ------------------------------------------------------------------ release 5.0
+# The same check and faults on the release 5.0 layout, with its spare table
+# and the sign-off parasitics of its own run.
+POWER_SPARE_SPEF ?= $(CURDIR)/build/signoff/$(POWER_NAME)/parasitics/SS.spef
+.PHONY: low-power-spare-check
+low-power-spare-check:
+	@$(MAKE) --no-print-directory -k spare-check spare-faults \
+		SPARE_CHECK_DEF=$(POWER_BLOCK_DIR)/final/final.def SPARE_CHECK_ODB=$(POWER_BLOCK_DIR)/final/final.odb \
+		SPARE_CHECK_SPEF=$(POWER_SPARE_SPEF) SPARE_CHECK_TABLE=$(POWER_SPARE_TABLE) \
+		SPARE_CHECK_DIR=$(POWER_DIR)/spare_check
