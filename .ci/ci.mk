@@ -13,7 +13,8 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 
 include tools/equivalence.mk
 
-.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal ci-compact ci-compact-flow
+.PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal ci-compact ci-compact-flow \
+	ci-low-power ci-low-power-flow
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -32,7 +33,9 @@ ci:
 	$(call CI_STEP,ci-metal)
 	$(call CI_STEP,metal-tests-rtl)
 	$(call CI_STEP,ci-compact)
-	$(call CI_STEP,ci-compact-flow)
+	$(call CI_STEP,ci-low-power)
+	$(call CI_STEP,ci-low-power-flow)
+	$(call CI_STEP,lockstep-short)
 	$(call CI_STEP,grade-waits)
 	$(call CI_STEP,grade-port-trace)
 	$(call CI_STEP,command-hold)
@@ -42,7 +45,7 @@ ci:
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 20 passed, 0 failed"
+	@echo "ci: 22 passed, 0 failed"
 
 # ------------------------------------------------------------------ function
 ci-function:
@@ -108,23 +111,27 @@ ci-grade: grade-src
 	$(SIGNOFF) run $(GRADE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/grade
 
 # The base keeps the sources and bench of release 1.1 under its own
-# configuration, with its spare exceptions.
+# configuration, with its spare exceptions. Its bench would run the release
+# 1.1 bench on the release 1.1 sources, which ci-eco runs already, so only
+# the lock and design checks run here.
 ci-spare: eco-src
-	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/spare
+	$(SIGNOFF) run $(SPARE_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design --out $(CI_DIR)/spare
 
 # Release 3.1 has its own sources and bench copy, patched after those of 1.1.
+# Its bench runs here, because no other step runs the release 3.1 sources:
+# release 4.0 shares them and runs lock and design only, and release 5.0
+# runs the same bench on its own patched sources.
 ci-metal: metal-src
 	$(SIGNOFF) run $(METAL_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/metal
 
 # ------------------------------------------------------------------ release 4.0
 # The compact derivative has the sources and bench of release 3.1, whose
 # bench runs in ci-metal. Its own configuration gets the lock and design
-# checks, and its flow on the compact outline runs through placement with
-# the stage checks of each mode, equivalence, early sign-off and the
-# placement rules, under build/ci/compact. The placement rules read the
-# compact floorplan and placement, named here because the top-level make
-# exports those of release 1.0. Its layout, spares and sign-off are built
-# by make signoff.
+# checks. Its flow on the compact outline through placement, with the stage
+# checks of each mode, equivalence, early sign-off and the placement rules
+# under build/ci/compact, runs in make signoff before its layout is built.
+# The placement rules read the compact floorplan and placement, named here
+# because the top-level make exports those of release 1.0.
 COMPACT_CI_DIR = $(CI_DIR)/compact
 
 ci-compact: metal-src
@@ -136,3 +143,31 @@ ci-compact-flow: metal-src
 		SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) EQUIV_DIR=$$(cd $(COMPACT_CI_DIR)/equivalence && pwd -P) \
 		CHECK_FLOORPLAN_DEF=$(COMPACT_DIR)/flow/results/2_1_floorplan.def \
 		CHECK_PLACED_DEF=$(COMPACT_DIR)/flow/results/3_3_place.def
+
+# ------------------------------------------------------------------ release 5.0
+# Release 5.0 has its own patched sources, so its configuration gets the
+# lock and design checks and the bench with the power checker.
+POWER_CI_DIR = $(CURDIR)/build/low_power_ci
+
+ci-low-power: power-src
+	$(SIGNOFF) run $(POWER_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(POWER_CI_DIR)/function
+
+# Its flow through placement runs with the same checks as that of release
+# 1.0, under build/low_power_ci. A fresh clone has no release 4.0 layout to
+# give the outline and pins, so release 4.0 is first run to its pin stage
+# in a folder of its own, and that DEF stands in for the final 4.0 DEF: the
+# stages after it move neither the die, the rows nor a signal pin. The
+# layout of 5.0 itself is built by make signoff from the final 4.0 DEF.
+POWER_CI_COMPACT = $(POWER_CI_DIR)/compact
+POWER_CI_LAYOUT  = $(POWER_CI_DIR)/layout
+
+ci-low-power-flow: metal-src power-src
+	@$(MAKE) --no-print-directory COMPACT=1 COMPACT_DIR=$(POWER_CI_COMPACT) SUMS_DIR=$(POWER_CI_COMPACT)/sums \
+		$(POWER_CI_COMPACT)/flow/results/2_3_pins.odb
+	@mkdir -p $(POWER_CI_DIR)/equivalence
+	@$(MAKE) --no-print-directory COMPACT=1 POWER=1 POWER_DIR=$(POWER_CI_LAYOUT) POWER_SRC=$(POWER_SRC) \
+		SUMS_DIR=$(POWER_CI_LAYOUT)/sums POWER_START_DEF=$(POWER_CI_COMPACT)/flow/results/2_3_pins.def \
+		ci-flow equivalence ci-early check CI_DIR=$(POWER_CI_DIR) \
+		SIGNOFF_CONFIG=$(POWER_SIGNOFF_CONFIG) EQUIV_DIR=$$(cd $(POWER_CI_DIR)/equivalence && pwd -P) \
+		CHECK_FLOORPLAN_DEF=$(POWER_CI_LAYOUT)/flow/results/2_1_floorplan.def \
+		CHECK_PLACED_DEF=$(POWER_CI_LAYOUT)/flow/results/3_3_place.def
