@@ -103,3 +103,67 @@ bind rbe_recon rbe_recon_power_check u_power_check (
   .rc_tuser      (rc_tuser),
   .out_desc      (out_desc)
 );
+
+// ---------------------------------------------------------------- staging banks
+// The banks take the staging unit's clock, so every bank access must meet
+// the unit gate open.
+module rbe_staging_power_check (
+  input logic       clk,
+  input logic       rst,
+  input logic       busy_q,
+  input logic       new_valid,
+  input logic       run_flush,
+  input logic [1:0] in_valid,
+  input logic [1:0] bank_access
+);
+
+  logic gate_open;
+
+  assign gate_open = rst | busy_q | new_valid | run_flush | (|in_valid);
+
+  bank_gate_open : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (|bank_access) |-> gate_open);
+
+endmodule
+
+bind rbe_staging rbe_staging_power_check u_power_check (
+  .clk         (clk),
+  .rst         (rst),
+  .busy_q      (busy_q),
+  .new_valid   (new_valid),
+  .run_flush   (run_flush),
+  .in_valid    (in_valid),
+  .bank_access ({g_stream[1].accept | g_stream[1].issue, g_stream[0].accept | g_stream[0].issue})
+);
+
+// ---------------------------------------------------------------- coefficient SRAM
+// The coefficient SRAM takes the reconstruction unit's clock, so every
+// fetch and access must meet the unit gate open.
+module rbe_recon_coef_check (
+  input logic clk,
+  input logic rst,
+  input logic busy_q,
+  input logic head_valid,
+  input logic coef_req,
+  input logic run_flush,
+  input logic coef_enable
+);
+
+  logic gate_open;
+
+  assign gate_open = rst | busy_q | head_valid | coef_req | run_flush;
+
+  coefficient_gate_open : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    coef_enable |-> gate_open);
+
+endmodule
+
+bind rbe_recon rbe_recon_coef_check u_coef_check (
+  .clk         (clk),
+  .rst         (rst),
+  .busy_q      (busy_q),
+  .head_valid  (head_valid),
+  .coef_req    (coef_req),
+  .run_flush   (run_flush),
+  .coef_enable (fetch_issue | access_issue)
+);
