@@ -379,13 +379,22 @@ signoff: final gds
 	@$(MAKE) --no-print-directory ci-compact-flow
 	@$(MAKE) --no-print-directory compact
 	@$(MAKE) --no-print-directory low-power
-	@$(MAKE) --no-print-directory -k -j1 signoff-command signoff-own signoff-command-eco signoff-own-eco \
-		signoff-command-grade signoff-own-grade signoff-command-spare signoff-own-spare spare-check spare-faults \
-		signoff-command-metal signoff-own-metal metal-tests-netlist \
-		signoff-command-compact signoff-own-compact compact-spare-check compact-tests-netlist \
-		signoff-command-low-power signoff-own-low-power low-power-spare-check low-power-tests-netlist \
-		power-figure lockstep lockstep-faults \
-		SPARE_CHECK_SPEF=$(CURDIR)/build/signoff/$(DESIGN_TOP)_spare/parasitics/SS.spef
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_COMMANDS) || status=1; \
+	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CHECKS) \
+		SPARE_CHECK_SPEF=$(CURDIR)/build/signoff/$(DESIGN_TOP)_spare/parasitics/SS.spef || status=1; \
+	exit $$status
+
+# The sign-off runs of the levels share no folder, so SIGNOFF_JOBS of them
+# may run side by side. The own checks run one at a time after them, on
+# their own four cores, and the spare checks and the power figure read the
+# parasitics that the sign-off runs wrote.
+SIGNOFF_JOBS    ?= 1
+SIGNOFF_COMMANDS = signoff-command signoff-command-eco signoff-command-grade signoff-command-spare \
+	signoff-command-metal signoff-command-compact signoff-command-low-power
+SIGNOFF_CHECKS   = signoff-own signoff-own-eco signoff-own-grade signoff-own-spare spare-check spare-faults \
+	signoff-own-metal metal-tests-netlist signoff-own-compact compact-spare-check compact-tests-netlist \
+	signoff-own-low-power low-power-spare-check low-power-tests-netlist power-figure lockstep lockstep-faults
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=

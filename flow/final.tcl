@@ -14,6 +14,9 @@ set block [ord::get_db_block]
 # Plain fillers only, of every flavour since each gap takes the implant of
 # its neighbours. Their sole metal is the rails, so no spacing to the routed
 # wires changes.
+if {[info exists ::env(SPARE_ROOM)] && $::env(SPARE_ROOM) ne ""} {
+    foreach blockage [$block getBlockages] { odb::dbBlockage_destroy $blockage }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -88,6 +88,17 @@ export CORE_HEIGHT        = $(word 4,$(POWER_OUTLINE))
 export CORE_UTILIZATION   = 0.63
 OUTLINE_START_SUMS        = $(patsubst $(CURDIR)/%,$(POWER_START_SUMS)/%.md5,$(abspath $(POWER_START_DEF)))
 
+# ------------------------------------------------------------------ spares
+# Hold buffers on the survivor inputs fill the rows by the south edge, 243
+# of them between 33 and 53 um against 165 in release 4.0, after the input
+# flops moved behind a gate. No free site for a spare flop was left
+# within 16 um of u_staging.g_stream[0].in_tag[15] (run low_power_3), and
+# aiming the group elsewhere in its tile found none either. A box of six
+# rows among the stream 0 input flops, in the channel between the two west
+# staging banks, is therefore kept free of cells from global placement to
+# the fill stage, so that the spare stage finds room there (run low_power_4).
+export SPARE_ROOM         = 40.500 4.320 44.500 5.940
+
 # ------------------------------------------------------------------ pins
 # Every signal pin is copied shape for shape from the start layout, as the
 # speed grade copies those of release 1.1.
