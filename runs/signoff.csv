@@ -88,6 +88,29 @@ kava_rbe_eco,setup_slack_ns,0.059756
 kava_rbe_eco,synth_cells,42549
 kava_rbe_eco,timed_endpoints,52598
 kava_rbe_eco,wire_length_um,302690
+kava_rbe_low_power,bench_beats_per_cycle,2
+kava_rbe_low_power,bench_double_wait_cycles,35
+kava_rbe_low_power,bench_idle_end_ns,23687.5
+kava_rbe_low_power,bench_idle_start_ns,21687.5
+kava_rbe_low_power,bench_scan_flood_wait_cycles,9
+kava_rbe_low_power,bench_scan_sets_wait_cycles,9
+kava_rbe_low_power,bench_scan_sweep_wait_cycles,775
+kava_rbe_low_power,bench_stripe_cycles,4154
+kava_rbe_low_power,bench_sustained_end_ns,17200.5
+kava_rbe_low_power,bench_sustained_start_ns,4912.5
+kava_rbe_low_power,cell_area_um2,7210.16
+kava_rbe_low_power,core_area_um2,13785
+kava_rbe_low_power,die_area_um2,14626.2
+kava_rbe_low_power,excepted_endpoints,170
+kava_rbe_low_power,exceptions,12
+kava_rbe_low_power,hold_slack_ns,0.007677
+kava_rbe_low_power,max_delays_ns,1
+kava_rbe_low_power,period_ns,1
+kava_rbe_low_power,power_mw,42.0894
+kava_rbe_low_power,setup_slack_ns,0.148112
+kava_rbe_low_power,synth_cells,38789
+kava_rbe_low_power,timed_endpoints,53501
+kava_rbe_low_power,wire_length_um,281827
 kava_rbe_metal,bench_beats_per_cycle,2
 kava_rbe_metal,bench_double_wait_cycles,35
 kava_rbe_metal,bench_idle_end_ns,23687.5
