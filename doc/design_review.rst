@@ -742,3 +742,133 @@ each with the run that covers it.
      - The derivative keeps release 3.0's tiles and its reach of 16 um.
      - The spare check on the 4.0 layout and its three deliberate faults,
        run release_4_0.
+
+9. Review of the release 5.0 plan
+=================================
+
+The plan of release 5.0, the power recovery of release 4.0 (KAVA-RBE Block
+Specification, section 16), was reviewed against its budgets and at limits,
+errors and mode changes, by reading the release 4.0 RTL, flow scripts and
+run records and by arithmetic on the kit's TT Liberty; no flow was run for
+the review. One ungated flop with a steady D was taken at 1.2 to 1.5 uW at
+1 GHz. Cases that held: the die and pins against the 14,630 um2 limit when
+copied from the 4.0 layout, insertion and skew with the unit gates already
+at the root, the idle ratio with idle power unchanged, the bench windows,
+scan shift, a lane register held one cycle too long, resets behind unit
+gates, and the static drop. Seven faults were shown. Three findings of an
+earlier low-power plan, withdrawn before any work, apply as well and close
+the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix or answer
+     - Test or run
+   * - SRAM clock gating would save standard-cell power in the figure. Nine
+       of the eleven SRAM clock pins hang on leaf buffers of the ungated
+       tree, at 25 fF each in the view, about 0.13 mW with their buffers,
+       which the power reader charges to the clock group: 11% of idle and
+       over half of a 20% idle target, resting on an abstract view's pin
+       capacitance.
+     - high
+     - The nets that drive SRAM clock pins are a row of their own in the
+       power figure, marked as an estimate, and are left out of both
+       standard-cell targets. Release 5.0 adds no SRAM clock gate.
+     - The power figure's attribution of 4.0 (run ``power_4_0``) and of
+       both layouts in run ``release_5_0``.
+   * - The named idle sources could not give 20%. About 440 core flops
+       clock in every idle cycle, 0.58 to 0.72 mW of 1.225 mW, and the tree
+       above the leaves is 0.30 to 0.45 mW; the unit gates already sit at
+       the root, so the trunk is no source. A registered gate enable would
+       lose a beat whose valid is high at edge n and which release 4.0
+       loads at n+1.
+     - high
+     - The idle sources are the data registers with load enables on the
+       free clock: survivor input and allocation, East output, the
+       register-access side, the update word and the mismatch word. Each
+       group gets a gate enabled by its own load condition, taken
+       combinationally from the pin where a port loads in the cycle after
+       valid.
+     - The attribution table, the lockstep run with a copy whose input
+       gate enable is registered (``input_gate``, must fail), and
+       sign-off timing of the enable paths.
+   * - The sustained sources could not be shown to reach 10%. The
+       reconstruction lane's gate already opens only with a segment; the
+       largest unnamed source is the scanner's unit gate, open in every
+       sustained cycle because its busy term holds non-zero set-bit
+       counters.
+     - medium
+     - The sustained target is 5%. The attribution of 4.0 showed the
+       staging unit's gated flops at 3.22 mW of 13.68 mW, most of them slot
+       records and counts that load with an allocation or with a beat of
+       their own slot; each slot's record and count get a gate of their
+       own. The scanner's gate closes in quiet cycles, with a check that
+       every bitmap access meets it open.
+     - The attribution table, and the assertions ``stage_read_fresh``,
+       ``double_map_open`` and ``single_map_open``, bound into the 5.0
+       sources for every bench run.
+   * - A register-port gate opening on ``rp_req`` breaks the port. With the
+       ``cfg_clk`` flops behind a gate on ``rp_req | cfg_rst``, a layout
+       mismatch never reaches ``rp_irq``, a request raised during a core
+       reset is accepted and its write lost, the first access after a
+       configuration reset is late, and ``rp_ack`` cannot fall.
+     - medium
+     - The register port's ``cfg_clk`` flops stay ungated. Only the
+       core-side access fields, loaded when an access begins, are gated.
+     - The locked bench's register-port and reset runs in the lockstep
+       run.
+   * - CI could not stay within 20 minutes, and the new RTL had no bench in
+       CI. Swapping the 4.0 flow for the 5.0 flow costs the same, the 5.0
+       lock and design checks add about 30 s and its bench about 130 s;
+       the lockstep run was not in CI at all.
+     - medium
+     - CI runs the 5.0 lock, design and bench checks and the lockstep run,
+       paid for by dropping bench runs that another step already runs and
+       by moving the 4.0 flow through placement to ``make signoff``.
+     - The CI time of the release commit on a fresh clone.
+   * - A new gate on ``scan_en`` alone stays closed in capture, where
+       ``test_mode`` is 1 and ``scan_en`` 0, and would hold its flops.
+     - low
+     - Every new gate takes ``scan_en | test_mode``, as the existing gates
+       do, through the units' gate test input.
+     - Sign-off's capture-mode timing and the scan shift check on the 5.0
+       netlist.
+   * - Absolute targets and the same-run rule disagreed. The 4.0 baselines
+       (13.974 and 1.225 mW) come from the flow's parasitics and the
+       figure uses sign-off's TT parasitics; on release 1.0 the two read
+       1.0% apart.
+     - low
+     - The targets are ratios against 4.0, measured by the same script in
+       the same run.
+     - The power figure of both layouts in run ``release_5_0``.
+   * - The sign-off power figure cannot judge a power saving. Each SRAM
+       view charges its clock-pin energy on every edge, enabled or not, so
+       gating alone would show a drop that silicon may not give.
+     - high
+     - The project's own figure charges SRAM energy on enabled edges only,
+       leaves out the fixed macro powers, and reads the sustained and idle
+       windows of the locked bench.
+     - The power figure in run ``release_5_0``.
+   * - Equivalence can neither prove a release whose registers load in
+       fewer cycles nor see a wrong gate enable, since a wrong enable and a
+       right one give the same list of gated clock pins.
+     - medium
+     - Sign-off's equivalence proves the 5.0 netlist against the 5.0
+       sources. The behaviour against 4.0 is checked by the lockstep run of
+       every output port in every cycle, which fails on a registered input
+       gate enable and on a lane register held a cycle too long. No formal
+       proof of 5.0 against 4.0 is made.
+     - ``lockstep`` and ``lockstep-faults`` in run ``release_5_0``.
+   * - A check on the bitmap wrappers alone would miss the scanner's unit
+       gate, whose enable is registered: with a narrower busy term, a
+       completion clear could meet a closed unit gate and store a stale
+       row.
+     - low
+     - The bitmap wrappers have no gate of their own, so the unit gate is
+       the only gate on the bitmap clock path, and the bound checks hold
+       every bitmap access to an open unit gate.
+     - ``double_map_open`` and ``single_map_open`` in every bench run of
+       the 5.0 sources.

@@ -1320,3 +1320,185 @@ spares                          release 3.0 rules     72 groups, check passes,
 Sign-off gave SIGNOFF PASS with 30 checks, the record included. The 16 own
 checks, the armed-flag power-up run on the routed netlist, the view check
 (19 of 19) and the pin compare against release 1.1 passed.
+
+16. Release 5.0 power recovery
+==============================
+
+Release 5.0 is release 4.0 with less standard-cell power, for a card that
+spends most of its life with no failed drive. It is placed and routed anew,
+with all layers, on the outline and pins of release 4.0, and its ports
+behave as those of release 4.0 in every cycle. Its level is
+``kava_rbe_low_power``, signed off by ``signoff/kava_rbe_low_power.toml``
+under its own locked limits, which are those of release 4.0 with the die at
+14,630 um2 or less. Its sources are the release 3.1 patched copy with the
+patch of ``power/``, which changes clock-gate and register load enables
+only; its bench is the release 3.1 bench. The clock, modes, constraint
+files, port budgets, grid (mesh 5.4 um, top straps 10.8 um), macro places,
+densities and every setting of release 4.0 hold. ``make low-power`` builds
+it by the release 1.0 stages with ``COMPACT=1 POWER=1``, which gives it the
+4.0 settings and reads the die, core and pins from the final 4.0 layout,
+and then adds the spare groups. Releases 1.0 to 4.0 build unchanged beside
+it.
+
+16.1 Power figure
+-----------------
+
+Sign-off's power figure cannot judge this release. Each SRAM view charges
+its clock-pin energy on every edge, whether or not the macro is enabled,
+and the figure adds the fixed macro powers of the IR basis on top. The
+release is therefore judged by the project's own figure (``make
+power-figure``), which one script computes for the 4.0 and 5.0 layouts in
+the same run, at TT, on each routed netlist with sign-off's TT parasitics,
+in the sustained and idle windows that the locked bench prints in its
+workload run. Its parts are counted as follows.
+
+============================= ===========================================================
+Part                          Counted as
+============================= ===========================================================
+standard cells                the kit's Liberty with the gate-level activity of the window,
+                              by the reader of the idle-ratio check
+SRAM clock-pin nets           a row of their own, the switching power of every net that
+                              drives an SRAM clock pin, with the view's pin capacitance;
+                              an estimate, since that capacitance is the abstract view's
+SRAMs                         the view's clock-pin energy (rise and fall entries, 2.690 pJ)
+                              on each rising edge at which the pin's enable is high, zero
+                              on a disabled edge, plus the view's leakage; no fixed power
+============================= ===========================================================
+
+The figure fails on a workload run that did not pass, a missing window
+line, activity on less than 95% of the pins, a missing parasitics or
+Liberty file, and a macro that is not one of the three SRAM types. A
+workload log without its ``idle_end_ns`` line is kept in
+``tests/cases/power_figure`` (``make power-figure-case``). The groups of
+each window must add up to the reader's totals, and the clock rows to its
+clock group, within 0.01%.
+
+16.2 Attribution of release 4.0
+-------------------------------
+
+The attribution of release 4.0 (run power_4_0, layout of run release_4_0)
+is given below in mW at TT. The sustained window holds 12,288 cycles and
+the idle window 2,000.
+
+====================================== ========= ======
+Group                                  Sustained Idle
+====================================== ========= ======
+clock tree above the leaf buffers      1.061     0.232
+leaf buffers                           2.376     0.271
+flops behind a clock gate              6.151     0.004
+flops on the free clocks               0.678     0.567
+combinational cells                    3.411     0.033
+standard cells, without SRAM clock-pin 13.677    1.106
+nets
+SRAM clock-pin nets (estimate)         0.136     0.111
+SRAMs                                  11.664    0.902
+====================================== ========= ======
+
+In idle the 541 flops on the free clocks take half of the standard-cell
+power, and their leaf buffers and the trunk most of the rest. By unit, the
+staging unit's 215 such flops take 0.260 mW, the reconstruction unit's 114
+take 0.138 mW and the register port's 175 (mostly ``cfg_clk`` flops) take
+0.126 mW. In the sustained window the staging unit takes 5.98 mW, 3.22 mW
+of it in flops behind its unit gate, which is open in every cycle of a
+rebuild: 1,792 of them are slot records and counts that load only with an
+allocation or a beat of their own slot, and 320 are entries of the
+allocation order ring. The scanner takes 0.54 mW, nearly all of it in
+flops behind its unit gate, which its set-bit counters hold open while
+stripes wait for room in the queue.
+
+16.3 Savings
+------------
+
+The savings were chosen from that table. The gates and enables below are
+the whole change; each new gate is an ``ICGx1`` cell behind the
+``rbe_clock_gate`` wrapper and takes ``scan_en | test_mode`` as its test
+enable, so that shift and capture clock every flop.
+
+======================= ====== ======================================= ==================================
+Registers               Flops  Gate enable                             Timing of the enable
+======================= ====== ======================================= ==================================
+survivor input, each    81     ``svN_tvalid & ready_q``                from the pin, to the gate's clock
+stream                                                                 at the root, ahead of the flops
+allocation record       25     ``alloc_valid``                         from the issue queue's select
+East output             96     ``out_ready & out_dirty``               ``rc_tready`` from the pin
+register access fields  43     ``begin_access``                        from the request synchronizer
+update word             16     ``bu_valid & bu_ready``                 from the pin
+mismatch word           15     ``mismatch_valid``                      registered
+staging slot record,    24     allocation of the slot                  registered
+each of 64 slots
+staging slot count,     4      allocation, or a beat accepted into     from the tag check
+each of 64 slots               the slot
+order ring, each        20     a push into that quarter                registered
+quarter of 8 per stream
+scanner unit            257    the 4.0 term, except in quiet cycles    from the port arbitration
+======================= ====== ======================================= ==================================
+
+Every group but two loads in exactly the cycles of release 4.0, because the
+gate's enable is the old load enable, so those registers hold the same
+values in every cycle.
+
+The East register followed the pair head in release 4.0 whenever it was
+free, whether or not ``rc_tvalid`` was set. In 5.0 it loads only while the
+head may have moved since its last load: ``out_dirty`` is set in reset and
+whenever a pair is written, popped or flushed or the half turns, and
+cleared by a load. The pins therefore show the same data in every cycle.
+A compare of the register with the head was tried first; four-state
+netlist runs could never resolve it out of X, since the register powers up
+unknown (run low_power_1).
+
+The scanner's gate stays shut in a quiet cycle: no clear, no operation or
+scan taken, no stage, count or event valid, not stopped, and the three
+waiting flags unchanged. Every control flop would then load its own value
+again. The stage registers, which load on every edge that the gate passes,
+keep older values instead, and those are read only behind their valids,
+which are set only after an edge that passed.
+
+The handshake flops of every port, the synchronizers, the busy and reset
+flops and every ``cfg_clk`` flop of the register port stay ungated. A
+register-port gate would break the port (review finding 36), and the rest
+either toggle with their handshake or hold too few flops to pay for a gate.
+The SRAM clock pins get no gate, since their saving would show only in the
+estimated row. Downsizing after repair was not needed for the targets and
+was not tried.
+
+16.4 Checks of the change
+-------------------------
+
+Checks bound into the 5.0 sources (``power/power_checks.sv``, a file of the
+design description, so that every bench run of sign-off and every lockstep
+run has them) hold the two groups that load in fewer cycles than in
+release 4.0:
+
+=========================== =================================================================
+Assertion                   Holds that
+=========================== =================================================================
+``stage_read_fresh``        no scanner stage register is read behind a valid while an edge
+                            that 4.0 would have passed has been held back since its last load
+``double_map_open``,        every access of a bitmap SRAM meets the scanner's unit gate open,
+``single_map_open``         which is the only gate on the bitmap clock path
+``east_register_current``   after every cycle in which the East register was free, it holds
+                            what 4.0 would have loaded
+=========================== =================================================================
+
+A copy whose quiet term leaves out ``s1_valid`` passes the workload run of
+the bench but fails ``stage_read_fresh`` thousands of times.
+
+The lockstep run (``make lockstep``) simulates the 5.0 sources and a copy of
+the 4.0 sources with every module renamed, side by side under every run of
+the locked bench, drives both from the same input nets and compares all 13
+output ports four-state just before every edge of their clock. It must fail
+(``make lockstep-faults``) on a copy whose lane register ``m_q`` loads a
+cycle late (caught on ``rc_tdata``) and on a copy whose survivor input gate
+enable is registered (caught on ``rq_data``). Sign-off's equivalence proves
+the 5.0 netlist against the 5.0 sources; no formal proof of 5.0 against
+4.0 is made.
+
+16.5 Outline and floorplan
+--------------------------
+
+The die, core and rows are read from the final 4.0 DEF, and every signal
+pin is copied from it shape for shape, so the 5.0 LEF view equals that of
+4.0. The gates take 4.6% off the synthesized cells (5,798 against 6,080
+um2), since each replaces a multiplexer per flop, so the same core starts at
+62.9% rather than 65%. The floorplan check and the placement rule hold 5.0
+to 63%, the figure of its fixed outline.

@@ -1034,3 +1034,84 @@ compares the pins of the 4.0 LEF with those of release 1.1 by name,
 direction, edge, order along the edge and layer; it was seen to fail on
 copies of a LEF with a pin renamed, two pins swapped along the east edge, a
 pin moved to the other edge and a pin's direction changed.
+
+12. Release 5.0 runs
+====================
+
+Release 5.0 has its own sources, the release 3.1 copy with the patch of
+``power/``, and the release 3.1 bench unchanged. Its sign-off runs that
+bench, coverage and mutants on the 5.0 sources and the bench on its netlist
+(``signoff/kava_rbe_low_power.toml``). The held-value checks of
+``power/power_checks.sv`` are a file of its design description, bound into
+the scanner, the reconstruction unit and the staging unit, so every bench
+run of sign-off and every lockstep run carries them; synthesis does not
+read them, and they reach no output. The runs below are added.
+
+12.1 Lockstep run
+-----------------
+
+``make lockstep`` simulates, under each of the 12 runs of the locked bench,
+the 5.0 sources as the bench's device and beside them a copy of the 4.0
+sources with every module renamed (``release40_``), driven from the same
+input nets. ``signoff/lockstep_check.sv`` compares all 13 output ports
+four-state with ``!==``: the ten core-side ports just before each rising
+edge of ``core_clk`` and ``rp_ack``, ``rp_rdata`` and ``rp_irq`` just before
+each rising edge of ``cfg_clk``. The first mismatch stops the run with the
+port, time and both values. A run passes with exit status 0, BENCH PASS,
+one comparator summary with edges on both clocks and no mismatch; a missing
+copy, a compile error, a crash or a run past 300 s fails. Both tops must
+declare the same ports, and the 5.0 copy's bench must equal that of 4.0.
+The 12 runs took 35 s on four simulator processes.
+
+``make lockstep-faults`` applies each patch of ``tests/cases/lockstep`` to a
+copy of the 5.0 sources, checks that the chosen run passes on the clean
+copy, and requires a mismatch on the faulty one:
+
+======================= ============================== ======================================
+Fault                   Run                            Caught
+======================= ============================== ======================================
+``m_q`` of a lane loads ``core_reset``, seed 5          ``rc_tdata`` at 1,003.5 ns
+a cycle late
+input gate enable       ``cfg_reset``, seed 6           ``rq_data`` at 815.5 ns
+registered
+======================= ============================== ======================================
+
+Each fault was also run under all 12 runs, and every run caught both. CI
+runs ``make lockstep-short``: ``core_reset`` with seed 5 and
+``scan_progress`` with seed 16, the shortest run through core resets with
+traffic and the run that works the scanner's gate hardest.
+
+12.2 Held-value checks
+----------------------
+
+A copy whose scanner quiet term leaves out ``s1_valid`` passes the bench's
+workload run but fails ``stage_read_fresh`` 8,306 times in it, and 2,246
+times in ``mixed`` with seed 1. The checks' assertions are listed in the
+Block Specification, section 16.4.
+
+12.3 Netlist runs
+-----------------
+
+``make low-power-tests-netlist`` runs ``powerup`` four-state from X on the
+routed 5.0 netlist, which must pass, as on 3.1 and 4.0. ``make
+low-power-spare-check`` runs the spare check and its three faults on the
+5.0 layout with the SS parasitics of its sign-off. ``make power-figure``
+runs the bench's workload on both routed netlists; it was seen to fail on
+a workload log without its ``idle_end_ns`` line (``make
+power-figure-case``).
+
+12.4 Not run
+------------
+
+The lockstep run compares ports at clock edges on RTL only. Unknown values
+match: out of reset ``rc_tdata``, ``rc_tuser`` and ``rq_data`` stay unknown
+in both releases until their first load, about 25,000 samples in all, so a
+difference there would not show. ``scan_out`` is tied low in the RTL of
+both. ``scan_en`` and ``test_mode`` stay low in the 12 runs, so the gates'
+test override is covered by the scan shift check and sign-off's
+capture-mode timing alone; the RTL-only runs ``test_mode``,
+``both_resets`` with seed 9 and ``backpressure`` with seed 3 passed in
+lockstep by hand but are in no target. ``sv0_tready`` and ``sv1_tready``
+change only at resets. Every run uses one seed and the 1.0 ns period, and
+both releases start from X, since a random start state could not be drawn
+alike in the two copies. No formal proof of 5.0 against 4.0 was made.

@@ -1,0 +1,134 @@
+.. ============================================================================
+.. low_power.rst
+.. First layouts and sign-off runs of release 5.0: low_power_1 to low_power_3
+.. ============================================================================
+
+==============================================
+Runs low_power_1, low_power_2 and low_power_3
+==============================================
+
+1. Run low_power_1
+==================
+
+``make low-power`` built release 5.0 on 8 threads in about 5 minutes from
+the first power patch: the gates on the survivor input, allocation, East,
+register-access, update-word and mismatch registers, the quiet term of the
+scanner's gate, and a gate for each staging slot's record and count. The
+East register's gate opened on a compare of the register with the pair
+head. Four checks failed.
+
+- The gate-level workload run stopped at the first East beat, in the power
+  figure and in the idle-ratio check alike::
+
+     BENCH FAIL scoreboard: East data of stripe 21 position 16 beat 0 is
+     xxxxxxxxxxxxxxxx ... (at 866.500 ns)
+
+  The East register powers up unknown, so in a four-state netlist the
+  compare is unknown, the gate passes an unknown clock and the flops stay
+  unknown. The RTL run passed, because an RTL flop loads on a rise from 0 to
+  X. The gate now opens on ``out_dirty``, a flag set in reset and whenever
+  the pair head may have moved, and cleared by a load.
+- Sign-off's design check failed on the held-value checks, which were a
+  file of the bench::
+
+     fail bench/inside: 2 places where the bench reaches inside the design:
+     power/power_checks.sv:51 bind rbe_scanner, power/power_checks.sv:95 bind rbe_recon
+
+  The checks became a file of the design description: the design check then
+  passed 14 of 14, and the RTL read of the rtl check gave the same 110,960
+  cells with or without them.
+- Sign-off's rtl check could not read the RTL::
+
+     error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+  The slot fields and the order ring were arrays whose elements now load on
+  many gated clocks, which the reader takes as memories with write ports on
+  64 clocks. Each slot's fields and each ring entry became registers of
+  their own, and the read gave no memory.
+- The floorplan check and the placement rule read 62.9% against 65%. The
+  gates replace a multiplexer per flop, so the netlist is 4.6% smaller (5,798
+  against 6,080 um2 of cells) on the fixed 4.0 core; the target became 63%.
+
+2. Run low_power_2
+==================
+
+The layout with those fixes (``make low-power``, 5 min 11 s) and the whole
+sign-off on 8 threads gave 29 checks passed and failed only the record, as
+the level had no row in runs/signoff.csv yet::
+
+   PASS  equiv        6 of 6 items passed, 500 s
+   PASS  rtl          6 of 6 items passed, 1211 s
+   PASS  ir           2 of 2 items passed, 1522 s
+   PASS  mutants      2 of 2 items passed, 1784 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL kava_rbe_low_power (not signed off): 29 passed; failed: record
+
+Setup read +141.3 ps and hold +6.4 ps. Every own check passed, with 66.6 ps
+of core skew at SS, and the spare check passed with its three faults. The
+power figure against release 4.0 failed one target, by a tenth of a
+microwatt:
+
+============================================ ========= ========= =====
+Figure (mW)                                  4.0       5.0       Ratio
+============================================ ========= ========= =====
+idle standard cells without SRAM clock nets  1.1063    0.4503    0.407
+sustained, the same                          13.6773   10.1710   0.744
+sustained SRAM clock-pin nets                0.1360    0.1112    0.818
+idle SRAM clock-pin nets                     0.1111    0.1112    1.001
+============================================ ========= ========= =====
+
+In idle the nine clock pins of the staging banks and the coefficient SRAM
+still toggle on the free clock in both releases, and 5.0's routing gave
+those nets slightly more wire. Every access of those SRAMs comes from a
+beat, a slot, a segment or a request that holds its unit's gate open, so
+they were moved onto their units' gated clocks, with checks that every
+access meets the gate open (``bank_gate_open`` and
+``coefficient_gate_open``). The run was stopped while its record run went
+on.
+
+3. Run low_power_3
+==================
+
+With the staging banks and the coefficient SRAM on their units' clocks,
+``make low-power`` (4 min 45 s) and the whole sign-off with ``--record``
+gave SIGNOFF PASS with 29 checks, setup +145.5 ps and hold +9.0 ps, and
+wrote the level's rows of runs/signoff.csv. The lockstep run and its two
+faults, and every own check, passed. The power figure met every target::
+
+   POWER FIGURE PASS kava_rbe_low_power against kava_rbe_compact: idle standard
+   cells without SRAM clock-pin nets 0.394, sustained standard cells without
+   SRAM clock-pin nets 0.730, sustained SRAMs 1.000, idle SRAMs 1.000,
+   sustained SRAM clock-pin nets 0.753, idle SRAM clock-pin nets 0.000, idle
+   ratio 4.3%
+
+The spare check failed on reach alone, and two of its deliberate faults then
+failed as well, because they too tripped the reach::
+
+   FAIL reach   u_staging.g_stream[0].in_tag[15]$_DFF_P_ at (43.443, 2.295) has no SDFH spare within 16 um
+   SPARE CHECK FAIL 1 items
+
+The south rows between 33 and 53 um held 243 hold buffers against 165 in
+release 4.0, and 2 filler cells against 74, once the survivor input flops
+clocked behind their gate; the layout has 2,854 hold buffers against
+2,386. The nearest free span wide enough for a spare flop (1.35 um) lay
+16.4 um from the flop. Aiming each control group at the place whose
+farthest flop is nearest, instead of the mean place, moved no spare, since
+no free site lay nearer; that change was dropped.
+
+4. Run low_power_4
+==================
+
+A box of six rows in the channel between the two west staging banks (40.5
+to 44.5 um, 4.32 to 5.94 um), among the stream 0 input flops, is kept free
+of cells by a placement blockage from global placement to the fill stage
+(``SPARE_ROOM``). A first box at 42.0 to 46.0 um covered the row-end cells
+by the bank and stopped detailed placement (DPL-0033). With the second box,
+``make low-power`` built the layout twice with the same final DEF
+(38db3635), and the spare check passed on the flow's parasitics::
+
+   SPARE CHECK PASS 72 groups, 936 spares, 1466 control flops within reach of all 9 types,
+   spare flops in 16 chains, setup within reach worst +143.6 ps (margin 100 ps, 5 untimed)
+
+The two flow scripts that read the box do nothing without it: ``make
+compact`` ran global placement and the fill stage of release 4.0 again
+and gave the same final DEF (4386dc60).
