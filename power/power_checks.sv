@@ -7,7 +7,9 @@
 // The scanner's stage registers load on every edge that its unit gate passes.
 // An edge that release 4.0 passed and 5.0 holds back (a quiet cycle) leaves
 // them stale until the next edge that passes. They must not be read while
-// stale, and no bitmap access may meet a closed unit gate.
+// stale, no bitmap access may meet a closed unit gate, and a cycle with no
+// work must find the gate shut, which only the power figure would see
+// otherwise.
 module rbe_scanner_power_check (
   input logic       clk,
   input logic       rst,
@@ -17,7 +19,21 @@ module rbe_scanner_power_check (
   input logic       s2_valid,
   input logic       s3_valid,
   input logic       again_valid,
-  input logic       ram_ce [2]
+  input logic       ram_ce [2],
+  input logic       clearing,
+  input logic       w_valid,
+  input logic [1:0] count_up,
+  input logic [1:0] count_down,
+  input logic       mismatch_valid,
+  input logic       stopped,
+  input logic       take_op,
+  input logic       take_scan,
+  input logic       scan_want,
+  input logic       scan_want_next,
+  input logic       scan_map,
+  input logic       waiting_next,
+  input logic       new_waiting,
+  input logic       recent_waiting
 );
 
   logic gate_before;
@@ -46,18 +62,44 @@ module rbe_scanner_power_check (
   single_map_open : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ram_ce[1] |-> gate_now);
 
+  // A cycle with no work, taken from the scanner's own state rather than
+  // from its quiet term, must find the unit gate shut.
+  logic no_work;
+
+  assign no_work = ~clearing & ~w_valid & ~|count_up & ~|count_down
+                 & ~s1_valid & ~s2_valid & ~s3_valid & ~again_valid & ~mismatch_valid & ~stopped
+                 & ~take_op & ~take_scan
+                 & (scan_want_next == scan_want) & (waiting_next != scan_map) & (new_waiting == recent_waiting);
+
+  quiet_gate_shut : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    no_work |-> !gate_now);
+
 endmodule
 
 bind rbe_scanner rbe_scanner_power_check u_power_check (
-  .clk         (clk),
-  .rst         (rst),
-  .busy        (busy),
-  .quiet       (quiet),
-  .s1_valid    (s1_valid),
-  .s2_valid    (s2_valid),
-  .s3_valid    (s3_valid),
-  .again_valid (again_valid),
-  .ram_ce      (ram_ce)
+  .clk            (clk),
+  .rst            (rst),
+  .busy           (busy),
+  .quiet          (quiet),
+  .s1_valid       (s1_valid),
+  .s2_valid       (s2_valid),
+  .s3_valid       (s3_valid),
+  .again_valid    (again_valid),
+  .ram_ce         (ram_ce),
+  .clearing       (clearing),
+  .w_valid        (w_valid),
+  .count_up       (count_up),
+  .count_down     (count_down),
+  .mismatch_valid (mismatch_valid),
+  .stopped        (stopped),
+  .take_op        (take_op),
+  .take_scan      (take_scan),
+  .scan_want      (scan_want),
+  .scan_want_next (scan_want_next),
+  .scan_map       (scan_map),
+  .waiting_next   (waiting_next),
+  .new_waiting    (new_waiting),
+  .recent_waiting (recent_waiting)
 );
 
 // ---------------------------------------------------------------- East register
