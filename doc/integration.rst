@@ -399,6 +399,48 @@ register port rule of release 3.1, and the orientation rules. The top level
 takes a new LEF, GDS, netlist, SPEF, Liberty models, SDC views, chain table
 and spare table, and a new site of 147.204 x 99.360 um for each instance.
 
+1.6 Release 5.0: power recovery
+-------------------------------
+
+Release 5.0 drops into the place of release 4.0 (Block Specification,
+section 16). Its LEF equals that of 4.0 in outline and in every pin name,
+direction, layer and shape (465 pins, 544 shapes, ``make views-compare``),
+and its ports behave as those of 4.0 in every cycle. The figures below
+come from run ``low_power_4`` (final DEF 38db3635) and its views.
+
+Its standard-cell power, by the project's power figure in the same run as
+release 4.0, at TT with each layout's sign-off parasitics, in mW, is given
+below. The windows are those of the locked bench's workload run: a
+sustained rebuild of two survivor beats a cycle (12,288 cycles) and idle
+with the core clock running and nothing pending (2,000 cycles).
+
+=============================== ========== ========== ========== ==========
+Figure                          4.0,       5.0,       4.0,       5.0,
+                                sustained  sustained  idle       idle
+=============================== ========== ========== ========== ==========
+standard cells, without the     13.677     9.963      1.106      0.389
+SRAM clock-pin nets
+SRAM clock-pin nets (estimate)  0.136      0.102      0.111      0
+SRAMs, on enabled edges         11.664     11.664     0.902      0.902
+=============================== ========== ========== ========== ==========
+
+The standard-cell figures rest on the kit's Liberty and the gate-level
+activity of the netlist. The SRAM clock-pin nets rest on the views' clock-pin
+capacitance and are an estimate. The SRAM figures charge the views'
+clock-pin energy only on edges at which a macro is enabled, plus the views'
+leakage, and leave out the fixed macro powers of the drop analysis, so they
+are estimates too. In idle 5.0 stops the clocks of all seven SRAMs, where
+4.0 clocked five of them. Sign-off's own power figure, which charges every
+SRAM clock edge and adds the fixed macro powers, reads 42.1 mW for 5.0
+against 54.8 mW for 4.0, and the static drop is 0.89% (VDD, worst at
+``clkbuf_sram_5``) against 1.10%.
+
+Unchanged: the outline, pins and LEF, the port budgets and constraints of
+every mode, the supply pins on M9 and the grid pitches, the clock and test
+modes, the 16 scan chains (529 to 541 flops), the register port rule of
+release 3.1 and the orientation rules. The top level takes a new GDS,
+netlist, SPEF, Liberty models, SDC views, chain table and spare table.
+
 2. Pins
 =======
 

@@ -805,3 +805,87 @@ check.
 - The release keeps the register port rule of release 3.1 and its
   weaknesses (section 5), and the 1.2 GHz grade is not rebuilt on this
   outline.
+
+7. Release 5.0, power recovery
+==============================
+
+Release 5.0 is release 4.0 with less standard-cell power, placed and routed
+anew with all layers on the outline and pins of the 4.0 layout (KAVA-RBE
+Block Specification, section 16). Its ports behave as those of release 4.0
+in every cycle, so the release 3.1 bench is its sign-off bench. It is signed
+off as level ``kava_rbe_low_power`` under its own locked limits, those of
+4.0 with the die at 14,630 um2 or less. Its sources are the release 3.1 copy
+with the patch of ``power/``: 151 clock gates on the survivor input,
+allocation, East, register-access, update-word and mismatch registers, on
+each staging slot's record and count and on each quarter of the staging
+order ring, a quiet term on the scanner's gate, and the staging banks and
+the coefficient SRAM on their units' gated clocks. ``make low-power``
+builds it with every setting of release 4.0. The attribution of release 4.0
+that chose the savings is run power_4_0 (runs/power_4_0.rst), and the
+layouts are runs low_power_1 to low_power_4 (runs/low_power.rst). The
+plan's review is section 9 of the KAVA-RBE Design Review, and the
+integration notes give the power figures in section 1.6.
+
+.. figure:: layout_low_power.png
+   :width: 720px
+
+   Releases 4.0 and 5.0 side by side (runs release_4_0 and low_power_4).
+
+The power figure of both layouts in one run (``make power-figure``, TT, the
+sign-off TT parasitics of each layout, the windows of the locked bench) is
+given below in mW. The SRAM clock-pin nets are an estimate.
+
+============================================ ========= ========= =========== ======
+Figure                                       4.0       5.0       Target      Ratio
+============================================ ========= ========= =========== ======
+idle standard cells, without SRAM clock nets 1.1063    0.3888    0.80 or     0.351
+                                                                 less
+sustained, the same                          13.6773   9.9631    0.95 or     0.728
+                                                                 less
+sustained SRAMs                              11.6643   11.6643   not higher  1.000
+idle SRAMs                                   0.9023    0.9023    not higher  1.000
+sustained SRAM clock-pin nets                0.1360    0.1023    not higher  0.753
+idle SRAM clock-pin nets                     0.1111    0.0000    not higher  0.000
+idle ratio (mission definition)              8.8%      3.9%      15% or less
+============================================ ========= ========= =========== ======
+
+In idle the flops on the free clocks fell from 0.567 to 0.112 mW and the
+leaf buffers from 0.271 to 0.092 mW; in the sustained window the gated
+flops fell from 6.15 to 3.78 mW and the leaf buffers from 2.38 to 1.32 mW,
+while the tree above the leaves rose from 1.06 to 1.34 mW with the new
+gates. Sign-off gave SIGNOFF PASS with 29 checks (run low_power_4), setup
++148.1 ps and hold +7.7 ps, a static drop of 0.89%, and every own check,
+the spare check with its three faults, the armed-flag power-up run, the
+lockstep run and its two faults, the view check (19 of 19) and the LEF
+compare with release 4.0 (465 pins and 544 pin shapes) passed. The release
+run of all seven levels has not been made.
+
+The known weaknesses of release 5.0 are listed below. None of them fails a
+check.
+
+- The lockstep run compares the ports at clock edges on RTL only. Unknown
+  values match, and out of reset ``rc_tdata``, ``rc_tuser`` and
+  ``rq_data`` stay unknown in both releases until their first load. The
+  12 bench runs hold ``scan_en`` and ``test_mode`` low, and no formal proof
+  of 5.0 against 4.0 is made (KAVA-RBE Verification, section 12.4).
+- The core clock skew is 66.5 ps at SS (limit 80 ps), against 45.5 ps in
+  4.0, and the port-register skew 20.7 ps (limit 50 ps), against 10.4 ps.
+- The layout has 2,854 hold buffers against 2,386, and a box of six rows
+  among the stream 0 input flops is kept free of cells until the fill
+  stage, so that the spare groups find room by the south edge.
+- The floorplan target is 63%, the figure of the fixed 4.0 outline with a
+  netlist 4.6% smaller, not the 65% of 4.0.
+- The power figure leaves out the SRAMs' signal-pin energy and the nets
+  that the SRAMs drive, and its SRAM clock-pin row rests on the abstract
+  views' pin capacitance. Downsizing after repair was not tried.
+- Three mutants over all and four in control survived the sign-off bench
+  of run low_power_4. Six lie where the mutants of earlier releases
+  survived (KAVA-RBE Verification, section 7): a test enable held low, an
+  accumulator metadata write from one lane, a descriptor group reset, a
+  scanner busy term, the take of a read-modify-write row and the inverted
+  command turn. The seventh holds the scanner's quiet term at 0, which
+  changes only the power; the check ``quiet_gate_shut``, added after the
+  run, fails on it.
+- The release keeps the register port rule of release 3.1 and the
+  weaknesses of release 4.0 (section 6) that concern its outline, spares
+  and repair margin.

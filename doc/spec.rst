@@ -1502,3 +1502,44 @@ pin is copied from it shape for shape, so the 5.0 LEF view equals that of
 um2), since each replaces a multiplexer per flop, so the same core starts at
 62.9% rather than 65%. The floorplan check and the placement rule hold 5.0
 to 63%, the figure of its fixed outline.
+
+16.6 Spares
+-----------
+
+The spare groups are those of release 4.0. Hold buffers on the survivor
+inputs fill the south rows once the input flops clock behind their gate, so
+a box of six rows among the stream 0 input flops (40.5 to 44.5 um, 4.32 to
+5.94 um) is kept free of cells by a placement blockage from global
+placement to the fill stage (``SPARE_ROOM``). The layout has 72 groups and
+936 spares, 1.01 points of utilization beside the starting 62.9%, and every
+control endpoint within reach keeps at least 145.8 ps of setup at SS.
+
+16.7 Results
+------------
+
+Sign-off and the own checks on the layout of run low_power_4 (final DEF
+38db3635), against release 4.0 (run release_4_0):
+
+=============================== ===================== ===================== =====================
+Target                          Limit                 Release 4.0           Release 5.0
+=============================== ===================== ===================== =====================
+setup at SS, every mode         1.0 GHz, 5% OCV,      +137.0 ps             +148.1 ps
+                                30 ps uncertainty
+hold at FF, every mode          8 ps uncertainty      +5.4 ps               +7.7 ps
+port-register skew              50 ps core, 200 ps    10.4 and 0.9 ps       20.7 and 0.9 ps
+                                cfg (func, SS)
+clock insertion and skew        350 ps, 80 ps         282.8 and 45.5 ps     290.3 and 66.5 ps
+idle power                      15% of sustained      8.8%                  3.8%
+idle standard cells             0.80 of 4.0 or less                         0.351
+sustained standard cells        0.95 of 4.0 or less                         0.728
+SLVT share                      28% of cells          3.0%                  3.0%
+static drop                     3%; share 2.03%       1.10%                 0.89%
+die area                        14,630 um2            14,626 um2            14,626 um2
+scan                            16 chains within 10%  531 to 536 flops      529 to 541 flops
+spares                          release 3.0 rules     72 groups             72 groups
+=============================== ===================== ===================== =====================
+
+Sign-off gave SIGNOFF PASS with 29 checks, the record written. The own
+checks, the armed-flag power-up run, the spare check with its three
+faults, the lockstep run with its two faults, the view check (19 of 19)
+and the LEF compare with release 4.0 passed.

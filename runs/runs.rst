@@ -382,6 +382,51 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,314 (75%)
+   * - ``power_4_0``
+     - power figure and attribution of the 4.0 layout of ``release_4_0``
+     - 50,044
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 10,314 (75%)
+   * - ``low_power_1``
+     - release 5.0, first power patch, flow and own checks; East data X in the netlist
+     - not counted
+     - +130.1
+     - 0
+     - +7.0
+     - 9
+     - 0
+     - not counted
+   * - ``low_power_2``
+     - whole sign-off, 29 PASS, record missing; power figure FAIL on idle SRAM clock nets
+     - 47,380
+     - +141.3
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 10,138 (74%)
+   * - ``low_power_3``
+     - SRAMs on gated unit clocks, whole sign-off with ``--record``, PASS; spare check FAIL
+     - not counted
+     - +145.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - not counted
+   * - ``low_power_4``
+     - rows kept free for spares, whole sign-off with ``--record``, PASS; every own check PASS
+     - 46,755
+     - +148.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 10,089 (74%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -474,6 +519,20 @@ fresh clone that built all six layouts, with those of releases 1.0 to 3.1
 byte-identical to run ``release_3_1`` and release 4.0 to run ``compact_3``,
 and gave SIGNOFF PASS on all six under the release bars. Its row gives
 release 4.0 (runs/release_4_0.rst).
+
+The runs named ``low_power`` are release 5.0, release 4.0 with the clock
+gates of ``power/`` on the outline and pins of the 4.0 layout. Run
+``power_4_0`` computed the power figure of release 4.0 and attributed it by
+unit and group (runs/power_4_0.rst). Run ``low_power_1`` failed the netlist
+workload run on an East register whose gate could not resolve out of X,
+the design check on the held-value checks as a bench file, the rtl check on
+arrays read as memories, and the 65% floorplan target. Run ``low_power_2``
+failed the power figure on the idle SRAM clock-pin nets, by a tenth of a
+microwatt, run ``low_power_3`` the spare check on reach by the south edge,
+and run ``low_power_4`` passed every check (runs/low_power.rst). Their
+slacks are sign-off's, but that of ``low_power_1``, which comes from the
+flow's extraction after the spares; its overflow is that of its final
+global route.
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
