@@ -23,17 +23,11 @@ CI_STEP = @start=$$(date +%s); $(MAKE) --no-print-directory $(1) || exit 1; \
 	echo "ci: $(1) passed in $$(($$(date +%s) - $$start)) s"
 
 ci:
-	$(call CI_STEP,ci-function)
+	$(call CI_STEP,ci-levels)
 	$(call CI_STEP,bench-rtl)
-	$(call CI_STEP,ci-eco)
 	$(call CI_STEP,bench-rtl-eco)
-	$(call CI_STEP,ci-grade)
-	$(call CI_STEP,ci-spare)
 	$(call CI_STEP,spare-check-cases)
-	$(call CI_STEP,ci-metal)
 	$(call CI_STEP,metal-tests-rtl)
-	$(call CI_STEP,ci-compact)
-	$(call CI_STEP,ci-low-power)
 	$(call CI_STEP,ci-low-power-flow)
 	$(call CI_STEP,lockstep-short)
 	$(call CI_STEP,grade-waits)
@@ -45,7 +39,17 @@ ci:
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 22 passed, 0 failed"
+	@echo "ci: 16 steps passed, 0 failed"
+
+# The sign-off checks of the seven configurations read their own source
+# copies and write their own folders, and spend most of their time in
+# one-thread bench builds, so they run side by side in one step. Each keeps
+# its output together, and the first failure stops the step.
+CI_LEVELS = ci-function ci-eco ci-grade ci-spare ci-metal ci-compact ci-low-power
+
+.PHONY: ci-levels
+ci-levels:
+	@$(MAKE) --no-print-directory --output-sync=target -j$(words $(CI_LEVELS)) $(CI_LEVELS)
 
 # ------------------------------------------------------------------ function
 ci-function:
