@@ -10,49 +10,54 @@ and returns the lost chunks on East. The block is closed flat on ASAP7 at
 1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
 macro that the controller places twice.
 
-<img src="doc/layout_compact.png" width="720" alt="Releases 3.1 and 4.0 side by side at one scale (runs release_3_1 and release_4_0)">
+<img src="doc/layout_low_power.png" width="720" alt="Releases 4.0 and 5.0 side by side (runs release_4_0 and low_power_4)">
 
-Release 3.1 (left, run `release_3_1`, final DEF 4422fc8b) and release 4.0,
-the compact derivative (right, run `release_4_0`, final DEF 4386dc60), at
-one scale: cells coloured by unit, spare cells in black.
+Release 4.0, the compact derivative (left, run `release_4_0`, final DEF
+4386dc60), and release 5.0, its power recovery on the same outline and pins
+(right, run `low_power_4`, final DEF 38db3635): cells coloured by unit,
+spare cells in black.
 
 ## Targets and results
 
-The table gives the targets of release 3.1 (level `kava_rbe_metal`) and of
-release 4.0 (level `kava_rbe_compact`), the release 3.1 function placed and
-routed anew on an outline 17.7% smaller. Both columns come from run
-`release_4_0`, a fresh clone of commit 971ce12 that built releases 1.0,
-1.1, 2.0, 3.0, 3.1 and 4.0 and signed all six off under the release bars;
-the 3.1 figures equal those of run `release_3_1`, whose layout it rebuilt
-byte for byte. Figures that rest on the SRAMs are estimates, because the
-macros have a typical timing view only.
+The table gives the targets of release 4.0 (level `kava_rbe_compact`), the
+release 3.1 function on an outline 17.7% smaller, and of release 5.0 (level
+`kava_rbe_low_power`), release 4.0 with clock gates on the registers that
+load rarely. The 4.0 column comes from run `release_4_0`, a fresh clone of
+commit 971ce12 that signed off releases 1.0 to 4.0 under the release bars.
+The 5.0 column comes from run `low_power_4` on the layout of commit 395869c: the whole
+sign-off without the release bars, and every own check, on the layout of
+that commit. Figures that rest on the SRAMs are estimates, because the
+macros have a typical timing view and an abstract power view only.
 
-| Target | Limit | Release 3.1 | Release 4.0 | Check |
+| Target | Limit | Release 4.0 (`release_4_0`) | Release 5.0 (`low_power_4`) | Check |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +117.6 ps | +137.0 ps (`rq_ready`) | sign-off slack, all modes |
-| Hold | SS and FF, 8 ps uncertainty | +5.6 ps at FF | +5.4 ps at FF (`sv0_tuser[2]`) | sign-off slack, all modes |
-| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | met; port registers within 16.9 ps (core) and 2.0 ps (cfg) of the mean arrival | met; within 10.4 ps and 0.9 ps | sign-off sdc, slack and clocks |
-| Clock insertion delay | at most 350 ps | 291.2 ps core, 255.7 ps cfg at SS | 282.8 ps, 253.9 ps | own clock-tree check, every mode and corner |
-| Clock skew | at most 80 ps | 46.4 ps core, 14.0 ps cfg at SS | 45.5 ps, 16.5 ps | own clock-tree check |
-| SLVT share | at most 28% of cells | 1.9% | 3.0% | own SLVT check |
-| Idle power | at most 15% of sustained | 8.4% | 8.8% | own power-ratio check |
-| Starting utilization | 53% within one point (1.0 to 3.1); 65% within one point (4.0, its own target) | 53.2%, spares 0.82 points beside it | 65.0%, spares 1.01 points beside it | own floorplan check |
-| Die area | 17,781 um2 (1.0 to 3.1); 15,600 um2 (4.0) | 17,781 um2 | 14,626 um2 | sign-off goals |
-| Static IR drop | at most 3% per rail; 4.0 within the block's 2.03% share | 2.04% | 1.10% | sign-off ir |
-| Scan | 16 chains within 10% | 527 to 537 flops, shift at 100 MHz | 531 to 536 flops, shift at 100 MHz | own scan check |
-| Reset X, both resets, power-up | no control output unknown after reset | pass, pass; held request of a power-up reset not taken | pass, pass, pass | own reset checks, armed-flag run on the netlist |
-| Spares | release 3.0 groups, reach 16 um, 100 ps margin | 71 groups; check and 3 faults pass | 72 groups; check and 3 faults pass | own spare check |
-| Frozen, pins | 3.1: metal only on 3.0; 4.0: ports and pin order of 3.1 | 0 cells changed, 15 nets rerouted; LEF equal to 1.1 | ports and pin order kept; pins alike to 1.1 by name, edge, order and layer | sign-off frozen, `make views-compare` |
+| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +137.0 ps (`rq_ready`) | +148.1 ps (`rq_ready`) | sign-off slack, all modes |
+| Hold | SS and FF, 8 ps uncertainty | +5.4 ps at FF (`sv0_tuser[2]`) | +7.7 ps at FF (`rp_wdata[23]`) | sign-off slack, all modes |
+| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | met; port registers within 10.4 ps (core) and 0.9 ps (cfg) of the mean arrival | met; within 20.7 ps and 0.9 ps | sign-off sdc, slack and clocks |
+| Clock insertion delay | at most 350 ps | 282.8 ps core, 253.9 ps cfg at SS | 290.3 ps, 260.1 ps | own clock-tree check, every mode and corner |
+| Clock skew | at most 80 ps | 45.5 ps core, 16.5 ps cfg at SS | 66.5 ps, 15.0 ps | own clock-tree check |
+| SLVT share | at most 28% of cells | 3.0% | 3.0% | own SLVT check |
+| Idle power | at most 15% of sustained | 8.8% | 3.8% | own power-ratio check |
+| Idle standard-cell power, 5.0 | at least 20% under 4.0, without the SRAM clock-pin nets | 1.106 mW | 0.389 mW, 64.9% under | power figure, both layouts in one run |
+| Sustained standard-cell power, 5.0 | at least 5% under 4.0, the same | 13.677 mW | 9.963 mW, 27.2% under | power figure |
+| SRAM energy and SRAM clock-pin nets, 5.0 | not higher than 4.0 in either window | 11.664 and 0.902 mW; nets 0.136 and 0.111 mW | equal; nets 0.102 and 0 mW | power figure (nets an estimate) |
+| Starting utilization | 65% within one point (4.0); the 4.0 outline (5.0) | 65.0%, spares 1.01 points beside it | 62.9% on the 4.0 core (63% target), spares 1.01 points | own floorplan check |
+| Die area | 15,600 um2 (4.0); 14,630 um2 (5.0) | 14,626 um2 | 14,626 um2 | sign-off goals |
+| Static IR drop | at most 3% per rail, within the block's 2.03% share | 1.10% | 0.89% | sign-off ir |
+| Scan | 16 chains within 10% | 531 to 536 flops, shift at 100 MHz | 529 to 541 flops | own scan check |
+| Reset X, both resets, power-up | no control output unknown after reset | pass, pass, pass | pass, pass, pass | own reset checks, armed-flag run on the netlist |
+| Spares | release 3.0 groups, reach 16 um, 100 ps margin | 72 groups; check and 3 faults pass | 72 groups; check and 3 faults pass | own spare check |
+| Ports against 4.0 | 5.0: the ports of 4.0 in every cycle | | 12 bench runs alike in every cycle; 2 of 2 faults caught | lockstep run |
+| Frozen, pins | 4.0: ports and pin order of 3.1; 5.0: those of 4.0 | kept; pins alike to 1.1 by name, edge, order and layer | kept; LEF equal to that of 4.0 | sign-off frozen, `make views-compare` |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
-| Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 27 of 30 and 17 of 20 | the same | sign-off coverage, mutants |
+| Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 27 of 30 and 17 of 20 | 100% and 100%; 27 of 30 and 16 of 20 | sign-off coverage, mutants |
 
 ## Releases
 
 Each release is signed off as its own level of the sign-off command. The
-table gives the commit and run of each release's figures. Run `release_4_0`
-also rebuilt the layouts of releases 1.0, 1.1, 2.0, 3.0 and 3.1 byte for
-byte and signed them off again. Every release's figures, pictures and records are
-described in [doc/releases.rst](doc/releases.rst).
+table gives the commit and run of each release's figures. Every release's
+figures, pictures, records and known weaknesses are described in
+[doc/releases.rst](doc/releases.rst).
 
 | Release | What it is | Level | Commit, run | State |
 |---|---|---|---|---|
@@ -62,6 +67,7 @@ described in [doc/releases.rst](doc/releases.rst).
 | 3.0 | spare-cell base of release 1.1 | `kava_rbe_spare` | 3d30f95, `release_3_0` | signed off |
 | 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
 | 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `release_4_0` | signed off |
+| 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 395869c, `low_power_4` | SIGNOFF PASS at its level; release run not yet made |
 
 ## Status
 
@@ -69,60 +75,50 @@ Closed:
 
 - Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 gave SIGNOFF PASS under the
   release bars in run `release_4_0`, with every own check passing on each
-  layout, the spare check passing on the base and on 4.0 and failing on its
-  three deliberate faults on both, and the armed-flag power-up run failing
-  on the 3.0 netlist and passing on the 3.1 and 4.0 netlists. The final
-  DEFs of 1.0 to 3.1 are byte-identical to those of run `release_3_1`.
-- Release 4.0 meets every target of release 1.0 on its own outline: 65%
-  starting utilization, chosen by a trial of 62% and 65% (run
-  `compact_trial`), a die of 14,626 um2 against the limit of 15,600, and a
-  static drop of 1.10%, within the block's 2.03% share.
-- Release 3.1 is made in metal and vias alone: sign-off's frozen check holds
-  its base layers, placement and clock tree to release 3.0.
-- The hand-off views of release 1.1, the grade, the base, 3.1 and 4.0 pass
-  the view check; the LEF views of the grade, the base and 3.1 equal that
-  of release 1.1, and the pins of the 4.0 LEF match release 1.1 in name,
-  direction, edge, order and layer (run `release_4_0`).
+  layout.
+- Release 5.0 gave SIGNOFF PASS at its level in run `low_power_4` (29
+  checks), and every own check of 4.0 passed on its layout. The power
+  figure, computed for 4.0 and 5.0 in one run on sign-off's TT parasitics,
+  met both targets: idle standard-cell power 64.9% and sustained 27.2%
+  under 4.0, SRAM energy equal and the SRAM clock-pin nets lower in both
+  windows. The lockstep run found the ports of 5.0 and 4.0 alike in every
+  cycle of the 12 bench runs and stopped on both deliberate faults. The
+  5.0 views pass the view check, and its LEF equals that of 4.0.
 
 Open:
 
+- Release 5.0 is not yet signed off as a release: the one `make signoff
+  SIGNOFF_FLAGS=--release` from a fresh clone that builds and signs off all
+  seven levels has not been run. Run `low_power_4` signed off the 5.0
+  level alone without the release bars.
 - No hand-off is accepted until the controller's top-level team accepts it.
   The views are checked by the project's own view check, and no more.
 - Releases 1.0 to 3.0 and the grade leave `armed` undefined at power-up
-  with `rp_req` held high. Only releases 3.1 and 4.0 have the fix.
-- Release 4.0 needs a new site and abstract at the top level, and its M9
-  straps stand at 10.8 um (integration notes, section 1.5).
+  with `rp_req` held high. Only releases 3.1, 4.0 and 5.0 have the fix.
+- Releases 4.0 and 5.0 need a new site and abstract at the top level, and
+  their M9 straps stand at 10.8 um (integration notes, section 1.5).
 
 ## Known weaknesses
 
-None of these fails a check. Each is given in full, with its figures and
-runs, under its release in [doc/releases.rst](doc/releases.rst).
+None of these fails a check. Those of releases 4.0 and 5.0 and those that
+touch the hand-off are listed here; every release's full list, with
+figures and runs, is in [doc/releases.rst](doc/releases.rst).
 
-- Three mutants over all and three in control survive the sign-off bench, and one is caught only by `make command-turn`.
-- The update flood with commands holds its command count at the window's end only.
-- Under a stream of sets of new stripes of one class, no wait bound holds for any one stripe of that class.
-- The wait after a rebuild that left its bit set is derived but not measured, and no directed run reaches scanner stages 2 and 3.
-- A register read just before a core reset may return its value.
-- After a pattern change the reconstruction lane loses about three cycles, which slows East for N of 3 or less when stripes interleave.
+- Release 5.0's lockstep run compares the ports at clock edges on RTL only. Unknown values match, and out of reset the data buses stay unknown in both releases until their first load; the 12 runs hold `scan_en` and `test_mode` low. No formal proof of 5.0 against 4.0 is made.
+- Release 5.0's core clock skew is 66.5 ps at SS (limit 80 ps), against 45.5 ps in 4.0, and its port-register skew 20.7 ps against 10.4 ps, since 151 more clock gates stand in the tree.
+- Release 5.0 has 2,854 hold buffers against 2,386, most of them on paths into flops that now clock behind a gate, and keeps a box of six rows among the stream 0 input flops free of cells until the fill stage so that its spare groups find room there.
+- Release 5.0's floorplan target is 63%, the figure of the fixed 4.0 outline with its smaller netlist, not the 65% of 4.0.
+- The power figure leaves out the SRAMs' signal-pin energy and the nets that the SRAMs drive, and its SRAM clock-pin row rests on the abstract views' pin capacitance. Downsizing after repair was not tried.
+- In 5.0, three mutants over all and four in control survive the sign-off bench; they lie where the mutants of earlier releases survived (KAVA-RBE Verification, section 7), and the one in the new quiet term is caught by a check added after the run.
+- On the denser rows of 4.0 and 5.0 a spare tile may grow by 2 um a side up to seven times instead of three, and the bitmap pair sits at 0.22 of the core width rather than the trial's 0.19.
+- Releases 4.0 and 5.0 repair to 110 ps above zero to give the ECO margin, and bound placed utilization at 0.76 from their density budget, where the 53% outline has 0.70.
+- Release 4.0's hold at FF keeps +5.4 ps.
 - The timing models carry the derates in setup and hold only, and a mirrored instance needs a chosen origin to keep pins on grid.
-- The double-loss wait with every slot in use is held to 15 + 4N cycles, a bound of the testbench's own derivation.
-- The seed of the RTL-only runs does not reach the testbench's main process, so extra seeds vary mainly the `cfg_clk` phase.
-- The ECO stages stop on a patch that adds or removes a clock gate, latch or SRAM, or moves a register to another clock.
-- Sign-off's netlist runs of release 1.1 and the grade hold no reset of both domains, which an own check runs instead.
-- The testbench rounds each half period to 1 ps, so the grade's runs clock the core at 0.834 ns.
-- The grade's least setup slack is on `rq_ready` and the reset inputs, and its flow drops the `scan_en` setup check into the configuration registers.
 - The sign-off DRC samples the die in windows, and every SRAM figure is an estimate.
-- The base has more spare groups than planned, its spare table uses the flow's own extraction, and constant-input flops are untimed.
-- Two datapath spare groups hang their flops on clock stubs longer than the 8 um that the flow aims for.
-- Release 3.1 no longer takes a request raised more than two cycles before a configuration reset ends, which 1.1 and 3.0 took.
-- The armed-flag runs have no timing and move the reset pins only at falling edges of `cfg_clk`.
-- The 64 random starts of `random_start` meet the one start state that fails 3.0 only at seed 1, so `forced_start` holds that state.
-- The picture of the fix names group 28 and its seven spares.
-- The spare check matches a spare gate's tied inputs by pin direction, not by function.
-- Releases 3.0 and 3.1 read a static drop of 2.04%, 0.01 point over the 2.03% share that release 1.1 states for the block; only release 4.0 was held to that share.
-- The outline trial's congestion maps count whole routing guides and so overstate the use; the router's own overflow and fullest-area figures decided.
-- On the denser rows of 4.0 a spare tile may grow by 2 um a side up to seven times instead of three, and the bitmap pair moved from the trial's 0.19 to 0.22 of the core width so that the register port's flops have spare flops within reach.
-- Release 4.0's repair aims 110 ps above zero to give the ECO margin, and its placement rule bounds placed utilization at 0.76 from its own density budget, where the 53% outline has 0.70.
+- The spare tables use the flow's own extraction, and constant-input flops are untimed.
+- A register read just before a core reset may return its value.
+- Releases 3.1, 4.0 and 5.0 no longer take a request raised more than two cycles before a configuration reset ends, which 1.1 and 3.0 took.
+- Releases 3.0 and 3.1 read a static drop of 2.04%, 0.01 point over the 2.03% share that release 1.1 states for the block.
 - The 1.2 GHz grade is not rebuilt on the compact outline.
 
 ## Build and test
@@ -133,24 +129,33 @@ The test command, which continuous integration calls through `.ci/run`, is
 
 It runs the lock, design, bench, coverage and mutant checks of `kava_rbe`,
 the RTL-only testbench runs of releases 1.0 and 1.1, the lock, design and
-bench checks of the 1.1, grade, base and 3.1 levels, the lock and design
-checks of 4.0, the armed-flag runs on the 3.1 and 3.0 sources, the checks in
-the table below that need no layout, and, for release 1.0 and for 4.0 on its
-compact outline, the flow through placement with its stage checks, the
-equivalence proof of the placed netlist against the RTL, the early sign-off
-on the placed DEF and the placement rules. It took 20 min 19 s on a fresh
-clone of commit 971ce12 with an empty home folder, beside the release run.
+bench checks of the 1.1, grade, 3.1 and 5.0 levels, the lock and design
+checks of the base and of 4.0, the armed-flag runs on the 3.1 and 3.0
+sources, a short lockstep run of 5.0 against 4.0, the checks in the table
+below that need no layout, and, for release 1.0 and for 5.0 on the 4.0
+outline, the flow through placement with its stage checks, the equivalence
+proof of the placed netlist against the RTL, the early sign-off on the
+placed DEF and the placement rules. The seven sign-off configurations run
+side by side in the first step. It took 14 min 21 s on a fresh clone of
+commit 13c90d5 with an empty home folder. Run one step at a time, the same
+checks had taken 29 min 23 s on a clone of aa9fb83, since each
+configuration's bench build runs on one thread; the base's bench, a repeat
+of that of 1.1, left CI, and the 4.0 flow through placement moved to `make
+signoff`.
 
     make signoff SIGNOFF_FLAGS=--release
 
 builds release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on
 its routed layout, the grade and the spare-cell base on the release 1.1
-layout, release 3.1 on the base, and release 4.0 anew on its compact
-outline, and runs the whole sign-off and the project's own checks on all
-six, with the spare check and its deliberate faults on the base and on
-4.0, and the armed-flag power-up run on the netlists of 3.0, 3.1 and 4.0.
-`SIGNOFF_FLAGS=--release` applies the release bars. The other targets are
-listed below.
+layout, release 3.1 on the base, release 4.0 anew on its compact outline
+after its flow through placement has passed the checks that CI ran on it,
+and release 5.0 on the outline and pins of the 4.0 layout. It runs the
+whole sign-off on all seven levels, `SIGNOFF_JOBS` at a time (1 unless
+set), and then the project's own checks on each layout, the spare check and
+its deliberate faults on the base, 4.0 and 5.0, the armed-flag power-up run
+on the netlists of 3.0, 3.1, 4.0 and 5.0, and the power figure, lockstep
+run and lockstep faults of 5.0 against 4.0. `SIGNOFF_FLAGS=--release`
+applies the release bars. The other targets are listed below.
 
 | Command | Purpose |
 |---|---|
@@ -159,8 +164,8 @@ listed below.
 | `make compact-groute COMPACT_DIR=... CORE_UTILIZATION=... CORE_WIDTH= CORE_HEIGHT=` | outline trial of release 4.0 to global route in a folder of its own |
 | `make metal-src`, `make metal-synth` | patched sources of release 3.1 and their synthesis |
 | `make picture`, `make grade-picture`, `make spare-picture`, `make metal-picture`, `make compact-picture` | layout pictures (the last, releases 3.1 and 4.0 at one scale) |
-| `make views` | hand-off views of release 1.1, the grade, the base, release 3.1 and release 4.0, with the view check |
-| `make views-compare` | LEF views of the grade, the base and release 3.1 against that of release 1.1, and the pins of the 4.0 LEF against it |
+| `make views` | hand-off views of release 1.1, the grade, the base and releases 3.1, 4.0 and 5.0, with the view check |
+| `make views-compare` | LEF views of the grade, the base and release 3.1 against that of release 1.1, the pins of the 4.0 LEF against it, and the 5.0 LEF against that of 4.0 |
 | `make spare-armed-map` | armed-flag fix mapped and timed on the base's spares |
 | `make paths`, `make grade-paths` | worst paths of the 1.0 and grade layouts after a sign-off run |
 | `make bench-rtl` | RTL-only testbench runs |
@@ -170,6 +175,11 @@ listed below.
 | `make spare-check`, `make spare-faults`, `make spare-check-cases` | spare check on the base, on its deliberate faults and on its hand-written cases |
 | `make metal-tests-rtl`, `make metal-tests-netlist`, `make metal-tests-mutant` | armed-flag runs on the 3.1 and 3.0 sources, on their routed netlists, and on a mutant of the 3.1 rule |
 | `make signoff-own-compact`, `make compact-spare-check`, `make compact-tests-netlist` | own checks, spare check with its faults, and the armed-flag power-up run on release 4.0 |
+| `make low-power`, `make power-src` | layout of release 5.0, and its patched sources |
+| `make signoff-own-low-power`, `make low-power-spare-check`, `make low-power-tests-netlist` | own checks, spare check with its faults, and the armed-flag power-up run on release 5.0 |
+| `make power-figure`, `make power-figure-compact`, `make power-figure-case` | power figure of 5.0 against 4.0, of 4.0 alone, and on a workload log without its idle end |
+| `make lockstep`, `make lockstep-short`, `make lockstep-faults` | lockstep run of 5.0 against 4.0 on every bench run, on two, and on its two deliberate faults |
+| `make low-power-picture` | releases 4.0 and 5.0 side by side |
 
 ## Tools
 
