@@ -130,5 +130,63 @@ by the bank and stopped detailed placement (DPL-0033). With the second box,
    spare flops in 16 chains, setup within reach worst +143.6 ps (margin 100 ps, 5 untimed)
 
 The two flow scripts that read the box do nothing without it: ``make
-compact`` ran global placement and the fill stage of release 4.0 again
-and gave the same final DEF (4386dc60).
+compact``, ``make final`` and ``make grade`` ran global placement and the
+fill stage of releases 4.0, 1.0 and 2.0 again and gave the same final DEFs
+as run release_4_0 (4386dc60, 28e5080e and e390a16a), so the layouts of
+1.1, 3.0 and 3.1 that start from them did not run again.
+
+The whole sign-off with ``--record`` then gave SIGNOFF PASS with 29 checks
+and renewed the level's rows of runs/signoff.csv::
+
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  ir           2 of 2 items passed, 1309 s
+   PASS  mutants      2 of 2 items passed, 1556 s
+   SIGNOFF PASS kava_rbe_low_power: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup read +148.1 ps (``rq_ready`` to ``u_issue_queue.spare_data[16]``),
+hold +7.7 ps at FF (``rp_wdata[23]`` to ``u_regport.held_wdata[23]``),
+port-register skew 20.7 ps at SS, and the static drop 0.89% on VDD at
+``clkbuf_sram_5``. Every own check passed, the spare check with the
+sign-off parasitics kept 145.8 ps within reach and caught its three
+faults, the view check passed 19 of 19, and the 5.0 LEF equals that of 4.0
+(465 pins, 544 pin shapes). The power figure of both layouts:
+
+============================================ ========= ========= =====
+Figure (mW)                                  4.0       5.0       Ratio
+============================================ ========= ========= =====
+idle standard cells without SRAM clock nets  1.1063    0.3888    0.351
+sustained, the same                          13.6773   9.9631    0.728
+sustained SRAMs                              11.6643   11.6643   1.000
+idle SRAMs                                   0.9023    0.9023    1.000
+sustained SRAM clock-pin nets                0.1360    0.1023    0.753
+idle SRAM clock-pin nets                     0.1111    0.0000    0.000
+============================================ ========= ========= =====
+
+The attribution of 5.0 by group, in mW, against that of 4.0 (run
+power_4_0):
+
+====================================== ========= ========= ====== ======
+Group                                  4.0,      5.0,      4.0,   5.0,
+                                       sustained sustained idle   idle
+====================================== ========= ========= ====== ======
+clock tree above the leaf buffers      1.0612    1.3409    0.2316 0.1490
+leaf buffers                           2.3764    1.3196    0.2707 0.0924
+flops behind a clock gate              6.1507    3.7816    0.0036 0.0048
+flops on the free clocks               0.6780    0.1136    0.5670 0.1123
+combinational cells                    3.4110    3.4074    0.0334 0.0303
+====================================== ========= ========= ====== ======
+
+In 5.0, 8,367 of the 8,530 flops clock behind a gate, against 7,988; the
+163 left on the free clocks are the handshake, synchronizer, busy and reset
+flops and the register port's ``cfg_clk`` flops. The staging unit fell from
+5.98 to 3.04 mW in the sustained window, and the scanner from 0.54 to
+0.01 mW.
+
+Sign-off's mutant check caught 27 of 30 over all and 16 of 20 in control.
+One control survivor holds the scanner's quiet term at 0, which leaves the
+gate open as in 4.0 and changes only the power. The check
+``quiet_gate_shut`` was added after the run: a cycle with no work, taken
+from the scanner's state, must find the gate shut, and a copy with the
+quiet term at 0 fails it 24,806 times in the workload run. The other six
+survivors lie where those of earlier releases survived.
