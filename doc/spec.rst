@@ -1453,6 +1453,27 @@ again. The stage registers, which load on every edge that the gate passes,
 keep older values instead, and those are read only behind their valids,
 which are set only after an edge that passed.
 
+Each saving shows in the unit that it touches. The figures below are the
+units' standard-cell power in mW from the power figure of runs power_4_0
+and low_power_4 (sustained, then idle).
+
+=============================== ================== ================= ===============
+Saving                          Unit               Release 4.0       Release 5.0
+=============================== ================== ================= ===============
+survivor input, allocation,     staging            5.982, 0.387      3.044, 0.052
+slot records and counts, order
+ring
+East register                   reconstruction     0.886, 0.212      0.770, 0.038
+access fields, mismatch word    register port      0.158, 0.156      0.087, 0.085
+update word, quiet term         scanner            0.538, 0.034      0.013, 0.012
+SRAMs on the units' clocks      SRAM clock-pin     0.136, 0.111      0.102, 0
+                                nets (estimate)
+=============================== ================== ================= ===============
+
+Every saving tried was kept. The first East gate, on a compare of the
+register with the pair head, was replaced by the ``out_dirty`` flag before
+any figure was taken, since netlist runs could not resolve it.
+
 The handshake flops of every port, the synchronizers, the busy and reset
 flops and every ``cfg_clk`` flop of the register port stay ungated. A
 register-port gate would break the port (review finding 36), and the rest
