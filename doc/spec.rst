@@ -1470,9 +1470,8 @@ SRAMs on the units' clocks      SRAM clock-pin     0.136, 0.111      0.102, 0
                                 nets (estimate)
 =============================== ================== ================= ===============
 
-Every saving tried was kept. The first East gate, on a compare of the
-register with the pair head, was replaced by the ``out_dirty`` flag before
-any figure was taken, since netlist runs could not resolve it.
+Every saving tried was kept; the East register's first gate enable is
+described above.
 
 The handshake flops of every port, the synchronizers, the busy and reset
 flops and every ``cfg_clk`` flop of the register port stay ungated. A
