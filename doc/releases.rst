@@ -884,8 +884,10 @@ check.
   accumulator metadata write from one lane, a descriptor group reset, a
   scanner busy term, the take of a read-modify-write row and the inverted
   command turn. The seventh holds the scanner's quiet term at 0, which
-  changes only the power; the check ``quiet_gate_shut``, added after the
-  run, fails on it.
+  changes only the power. The bound check ``quiet_gate_shut``, added
+  after the run, fails on it in the project's own runs, but sign-off's
+  mutant runs leave bound assertions out, and it survived again under the
+  release bars (run low_power_5).
 - The release keeps the register port rule of release 3.1 and the
   weaknesses of release 4.0 (section 6) that concern its outline, spares
   and repair margin.

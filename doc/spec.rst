@@ -1498,6 +1498,10 @@ Assertion                   Holds that
 ``single_map_open``         which is the only gate on the bitmap clock path
 ``east_register_current``   after every cycle in which the East register was free, it holds
                             what 4.0 would have loaded
+``quiet_gate_shut``         a scanner cycle with no work, taken from the scanner's state,
+                            finds the unit gate shut
+``bank_gate_open``,         every staging bank access and coefficient SRAM access meets its
+``coefficient_gate_open``   unit's gate open
 =========================== =================================================================
 
 A copy whose quiet term leaves out ``s1_valid`` passes the workload run of

@@ -1086,8 +1086,12 @@ traffic and the run that works the scanner's gate hardest.
 
 A copy whose scanner quiet term leaves out ``s1_valid`` passes the bench's
 workload run but fails ``stage_read_fresh`` 8,306 times in it, and 2,246
-times in ``mixed`` with seed 1. The checks' assertions are listed in the
-Block Specification, section 16.4.
+times in ``mixed`` with seed 1. A copy whose quiet term is held at 0
+leaves the gate open as in release 4.0 and changes only the power; it
+fails ``quiet_gate_shut`` 24,806 times in the workload run. Sign-off's
+mutant runs read the design without the bound assertions, so that mutant
+survives there (runs low_power_4 and low_power_5). The checks' assertions
+are listed in the Block Specification, section 16.4.
 
 12.3 Netlist runs
 -----------------

@@ -190,3 +190,20 @@ gate open as in 4.0 and changes only the power. The check
 from the scanner's state, must find the gate shut, and a copy with the
 quiet term at 0 fails it 24,806 times in the workload run. The other six
 survivors lie where those of earlier releases survived.
+
+5. Run low_power_5
+==================
+
+The whole sign-off of the same layout under the release bars (``make
+signoff-command-low-power SIGNOFF_FLAGS=--release``, at commit e02e74e,
+with ``quiet_gate_shut`` bound) gave SIGNOFF PASS with 30 checks, the record
+compared within its bounds::
+
+   PASS  mutants      2 of 2 items passed, 1515 s
+   SIGNOFF PASS kava_rbe_low_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The same seven mutants survived, the quiet term held at 0 among them:
+sign-off's mutant runs read the design without its bound assertions, so
+only a difference at the ports catches a mutant there, and this one makes
+none. It stays listed. The release run of all seven levels from a fresh
+clone was not made in this run.

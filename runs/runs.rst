@@ -427,6 +427,15 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,089 (74%)
+   * - ``low_power_5``
+     - the same layout, whole sign-off under the release bars, PASS (30 checks)
+     - 46,755
+     - +148.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 10,089 (74%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -529,7 +538,8 @@ the design check on the held-value checks as a bench file, the rtl check on
 arrays read as memories, and the 65% floorplan target. Run ``low_power_2``
 failed the power figure on the idle SRAM clock-pin nets, by a tenth of a
 microwatt, run ``low_power_3`` the spare check on reach by the south edge,
-and run ``low_power_4`` passed every check (runs/low_power.rst). Their
+run ``low_power_4`` passed every check, and run ``low_power_5`` signed
+the same layout off again under the release bars (runs/low_power.rst). Their
 slacks are sign-off's, but that of ``low_power_1``, which comes from the
 flow's extraction after the spares; its overflow is that of its final
 global route.

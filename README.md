@@ -67,7 +67,7 @@ figures, pictures, records and known weaknesses are described in
 | 3.0 | spare-cell base of release 1.1 | `kava_rbe_spare` | 3d30f95, `release_3_0` | signed off |
 | 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
 | 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `release_4_0` | signed off |
-| 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 395869c, `low_power_4` | SIGNOFF PASS at its level; release run not yet made |
+| 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 395869c, `low_power_4` | SIGNOFF PASS at its level (`low_power_5` under the release bars); release run of all levels not yet made |
 
 ## Status
 
@@ -77,7 +77,9 @@ Closed:
   release bars in run `release_4_0`, with every own check passing on each
   layout.
 - Release 5.0 gave SIGNOFF PASS at its level in run `low_power_4` (29
-  checks), and every own check of 4.0 passed on its layout. The power
+  checks, record written) and again under the release bars in run
+  `low_power_5` (30 checks), and every own check of 4.0 passed on its
+  layout. The power
   figure, computed for 4.0 and 5.0 in one run on sign-off's TT parasitics,
   met both targets: idle standard-cell power 64.9% and sustained 27.2%
   under 4.0, SRAM energy equal and the SRAM clock-pin nets lower in both
@@ -89,8 +91,9 @@ Open:
 
 - Release 5.0 is not yet signed off as a release: the one `make signoff
   SIGNOFF_FLAGS=--release` from a fresh clone that builds and signs off all
-  seven levels has not been run. Run `low_power_4` signed off the 5.0
-  level alone without the release bars.
+  seven levels has not been run. Runs `low_power_4` and `low_power_5`
+  signed off the 5.0 level alone, on a layout built in the working
+  folder.
 - No hand-off is accepted until the controller's top-level team accepts it.
   The views are checked by the project's own view check, and no more.
 - Releases 1.0 to 3.0 and the grade leave `armed` undefined at power-up
@@ -109,7 +112,7 @@ figures and runs, is in [doc/releases.rst](doc/releases.rst).
 - Release 5.0 has 2,854 hold buffers against 2,386, most of them on paths into flops that now clock behind a gate, and keeps a box of six rows among the stream 0 input flops free of cells until the fill stage so that its spare groups find room there.
 - Release 5.0's floorplan target is 63%, the figure of the fixed 4.0 outline with its smaller netlist, not the 65% of 4.0.
 - The power figure leaves out the SRAMs' signal-pin energy and the nets that the SRAMs drive, and its SRAM clock-pin row rests on the abstract views' pin capacitance. Downsizing after repair was not tried.
-- In 5.0, three mutants over all and four in control survive the sign-off bench; they lie where the mutants of earlier releases survived (KAVA-RBE Verification, section 7), and the one in the new quiet term is caught by a check added after the run.
+- In 5.0, three mutants over all and four in control survive the sign-off bench. Six lie where the mutants of earlier releases survived (KAVA-RBE Verification, section 7); the seventh holds the scanner's quiet term at 0, which changes only the power. The bound check `quiet_gate_shut` fails on it in the project's own runs, but sign-off's mutant runs leave bound assertions out, so it survives there.
 - On the denser rows of 4.0 and 5.0 a spare tile may grow by 2 um a side up to seven times instead of three, and the bitmap pair sits at 0.22 of the core width rather than the trial's 0.19.
 - Releases 4.0 and 5.0 repair to 110 ps above zero to give the ECO margin, and bound placed utilization at 0.76 from their density budget, where the 53% outline has 0.70.
 - Release 4.0's hold at FF keeps +5.4 ps.
