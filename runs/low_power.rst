@@ -1,11 +1,11 @@
 .. ============================================================================
 .. low_power.rst
-.. First layouts and sign-off runs of release 5.0: low_power_1 to low_power_3
+.. Layouts and sign-off runs of release 5.0: low_power_1 to low_power_5
 .. ============================================================================
 
-==============================================
-Runs low_power_1, low_power_2 and low_power_3
-==============================================
+===============================
+Runs low_power_1 to low_power_5
+===============================
 
 1. Run low_power_1
 ==================
