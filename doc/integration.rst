@@ -406,7 +406,9 @@ Release 5.0 drops into the place of release 4.0 (Block Specification,
 section 16). Its LEF equals that of 4.0 in outline and in every pin name,
 direction, layer and shape (465 pins, 544 shapes, ``make views-compare``),
 and its ports behave as those of 4.0 in every cycle. The figures below
-come from run ``low_power_4`` (final DEF 38db3635) and its views.
+come from run ``low_power_4`` (final DEF 38db3635) and its views; the
+release run ``release_5_0`` rebuilt the same DEF and gave the same figures
+and views.
 
 Its standard-cell power, by the project's power figure in the same run as
 release 4.0, at TT with each layout's sign-off parasitics, in mW, is given

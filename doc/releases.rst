@@ -829,7 +829,8 @@ integration notes give the power figures in section 1.6.
 .. figure:: layout_low_power.png
    :width: 720px
 
-   Releases 4.0 and 5.0 side by side (runs release_4_0 and low_power_4).
+   Releases 4.0 and 5.0 side by side (final DEFs 4386dc60 and 38db3635,
+   runs release_4_0, low_power_4 and release_5_0).
 
 The power figure of both layouts in one run (``make power-figure``, TT, the
 sign-off TT parasitics of each layout, the windows of the locked bench) is
@@ -857,8 +858,18 @@ gates. Sign-off gave SIGNOFF PASS with 29 checks (run low_power_4), setup
 +148.1 ps and hold +7.7 ps, a static drop of 0.89%, and every own check,
 the spare check with its three faults, the armed-flag power-up run, the
 lockstep run and its two faults, the view check (19 of 19) and the LEF
-compare with release 4.0 (465 pins and 544 pin shapes) passed. The release
-run of all seven levels has not been made.
+compare with release 4.0 (465 pins and 544 pin shapes) passed.
+
+Run ``release_5_0``, a fresh clone of commit 6ffcfc7 with an empty build
+folder, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2`` and then
+built and compared the views. It built all seven layouts, gave SIGNOFF PASS
+on all seven levels under the release bars, and every own check passed on
+each layout, with the power figure, the lockstep run and its two faults
+among them. The final DEFs of releases 1.0 to 4.0 are byte-identical to
+those of run ``release_4_0``, and that of 5.0 (38db3635) to run
+``low_power_4``, so its figures equal those above. The view check passed 19
+of 19 on the 5.0 views, and its LEF equals that of 4.0. Sign-off took 150.5
+minutes and the build folder 31.2 GB (runs/release_5_0.rst).
 
 The known weaknesses of release 5.0 are listed below. None of them fails a
 check.

@@ -206,4 +206,4 @@ The same seven mutants survived, the quiet term held at 0 among them:
 sign-off's mutant runs read the design without its bound assertions, so
 only a difference at the ports catches a mutant there, and this one makes
 none. It stays listed. The release run of all seven levels from a fresh
-clone was not made in this run.
+clone is run release_5_0 (runs/release_5_0.rst).

@@ -436,6 +436,15 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,089 (74%)
+   * - ``release_5_0``
+     - seven layouts, whole sign-off under the release bars; all seven PASS
+     - 46,755
+     - +148.1
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 10,089 (74%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -543,6 +552,12 @@ the same layout off again under the release bars (runs/low_power.rst). Their
 slacks are sign-off's, but that of ``low_power_1``, which comes from the
 flow's extraction after the spares; its overflow is that of its final
 global route.
+
+Run ``release_5_0`` is a fresh clone of commit 6ffcfc7 that built all seven
+layouts, those of releases 1.0 to 4.0 byte-identical to run
+``release_4_0`` and release 5.0 to run ``low_power_4``, gave SIGNOFF PASS on
+all seven under the release bars with every own check passing, and is the
+release of 5.0. Its row gives release 5.0 (runs/release_5_0.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.

@@ -10,26 +10,26 @@ and returns the lost chunks on East. The block is closed flat on ASAP7 at
 1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
 macro that the controller places twice.
 
-<img src="doc/layout_low_power.png" width="720" alt="Releases 4.0 and 5.0 side by side (runs release_4_0 and low_power_4)">
+<img src="doc/layout_low_power.png" width="720" alt="Releases 4.0 and 5.0 side by side (run release_5_0)">
 
-Release 4.0, the compact derivative (left, run `release_4_0`, final DEF
-4386dc60), and release 5.0, its power recovery on the same outline and pins
-(right, run `low_power_4`, final DEF 38db3635): cells coloured by unit,
-spare cells in black.
+Release 4.0, the compact derivative (left, final DEF 4386dc60), and
+release 5.0, its power recovery on the same outline and pins (right, final
+DEF 38db3635), as built by run `release_5_0`: cells coloured by unit, spare
+cells in black.
 
 ## Targets and results
 
 The table gives the targets of release 4.0 (level `kava_rbe_compact`), the
 release 3.1 function on an outline 17.7% smaller, and of release 5.0 (level
 `kava_rbe_low_power`), release 4.0 with clock gates on the registers that
-load rarely. The 4.0 column comes from run `release_4_0`, a fresh clone of
-commit 971ce12 that signed off releases 1.0 to 4.0 under the release bars.
-The 5.0 column comes from run `low_power_4` on the layout of commit 395869c: the whole
-sign-off without the release bars, and every own check, on the layout of
-that commit. Figures that rest on the SRAMs are estimates, because the
-macros have a typical timing view and an abstract power view only.
+load rarely. Both columns come from run `release_5_0`, a fresh clone of commit 6ffcfc7
+that built releases 1.0 to 5.0 and signed all seven levels off under the
+release bars. Its 4.0 layout is byte-identical to that of run `release_4_0`
+and its 5.0 layout to that of run `low_power_4`, and the figures are
+theirs. Figures that rest on the SRAMs are estimates, because the macros
+have a typical timing view and an abstract power view only.
 
-| Target | Limit | Release 4.0 (`release_4_0`) | Release 5.0 (`low_power_4`) | Check |
+| Target | Limit | Release 4.0 (`release_5_0`) | Release 5.0 (`release_5_0`) | Check |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +137.0 ps (`rq_ready`) | +148.1 ps (`rq_ready`) | sign-off slack, all modes |
 | Hold | SS and FF, 8 ps uncertainty | +5.4 ps at FF (`sv0_tuser[2]`) | +7.7 ps at FF (`rp_wdata[23]`) | sign-off slack, all modes |
@@ -67,33 +67,31 @@ figures, pictures, records and known weaknesses are described in
 | 3.0 | spare-cell base of release 1.1 | `kava_rbe_spare` | 3d30f95, `release_3_0` | signed off |
 | 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
 | 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `release_4_0` | signed off |
-| 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 395869c, `low_power_4` | SIGNOFF PASS at its level (`low_power_5` under the release bars); release run of all levels not yet made |
+| 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 6ffcfc7, `release_5_0` | signed off |
 
 ## Status
 
 Closed:
 
-- Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 4.0 gave SIGNOFF PASS under the
-  release bars in run `release_4_0`, with every own check passing on each
-  layout.
-- Release 5.0 gave SIGNOFF PASS at its level in run `low_power_4` (29
-  checks, record written) and again under the release bars in run
-  `low_power_5` (30 checks), and every own check of 4.0 passed on its
-  layout. The power
-  figure, computed for 4.0 and 5.0 in one run on sign-off's TT parasitics,
-  met both targets: idle standard-cell power 64.9% and sustained 27.2%
-  under 4.0, SRAM energy equal and the SRAM clock-pin nets lower in both
-  windows. The lockstep run found the ports of 5.0 and 4.0 alike in every
-  cycle of the 12 bench runs and stopped on both deliberate faults. The
-  5.0 views pass the view check, and its LEF equals that of 4.0.
+- All seven levels, releases 1.0, 1.1, 2.0, 3.0, 3.1, 4.0 and 5.0, gave
+  SIGNOFF PASS under the release bars in run `release_5_0`, one `make
+  signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2` from a fresh clone of
+  commit 6ffcfc7 with an empty build folder, and every own check passed on
+  each layout. The final DEFs of releases 1.0 to 4.0 are byte-identical to
+  those of run `release_4_0`.
+- In the same run, the power figure of 5.0 against 4.0, computed for both
+  layouts in one run on sign-off's TT parasitics, met both targets: idle
+  standard-cell power 64.9% and sustained 27.2% under 4.0, SRAM energy
+  equal and the SRAM clock-pin nets lower in both windows. The lockstep run
+  found the ports of 5.0 and 4.0 alike in every cycle of the 12 bench runs
+  and stopped on both deliberate faults. The spare check and its three
+  faults passed on the base, 4.0 and 5.0, and the armed flag's power-up
+  run on 3.0 (failing as expected), 3.1, 4.0 and 5.0.
+- The views of releases 1.1, 2.0, 3.0, 3.1, 4.0 and 5.0 pass the view
+  check, and the 5.0 LEF equals that of 4.0 (runs/release_5_0.rst).
 
 Open:
 
-- Release 5.0 is not yet signed off as a release: the one `make signoff
-  SIGNOFF_FLAGS=--release` from a fresh clone that builds and signs off all
-  seven levels has not been run. Runs `low_power_4` and `low_power_5`
-  signed off the 5.0 level alone, on a layout built in the working
-  folder.
 - No hand-off is accepted until the controller's top-level team accepts it.
   The views are checked by the project's own view check, and no more.
 - Releases 1.0 to 3.0 and the grade leave `armed` undefined at power-up
@@ -158,7 +156,10 @@ set), and then the project's own checks on each layout, the spare check and
 its deliberate faults on the base, 4.0 and 5.0, the armed-flag power-up run
 on the netlists of 3.0, 3.1, 4.0 and 5.0, and the power figure, lockstep
 run and lockstep faults of 5.0 against 4.0. `SIGNOFF_FLAGS=--release`
-applies the release bars. The other targets are listed below.
+applies the release bars. With `SIGNOFF_JOBS=2` it took 150.5 minutes on
+a fresh clone of commit 6ffcfc7 (run `release_5_0`, two sign-off runs of 8
+threads side by side on 15 cores), and the build folder grew to 31.2 GB, so
+leave at least 35 GB free. The other targets are listed below.
 
 | Command | Purpose |
 |---|---|
