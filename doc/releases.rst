@@ -888,7 +888,9 @@ check.
   netlist 4.6% smaller, not the 65% of 4.0.
 - The power figure leaves out the SRAMs' signal-pin energy and the nets
   that the SRAMs drive, and its SRAM clock-pin row rests on the abstract
-  views' pin capacitance. Downsizing after repair was not tried.
+  views' pin capacitance. Downsizing after repair was not tried. Leakage
+  is 0.041 mW of the 0.389 mW idle figure (run release_5_0), so a
+  threshold swap has little left to save.
 - Three mutants over all and four in control survived the sign-off bench
   of run low_power_4. Six lie where the mutants of earlier releases
   survived (KAVA-RBE Verification, section 7): a test enable held low, an

@@ -210,6 +210,15 @@ and on none in the idle window, in both. In 5.0, 8,367 of the 8,530 flops
 clock behind a gate, against 7,988 of 8,529 in 4.0, and the clock trees
 hold 1,572 cells (1,032 leaf buffers) against 1,180 (873).
 
+Leakage, summed from the per-cell figures of the same run
+(``cells_idle.json`` and ``cells_sustained.json`` of each layout), is
+0.041 mW of the 0.389 mW idle standard-cell power of 5.0 and 0.036 mW of
+its 10.065 mW sustained (with the SRAM clock-pin nets), and 0.041 and
+0.036 mW in 4.0. The savings are in switching and internal power. A swap of
+low-threshold cells to RVT, which acts mainly on leakage, has little left
+to save at TT; downsizing after repair, which would act on switching and
+internal power, was not tried.
+
 6. Release 5.0 against release 4.0
 ==================================
 

@@ -109,7 +109,7 @@ figures and runs, is in [doc/releases.rst](doc/releases.rst).
 - Release 5.0's core clock skew is 66.5 ps at SS (limit 80 ps), against 45.5 ps in 4.0, and its port-register skew 20.7 ps against 10.4 ps, since 151 more clock gates stand in the tree.
 - Release 5.0 has 2,854 hold buffers against 2,386, most of them on paths into flops that now clock behind a gate, and keeps a box of six rows among the stream 0 input flops free of cells until the fill stage so that its spare groups find room there.
 - Release 5.0's floorplan target is 63%, the figure of the fixed 4.0 outline with its smaller netlist, not the 65% of 4.0.
-- The power figure leaves out the SRAMs' signal-pin energy and the nets that the SRAMs drive, and its SRAM clock-pin row rests on the abstract views' pin capacitance. Downsizing after repair was not tried.
+- The power figure leaves out the SRAMs' signal-pin energy and the nets that the SRAMs drive, and its SRAM clock-pin row rests on the abstract views' pin capacitance. Downsizing after repair was not tried; leakage is 0.041 mW of the 0.389 mW idle figure (run `release_5_0`), so a threshold swap has little left to save.
 - In 5.0, three mutants over all and four in control survive the sign-off bench. Six lie where the mutants of earlier releases survived (KAVA-RBE Verification, section 7); the seventh holds the scanner's quiet term at 0, which changes only the power. The bound check `quiet_gate_shut` fails on it in the project's own runs, but sign-off's mutant runs leave bound assertions out, so it survives there.
 - On the denser rows of 4.0 and 5.0 a spare tile may grow by 2 um a side up to seven times instead of three, and the bitmap pair sits at 0.22 of the core width rather than the trial's 0.19.
 - Releases 4.0 and 5.0 repair to 110 ps above zero to give the ECO margin, and bound placed utilization at 0.76 from their density budget, where the 53% outline has 0.70.
