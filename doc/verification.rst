@@ -595,6 +595,14 @@ spare check           base with a spare flop moved behind the      FAIL on leaf
                       issue queue's entry gate 3
 spare check           hand-written facts, good and with each of    good passes, each fault fails on
                       the three faults or cut short                its own rule
+spare check           release 5.0 layout at a 155 ps margin, its   FAIL on margin and table
+                      list of six endpoints below it less one
+spare check           the same list with a name that is not in     FAIL on margin and table
+                      the layout
+spare check           the same list with a line without a reason   FAIL on input
+spare check           hand-written facts with a margin list, whole passes, each fault fails on its
+                      and with an endpoint left out, bad lines or  own rule
+                      a stale name
 view check            LEF with ``sv0_tvalid`` moved 0.096 um east  FAIL on the LEF against the DEF
                                                                    and the GDS
 view check            TT Liberty with the setup table of           FAIL on Liberty timing at TT,
@@ -607,6 +615,32 @@ view check            the project's func constraints given as the  FAIL on the m
                       view                                         and on Liberty and insertion
 view check            timer command naming no program              FAIL on all six timer items
 ===================== ============================================ =================================
+
+A level can name the control endpoints that cannot keep the 100 ps margin
+in a margin list, which ``SPARE_CHECK_LIST`` passes to the spare check as
+``--margin-list``. Each line holds the register as the check names it, the
+slack in ps that the level records for it and a reason, which runs to the
+end of the line. Lines that begin with ``#`` are comments. An internal
+endpoint is listed only after threshold swaps were tried on it, and its
+reason says so. A listed endpoint below the margin is reported on a LISTED
+line with its measured slack beside the listed one, and a listed endpoint
+that meets the margin on a NOTE line. Neither fails the check, and any
+unlisted endpoint below the margin still does. A listed name that is no
+control endpoint within reach of a spare fails on margin. A line without a
+reason, a slack that is not a number, a pin in place of a register, a name
+given twice and an unreadable list fail on input. Negative slack is left to
+sign-off's timing and printed on a NOTE line.
+
+When ``SPARE_MARGIN_LIST`` names the list in the final spare stage, the
+spare table marks each listed endpoint with a line of the form ``limited
+ENDPOINT SLACK_PS full-layer-release-only``, where the slack is that of the
+flow's own extraction. Such an endpoint can be fixed by a full-layer release
+only. Without the variable the stage writes the same table, DEF and database
+as before. The check fails on table when the limited lines and the list name
+different endpoints, and when a table has limited lines but no list is
+given. With a list, ``spare-check`` also runs the fault ``list_dropped``, a
+copy of the list without its first endpoint against the same facts, which
+must fail on margin.
 
 9. Release 1.1 scan progress runs
 =================================

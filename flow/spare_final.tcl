@@ -12,6 +12,38 @@ source $::env(FLOW_DIR)/spare_walk.tcl
 
 set block [ord::get_db_block]
 
+# ------------------------------------------------------------------ margin list
+# A level whose list names endpoints that cannot keep the ECO margin marks
+# them in its table. The list is read before anything is written, so that a
+# bad line stops the stage without a layout.
+set limited {}
+if {[info exists ::env(SPARE_MARGIN_LIST)] && $::env(SPARE_MARGIN_LIST) ne ""} {
+    set margin_list $::env(SPARE_MARGIN_LIST)
+    set control_names {}
+    foreach inst [control_flops] {
+        dict set control_names [string map {\\ {}} [$inst getName]] $inst
+    }
+    set channel [open $margin_list]
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+\S} $line -> name slack] || ![string is double -strict $slack]} {
+            error "$margin_list:$line_number: line not parsed, register, slack and reason expected"
+        }
+        set name [string map {\\ {}} $name]
+        if {![dict exists $control_names $name]} {
+            error "$margin_list:$line_number: $name is not a control flop of the layout"
+        }
+        if {[dict exists $limited $name]} {
+            error "$margin_list:$line_number: $name is listed twice"
+        }
+        dict set limited $name [dict get $control_names $name]
+    }
+    close $channel
+    puts "spare_final: [dict size $limited] endpoints of $margin_list marked limited"
+}
+
 # ------------------------------------------------------------------ fill
 # Only the gaps beside the spares are empty, where fillers came out.
 set before [llength [$block getInsts]]
@@ -106,6 +138,11 @@ puts $table "# cell  GG instance master x y"
 puts $table "# flop  GG instance leaf domain enable chain position"
 puts $table "# Places in um. Setup and hold are the worst of the control endpoints within"
 puts $table "# $reach um of a spare of the group, from the flow's own extraction."
+if {[info exists margin_list]} {
+    puts $table "# limited instance setup_ss_ps full-layer-release-only"
+    puts $table "# Limited endpoints are below the ECO margin and can be fixed by a full-layer"
+    puts $table "# release only ([file tail $margin_list])."
+}
 set worst_group_setup 1e9
 set spare_count 0
 dict for {group roles} $groups {
@@ -152,6 +189,11 @@ dict for {group roles} $groups {
         puts $table [format "flop  %s %-18s %-36s %-9s %-38s %3d %4d" $group [$inst getName] \
             [$leaf getName] [clock_port $leaf] $enable $chain $position]
     }
+}
+dict for {name inst} $limited {
+    set setup [pin_slack [sta::db_to_sta_pin [$inst findITerm D]] slack_max]
+    set setup_text [expr {$setup < 1e9 ? [format %.1f $setup] : "-"}]
+    puts $table [format "limited %-44s %8s full-layer-release-only" $name $setup_text]
 }
 close $table
 

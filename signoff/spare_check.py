@@ -43,6 +43,7 @@ RULES = ["input", "table", "tied", "open", "region", "reach", "leaf", "chain", "
 SPARE_NAME = re.compile(r"^spare_(\d{2,})_([a-z0-9]+)$")
 PLACE_TOLERANCE = 0.0015
 EDGE_TOLERANCE = 1e-4
+LIMITED_FIX = "full-layer-release-only"
 
 
 class InputError(Exception):
@@ -217,6 +218,7 @@ class Table:
         self.groups = collections.OrderedDict()
         self.cells = collections.OrderedDict()
         self.flops = {}
+        self.limited = collections.OrderedDict()
         try:
             with open(path) as channel:
                 lines = channel.read().splitlines()
@@ -235,6 +237,9 @@ class Table:
 
     def parse(self, fields, where, report):
         kind = fields[0]
+        if kind == "limited":
+            self.parse_limited(fields, where, report)
+            return
         shapes = {"group": 12, "cell": 6, "flop": 8}
         if kind not in shapes or len(fields) != shapes[kind]:
             raise InputError(f"{where}: line not parsed: {' '.join(fields)}")
@@ -276,12 +281,64 @@ class Table:
             self.flops[name] = {"group": group, "leaf": plain(fields[3]), "domain": fields[4],
                                 "enable": plain(fields[5]), "chain": chain}
 
+    def parse_limited(self, fields, where, report):
+        if len(fields) != 4 or fields[3] != LIMITED_FIX:
+            raise InputError(f"{where}: line not parsed: {' '.join(fields)}")
+        if fields[2] != "-":
+            number(fields[2], where)
+        name = plain(fields[1])
+        if name in self.limited:
+            report("table", f"limited endpoint {name} is listed twice")
+            return
+        self.limited[name] = fields[2]
+
+
+# ------------------------------------------------------------------ margin list
+# Each line names a register, its slack in ps and a reason, which runs to
+# the end of the line and may hold a '#'.
+class MarginList:
+    def __init__(self, path, report):
+        self.entries = collections.OrderedDict()
+        self.readable = True
+        try:
+            with open(path) as channel:
+                lines = channel.read().splitlines()
+        except OSError as error:
+            report("input", f"margin list {path} not readable: {error.strerror}")
+            self.readable = False
+            return
+        for line_number, line in enumerate(lines, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            where = f"{path}:{line_number}"
+            try:
+                self.parse(text, where, report)
+            except InputError as error:
+                report("input", str(error))
+
+    def parse(self, text, where, report):
+        fields = text.split(None, 2)
+        if len(fields) < 2:
+            raise InputError(f"{where}: line not parsed, register, slack and reason expected: {text}")
+        name = plain(fields[0])
+        if "/" in name:
+            raise InputError(f"{where}: {name} names a pin, the list takes the register")
+        slack = number(fields[1], where)
+        if len(fields) < 3:
+            raise InputError(f"{where}: {name} is listed without a reason")
+        if name in self.entries:
+            raise InputError(f"{where}: {name} is listed twice")
+        self.entries[name] = {"slack": slack, "reason": fields[2]}
+
 
 # ------------------------------------------------------------------ rules
 class Check:
     def __init__(self, options):
         self.options = options
         self.items = []
+        self.notes = []
+        self.margin_list = None
 
     def fail(self, rule, text):
         self.items.append((rule, text))
@@ -293,6 +350,8 @@ class Check:
             self.fail("input", str(error))
             return
         self.table = Table(self.options.table, self.fail)
+        if self.options.margin_list is not None:
+            self.margin_list = MarginList(self.options.margin_list, self.fail)
         self.units = set(self.options.control_units.split())
         self.reach = self.options.reach
         self.spares = self.collect()
@@ -382,6 +441,25 @@ class Check:
         for name in self.facts.instances:
             if name not in table.cells:
                 self.fail("table", f"{name} is in the layout but not in the table")
+        self.check_limited()
+
+    # Limited lines against the margin list
+    def check_limited(self):
+        limited = self.table.limited
+        if self.margin_list is None:
+            if limited:
+                self.fail("table", f"the table marks {len(limited)} endpoints as limited, "
+                                   f"but no margin list is given")
+            return
+        if not self.margin_list.readable:
+            return
+        entries = self.margin_list.entries
+        for name in entries:
+            if name not in limited:
+                self.fail("table", f"{name} is in the margin list but not marked limited in the table")
+        for name in limited:
+            if name not in entries:
+                self.fail("table", f"{name} is marked limited in the table but is not in the margin list")
 
     # ---------------------------------------------------------------- 2 tied
     def rule_tied(self):
@@ -600,21 +678,56 @@ class Check:
     # ---------------------------------------------------------------- 9 margin
     def rule_margin(self):
         bins = self.binned(SPARE_TYPES)
+        margin = self.options.margin
+        entries = self.margin_list.entries if self.margin_list is not None else {}
         self.within = 0
         self.untimed = 0
         self.worst = None
+        self.worst_unlisted = None
+        self.listed = 0
+        found = set()
         for name, master, x, y, slack in self.control:
             if not any(True for spare in self.near(bins, x, y)):
                 continue
             self.within += 1
+            entry = entries.get(name)
+            if entry is not None:
+                found.add(name)
             if slack is None:
                 self.untimed += 1
+                if entry is not None:
+                    self.notes.append(f"NOTE    {name}/D is listed at {entry['slack']:+.1f} ps but is untimed")
                 continue
             if self.worst is None or slack < self.worst:
                 self.worst = slack
-            if slack < self.options.margin:
+            if entry is None and (self.worst_unlisted is None or slack < self.worst_unlisted):
+                self.worst_unlisted = slack
+            if slack >= margin:
+                if entry is not None:
+                    self.notes.append(f"NOTE    {name}/D is listed at {entry['slack']:+.1f} ps but has "
+                                      f"{slack:+.1f} ps, which meets the margin of {margin:g} ps")
+            elif entry is None:
                 self.fail("margin", f"{name}/D has {slack:+.1f} ps of setup slack, below the margin of "
-                                    f"{self.options.margin:g} ps within reach of a spare")
+                                    f"{margin:g} ps within reach of a spare")
+            else:
+                self.listed += 1
+                self.notes.append(f"LISTED  {name}/D has {slack:+.1f} ps (listed {entry['slack']:+.1f} ps), "
+                                  f"below the margin of {margin:g} ps: {entry['reason']}")
+                if slack < 0:
+                    self.notes.append(f"NOTE    {name}/D has negative setup slack, which sign-off's timing fails")
+
+        control = {flop[0] for flop in self.control}
+        flops = {flop[0] for flop in self.facts.flops}
+        for name in entries:
+            if name in found:
+                continue
+            if name in control:
+                why = "a control flop out of reach of every spare"
+            elif name in flops:
+                why = "a flop outside the control registers"
+            else:
+                why = "no flop of the layout"
+            self.fail("margin", f"{name} is in the margin list but is {why}")
 
     # ---------------------------------------------------------------- verdict
     def summary(self):
@@ -623,10 +736,14 @@ class Check:
         spares = sum(1 for spare in self.spares.values() if spare["type"] not in ("TIELO", "TIEHI"))
         chains = len({self.facts.members[name][0] for name in self.spares if name in self.facts.members})
         worst = "no timed endpoint" if self.worst is None else f"worst {self.worst:+.1f} ps"
+        listed = ""
+        if self.margin_list is not None:
+            unlisted = "none" if self.worst_unlisted is None else f"{self.worst_unlisted:+.1f} ps"
+            listed = f", {self.listed} listed below it, worst unlisted {unlisted}"
         return (f"SPARE CHECK PASS {len(self.table.groups)} groups, {spares} spares, "
                 f"{self.covered} control flops within reach of all {len(SPARE_TYPES)} types, "
                 f"spare flops in {chains} chains, setup within reach {worst} "
-                f"(margin {self.options.margin:g} ps, {self.untimed} untimed)")
+                f"(margin {self.options.margin:g} ps, {self.untimed} untimed{listed})")
 
 
 def main():
@@ -637,6 +754,7 @@ def main():
     parser.add_argument("--control-units", required=True, help="units whose small registers are control flops")
     parser.add_argument("--array-bits", type=int, required=True, help="register width from which a bus is an array")
     parser.add_argument("--margin", type=float, required=True, help="setup margin in ps")
+    parser.add_argument("--margin-list", help="endpoints that may stay below the margin, with slack and reason")
     parser.add_argument("--fault", help="name of a deliberate fault that the check must catch")
     parser.add_argument("--expect", help="rule that the fault must fail")
     parser.add_argument("--allow", default="", help="rules that the fault may fail besides, comma separated")
@@ -648,6 +766,8 @@ def main():
     check.run()
     for rule, text in check.items:
         print(f"FAIL {rule:<7} {text}")
+    for text in check.notes:
+        print(text)
     print(check.summary())
     if options.fault is None:
         return 0 if not check.items else 1
