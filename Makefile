@@ -10,6 +10,7 @@ include flow/spare_settings.mk
 include flow/metal_settings.mk
 include flow/compact_settings.mk
 include flow/power_settings.mk
+include flow/power_1200_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -41,7 +42,7 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v) \
 STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found"; exit 1; }; \
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(LOGS_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(LOGS_DIR)/$(2).log; exit 1; }
-COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(GRADE_SETTINGS) $(COMPACT_SETTINGS) $(POWER_SETTINGS) $(SDC_FILE)
+COMMON = $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(GRADE_SETTINGS) $(COMPACT_SETTINGS) $(POWER_SETTINGS) $(POWER_GRADE_SETTINGS) $(SDC_FILE)
 INPUTS = $(call sums,$(1) $(COMMON))
 MODE_SDCS = $(foreach mode,$(TEST_MODES),$(CONSTRAINTS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
 
@@ -213,8 +214,8 @@ views: $(VIEW_CHAINS) $(VIEW_CHECK)
 VIEWS_GRADE_LAYOUT = $(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.gds final.odb)
 
 ifeq ($(GRADE)$(COMPACT)$(SPARE_VIEWS),)
-.PHONY: views-grade views-spare views-metal views-compact views-low-power views-compare
-views: views-grade views-spare views-metal views-compact views-low-power
+.PHONY: views-grade views-spare views-metal views-compact views-low-power views-low-power-1200 views-compare
+views: views-grade views-spare views-metal views-compact views-low-power views-low-power-1200
 
 views-grade:
 	@for file in $(VIEWS_GRADE_LAYOUT); do \
@@ -270,12 +271,18 @@ views-low-power:
 		LOGS_DIR=$(POWER_DIR)/spare/logs REPORTS_DIR=$(POWER_DIR)/spare/reports SUMS_DIR=$(POWER_SUMS_DIR)/views \
 		SPARE_TABLE=$(POWER_SPARE_TABLE) $(addprefix -o ,$(VIEWS_POWER_LAYOUT))
 
+# Release 6.0's views, by the same target in its own make, where the
+# functional view is written from the grade's constraints.
+views-low-power-1200:
+	@$(POWER_1200_MAKE) views-low-power
+
 # The grade, the base and release 3.1 take the site of release 1.1, so
 # their LEF views must match that of release 1.1 in outline and in the
 # name, order and shapes of its pins. Release 4.0 has an outline of its
 # own, so its pins alone are compared: names, directions, edges, order
 # along each edge and layers. Release 5.0 keeps the outline and pins of
-# release 4.0, so its LEF view must match that of 4.0 in full.
+# release 4.0, so its LEF view must match that of 4.0 in full, and release
+# 6.0 must match that of 5.0 in full.
 views-compare:
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
@@ -288,6 +295,8 @@ views-compare:
 		$(COMPACT_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(COMPACT_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
 		$(POWER_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(POWER_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(POWER_1200_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 endif
 
 # The base and release 3.1 hand off their spare table beside the other views.
@@ -365,12 +374,14 @@ include .ci/ci.mk
 # base of release 3.0 follow, because they read the release 1.1 layout, and
 # release 3.1 on the base. The compact derivative of release 4.0 is built
 # once its flow through placement has passed the checks that continuous
-# integration ran on it up to release 4.0 (ci-compact-flow), and release 5.0
-# last, because it takes the outline and pins of the final 4.0 layout. Each
-# configuration runs the whole sign-off and the own checks run on each
-# layout, the spare check and its deliberate faults on the base, on 4.0 and
-# on 5.0, the armed flag's power-up run on the netlists of 3.0, 3.1, 4.0
-# and 5.0, and the power figure and lockstep runs of 5.0 against 4.0.
+# integration ran on it up to release 4.0 (ci-compact-flow), then release
+# 5.0, because it takes the outline and pins of the final 4.0 layout, and
+# release 6.0 last on those of 5.0. Each configuration runs the whole
+# sign-off and the own checks run on each layout, the spare check and its
+# deliberate faults on the base, on 4.0, 5.0 and 6.0, the armed flag's
+# power-up run on the netlists of 3.0, 3.1, 4.0, 5.0 and 6.0, the power
+# figure and lockstep runs of 5.0 against 4.0, and the one-layout power
+# figure of 6.0.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory grade
@@ -379,6 +390,7 @@ signoff: final gds
 	@$(MAKE) --no-print-directory ci-compact-flow
 	@$(MAKE) --no-print-directory compact
 	@$(MAKE) --no-print-directory low-power
+	@$(MAKE) --no-print-directory low-power-1200
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_COMMANDS) || status=1; \
 	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CHECKS) \
@@ -391,10 +403,11 @@ signoff: final gds
 # parasitics that the sign-off runs wrote.
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_COMMANDS = signoff-command signoff-command-eco signoff-command-grade signoff-command-spare \
-	signoff-command-metal signoff-command-compact signoff-command-low-power
+	signoff-command-metal signoff-command-compact signoff-command-low-power signoff-command-low-power-1200
 SIGNOFF_CHECKS   = signoff-own signoff-own-eco signoff-own-grade signoff-own-spare spare-check spare-faults \
 	signoff-own-metal metal-tests-netlist signoff-own-compact compact-spare-check compact-tests-netlist \
-	signoff-own-low-power low-power-spare-check low-power-tests-netlist power-figure lockstep lockstep-faults
+	signoff-own-low-power low-power-spare-check low-power-tests-netlist power-figure lockstep lockstep-faults \
+	signoff-own-low-power-1200 low-power-1200-spare-check low-power-1200-tests-netlist power-figure-low-power-1200
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -904,7 +917,7 @@ $(POWER_MANIFEST): $(call power_sums,$(ECO_SOURCES) $(POWER_PATCHES))
 
 $(POWER_DIR)/design.json: $(POWER_MANIFEST) FORCE
 	@python3 $(CURDIR)/signoff/design_copy.py $(POWER_SRC)/design.json $(patsubst $(CURDIR)/%,%,$(POWER_SRC)) $@.new \
-		$(addprefix --design-file ,$(patsubst $(CURDIR)/%,%,$(POWER_DESIGN_EXTRA)))
+		$(addprefix --design-file ,$(patsubst $(CURDIR)/%,%,$(POWER_DESIGN_EXTRA))) $(POWER_DESIGN_FLAGS)
 	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "wrote $@"; }
 
 # ------------------------------------------------------------------ release 5.0 layout
@@ -935,7 +948,8 @@ POWER_SPARE_STAGE = test -x "$(OPENROAD_EXE)" || { echo "layout tool not found";
 	$(OPENROAD_CMD) $(FLOW_DIR)/$(1).tcl > $(POWER_SPARE_DIR)/logs/$(2).log 2>&1 \
 	|| { tail -30 $(POWER_SPARE_DIR)/logs/$(2).log; exit 1; }
 POWER_SPARE_INPUTS = $(call power_sums,$(1) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/settings.mk $(FLOW_DIR)/compact_settings.mk \
-	$(FLOW_DIR)/power_settings.mk $(FLOW_DIR)/spare_settings.mk $(FLOW_DIR)/spare_walk.tcl $(SDC_FILE) $(MODE_SDCS))
+	$(FLOW_DIR)/power_settings.mk $(POWER_GRADE_SETTINGS) $(SPARE_MARGIN_LIST) $(FLOW_DIR)/spare_settings.mk $(FLOW_DIR)/spare_walk.tcl \
+	$(SDC_FILE) $(MODE_SDCS))
 
 $(POWER_SPARE_DIR)/results/spare_1_place.odb: $(call POWER_SPARE_INPUTS,$(POWER_FLOW_BLOCK)/final/final.odb $(FLOW_DIR)/spare_place.tcl)
 	$(call POWER_SPARE_STAGE,spare_place,spare_1_place)
@@ -973,4 +987,75 @@ $(CURDIR)/doc/layout_low_power.png: $(call power_sums,$(POWER_BLOCK_DIR)/final/f
 	$(PYTHON_EXE) $(FLOW_DIR)/picture_pair.py $@ 3.0 $(COMPACT_BLOCK_DIR)/final/final.def "release 4.0" \
 		$(POWER_BLOCK_DIR)/final/final.def "release 5.0, outline and pins of 4.0" \
 		> $(POWER_SPARE_DIR)/logs/low_power_picture.log 2>&1 || { tail -30 $(POWER_SPARE_DIR)/logs/low_power_picture.log; exit 1; }
+	test -s $@
+
+# ------------------------------------------------------------------ release 6.0, 1.2 GHz grade of 5.0
+# Release 6.0 is built by the targets of release 5.0 in a make of its own
+# with POWER_GRADE=1200 and the level's name, folder and start layout, so
+# that every result lands under build/low_power_1200 and
+# build/kava_rbe_low_power_1200 (flow/power_1200_settings.mk). The final
+# release 5.0 layout is read as it stands, never rebuilt from here.
+POWER_1200_MAKE = $(MAKE) --no-print-directory POWER_GRADE=1200 POWER_NAME=$(POWER_1200_NAME) \
+	POWER_DIR=$(POWER_1200_DIR) POWER_START_DEF=$(POWER_1200_START_DEF)
+POWER_1200_BLOCK_DIR     = $(CURDIR)/build/$(POWER_1200_NAME)
+POWER_1200_SIGNOFF_CONFIG = signoff/kava_rbe_low_power_1200.toml
+
+.PHONY: low-power-1200 low-power-1200-src low-power-1200-place low-power-1200-groute low-power-1200-route \
+	low-power-1200-flow signoff-command-low-power-1200
+low-power-1200-src:
+	@$(POWER_1200_MAKE) power-src
+
+low-power-1200-place:
+	@$(POWER_1200_MAKE) low-power-place
+
+low-power-1200-groute:
+	@$(POWER_1200_MAKE) low-power-groute
+
+low-power-1200-route:
+	@$(POWER_1200_MAKE) low-power-route
+
+low-power-1200-flow:
+	@$(POWER_1200_MAKE) low-power-flow
+
+low-power-1200:
+	@$(POWER_1200_MAKE) low-power
+
+signoff-command-low-power-1200:
+	$(SIGNOFF) run $(POWER_1200_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------ release 6.0 checks
+# The own checks, spare check and armed-flag run of release 5.0 on the 6.0
+# layout, in its own make, and its power figure in the one-layout form, with
+# the workload at 0.833 ns and no target.
+.PHONY: signoff-own-low-power-1200 low-power-1200-spare-check low-power-1200-tests-netlist power-figure-low-power-1200
+signoff-own-low-power-1200:
+	@$(POWER_1200_MAKE) signoff-own-low-power
+
+low-power-1200-spare-check:
+	@$(POWER_1200_MAKE) low-power-spare-check
+
+low-power-1200-tests-netlist:
+	@$(POWER_1200_MAKE) low-power-tests-netlist
+
+power-figure-low-power-1200:
+	@$(MAKE) --no-print-directory power-figure-compact POWER_FIGURE_SDC=$(CONSTRAINTS_DIR)/kava_rbe_1200_func.sdc \
+		POWER_FIGURE_FIRST_NAME=$(POWER_1200_NAME) \
+		POWER_FIGURE_FIRST_NETLIST=$(POWER_1200_BLOCK_DIR)/final/final.v \
+		POWER_FIGURE_FIRST_DEF=$(POWER_1200_BLOCK_DIR)/final/final.def \
+		POWER_FIGURE_FIRST_SPEF=$(CURDIR)/build/signoff/$(POWER_1200_NAME)/parasitics/TT.spef \
+		POWER_FIGURE_FIRST_BENCH="$(call power_figure_bench,$(POWER_1200_DIR)/design.json)" \
+		POWER_FIGURE_FIRST_RUN="+test=workload +period_ns=$(POWER_1200_PERIOD_NS)"
+
+# Release 6.0 beside release 5.0 at one scale, for the README.
+.PHONY: low-power-1200-picture
+low-power-1200-picture: $(CURDIR)/doc/layout_low_power_1200.png
+
+$(CURDIR)/doc/layout_low_power_1200.png: $(call power_sums,$(POWER_1200_BLOCK_DIR)/final/final.def $(POWER_BLOCK_DIR)/final/final.def \
+		$(FLOW_DIR)/picture.py $(FLOW_DIR)/picture_pair.py)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	mkdir -p $(POWER_1200_DIR)/spare/logs
+	$(PYTHON_EXE) $(FLOW_DIR)/picture_pair.py $@ 3.0 $(POWER_BLOCK_DIR)/final/final.def "release 5.0, 1.0 GHz" \
+		$(POWER_1200_BLOCK_DIR)/final/final.def "release 6.0, 1.2 GHz on the outline and pins of 5.0" \
+		> $(POWER_1200_DIR)/spare/logs/low_power_1200_picture.log 2>&1 \
+		|| { tail -30 $(POWER_1200_DIR)/spare/logs/low_power_1200_picture.log; exit 1; }
 	test -s $@

@@ -213,6 +213,43 @@ while {$chain < 32} {
 detailed_placement
 puts [format "clock tree: %d delay buffers on cfg_clk, %.1f ps below the core clock's mean" $chain $gap]
 
+# ------------------------------------------------------------------ early sinks
+# A level may hang named registers higher up their tree. Each entry of
+# CTS_EARLY_SINKS is PATTERN:CLOCK:LEVELS, the pattern names one register,
+# and its clock pin moves up LEVELS buffers (flow/power_1200_settings.mk
+# gives the reason).
+if {[info exists ::env(CTS_EARLY_SINKS)] && [llength $::env(CTS_EARLY_SINKS)]} {
+    estimate_parasitics -placement
+    set report [open $reports/4_cts_early_sinks.rpt w]
+    puts $report [format "%-34s %-8s %8s %8s %8s %6s  %s" register clock mean before after levels net]
+    foreach entry $::env(CTS_EARLY_SINKS) {
+        lassign [split $entry :] pattern clock levels
+        set found {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend found $inst }
+        }
+        if {[llength $found] != 1} { error "early sinks: $pattern names [llength $found] registers" }
+        set inst [lindex $found 0]
+        set iterm [$inst findITerm CLK]
+        set pin [get_pins [$inst getName]/CLK]
+        set before [mid_arrival $pin $clock]
+        for {set level 0} {$level < $levels} {incr level} {
+            set driver [driver_of [$iterm getNet]]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "early sinks: [$inst getName] has no buffer $levels levels up"
+            }
+            set parent [[[$driver getInst] findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $parent
+        }
+        estimate_parasitics -placement
+        puts $report [format "%-34s %-8s %8.1f %8.1f %8.1f %6d  %s" [$inst getName] $clock \
+            [mean_clock_arrival $clock SS] $before [mid_arrival $pin $clock] $levels [[$iterm getNet] getName]]
+    }
+    close $report
+    puts "clock tree: early sinks in $reports/4_cts_early_sinks.rpt"
+}
+
 # ------------------------------------------------------------------ port budgets
 # The budgets count from the mean arrival at the registers, which the tree
 # has only now set. The functional constraints are read anew in place of the

@@ -85,6 +85,12 @@ proc lvt_twin {inst} {
     [ord::get_db] findMaster $twin
 }
 
+proc slvt_twin {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} { return NULL }
+    [ord::get_db] findMaster $twin
+}
+
 # ------------------------------------------------------------------ setup
 # Each endpoint below the target has the RVT gates of its worst path swapped
 # to their LVT twin, which has the same footprint and pins, so no wire
@@ -114,6 +120,47 @@ for {set round 0} {$round < 6} {incr round} {
         }
     }
     if {!$changed} break
+}
+
+# ------------------------------------------------------------------ SLVT swaps
+# Where SPARE_SWAP_SLVT is set, endpoints still below the target get the
+# gates of their worst path swapped on to SLVT, within the level's planned
+# share of SLVT cells.
+if {[info exists ::env(SPARE_SWAP_SLVT)] && $::env(SPARE_SWAP_SLVT) ne ""} {
+    set slvt_plan $::env(SPARE_SWAP_SLVT)
+    for {set round 0} {$round < 6} {incr round} {
+        set low {}
+        foreach pin $endpoints {
+            if {[setup_slack $pin] < $target} { lappend low $pin }
+        }
+        puts "spare swap: SLVT round $round, [llength $low] endpoints below $target ps"
+        if {![llength $low]} break
+        set changed 0
+        foreach pin $low {
+            foreach inst [path_cells $pin max] {
+                if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
+                if {[regexp {^(SDF|DFF|ICG|DLL)} [[$inst getMaster] getName]]} continue
+                set twin [slvt_twin $inst]
+                if {$twin eq "NULL"} continue
+                set from [[$inst getMaster] getName]
+                if {[dict exists $swaps [$inst getName]]} { set from [lindex [dict get $swaps [$inst getName]] 0] }
+                $inst swapMaster $twin
+                dict set swaps [$inst getName] [list $from [$twin getName] [get_full_name $pin]]
+                incr changed
+            }
+        }
+        set cells 0
+        set slvt 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match *_ASAP7_75t_* $master] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
+            incr cells
+            if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+        }
+        puts [format "spare swap: SLVT share %.2f%% of %d cells" [expr {100.0 * $slvt / $cells}] $cells]
+        if {100.0 * $slvt / $cells > $slvt_plan} { error [format "SLVT swaps passed the planned share of %s%%" $slvt_plan] }
+        if {!$changed} break
+    }
 }
 
 # ------------------------------------------------------------------ hold
@@ -150,15 +197,38 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 
+# ------------------------------------------------------------------ margin list
+# Registers of the level's margin list may stay below the margin. Each line
+# holds the register, its slack and a reason.
+set listed {}
+if {[info exists ::env(SPARE_MARGIN_LIST)] && $::env(SPARE_MARGIN_LIST) ne ""} {
+    set channel [open $::env(SPARE_MARGIN_LIST)]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S} $line -> name]} { error "margin list: line not parsed: $line" }
+        dict set listed [string map {\\ {}} $name] 1
+    }
+    close $channel
+}
+
 # ------------------------------------------------------------------ reports
 set below 0
+set below_listed 0
 set worst_endpoint 1e9
 foreach pin $endpoints {
     set slack [setup_slack $pin]
     set worst_endpoint [expr {min($worst_endpoint, $slack)}]
-    if {$slack < $::env(SPARE_SETUP_MARGIN_PS)} { incr below }
+    if {$slack >= $::env(SPARE_SETUP_MARGIN_PS)} continue
+    set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+    if {[dict exists $listed $name]} { incr below_listed } else { incr below }
 }
 
+set channel [open $reports/spare_3_below.rpt w]
+foreach pin $endpoints {
+    set slack [setup_slack $pin]
+    if {$slack < $::env(SPARE_SETUP_MARGIN_PS)} { puts $channel [format "%-60s %8.1f" [get_full_name $pin] $slack] }
+}
+close $channel
 set channel [open $reports/spare_3_swaps.rpt w]
 dict for {name entry} $swaps {
     puts $channel [format "%-40s %-26s %-26s %s" $name {*}$entry]
@@ -171,6 +241,7 @@ puts $channel [format "%-24s %10d" lvt_swaps [dict size $swaps]]
 puts $channel [format "%-24s %10d" reverted_for_hold [llength $reverted]]
 puts $channel [format "%-24s %10.1f" worst_endpoint_ps $worst_endpoint]
 puts $channel [format "%-24s %10d" below_margin $below]
+if {[dict size $listed]} { puts $channel [format "%-24s %10d" below_margin_listed $below_listed] }
 puts $channel [format "%-24s %10.1f" setup_before_ps $start_setup]
 puts $channel [format "%-24s %10.1f" setup_after_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $channel [format "%-24s %10.1f" hold_before_ps $start_hold]

@@ -117,9 +117,11 @@ compact-tests-netlist:
 		METAL_TESTS_PASS_TEXT="powerup passes on 4.0 as expected"
 
 # The powerup run on the routed netlist of release 5.0, which keeps the
-# release 3.1 rule and must pass, with its logs under build/low_power.
+# release 3.1 rule and must pass, with its logs under build/low_power, and
+# on that of 6.0 in its own make.
+POWER_RELEASE ?= 5.0
 .PHONY: low-power-tests-netlist
 low-power-tests-netlist:
 	@$(MAKE) --no-print-directory metal-tests-netlist METAL_TESTS_DIR=$(POWER_DIR)/armed \
-		METAL_TESTS_PAIRS=5.0:$(POWER_BLOCK_DIR)/final/final.v:PASS \
-		METAL_TESTS_PASS_TEXT="powerup passes on 5.0 as expected"
+		METAL_TESTS_PAIRS=$(POWER_RELEASE):$(POWER_BLOCK_DIR)/final/final.v:PASS \
+		METAL_TESTS_PASS_TEXT="powerup passes on $(POWER_RELEASE) as expected"

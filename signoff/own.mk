@@ -253,6 +253,7 @@ signoff-own-compact: $(METAL_DIR)/design.json
 # The same checks on release 5.0, with its patched sources and bench, its own
 # layout, chain table and parasitics, and the spares of release 4.0. It keeps
 # the 4.0 outline, on which its smaller netlist starts at 63%.
+# Release 6.0 runs them in its own make, with POWER_OWN_FLAGS.
 POWER_OWN_UTILIZATION = 63
 .PHONY: signoff-own-low-power
 signoff-own-low-power: $(POWER_DIR)/design.json
@@ -266,6 +267,6 @@ signoff-own-low-power: $(POWER_DIR)/design.json
 		OWN_SYNTH=$(POWER_BLOCK_DIR)/synth/synth.v \
 		OWN_FLOORPLAN=$(POWER_DIR)/flow/results/2_1_floorplan.def \
 		OWN_UTILIZATION=$(POWER_OWN_UTILIZATION) \
-		OWN_SPARES=1 \
+		OWN_SPARES=1 $(POWER_OWN_FLAGS) \
 		RTL_FILES="$(sort $(wildcard $(POWER_SRC)/rtl/*.sv))" \
 		OWN_BENCH="$$(python3 -c "import json; print(' '.join(json.load(open('$(POWER_DIR)/design.json'))['bench']['files']))")"
