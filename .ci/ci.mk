@@ -14,7 +14,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 include tools/equivalence.mk
 
 .PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal ci-compact ci-compact-flow \
-	ci-low-power ci-low-power-flow
+	ci-low-power ci-low-power-flow ci-low-power-1200
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -41,11 +41,11 @@ ci:
 	$(call CI_STEP,check)
 	@echo "ci: 16 steps passed, 0 failed"
 
-# The sign-off checks of the seven configurations read their own source
+# The sign-off checks of the eight configurations read their own source
 # copies and write their own folders, and spend most of their time in
 # one-thread bench builds, so they run side by side in one step. Each keeps
 # its output together, and the first failure stops the step.
-CI_LEVELS = ci-function ci-eco ci-grade ci-spare ci-metal ci-compact ci-low-power
+CI_LEVELS = ci-function ci-eco ci-grade ci-spare ci-metal ci-compact ci-low-power ci-low-power-1200
 
 .PHONY: ci-levels
 ci-levels:
@@ -175,3 +175,13 @@ ci-low-power-flow: metal-src power-src
 		SIGNOFF_CONFIG=$(POWER_SIGNOFF_CONFIG) EQUIV_DIR=$$(cd $(POWER_CI_DIR)/equivalence && pwd -P) \
 		CHECK_FLOORPLAN_DEF=$(POWER_CI_LAYOUT)/flow/results/2_1_floorplan.def \
 		CHECK_PLACED_DEF=$(POWER_CI_LAYOUT)/flow/results/3_3_place.def
+
+# ------------------------------------------------------------------ release 6.0
+# Release 6.0 runs the 5.0 sources with the bench at 0.833 ns, which no other
+# step does, so its configuration gets the lock and design checks and the
+# bench. Its flow is that of 5.0 with the grade's constraints, and its layout
+# is built by make signoff from the final 5.0 DEF.
+POWER_1200_CI_DIR = $(CURDIR)/build/low_power_1200_ci
+
+ci-low-power-1200: low-power-1200-src
+	$(SIGNOFF) run $(POWER_1200_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(POWER_1200_CI_DIR)/function
