@@ -215,15 +215,17 @@ puts [format "clock tree: %d delay buffers on cfg_clk, %.1f ps below the core cl
 
 # ------------------------------------------------------------------ early sinks
 # A level may hang named registers higher up their tree. Each entry of
-# CTS_EARLY_SINKS is PATTERN:CLOCK:LEVELS, the pattern names one register,
-# and its clock pin moves up LEVELS buffers (flow/power_1200_settings.mk
-# gives the reason).
+# CTS_EARLY_SINKS is PATTERN:CLOCK:LEVELS[:BUFFER], the pattern names one
+# register, and its clock pin moves up LEVELS buffers, behind a buffer of
+# its own where BUFFER names a cell (flow/power_1200_settings.mk gives the
+# reason).
 if {[info exists ::env(CTS_EARLY_SINKS)] && [llength $::env(CTS_EARLY_SINKS)]} {
     estimate_parasitics -placement
     set report [open $reports/4_cts_early_sinks.rpt w]
     puts $report [format "%-34s %-8s %8s %8s %8s %6s  %s" register clock mean before after levels net]
+    set early_count 0
     foreach entry $::env(CTS_EARLY_SINKS) {
-        lassign [split $entry :] pattern clock levels
+        lassign [split $entry :] pattern clock levels own_buffer
         set found {}
         foreach inst [$block getInsts] {
             if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { lappend found $inst }
@@ -241,6 +243,21 @@ if {[info exists ::env(CTS_EARLY_SINKS)] && [llength $::env(CTS_EARLY_SINKS)]} {
             set parent [[[$driver getInst] findITerm A] getNet]
             $iterm disconnect
             $iterm connect $parent
+        }
+        if {$own_buffer ne ""} {
+            set parent [$iterm getNet]
+            set buffer [odb::dbInst_create $block [$db findMaster $own_buffer] clkbuf_early_$early_count]
+            set output [odb::dbNet_create $block clknet_early_$early_count]
+            incr early_count
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $output
+            $iterm disconnect
+            $iterm connect $output
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            global_connect
+            detailed_placement
         }
         estimate_parasitics -placement
         puts $report [format "%-34s %-8s %8.1f %8.1f %8.1f %6d  %s" [$inst getName] $clock \

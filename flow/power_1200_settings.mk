@@ -20,6 +20,11 @@ $(error release 6.0 runs under its own name: use make low-power-1200 and its sib
 endif
 POWER_GRADE_SETTINGS      = $(FLOW_DIR)/power_1200_settings.mk
 
+# ------------------------------------------------------------------ sources
+# The 5.0 sources with the grade's own patches of power_1200/ after those of
+# power/.
+POWER_PATCHES             = $(METAL_PATCHES) $(POWER_OWN_PATCHES) $(sort $(wildcard $(CURDIR)/power_1200/*.patch))
+
 # ------------------------------------------------------------------ clocks
 # The grade's functional constraints: core_clk at 0.833 ns and the port
 # budgets of the 1.0 GHz grade in ps. The bench runs at the same period.
@@ -49,10 +54,11 @@ export SETUP_SLACK_MARGIN = 20
 # check of the test modes, which holds the pin from the mean arrival, took
 # three hold buffers on each input. That left the core reset at -16.7 ps at
 # 0.833 ns (run lp1200_probe). Each first stage is therefore hung one buffer
-# up its tree once the tree is built, so that its hold is met by the earlier
-# clock and not by delay cells. Moved further, the stage would widen the
-# tree's skew past its 80 ps.
-export CTS_EARLY_SINKS    = u_core_reset.stage*:core_clk:1 u_cfg_reset.stage*:cfg_clk:1
+# up its tree once the tree is built, so that most of its hold is met by the
+# earlier clock and not by delay cells. Hung straight on the parent net, the
+# core stage became the earliest sink and put the core tree's skew at
+# 82.6 ps at SS (run lp1200_1), so it sits behind a small buffer of its own.
+export CTS_EARLY_SINKS    = u_core_reset.stage*:core_clk:1:BUFx2_ASAP7_75t_L u_cfg_reset.stage*:cfg_clk:1
 
 # ------------------------------------------------------------------ spares
 # At 0.833 ns LVT swaps left 166 control endpoints within reach below the
