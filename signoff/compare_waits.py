@@ -167,10 +167,17 @@ def compare(options):
             else:
                 open_pairs.append((index, was, line))
         # A run that fails alike on both copies passes only where an entry
-        # names its last line as both the old and the new line.
+        # names its last line as both the old and the new line. A run that
+        # only the reference fails passes where an entry names both last
+        # lines, and its lines are compared as far as the reference got.
         failed_alike = False
+        ended_apart = False
         if last != other_last:
-            faults.append(f"reference ends with {last!r}, candidate with {other_last!r}")
+            if other_last == "BENCH PASS" and (name, last, other_last) in accepted:
+                used.add((name, last, other_last))
+                ended_apart = True
+            else:
+                faults.append(f"reference ends with {last!r}, candidate with {other_last!r}")
         elif last != "BENCH PASS":
             if (name, last, last) in accepted:
                 used.add((name, last, last))
@@ -186,10 +193,19 @@ def compare(options):
                 print(f"  {'':<9s} candidate: {line}")
             failed += 1
         else:
-            note = f", {len(pairs)} accepted differences" if pairs else ""
+            note = f", {len(pairs)} accepted difference{'s' if len(pairs) != 1 else ''}" if pairs else ""
             if failed_alike:
                 note += ", failing alike on both as accepted"
-            print(f"PASS {name}: {len(body)} bench line{'s' if len(body) != 1 else ''} the same{note}")
+            if ended_apart:
+                note += ", failing on the reference only as accepted"
+            same = len(body) - sum(1 for _, was, _ in pairs if was)
+            print(f"PASS {name}: {same} bench line{'s' if same != 1 else ''} the same{note}")
+            for index, was, line in pairs:
+                print(f"  line {index + 1:<4d} reference: {was}")
+                print(f"  {'':<9s} candidate: {line}")
+            if ended_apart:
+                print(f"  {'last':<9s} reference: {last}")
+                print(f"  {'':<9s} candidate: {other_last}")
 
     for key in sorted(set(accepted) - used):
         print(f"NOTE accepted difference not seen: {key[0]}: {key[2]!r}")

@@ -1,12 +1,22 @@
 // ------------------------------------------------------------------------------
 // lockstep_check.sv
-// Release 5.0 ports against release 4.0, cycle by cycle
+// Output ports of two releases, cycle by cycle
 // ------------------------------------------------------------------------------
 
 `timescale 1ns/1ps
 
-// Bound into kava_rbe, so the release 4.0 copy sees the nets of the block's
-// own input ports. Its modules carry the prefix release40_, given by make.
+// The reference copy and both release names come from a file listed ahead of
+// this one, when there is one. Without it the pair is 5.0 against 4.0.
+`ifndef LOCKSTEP_REFERENCE
+`define LOCKSTEP_REFERENCE    release40_kava_rbe
+`define LOCKSTEP_INSTANCE     u_release40
+`define LOCKSTEP_NEW_RELEASE  "release 5.0"
+`define LOCKSTEP_OLD_RELEASE  "release 4.0"
+`endif
+`define LOCKSTEP_QUOTE(text) `"text`"
+
+// Bound into kava_rbe, so the reference copy sees the nets of the block's own
+// input ports. Its modules carry a prefix, given by make.
 module lockstep_check #(
   parameter int ACC_ENTRIES = 16
 ) (
@@ -49,7 +59,7 @@ module lockstep_check #(
   input logic [15:0] scan_out
 );
 
-  // ---------------------------------------------------------------- release 4.0
+  // ---------------------------------------------------------------- reference copy
   logic        ref_sv0_tready;
   logic        ref_sv1_tready;
   logic        ref_rc_tvalid;
@@ -64,9 +74,9 @@ module lockstep_check #(
   logic        ref_rp_irq;
   logic [15:0] ref_scan_out;
 
-  release40_kava_rbe #(
+  `LOCKSTEP_REFERENCE #(
     .ACC_ENTRIES (ACC_ENTRIES)
-  ) u_release40 (
+  ) `LOCKSTEP_INSTANCE (
     .sv0_tvalid (sv0_tvalid),
     .sv0_tready (ref_sv0_tready),
     .sv0_tdata  (sv0_tdata),
@@ -125,15 +135,22 @@ module lockstep_check #(
                       ref_rc_tlast, ref_rc_tuser, ref_rc_tdata, ref_rc_tvalid, ref_sv1_tready, ref_sv0_tready};
 
   // ---------------------------------------------------------------- run record
-  int          offset  [PORTS];
-  logic [63:0] last    [PORTS];
-  longint      changes [PORTS];
-  longint      unknown [PORTS];
+  // With +lockstep_report a run goes on past a mismatch and ends with the
+  // count and first value of each port's differing samples.
+  int          offset    [PORTS];
+  logic [63:0] last      [PORTS];
+  longint      changes   [PORTS];
+  longint      unknown   [PORTS];
+  longint      differ    [PORTS];
+  realtime     first_at  [PORTS];
+  logic [63:0] first_new [PORTS];
+  logic [63:0] first_old [PORTS];
   longint      core_edges;
   longint      cfg_edges;
   int          mismatches;
   realtime     core_done;
   realtime     cfg_done;
+  bit          report;
 
   initial begin
     int position;
@@ -143,6 +160,7 @@ module lockstep_check #(
       position  += WIDTH[i];
       changes[i] = 0;
       unknown[i] = 0;
+      differ[i]  = 0;
     end
     if (position != PACKED)
       $fatal(1, "LOCKSTEP port table holds %0d bits, expected %0d", position, PACKED);
@@ -151,7 +169,9 @@ module lockstep_check #(
     mismatches = 0;
     core_done  = -1.0;
     cfg_done   = -1.0;
-    $display("LOCKSTEP ARMED %m: release 5.0 kava_rbe against release 4.0 u_release40");
+    report     = $test$plusargs("lockstep_report");
+    $display("LOCKSTEP ARMED %m: %s kava_rbe against %s %s", `LOCKSTEP_NEW_RELEASE, `LOCKSTEP_OLD_RELEASE,
+             `LOCKSTEP_QUOTE(`LOCKSTEP_INSTANCE));
   end
 
   function automatic logic [63:0] field(input logic [PACKED-1:0] ports, input int index);
@@ -178,8 +198,15 @@ module lockstep_check #(
       value_old = field(sample_old, i);
       if (value_new !== value_old) begin
         mismatches++;
-        $display("LOCKSTEP MISMATCH %s at %0.3f ns on %s: release 5.0 %0d'h%0h, release 4.0 %0d'h%0h",
-                 NAME[i], $realtime, clock, WIDTH[i], value_new, WIDTH[i], value_old);
+        if (differ[i] == 0) begin
+          first_at[i]  = $realtime;
+          first_new[i] = value_new;
+          first_old[i] = value_old;
+        end
+        differ[i]++;
+        if (!report)
+          $display("LOCKSTEP MISMATCH %s at %0.3f ns on %s: %s %0d'h%0h, %s %0d'h%0h", NAME[i], $realtime, clock,
+                   `LOCKSTEP_NEW_RELEASE, WIDTH[i], value_new, `LOCKSTEP_OLD_RELEASE, WIDTH[i], value_old);
       end
       if (!first && value_new !== last[i]) changes[i]++;
       if (out_of_reset === 1'b1 && $isunknown(value_new)) unknown[i]++;
@@ -191,30 +218,39 @@ module lockstep_check #(
     core_edges++;
     core_done = $realtime;
     compare(1'b0, core_edges == 1, $sampled(core_rst_n), $sampled(ports_new), $sampled(ports_old));
-    if (mismatches > 0) $fatal(1, "LOCKSTEP STOP at the first mismatch");
+    if (mismatches > 0 && !report) $fatal(1, "LOCKSTEP STOP at the first mismatch");
   end
 
   always @(posedge cfg_clk) begin
     cfg_edges++;
     cfg_done = $realtime;
     compare(1'b1, cfg_edges == 1, $sampled(cfg_rst_n), $sampled(ports_new), $sampled(ports_old));
-    if (mismatches > 0) $fatal(1, "LOCKSTEP STOP at the first mismatch");
+    if (mismatches > 0 && !report) $fatal(1, "LOCKSTEP STOP at the first mismatch");
   end
 
   // ---------------------------------------------------------------- end of run
   // The bench can stop on an edge before the comparison of that edge has run,
   // when both see the same difference. That edge is compared here.
   final begin
-    if (mismatches == 0 && core_clk === 1'b1 && $sampled(core_clk) === 1'b0 && core_done != $realtime) begin
+    if ((mismatches == 0 || report) && core_clk === 1'b1 && $sampled(core_clk) === 1'b0
+        && core_done != $realtime) begin
       core_edges++;
       compare(1'b0, core_edges == 1, $sampled(core_rst_n), $sampled(ports_new), $sampled(ports_old));
     end
-    if (mismatches == 0 && cfg_clk === 1'b1 && $sampled(cfg_clk) === 1'b0 && cfg_done != $realtime) begin
+    if ((mismatches == 0 || report) && cfg_clk === 1'b1 && $sampled(cfg_clk) === 1'b0
+        && cfg_done != $realtime) begin
       cfg_edges++;
       compare(1'b1, cfg_edges == 1, $sampled(cfg_rst_n), $sampled(ports_new), $sampled(ports_old));
     end
     for (int i = 0; i < PORTS; i++)
       $display("LOCKSTEP PORT %s %0d changes, %0d unknown samples out of reset", NAME[i], changes[i], unknown[i]);
+    for (int i = 0; report && i < PORTS; i++)
+      if (differ[i] == 0)
+        $display("LOCKSTEP DIFFER %s 0 cycles", NAME[i]);
+      else
+        $display("LOCKSTEP DIFFER %s %0d cycles, first at %0.3f ns on %s: %s %0d'h%0h, %s %0d'h%0h", NAME[i],
+                 differ[i], first_at[i], ON_CFG[i] ? "cfg_clk" : "core_clk", `LOCKSTEP_NEW_RELEASE, WIDTH[i],
+                 first_new[i], `LOCKSTEP_OLD_RELEASE, WIDTH[i], first_old[i]);
     $display("LOCKSTEP SUMMARY %0d core_clk edges, %0d cfg_clk edges, %0d mismatches", core_edges, cfg_edges,
              mismatches);
   end

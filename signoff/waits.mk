@@ -1,6 +1,6 @@
 # ==============================================================================
 # waits.mk
-# Testbench lines of the grade's RTL against release 1.1
+# Testbench lines of two RTL copies at one period
 # ==============================================================================
 
 # ------------------------------------------------------------------ runs
@@ -9,6 +9,9 @@
 # RTL-only runs of release 1.1.
 WAITS_REFERENCE_RTL ?= $(ECO_SRC)/rtl
 WAITS_CANDIDATE_RTL ?= $(GRADE_SRC)/rtl
+WAITS_REFERENCE_TB  ?= $(ECO_SRC)/tb
+WAITS_CANDIDATE_TB  ?= $(GRADE_SRC)/tb
+WAITS_TB_MESSAGE    ?= the grade's testbench is not that of release 1.1
 WAITS_DIR           ?= $(CURDIR)/build/waits/grade
 WAITS_DESIGN        ?= $(GRADE_DIR)/design.json
 WAITS_PERIOD_NS     ?= $(GRADE_PERIOD_NS)
@@ -16,11 +19,14 @@ WAITS_PERIOD_NS     ?= $(GRADE_PERIOD_NS)
 # also run alone, to compare the waits that they print.
 WAITS_RTL_RUNS      ?= $(BENCH_RTL_ECO_RUNS) scan_sets:16 scan_sweep:16 scan_meet:16
 WAITS_ACCEPTED      ?= $(CURDIR)/grade/waits_accepted.toml
+WAITS_REVIEW        ?= $(CURDIR)/doc/design_review.rst
 WAITS_JOBS          ?= 4
 WAITS_SCRIPT         = $(CURDIR)/signoff/compare_waits.py
 WAITS_CELLS          = $(CURDIR)/build/waits/cells.v
+WAITS_BENCH_DESIGN  ?= $(ECO_DIR)/design.json
 WAITS_BENCH          = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; \
-	print(' '.join(json.load(open('$(ECO_DIR)/design.json'))['bench']['files']))"))
+	print(' '.join(json.load(open('$(WAITS_BENCH_DESIGN)'))['bench']['files']))"))
+WAITS_CHECKS        ?=
 
 # One run, given its side, name and plusargs. Its exit status and time in ms
 # are kept beside the log.
@@ -29,7 +35,7 @@ WAITS_RUN = side=$$0 name=$$1; shift; start=$$(date +%s%3N); \
 		> $(WAITS_DIR)/$$side/$$name.log 2>&1; \
 	echo $$? $$(($$(date +%s%3N) - start)) > $(WAITS_DIR)/$$side/$$name.status
 
-.PHONY: grade-waits grade-waits-delayed
+.PHONY: grade-waits grade-waits-delayed low-power-1200-waits low-power-1200-waits-delayed
 
 # The cell models are written as for the own checks, into a file of their own.
 $(WAITS_CELLS): $(CURDIR)/signoff/cell_models.py
@@ -37,11 +43,13 @@ $(WAITS_CELLS): $(CURDIR)/signoff/cell_models.py
 	python3 $< $(PLATFORM_DIR)/verilog/stdcell $@
 
 # Four runs share the four cores of OWN_CPUS, so each simulates on one thread.
-grade-waits: OWN_THREADS = 1
+grade-waits low-power-1200-waits: OWN_THREADS = 1
 grade-waits: $(WAITS_CELLS) eco-src grade-src
+low-power-1200-waits: $(WAITS_CELLS) power-src low-power-1200-src
+grade-waits low-power-1200-waits:
 	@$(OWN_TOOLS_CHECK)
-	@diff -rq $(ECO_SRC)/tb $(GRADE_SRC)/tb > /dev/null \
-		|| { echo "WAITS FAIL the grade's testbench is not that of release 1.1"; exit 1; }
+	@diff -rq $(WAITS_REFERENCE_TB) $(WAITS_CANDIDATE_TB) > /dev/null \
+		|| { echo "WAITS FAIL $(WAITS_TB_MESSAGE)"; exit 1; }
 	@test -n "$(wildcard $(WAITS_REFERENCE_RTL)/*.sv)" -a -n "$(wildcard $(WAITS_CANDIDATE_RTL)/*.sv)" \
 		|| { echo "WAITS FAIL no RTL in $(WAITS_REFERENCE_RTL) or $(WAITS_CANDIDATE_RTL)"; exit 1; }
 	@rm -rf $(WAITS_DIR)/reference $(WAITS_DIR)/candidate
@@ -49,31 +57,70 @@ grade-waits: $(WAITS_CELLS) eco-src grade-src
 	@python3 $(WAITS_SCRIPT) runs $(WAITS_DESIGN) --period $(WAITS_PERIOD_NS) \
 		--extra "$(WAITS_RTL_RUNS)" > $(WAITS_DIR)/runs.txt
 	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(WAITS_REFERENCE_RTL)/*.sv)) $(WAITS_BENCH) \
-		> $(WAITS_DIR)/reference.f
+		$(WAITS_CHECKS) > $(WAITS_DIR)/reference.f
 	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(WAITS_CANDIDATE_RTL)/*.sv)) $(WAITS_BENCH) \
-		> $(WAITS_DIR)/candidate.f
+		$(WAITS_CHECKS) > $(WAITS_DIR)/candidate.f
 	@sed 's/^/reference /' $(WAITS_DIR)/runs.txt > $(WAITS_DIR)/jobs.txt
 	@sed 's/^/candidate /' $(WAITS_DIR)/runs.txt >> $(WAITS_DIR)/jobs.txt
 	@start=$$(date +%s); \
 	xargs -P $(WAITS_JOBS) -L 1 $(SHELL) -c '$(WAITS_RUN)' < $(WAITS_DIR)/jobs.txt; \
-	echo "grade-waits: $$(wc -l < $(WAITS_DIR)/jobs.txt) runs, $(WAITS_JOBS) at a time, in $$(($$(date +%s) - start)) s"
+	echo "$@: $$(wc -l < $(WAITS_DIR)/jobs.txt) runs, $(WAITS_JOBS) at a time, in $$(($$(date +%s) - start)) s"
 	@python3 $(WAITS_SCRIPT) compare $(WAITS_DIR)/reference $(WAITS_DIR)/candidate \
-		--runs $(WAITS_DIR)/runs.txt --accepted $(WAITS_ACCEPTED) --review $(CURDIR)/doc/design_review.rst \
+		--runs $(WAITS_DIR)/runs.txt --accepted $(WAITS_ACCEPTED) --review $(WAITS_REVIEW) \
 		> $(WAITS_DIR)/compare.log; status=$$?; cat $(WAITS_DIR)/compare.log; exit $$status
 
+# ------------------------------------------------------------------ release 6.0
+# Release 6.0 adds a core flop on the register port's acknowledge, so rp_ack
+# and rp_rdata may come a cfg_clk cycle later than in release 5.0. The 5.0
+# and 6.0 RTL run the release 3.1 bench of the 6.0 copy at 0.833 ns with the
+# held-value checks of release 5.0 bound, and every line that differs must
+# be accepted in power_1200/waits_accepted.toml.
+#
+# The RTL-only runs are those of release 1.1, for the resets and the test
+# mode, and three more seeds of cfg_reset. The run draws its cfg_clk phase
+# from the seed, and whether the acknowledge slips by a whole cfg_clk cycle
+# depends on that phase. Seeds 15, 1 and 13 give 0.432, 1.462 and 3.167 ns
+# in this simulator, beside 1.829 ns of the sign-off seed 6, and the 5.0 RTL
+# fails seed 1 at 0.833 ns, so that run's lines are compared up to its
+# failure. The lockstep run of release 6.0 takes the same runs.
+POWER_1200_RTL_RUNS = $(BENCH_RTL_ECO_RUNS) cfg_reset:15 cfg_reset:1 cfg_reset:13
+
+low-power-1200-waits: WAITS_REFERENCE_RTL = $(POWER_SRC)/rtl
+low-power-1200-waits: WAITS_CANDIDATE_RTL = $(POWER_1200_DIR)/src/rtl
+low-power-1200-waits: WAITS_REFERENCE_TB  = $(POWER_SRC)/tb
+low-power-1200-waits: WAITS_CANDIDATE_TB  = $(POWER_1200_DIR)/src/tb
+low-power-1200-waits: WAITS_TB_MESSAGE    = the testbench of release 6.0 is not that of release 5.0
+low-power-1200-waits: WAITS_DIR           = $(CURDIR)/build/waits/low_power_1200
+low-power-1200-waits: WAITS_DESIGN        = $(POWER_1200_DIR)/design.json
+low-power-1200-waits: WAITS_BENCH_DESIGN  = $(POWER_1200_DIR)/design.json
+low-power-1200-waits: WAITS_PERIOD_NS     = $(POWER_1200_PERIOD_NS)
+low-power-1200-waits: WAITS_RTL_RUNS      = $(POWER_1200_RTL_RUNS)
+low-power-1200-waits: WAITS_ACCEPTED      = $(CURDIR)/power_1200/waits_accepted.toml
+low-power-1200-waits: WAITS_CHECKS        = $(POWER_CHECKS)
+
 # ------------------------------------------------------------------ delayed copy
-# The grade's copy with one more register cycle before the first request.
+# The candidate copy with one more register cycle before the first request.
 # The target passes only when the comparison fails on lines that differ.
-WAITS_DELAYED_DIR   = $(CURDIR)/build/waits/delayed
-WAITS_DELAYED_PATCH = $(CURDIR)/tests/cases/delayed_request.patch
+# The grade's patch applies to the 6.0 copy unchanged, because the issue
+# queue is that of release 1.1 in both.
+WAITS_DELAYED_DIR    = $(CURDIR)/build/waits/delayed
+WAITS_DELAYED_PATCH  = $(CURDIR)/tests/cases/delayed_request.patch
+WAITS_DELAYED_SOURCE = $(GRADE_SRC)
+WAITS_DELAYED_CHECK  = grade-waits
+
+low-power-1200-waits-delayed: WAITS_DELAYED_DIR    = $(CURDIR)/build/waits/low_power_1200_delayed
+low-power-1200-waits-delayed: WAITS_DELAYED_SOURCE = $(POWER_1200_DIR)/src
+low-power-1200-waits-delayed: WAITS_DELAYED_CHECK  = low-power-1200-waits
 
 grade-waits-delayed: grade-src
+low-power-1200-waits-delayed: low-power-1200-src
+grade-waits-delayed low-power-1200-waits-delayed:
 	@rm -rf $(WAITS_DELAYED_DIR) && mkdir -p $(WAITS_DELAYED_DIR)
-	@cp -r $(GRADE_SRC) $(WAITS_DELAYED_DIR)/src
+	@cp -r $(WAITS_DELAYED_SOURCE) $(WAITS_DELAYED_DIR)/src
 	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(WAITS_DELAYED_DIR)/src \
 		< $(WAITS_DELAYED_PATCH) > /dev/null || { echo "$(WAITS_DELAYED_PATCH) does not apply"; exit 1; }
 	@! find $(WAITS_DELAYED_DIR)/src -name '*.rej' | grep .
-	@$(MAKE) --no-print-directory grade-waits WAITS_CANDIDATE_RTL=$(WAITS_DELAYED_DIR)/src/rtl \
+	@$(MAKE) --no-print-directory $(WAITS_DELAYED_CHECK) WAITS_CANDIDATE_RTL=$(WAITS_DELAYED_DIR)/src/rtl \
 		WAITS_DIR=$(WAITS_DELAYED_DIR) > $(WAITS_DELAYED_DIR)/waits.log 2>&1; status=$$?; \
 	cat $(WAITS_DELAYED_DIR)/waits.log; \
 	if [ $$status -ne 0 ] && grep -q '^WAITS FAIL$$' $(WAITS_DELAYED_DIR)/waits.log \
