@@ -58,9 +58,9 @@ reason = "request toggle and port-up flag of cfg_clk, synchronized into core_clk
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_regport.acknowledge_toggle*", "u_regport.core_ready*", "u_regport.u_regfile.irq_core*"]
+from   = ["u_regport.acknowledge_toggle_late*", "u_regport.core_ready*", "u_regport.u_regfile.irq_core*"]
 to     = ["u_regport.u_ack_sync.stage*", "u_regport.u_ready_sync.stage*", "u_regport.u_irq_sync.stage*"]
-reason = "acknowledge toggle, core-ready flag and interrupt of core_clk, synchronized into cfg_clk"
+reason = "acknowledge toggle, taken one core cycle late, core-ready flag and interrupt of core_clk, synchronized into cfg_clk"
 
 [[crossing]]
 scheme = "qualified"

@@ -27,7 +27,7 @@ LOCKSTEP_NEW_MAKE    ?= power-src
 # port outside LOCKSTEP_REPORT_PORTS differs. LOCKSTEP_PERIOD_NS sets the
 # bench's core period, 1.0 ns when empty.
 LOCKSTEP_MODE         ?= gate
-LOCKSTEP_REPORT_PORTS ?= rp_ack rp_rdata rp_irq
+LOCKSTEP_REPORT_PORTS ?= rp_ack rp_rdata
 LOCKSTEP_PERIOD_NS    ?=
 LOCKSTEP_PLUSARGS      = $(if $(filter report,$(LOCKSTEP_MODE)),+lockstep_report) \
                          $(if $(LOCKSTEP_PERIOD_NS),+period_ns=$(LOCKSTEP_PERIOD_NS))
@@ -196,8 +196,8 @@ lockstep-faults: $(LOCKSTEP_NEW_SRC)/manifest.md5 $(LOCKSTEP_REFERENCE)/manifest
 
 # ------------------------------------------------------------------ release 6.0 against 5.0
 # Release 6.0 adds a core flop on the register port's acknowledge, so its
-# runs are reported, not gated: rp_ack, rp_rdata and rp_irq may differ from
-# release 5.0, and any other port fails the run. The 12 runs of the locked
+# runs are reported, not gated: rp_ack and rp_rdata may differ from release
+# 5.0, and any other port fails the run. The 12 runs of the locked
 # bench run at the grade's period and at 1.0 ns, and the RTL-only runs of
 # low-power-1200-waits at the grade's period, each set in a make of its own.
 # The 5.0 copy is renamed with the prefix release50_.
