@@ -380,8 +380,9 @@ include .ci/ci.mk
 # sign-off and the own checks run on each layout, the spare check and its
 # deliberate faults on the base, on 4.0, 5.0 and 6.0, the armed flag's
 # power-up run on the netlists of 3.0, 3.1, 4.0, 5.0 and 6.0, the power
-# figure and lockstep runs of 5.0 against 4.0, and the one-layout power
-# figure of 6.0.
+# figure and lockstep runs of 5.0 against 4.0, the one-layout power figure
+# of 6.0, and the printed-line comparison and lockstep report of 6.0
+# against 5.0 with their faults.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory grade
@@ -407,7 +408,8 @@ SIGNOFF_COMMANDS = signoff-command signoff-command-eco signoff-command-grade sig
 SIGNOFF_CHECKS   = signoff-own signoff-own-eco signoff-own-grade signoff-own-spare spare-check spare-faults \
 	signoff-own-metal metal-tests-netlist signoff-own-compact compact-spare-check compact-tests-netlist \
 	signoff-own-low-power low-power-spare-check low-power-tests-netlist power-figure lockstep lockstep-faults \
-	signoff-own-low-power-1200 low-power-1200-spare-check low-power-1200-tests-netlist power-figure-low-power-1200
+	signoff-own-low-power-1200 low-power-1200-spare-check low-power-1200-tests-netlist power-figure-low-power-1200 \
+	low-power-1200-waits low-power-1200-waits-delayed low-power-1200-lockstep low-power-1200-lockstep-fault
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -1059,3 +1061,18 @@ $(CURDIR)/doc/layout_low_power_1200.png: $(call power_sums,$(POWER_1200_BLOCK_DI
 		> $(POWER_1200_DIR)/spare/logs/low_power_1200_picture.log 2>&1 \
 		|| { tail -30 $(POWER_1200_DIR)/spare/logs/low_power_1200_picture.log; exit 1; }
 	test -s $@
+
+# Worst paths of release 6.0 after its sign-off run, and those of the final
+# 5.0 layout timed with the grade's constraints and the 5.0 sign-off
+# parasitics, which gave the grade's starting path classes. Both layouts are
+# read as they stand (-o).
+.PHONY: low-power-1200-paths low-power-1200-paths-start
+POWER_1200_PATHS = $(POWER_1200_MAKE) COMPACT=1 POWER=1 SUMS_DIR=$(POWER_1200_DIR)/sums paths
+
+low-power-1200-paths:
+	@$(POWER_1200_PATHS) BLOCK_DIR=$(POWER_1200_BLOCK_DIR) PATHS_SPEF_DIR=$(CURDIR)/build/signoff/$(POWER_1200_NAME)/parasitics \
+		$(addprefix -o ,$(addprefix $(POWER_1200_BLOCK_DIR)/final/,final.def final.odb))
+
+low-power-1200-paths-start:
+	@$(POWER_1200_PATHS) BLOCK_DIR=$(POWER_BLOCK_DIR) PATHS_SPEF_DIR=$(CURDIR)/build/signoff/$(POWER_NAME)/parasitics \
+		PATHS_DIR=$(POWER_1200_DIR)/paths_start $(addprefix -o ,$(addprefix $(POWER_BLOCK_DIR)/final/,final.def final.odb))

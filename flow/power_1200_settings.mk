@@ -66,5 +66,12 @@ export CTS_EARLY_SINKS    = u_core_reset.stage*:core_clk:1:BUFx2_ASAP7_75t_L u_c
 # share. Endpoints that still cannot keep the margin are named in the
 # level's margin list.
 export SPARE_SWAP_SLVT    = 15
+
+# The register-port flops by the rp_* pins fill the rows around them at
+# 0.833 ns, and in run lp1200_3 the spare flops of their tiles landed 10 um
+# south, so that seven of them had no spare flop within 16 um. A second box
+# of six rows just south of them is kept free until fill, beside the box of
+# release 5.0.
+export SPARE_ROOM         = 40.500 4.320 44.500 5.940 4.000 56.700 8.000 58.320
 export SPARE_MARGIN_LIST  = $(CURDIR)/spare/kava_rbe_low_power_1200_margin.txt
 endif
