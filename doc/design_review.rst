@@ -872,3 +872,407 @@ the table.
        every bitmap access to an open unit gate.
      - ``double_map_open`` and ``single_map_open`` in every bench run of
        the 5.0 sources.
+
+10. Review of the release 6.0 plan
+==================================
+
+The plan of release 6.0, the 1.2 GHz grade of release 5.0 (KAVA-RBE Block
+Specification, section 17), was reviewed against its budgets at 0.833 ns
+and in each mode, from the requirements, the plan, the grade's locked limits
+and the run records of releases 2.0 and 5.0. Six faults were shown, and the
+plan and the locked limits were fixed as the table below gives. The findings
+carry the review's own numbers. The figures of the 5.0 layout at 0.833 ns
+come from run lp1200_probe, which timed the final 5.0 layout with its
+sign-off parasitics and the grade's constraints (specification, section
+17.2). The checks in the last column are run on the 6.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 40, a 50 ps ECO margin pays for no spare gate
+     - The plan lowered the ECO margin to 50 ps and took a one-gate fix
+       with a 32 um detour to cost well under that. One x1 spare with 12 to
+       20 um of wire costs 55 to 95 ps at SS (section 6), so a fix at 20 um
+       on an endpoint left at +50 ps would end at -5 to -45 ps while the
+       spare check passed. The release 3.1 fix sets no figure, since it
+       runs on ``cfg_clk`` with +1,761.5 ps through five spares in series.
+     - high
+     - The margin stays 100 ps on control endpoints within reach of a
+       spare, reached by threshold swaps as in the base (specification,
+       section 14.5). Repair elsewhere aims 20 ps above zero, because
+       110 ps everywhere would make a 1.38 GHz design.
+     - The spare check at 100 ps on the 6.0 layout, and its three
+       deliberate faults (a removed group, a connected spare output and a
+       spare flop behind an entry gate), each of which must fail.
+   * - 41, port-fed control endpoints cannot keep the margin
+     - The spare check counts the ``rq_ready`` output stage of the issue
+       queue (``spare_valid``, ``out_data``, ``spare_data``, ``busy_q``)
+       and the first stages of both reset synchronizers as control
+       endpoints. On the 5.0 layout at 0.833 ns they read -21.2 ps
+       (``spare_data[16]``), -18.5 ps (``busy_q``) and -16.7 ps
+       (``u_core_reset.stage``). Release 2.0 closed ``rq_ready`` at only
+       +15.4 ps and the reset inputs at +20.3 and +21.3 ps (run
+       grade_record), and the gates from ``rq_ready`` to ``busy_q`` are
+       SLVT already (run compact_spares_1). No swap or repair can bring
+       these endpoints to 100 ps.
+     - high
+     - Endpoints that cannot keep 100 ps are named in a margin list of the
+       level, each with its slack and reason, and the spare table marks
+       them as fixable by a full-layer release only. The spare check reads
+       the list and still fails on any other endpoint below the margin. An
+       internal control endpoint joins the list only after threshold swaps
+       within the SLVT plan were tried on it.
+     - The spare check with the level's margin list on the 6.0 layout, and
+       a deliberate fault that drops one listed endpoint from the list,
+       which must fail.
+   * - 42, the reset budget was misstated and its remedy lengthened the
+       path
+     - The plan gave the reset inputs 433 ps, the period less their 400 ps.
+       The 400 ps count from the reference arrival, and the one-period
+       bound ignores the capture clock's latency, so pin to first stage
+       keeps only 833 - 400 - reference arrival - setup, about 135 ps at
+       SS. In release 2.0 both paths were three buffers (97.4 and 95.7 ps,
+       worst-paths record) at about +25 ps. On the 5.0 layout
+       ``core_rst_n`` passes its input buffer and three hold buffers and
+       reads -16.7 ps, so the plan's added buffering would only lengthen
+       the path. ``scan_en`` is held by case analysis in every mode and has
+       no timed path.
+     - medium
+     - The budget is derived as 833 - 400 - reference arrival - setup
+       (specification, section 17.1). The synchronizers sit by the west
+       pins with no added buffers. After the tree is built the first stages
+       are hung higher up their clock trees (``CTS_EARLY_SINKS``), so that
+       their test-mode hold is met by an earlier clock instead of three hold
+       buffers, and the level's sign-off lists them under
+       ``[[timing.offset]]`` as registers clocked apart for pin timing.
+       ``scan_en`` is dropped from the class.
+     - Sign-off's port checks on the 6.0 layout, and the worst-path record
+       of both reset inputs on that layout.
+   * - 43, a change that moves a port cannot pass the lockstep run
+     - The plan let a change move a port by one cycle if it passed the
+       locked bench and the lockstep run against release 5.0. The lockstep
+       run compares all 13 outputs in every cycle and is built to fail on
+       such a change, so a registered ``rq_ready`` with a skid entry would
+       fail at its first back-pressure. The locked bound checks also name
+       about 20 scanner nets and restate the scanner gate's enable.
+     - medium
+     - The patches of release 6.0 keep every port cycle-exact to release
+       5.0 and keep every net that the bound checks name. A change that
+       moves a port is a change of the microarchitecture. It is reviewed
+       first and accepted by the locked bench and a comparison of the
+       printed waits against release 5.0 at 0.833 ns with every difference
+       listed, and the lockstep run then reports it rather than gating it.
+     - The 6.0 sources are the 5.0 sources with no patch so far, so every
+       port is cycle-exact by construction and the lockstep run does not
+       apply. A patch, once added, gets the lockstep run against release
+       5.0, or the waits comparison if it moves a port.
+   * - 44, the 5.0 power targets fail on a faster clock
+     - The bench's windows keep their cycle counts at 1.2 GHz. Compared
+       with release 5.0 by the power figure's two-layout form, the grade
+       would read about 1.20 in sustained standard cells, 1.18 in idle and
+       1.20 in the SRAMs, against targets of 0.95, 0.80 and 1.00, so the
+       figure would fail and the release run with it.
+     - low
+     - The grade runs the figure in its one-layout form, reported per cycle
+       beside release 5.0 with no target. The idle ratio within 15% is its
+       power check.
+     - The one-layout power figure and the own idle-ratio check on the 6.0
+       layout.
+   * - 45, the locked drop limit was the whole rail's
+     - The draft limits held ``ir_drop_pct`` at 3.0, while the block's
+       share of the rail is 2.03%. Sign-off's drop analysis has passed
+       2.18% (run compact_1) and 2.43% (run grade_record). The grade should
+       read about 1.07%, so nothing would fail, but a locked file cannot be
+       mended later.
+     - low
+     - The grade's locked limits hold the static drop at 2.03%.
+     - Sign-off's ir check on the 6.0 layout, at 2.03%.
+
+11. Review of the release 6.0 register-port change
+==================================================
+
+Release 6.0 adds one ``core_clk`` flop, ``acknowledge_toggle_late``, between
+the acknowledge toggle of the register port and its synchronizer
+``u_ack_sync`` (KAVA-RBE Block Specification, section 17), because at
+0.833 ns release 5.0 acknowledged an access taken at E-5 before the
+synchronized configuration reset held. The change was reviewed against the
+register port and reset rules of the Interface Specification, sections 7 and
+8, the crossing and reset rules of the Block Specification and the level's
+sign-off configuration, at 0.833 ns and 1.0 ns and in each mode. Cases were
+worked through the RTL of releases 5.0 and 6.0 and run in short simulations
+of the review, which section 11.1 lists, on the RTL and on the routed 6.0
+netlist that holds the new flop. No flow or sign-off check was run for the
+review. The bench's core clock of 0.833 ns runs at 0.834 ns in both
+simulators, because its half period is rounded to 1 ps, so the phase sweep
+was repeated with the clock at 0.833 ns exactly. The findings carry the
+review's own numbers. Two concern the configuration reset table that the
+change was made to meet, and one an older fault that the change leaves as it
+was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 46, the row of cycle -6 rests on the ratio of the clocks
+     - The access of the row is taken at E-5, and ``rp_ack`` is set at E-2
+       and seen at E-1, before the synchronized reset clears it, if the
+       crossing source changes before E-4. The source changes a fixed number of core cycles after the
+       first core edge that follows the accept, four in release 5.0 and five
+       in release 6.0. In release 5.0 at 1.0 ns it changed 4.019 to 4.999 ns
+       after a register accept over 200 phases (run review_phases), so the
+       row held at every phase. Near the phase where a core edge closely
+       follows the ``cfg_clk`` edge, however, it holds in silicon only by the
+       clock-to-output and wire delays of the two crossing flops, less the
+       skew of each tree, and no timing check holds that. At 0.833 ns release
+       5.0 failed the row in 152 of 200 seeds (run review_seeds), and release
+       2.0 acknowledged the access at E-1 in 226 of 320 cases (run
+       review_both), while the table gives never. The armed-flag raise sweep
+       notes such an acknowledge but passes (run review_armed), so only the
+       bench's ``cfg_reset`` run fails on it, and only at the phase that it
+       draws.
+     - medium
+     - Release 6.0 changes the source 4.165 to 4.998 ns after the accept at
+       0.833 ns, so the row holds at every phase by at least
+       5 x 0.833 - 4.0 = 165 ps, and for any core period of 0.800 ns or
+       more. The Interface Specification, section 8.2, gives that condition
+       with the table, an acknowledge that needs more than one ``cfg_clk``
+       period to return, and names release 2.0 at 1.2 GHz as acknowledging
+       the access of the row at E-1 at most phases. The comment of the new
+       flop gives the same figures and places the accept one cycle before the
+       pin falls, not two.
+     - review_seeds, review_phases and review_both without a core reset.
+       Release 6.0 gave no acknowledge before the reset in any of them.
+   * - 47, the row of cycle -6 fails with a core reset near the accept
+     - The table is said to hold with the core reset asserted too, and
+       section 8.3 allows both resets together. With a 16 ns core reset whose
+       pin falls between 3.75 ns before and 1.75 ns after E-5, the held
+       request of the row was acknowledged at E-1 by release 5.0 at 1.0 ns
+       at each of 40 phases, 864 of 2,600 cases. Release 6.0 at 0.833 ns did
+       the same with the pin falling up to 1.25 ns after E-5, 792 of 2,600
+       cases (run review_both). The core reset acknowledges the access
+       without effect (section 8.1) by copying the request toggle at its
+       first edge, ahead of the access's own completion, and that copy is
+       back in the port well inside one ``cfg_clk`` period.
+     - medium
+     - No change of the RTL, since the window of release 6.0 is no wider than
+       that of release 5.0. The Interface Specification, section 8.2, states
+       that an access taken before a configuration reset is acknowledged
+       without effect when a core reset begins within about one ``cfg_clk``
+       cycle of its accept, in every release. The row of cycle -6 is given
+       for a core that is out of reset around E-5.
+     - review_both with the core reset at 65 offsets 0.25 ns apart, at 40
+       phases, on releases 5.0 and 6.0.
+   * - 48, ``rp_ack`` and ``rp_rdata`` keep the timing of release 5.0 at
+       1.0 GHz
+     - The plan kept every port cycle-exact to release 5.0. At 0.833 ns
+       release 6.0 sets ``rp_ack`` four ``cfg_clk`` edges after the accept
+       for every register access at every phase, as release 5.0 does at
+       1.0 ns, where release 5.0 at 0.833 ns sets it at three edges for
+       75.9% of them (73.4% at the bench's 0.834 ns, run review_phases). A
+       read or write is therefore acknowledged five cycles after its raise,
+       and a request raised in cycle 0 ten cycles after the reset, in every
+       seed and phase. Release 5.0 at 0.834 ns printed four and nine cycles
+       at 161 and 80 of 200 phases.
+       Coefficient accesses and ``BITMAP_CMD`` writes keep their edge at
+       0.833 ns. At 1.0 ns every coefficient access is one edge later. Driven
+       by one bench, ``rp_ack`` and ``rp_rdata`` of releases 6.0 and 5.0
+       differ in 2,038 and 1,300 of 207,696 ``cfg_clk`` samples at 0.833 ns
+       and in 4,708 and 4,152 of 242,526 at 1.0 ns, and the other eleven
+       ports are the same in every cycle (run review_lockstep).
+     - low
+     - Accepted. The host keeps the register latency of release 5.0 at
+       1.0 GHz, and the 24 cycles of section 7 and the 10 cycles after a
+       reset that section 8.2 records hold at every phase. The Block
+       Specification, section 17, states that ``rp_ack`` and ``rp_rdata``
+       come up to one ``cfg_clk`` cycle later than in release 5.0 at
+       0.833 ns, and one cycle later for coefficient accesses at 1.0 ns, and
+       that every core port stays cycle-exact. Its statements that release
+       6.0 has no patch and keeps the waits of release 5.0 are withdrawn.
+     - review_phases, review_seeds and review_lockstep, and the reported
+       lockstep run of the level at both periods.
+   * - 49, the bench prints changed lines in 14 of 20 runs
+     - Against release 5.0 at 0.833 ns, 14 of the 20 runs of the waits
+       comparison print lines that differ (run review_waits). The
+       ``cfg_reset`` runs (seeds 1, 6, 13 and 15) print an acknowledge one
+       cycle later wherever release 5.0 was a cycle early, 5 cycles instead
+       of 4 after a drop and raise and 10, 9 and 8 instead of 9, 8 and 7
+       after a reset, and release 5.0 fails seed 1 on the held request. The
+       other lines follow from the host's later accesses. They are the beat
+       counts at the end of ``both_resets`` 7 and 9, ``core_reset`` 5 and
+       10, ``double_first`` 11, ``drive_failure`` 8 and ``drop_rounds`` 12,
+       the bursts outstanding at the core resets of ``core_reset`` 5 and 10
+       (one or two fewer), the workload's window times (sustained start
+       4,176.3 and 4,180.4 ns, idle start 18,186.6 and 18,222.5 ns), the
+       length of ``coef_access`` (128,465 and 128,475 cycles) and the largest
+       update spacing of ``scan_progress`` with commands (6 and 9 cycles).
+     - low
+     - Accepted, each line against this row. The stripe cycles (4,154), the
+       beats per cycle (2.0) and the double-loss and scan waits (36, 9, 9
+       and 775 cycles) are unchanged. A spacing of 9 cycles is within the
+       rule of 3 cycles and 3 more for each clear or command between two
+       updates, and the flood's 123 cycles over its spacing are those of
+       release 5.0. The core ports do not move (finding 48), so no line shows
+       a change of the core.
+     - The waits comparison of release 6.0 against release 5.0 at 0.833 ns,
+       with these lines accepted.
+   * - 50, the reported lockstep run lets ``rp_irq`` differ
+     - The reported lockstep run of release 6.0 against release 5.0 passes a
+       run in which ``rp_ack``, ``rp_rdata`` or ``rp_irq`` differ. The change
+       does not touch the interrupt path, and ``rp_irq`` was the same in
+       every cycle of the 40 runs of run review_lockstep. A copy of release
+       6.0 with the interrupt delayed one core cycle ahead of its
+       synchronizer passed the bench's ``errors`` run (seed 4) with
+       ``rp_irq`` differing in 25 ``cfg_clk`` samples, which the report
+       would accept.
+     - low
+     - Only ``rp_ack`` and ``rp_rdata`` are reported. ``rp_irq`` is held with
+       the core ports, so a run fails on any difference in it.
+     - The reported lockstep run at both periods, and the delayed-interrupt
+       copy as a deliberate fault that must fail it.
+   * - 51, the four-state checks of the level run the core at 1.0 ns
+     - The new flop takes no reset, so ``ack_seen`` is unknown from power-up
+       until two ``cfg_clk`` edges after the flop has copied a known toggle.
+       The reset X bench and the armed-flag bench fix the core clock at
+       1.0 ns, so the level's own four-state runs on its netlist were made at
+       1.0 ns only. In RTL from X, ``ack_seen`` was known at least 12 ns
+       before ``ready_seen`` first rose at 0.833 ns (8 ns at 1.0 ns), and
+       ``accept`` was never unknown at a ``cfg_clk`` edge (run review_x). The
+       routed 6.0 netlist that holds the flop passed the reset X run in all
+       40 cases at 0.833 and 1.0 ns, and the armed power-up run at both
+       periods (run review_x_netlist).
+     - low
+     - The reset X bench takes the core period from the run, and the level
+       runs it at 0.833 ns. The armed-flag bench is locked at 1.0 ns, so its
+       power-up run at 0.833 ns stays a run of the review. The Block
+       Specification, section 2.1, lists the new flop in the synchronizers
+       row of registers without reset.
+     - The own reset X check of the level at 0.833 ns on the 6.0 layout.
+   * - 52, the crossing entry names a register that no longer crosses
+     - The level's sign-off configuration names
+       ``u_regport.acknowledge_toggle*`` as a synchronizer source. The name
+       matches the toggle, now a core register with no path to ``cfg_clk``,
+       as well as the new flop. A netlist that fed ``u_ack_sync`` from the
+       toggle again, as that of release 5.0 does, meets the same entry, so
+       the crossing check cannot show which register is the source.
+     - low
+     - The entry names ``u_regport.acknowledge_toggle_late*``, with a reason
+       that gives the copy. Equivalence against the patched sources pairs
+       the flop by name and fails a netlist without it.
+     - Sign-off's crossing check on the 6.0 layout.
+   * - 53, read data can change in the crossing across a core reset
+     - ``core_rdata`` is loaded two core cycles before the new flop changes
+       (one in release 5.0) and ``rp_rdata`` takes it two ``cfg_clk`` edges
+       after the synchronizer has the acknowledge. It did not change in the
+       crossing in any run of run review_phases. A core reset clears it
+       without regard to the crossing. In the ``core_reset`` runs (seeds 5
+       and 10) the ID read in flight at a core reset had completed, and its
+       data was cleared 5.838 ns after the crossing source changed in release
+       6.0 at 0.833 ns (6.000 ns in release 5.0 at 1.0 ns), before
+       ``rp_rdata`` was loaded (run review_rdata). The host then reads zero,
+       as section 8.1 gives. Where the clearing edge meets the load edge,
+       ``rp_rdata`` can take a mixture of the two words. Release 5.0 has the
+       same window.
+     - low
+     - No change in release 6.0. The Interface Specification, section 8.1,
+       says that a read acknowledged across a core reset returns zero or its
+       value and is discarded by firmware. A later release can keep
+       ``core_rdata`` through the core reset until the acknowledge has
+       crossed.
+     - review_rdata, and the bench's ``core_reset`` run, which accepts zero
+       or the ID.
+
+The worked cases showed the change to hold for the following. The read data
+stays qualified by the acknowledge outside a core reset (finding 53). The
+armed rule of release 3.1 is unchanged, and the seven armed-flag runs passed
+on both RTLs at 1.0 and 0.833 ns (run review_armed). The new flop drives only
+the first stage of ``u_ack_sync`` and has no logic ahead of it, so the
+crossing source cannot glitch. It could change at the same core edge as
+``core_ready`` rises only if ``request_seen`` changed in the two cycles
+before, which the minimum reset lengths exclude, and the monitor saw no such
+edge in runs review_phases and review_rdata. In shift the flop is one more core flop in one
+chain, and in capture its path to ``u_ack_sync.stage`` is timed as an
+ordinary path, as that of the toggle was. The path from the toggle to the
+flop has no logic, and the path from the flop to the synchronizer is held by
+the 833 ps crossing bound. The flop runs on the ungated core clock at about
+1.4 to 1.8 uW at 1.2 GHz, the 1.2 to 1.5 uW of section 9 scaled with the
+clock, or about 0.4% of the idle figure of release 5.0 scaled the same way,
+and its D input changes only with an acknowledge.
+
+Sign-off's crossing and equivalence checks on the patched netlist, the timing
+of the new flop in shift and capture on a layout, metastable resolution in the
+synchronizers and the phases that sign-off's simulator draws for other seeds
+were not checked.
+
+11.1 Runs of the review
+-----------------------
+
+The runs of the review are listed in the table below. Each is an RTL
+simulation with the core at the period given, unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Run
+     - Content
+     - Result
+   * - review_seeds
+     - The locked bench, test ``cfg_reset``, seeds 1 to 200, on releases 5.0
+       and 6.0 at 1.0 and 0.833 ns, 800 runs.
+     - Release 5.0 at 0.833 ns fails the held request in 152 runs. The other
+       three pass every run and print the same table, with 10 cycles at most
+       after a reset.
+   * - review_phases
+     - A copy of the bench that takes the ``cfg_clk`` phase from the run,
+       with a monitor of the round trip bound into the port, test
+       ``cfg_reset``, seed 6, 200 phases from 0.001 to 3.981 ns, on the same
+       four and on both releases at 0.833 ns exactly, 1,200 runs.
+     - Release 5.0 fails 148 phases at 0.834 ns and 158 at 0.833 ns, the
+       others none. The source changes 3.332 to 4.165 ns after a register
+       accept in release 5.0 and 4.165 to 4.998 ns in release 6.0 at
+       0.833 ns.
+   * - review_both
+     - A bench of the review with the held request of the row of cycle -6,
+       alone in 8 cases and with a 16 ns core reset at 65 offsets around E-5,
+       at 40 phases, on releases 2.0, 5.0 and 6.0, 320 runs.
+     - Findings 46 and 47.
+   * - review_x
+     - A copy of the reset X bench that takes the period, the reset lengths
+       and the ``cfg_clk`` offset from the run, four-state, at 0.833 and
+       1.0 ns, with resets of 16 and 16, 16 and 24, 16 and 40, and 24 and
+       16 ns (core and configuration), 10 offsets, 160 runs.
+     - RESET X PASS in every run.
+   * - review_x_netlist
+     - The same bench on the routed 6.0 netlist that holds the new flop, 40
+       runs, and the armed power-up run at 1.0 and 0.833 ns.
+     - Every run passes.
+   * - review_armed
+     - The seven armed-flag runs of the RTL on releases 5.0 and 6.0, with the
+       locked bench at 1.0 ns and a copy at 0.833 ns, 28 runs.
+     - Every run passes.
+   * - review_lockstep
+     - Release 6.0 against a renamed copy of release 5.0 in one simulation,
+       reported, for the 20 runs of the waits list at 0.833 and 1.0 ns, and
+       a 6.0 copy with the interrupt delayed one core cycle (``errors``,
+       seed 4).
+     - Only ``rp_ack`` and ``rp_rdata`` differ. The delayed copy differs in
+       ``rp_irq`` as well.
+   * - review_waits
+     - The locked bench, the 20 runs of the waits list, on releases 5.0 and
+       6.0 at 0.833 ns.
+     - 14 runs print changed lines (finding 49).
+   * - review_rdata
+     - Test ``core_reset``, seeds 5 and 10, with the monitor, on release 5.0
+       at 1.0 and 0.833 ns and release 6.0 at 0.833 ns.
+     - One completed read cleared in the crossing in each run.
