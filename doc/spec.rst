@@ -1567,3 +1567,232 @@ Sign-off gave SIGNOFF PASS with 29 checks, the record written. The own
 checks, the armed-flag power-up run, the spare check with its three
 faults, the lockstep run with its two faults, the view check (19 of 19)
 and the LEF compare with release 4.0 passed.
+
+17. Release 6.0, 1.2 GHz grade of release 5.0
+=============================================
+
+Release 6.0 is release 5.0 closed with ``core_clk`` at 1.2 GHz (0.833 ns),
+for a controller that needs the faster grade together with the armed-flag
+fix, the compact outline and the power recovery, none of which release
+2.0, the speed grade of section 13, has. It keeps the die, pins, pin order and LEF
+pin shapes of release 5.0 and every other target. Its level is
+``kava_rbe_low_power_1200``, signed off by
+``signoff/kava_rbe_low_power_1200.toml`` under the locked limits of
+``signoff/kava_rbe_low_power_1200.limits.toml``, which are those of release
+2.0 with the die at 14,630 um2 or less and the static drop at 2.03%. Its
+bench is that of release 5.0, and its sources are those of release 5.0 with
+one patch of its own, ``power_1200/rtl.patch``, on the register port's
+acknowledge (section 17.5). ``make
+low-power-1200`` builds it by the release 5.0 targets with the settings of
+``flow/power_1200_settings.mk``, and reads the die, core, rows and pins from
+the final 5.0 layout. Releases 1.0 to 5.0 build unchanged beside it, and
+release 2.0 stays the grade of the large outline.
+
+The items that differ from release 5.0 are given below.
+
+================================= ============================ ============================
+Item                              Release 5.0                  Release 6.0
+================================= ============================ ============================
+``core_clk``, func                1.000 ns                     0.833 ns
+crossing and reset bound          1.0 ns                       0.833 ns
+clock, reset and test ports, func 40% of the period, 400 ps    400 ps
+macro power for IR                2.0, 1.8 and 1.2 mW          2.4, 2.16 and 1.44 mW
+static drop limit                 3% per rail (share 2.03%,    2.03%, locked
+                                  not locked)
+stripe goal on the bench          4,200 cycles                 4,192 cycles
+setup repair margin               110 ps                       20 ps
+ECO margin                        100 ps within reach          100 ps within reach, with a
+                                                               margin list
+power targets                     0.95 and 0.80 of release 4.0 none, idle ratio only
+planned SLVT share                none planned                 15% at most
+================================= ============================ ============================
+
+``cfg_clk`` at 4.0 ns, shift and capture at 10 ns, 30 ps of setup and 8 ps
+of hold uncertainty, the derates, the other port budgets in ps, 350 ps of
+insertion and 80 ps of skew, the SLVT limit of 28%, the idle ratio of 15%,
+the layers, the grid, the macro places and the spare rules are those of
+release 5.0.
+
+17.1 Clocks and port budgets
+----------------------------
+
+The functional constraints are those of release 2.0
+(``constraints/kava_rbe_1200_func.sdc``), and the test modes keep those of
+release 5.0. Each port budget counts from the reference arrival of
+``core_clk``, the mean arrival at the registers, and stays in picoseconds,
+because the fabric and the top level's wires do not get faster with the
+block (section 13.1). The input buffer, logic, wires and setup time of a
+port path share what the table below leaves after the budget and the 30 ps
+of uncertainty. The gap between the late launch at the reference and the
+early capture, about 40 ps at SS (section 13.2), comes off that as well.
+
+==================================== ============== =======================
+Interface                            Outside        Left before the OCV gap
+==================================== ============== =======================
+survivor data (``sv0_*``, ``sv1_*``) 400 ps         403 ps
+reconstructed data (``rc_*``)        450 ps         353 ps
+bitmap updates (``bu_*``)            500 ps         303 ps
+read requests (``rq_*``)             550 ps         253 ps
+scan and test inputs                 400 ps         403 ps
+register port (``rp_*``)             1,800 ps, 45%  2,170 ps of 4,000 ps
+                                     of ``cfg_clk``
+==================================== ============== =======================
+
+The reset inputs enter two-flop synchronizers. Their 400 ps count from the
+reference arrival, while the one-period bound on them ignores the capture
+clock's latency, so pin to first stage keeps
+833 - 400 - reference arrival - setup. On the 5.0 tree the reference
+arrives at 275.3 ps at SS and the first stage's setup time is 23.5 ps (run
+lp1200_probe), which leaves 134.2 ps for the input buffer and the wire.
+No other buffer may be added there. The first stages ``u_core_reset.stage`` and
+``u_cfg_reset.stage`` sit by the west pins. After the tree is built the
+flow hangs each of them one buffer higher up its clock tree
+(``CTS_EARLY_SINKS``), the core stage behind a ``BUFx2`` of its own, so
+that it does not become the tree's earliest sink and widen its skew. Their
+hold in shift and capture, where the input counts from the mean arrival, is
+then met mostly by the earlier clock, with one hold buffer left on each
+input in place of three, and their setup keeps the bound, which counts no
+capture latency. Sign-off's configuration of the level lists both stages
+under ``[[timing.offset]]`` as registers clocked apart for pin timing.
+
+Three clock-gate enables of release 5.0 are taken from the pins (section
+16.3): ``svN_tvalid & ready_q`` for the survivor input of each stream,
+``out_ready & out_dirty`` with ``rc_tready`` for the East output, and
+``bu_valid & bu_ready`` for the update word. Each is checked against its
+gate's own clock, which arrives ahead of the flops behind the gate by the
+tree below it, so the path from the pin keeps the figure of the table less
+that lead. Hold is checked at FF and repaired 10 ps above zero in the flow's
+extraction, as in release 5.0. The period does not enter it.
+
+17.2 Paths at the start
+-----------------------
+
+Release 5.0 read +148.1 ps of setup at 1.0 ns, but its repair aimed 110 ps
+above zero for the ECO margin, so that figure says little about 0.833 ns.
+The final 5.0 layout was therefore timed with the grade's constraints and
+its sign-off parasitics, by the flow's own timer at SS in ``func`` (run
+lp1200_probe). The worst path of each class is given below, with its depth
+in cells after the port or launching register.
+
+==================================================== ===== ==========
+Path                                                 Cells Slack
+==================================================== ===== ==========
+``rq_ready`` to ``u_issue_queue.spare_data[16]``     6     -21.2 ps
+``rq_ready`` to ``u_issue_queue.busy_q``             6     -18.5 ps
+``core_rst_n`` to ``u_core_reset.stage``             4     -16.7 ps
+``rc_tready`` to ``u_recon.pair_count[1]``           8     -4.9 ps
+``g_stream[0].check_slot`` to ``cur_count[3]``       15    +4.0 ps
+``bu_valid`` to ``u_scanner.bu_ready``               5     +20.3 ps
+``cfg_rst_n`` to ``u_cfg_reset.stage``               3     +34.2 ps
+``g_stream[0].next_slot`` to ``in_window``           13    +44.6 ps
+lane ``m_entry`` to accumulator ``full``             12    +83.5 ps
+``u_scanner.w_row`` to ``row_pointer``               15    +86.8 ps
+accumulator loop                                     7     +101.8 ps
+``sv1_tvalid`` to ``g_stream[1].u_input_gate`` ENA   2     +134.7 ps
+``sv0_tvalid`` to ``g_stream[0].u_input_gate`` ENA   2     +159.6 ps
+==================================================== ===== ==========
+
+Four of the six cells from ``rq_ready`` to ``spare_data[16]`` are buffers,
+and the ``core_rst_n`` path is its input buffer and three hold buffers. The
+survivor input gates keep their slack although their enables are timed to
+the gate's earlier clock. The remedies are placement and the clock tree
+first, then restructuring of the port paths with the next state prepared
+ahead, then threshold swaps up to the planned SLVT share, and upsizing last,
+because the outline is fixed.
+
+The first placement of release 6.0 (run lp1200_1) read +40.2 ps of setup
+with ideal clocks, which leave out the clock terms of section 17.1, and
+3.7% SLVT. It starts at 63.3% utilization, 5,844.4 um2 of cells beside
+2,879.2 um2 of SRAMs on the 145.044 x 95.040 um core, against 62.9% for
+release 5.0.
+
+17.3 ECO margin
+---------------
+
+The spare groups are made by the stages and rules of release 5.0 (sections
+14 and 16.6). Every control endpoint within reach of a spare keeps 100 ps
+of setup at SS, reached by threshold swaps on its paths as in the base
+(section 14.5), because one x1 spare with 12 to 20 um of wire costs 55 to
+95 ps at SS. Repair elsewhere aims 20 ps above zero
+(``SETUP_SLACK_MARGIN``), since the 110 ps of release 5.0 everywhere would
+make a design for 1.38 GHz.
+
+Endpoints that cannot keep 100 ps at 0.833 ns are named in a margin list of
+the level, each with its slack and reason, and the spare table marks them
+as fixable by a full-layer release only. The spare check reads the list
+and fails on any other endpoint below the margin, and a deliberate fault
+that drops one listed endpoint must make it fail. The list is expected to
+hold the ``rq_ready`` output stage of ``u_issue_queue`` (``spare_valid``,
+``out_data``, ``spare_data`` and ``busy_q``), whose budget is fixed in ps
+and whose gates are SLVT already, and possibly the first stages of the two
+reset synchronizers. An internal control endpoint joins the list only
+after threshold swaps within the SLVT plan were tried on it.
+
+17.4 Power, drop and area
+-------------------------
+
+Sustained power should rise by about 20% in its dynamic part, and idle
+power by about as much, so the idle ratio should stay near the 3.8% of
+release 5.0 (run release_5_0), against a limit of 15%. The own idle-ratio
+check is the power check of the release. The power figure of release 5.0
+runs in its one-layout form on the 6.0 layout, with the bench's workload at
+0.833 ns, and reports the figures per cycle beside release 5.0 with no
+target, because the 5.0 targets are ratios that a faster clock fails by
+construction (design review, finding 44).
+
+The macro power that sign-off uses for the static drop is scaled with the
+access rate to 2.4 mW for each ``fakeram_256x64``, 2.16 mW for each
+``fakeregfile_128x64`` and 1.44 mW for the ``fakeram7_256x32``, 14.88 mW
+in all. The locked limit on the static drop is the block's share of 2.03%,
+so that the top level keeps its 0.97%. The grid is that of release 5.0,
+which read 0.89% (run release_5_0), so about 1.07% is expected with every
+current 20% higher.
+
+The SLVT share is planned at 15% at most, against the limit of 28%. The die
+area goal is 14,630 um2, and the floorplan check holds the starting
+utilization to 63% within one point, as for release 5.0.
+
+17.5 Register port and cycle counts
+-----------------------------------
+
+The core side of the register port answers an access in a fixed number of
+``core_clk`` cycles, so at 1.2 GHz the round trip from ``rp_req`` to
+``rp_ack`` is shorter in ``cfg_clk`` cycles than at 1.0 GHz at some phases
+of the two clocks. On the 5.0 sources at 0.833 ns the testbench's
+``cfg_reset`` run (seed 6, ``cfg_clk`` phase 0.222 ns) saw a request raised
+six cycles before the configuration reset pin rises acknowledged at E-1,
+before the synchronized reset held, where the table of the Interface
+Specification, section 8.2, gives no acknowledge (run lp1200_2). Release
+6.0 therefore delays the acknowledge toggle by one ``core_clk`` cycle
+before it crosses to ``cfg_clk`` (``acknowledge_toggle_late``,
+``power_1200/rtl.patch``). The round trip is then about as long in ns as in
+release 5.0 at 1.0 GHz, and the ``cfg_reset`` run prints the same table as
+release 5.0 does at 1.0 ns (run lp1200_3).
+
+The change moves ``rp_ack`` and ``rp_rdata`` later by up to one
+``cfg_clk`` cycle at some phases, so it is a change of the
+microarchitecture (design review, findings 43 and 46 on). It was reviewed
+first and is accepted by the locked bench and by a comparison of the
+bench's printed lines against release 5.0 at 0.833 ns, with every
+difference listed in ``power_1200/waits_accepted.toml``. The lockstep run of
+6.0 against 5.0 reports the cycles in which the register port differs and
+fails on any other output that differs. Every core-domain port is
+cycle-exact to release 5.0, and every net that the bound checks of
+``power/power_checks.sv`` name is kept.
+
+The bench runs at 0.833 ns, and the goals are at most 4,192 cycles per
+stripe and at least 2.0 beats per cycle, for the reason given in section
+13.5.
+
+17.6 Top level
+--------------
+
+For the top level release 6.0 is release 5.0 with a faster clock. The die
+is 147.204 x 99.360 um (14,626 um2), and every signal pin is copied shape
+for shape from the final 5.0 layout, so the pins, pin order and LEF pin
+shapes are those of release 5.0 and either release fits one site.
+Sign-off's frozen check holds the ports and pin order to release 5.0, and
+the LEF view is compared with that of release 5.0. The protocol, the
+registers, the waits and the bounds are the same. Release 6.0 differs in
+its functional ``core_clk`` of 0.833 ns, in its timing models, with their
+port timing and insertion delay, and in its power.
