@@ -121,19 +121,19 @@ kava_rbe_low_power_1200,bench_scan_sweep_wait_cycles,775
 kava_rbe_low_power_1200,bench_stripe_cycles,4154
 kava_rbe_low_power_1200,bench_sustained_end_ns,14428.6
 kava_rbe_low_power_1200,bench_sustained_start_ns,4180.4
-kava_rbe_low_power_1200,cell_area_um2,7333.84
+kava_rbe_low_power_1200,cell_area_um2,7295.22
 kava_rbe_low_power_1200,core_area_um2,13785
 kava_rbe_low_power_1200,die_area_um2,14626.2
 kava_rbe_low_power_1200,excepted_endpoints,170
 kava_rbe_low_power_1200,exceptions,12
-kava_rbe_low_power_1200,hold_slack_ns,0.006927
+kava_rbe_low_power_1200,hold_slack_ns,0.009011
 kava_rbe_low_power_1200,max_delays_ns,0.833
 kava_rbe_low_power_1200,period_ns,0.833
-kava_rbe_low_power_1200,power_mw,50.1176
-kava_rbe_low_power_1200,setup_slack_ns,0.029033
+kava_rbe_low_power_1200,power_mw,50.3029
+kava_rbe_low_power_1200,setup_slack_ns,0.01775
 kava_rbe_low_power_1200,synth_cells,39322
-kava_rbe_low_power_1200,timed_endpoints,53513
-kava_rbe_low_power_1200,wire_length_um,279222
+kava_rbe_low_power_1200,timed_endpoints,53543
+kava_rbe_low_power_1200,wire_length_um,282818
 kava_rbe_metal,bench_beats_per_cycle,2
 kava_rbe_metal,bench_double_wait_cycles,35
 kava_rbe_metal,bench_idle_end_ns,23687.5
