@@ -137,6 +137,10 @@ synchronizers       both stages of the request,    follow their source within
                     and interrupt synchronizers,   waits for them (settle
                     and of the reset               count, port-up flag, armed
                     synchronizers                  flag)
+late acknowledge    ``acknowledge_toggle_late`` of copies the acknowledge toggle
+                    release 6.0, one core cycle    every core cycle, and the
+                    ahead of the acknowledge       configuration side reads it
+                    synchronizer                   only through the synchronizer
 =================== ============================== ============================
 
 A reset of a synchronizer stage would show a false value for two cycles
@@ -1650,9 +1654,12 @@ flow hangs each of them one buffer higher up its clock tree
 (``CTS_EARLY_SINKS``), the core stage behind a ``BUFx2`` of its own, so
 that it does not become the tree's earliest sink and widen its skew. Their
 hold in shift and capture, where the input counts from the mean arrival, is
-then met mostly by the earlier clock, with one hold buffer left on each
-input in place of three, and their setup keeps the bound, which counts no
-capture latency. Sign-off's configuration of the level lists both stages
+then met mostly by the earlier clock, and their setup keeps the bound,
+which counts no capture latency. In run lp1200_4 the configuration stage
+clocks 37 ps ahead of the mean at SS and keeps one hold buffer in place of
+three (+85.1 ps). The core stage's leaf arrived 10 ps behind the mean, so
+one level up behind its own buffer it lands at the mean, repair kept three
+hold buffers on ``core_rst_n``, and the path keeps +17.8 ps at sign-off. Sign-off's configuration of the level lists both stages
 under ``[[timing.offset]]`` as registers clocked apart for pin timing.
 
 Three clock-gate enables of release 5.0 are taken from the pins (section
