@@ -904,3 +904,103 @@ check.
 - The release keeps the register port rule of release 3.1 and the
   weaknesses of release 4.0 (section 6) that concern its outline, spares
   and repair margin.
+
+8. Release 6.0, the 1.2 GHz grade of release 5.0
+================================================
+
+Release 6.0 is release 5.0 closed with ``core_clk`` at 0.833 ns on the die,
+pins, pin order and LEF pin shapes of the final 5.0 layout, for a
+controller that needs the faster grade with the armed-flag fix, the compact
+outline and the power recovery (KAVA-RBE Block Specification, section 17).
+It is signed off as level ``kava_rbe_low_power_1200`` under its own locked
+limits, those of release 2.0 with the die at 14,630 um2 or less and the
+static drop at the block's 2.03% share. Its sources are those of release
+5.0 with one patch, ``power_1200/rtl.patch``, which takes the register
+port's acknowledge across to ``cfg_clk`` one core cycle after its toggle.
+``make low-power-1200`` builds it by the targets of release 5.0 with the
+settings of ``flow/power_1200_settings.mk``. The layouts are runs
+lp1200_probe to lp1200_4 (runs/low_power_1200.rst), the plan's review is
+section 10 of the KAVA-RBE Design Review and the review of the register-port
+change section 11, and the integration notes give the grade's figures in
+section 1.7.
+
+.. figure:: layout_low_power_1200.png
+   :width: 720px
+
+   Releases 5.0 and 6.0 side by side (final DEFs 38db3635 and 54f53a71,
+   runs release_5_0 and lp1200_4).
+
+At 0.833 ns the final 5.0 layout missed by up to 21.2 ps, on ``rq_ready``
+into the issue queue's output stage, ``core_rst_n`` into its synchronizer
+and ``rc_tready`` into the pair counter (run lp1200_probe). Placed and
+routed anew with repair 20 ps above zero, every class closed. Three changes
+of the flow and one of the RTL came from the runs.
+
+- Each reset synchronizer's first stage hangs one buffer up its tree, the
+  core stage behind a buffer of its own, so that the test-mode hold of the
+  reset pins is met by an earlier clock rather than by delay cells. It
+  worked for ``cfg_rst_n`` (one hold buffer in place of three, +85.1 ps).
+  The core stage's leaf arrived behind the mean, so it landed at the mean,
+  kept three hold buffers and is the worst setup path at +17.8 ps.
+- The spare stage's swaps go on to SLVT within the planned 15%, and the 116
+  endpoints that still keep less than the 100 ps ECO margin, every one of
+  them but three scan-move registers fed from a port, are named in the
+  level's margin list and marked in the spare table as fixable by a
+  full-layer release only.
+- A second box of six rows by the register-port flops is kept free until
+  fill, so that they have a spare flop within 16 um.
+- At 1.2 GHz the register port acknowledged a request taken just before a
+  configuration reset before the synchronized reset held, against the table
+  of the Interface Specification, section 8.2, in the locked bench's
+  ``cfg_reset`` run. The acknowledge now crosses one core cycle late, which
+  restores the round trip of release 5.0 at 1.0 GHz and moves ``rp_ack`` and
+  ``rp_rdata`` by up to one ``cfg_clk`` cycle against 5.0 at the same clock.
+  Every core port is cycle-exact to 5.0 in the lockstep report.
+
+Sign-off of run lp1200_4 gave SIGNOFF PASS with 29 checks: setup +17.8 ps,
+hold +9.0 ps, a static drop of 1.15%, 50.3 mW, 4,154 cycles a stripe and
+2.0 beats a cycle. Every own check passed, with a core skew of 54.2 ps at SS
+(limit 80 ps), 5.6% SLVT and an idle ratio of 4.6%, and so did the spare
+check with its list, its list fault and its three faults, the armed-flag
+power-up run, the printed-line comparison with its 60 accepted differences
+and its delayed copy, and the lockstep report with its two faults.
+
+The power figure in its one-layout form gave, at TT with the sign-off
+parasitics, the figures below beside those of release 5.0 (run
+release_5_0), in mW and per ``core_clk`` cycle. No target applies, since
+the 5.0 targets are ratios that a faster clock fails by construction.
+
+=========================================== ========== ========== ========== ==========
+Figure                                      5.0, mW    6.0, mW    5.0, pJ    6.0, pJ
+                                                                  per cycle  per cycle
+=========================================== ========== ========== ========== ==========
+sustained standard cells                    10.065     12.290     10.07      10.24
+idle standard cells                         0.389      0.571      0.39       0.48
+sustained SRAMs, on enabled edges           11.664     13.806     11.66      11.50
+idle SRAMs                                  0.902      0.902      0.90       0.75
+=========================================== ========== ========== ========== ==========
+
+The known weaknesses of release 6.0 are listed below. None of them fails a
+check.
+
+- The core reset's first stage clocks at the tree's mean, not ahead of it,
+  so its pin keeps three hold buffers and +17.8 ps of setup.
+- The margin list holds 116 endpoints, so most of the issue queue's output
+  stage and the port-fed registers of the recon, scanner and reset paths
+  can be changed by a full-layer release only. The list is exact for the
+  layout of run lp1200_4, and a new layout needs a new list.
+- The register port's acknowledge is one ``cfg_clk`` cycle later than that
+  of release 5.0 at 1.2 GHz on about three accesses in four. The row for a
+  request raised in cycle -6 of the table of the Interface Specification,
+  section 8.2, rests on the ratio of the clocks, and with a core reset near
+  the accept it fails in every release (KAVA-RBE Design Review, findings 46
+  and 47).
+- The reset X and armed-flag benches run the core at 1.0 ns. Copies at
+  0.833 ns passed on the RTL and the routed netlist in the review, outside
+  the make targets (finding 51).
+- The printed-line comparison and the lockstep report are RTL-only, at
+  clock edges, and an unknown value matches an unknown value.
+- The ``cfg_clk`` skew is 46.5 ps at SS, against 15.0 ps in 5.0, because its
+  reset stage clocks 37 ps ahead of the mean.
+- The release keeps the weaknesses of release 5.0 (section 7) that concern
+  its outline, spares, mutants and power figure.

@@ -1153,3 +1153,66 @@ lockstep by hand but are in no target. ``sv0_tready`` and ``sv1_tready``
 change only at resets. Every run uses one seed and the 1.0 ns period, and
 both releases start from X, since a random start state could not be drawn
 alike in the two copies. No formal proof of 5.0 against 4.0 was made.
+
+13. Release 6.0 runs
+====================
+
+Release 6.0 has its own sources, the release 5.0 copy with the patch of
+``power_1200/``, and the release 3.1 bench unchanged with the held-value
+checks of ``power/power_checks.sv``. Its sign-off runs that bench,
+coverage and mutants at 0.833 ns (``signoff/kava_rbe_low_power_1200.toml``).
+The patch moves ``rp_ack`` and ``rp_rdata``, so the runs below compare it
+with release 5.0 instead of gating it cycle for cycle.
+
+13.1 Printed lines
+------------------
+
+``make low-power-1200-waits`` runs the bench on the 5.0 and the 6.0 RTL at
+0.833 ns, under the 12 sign-off runs and eight RTL-only runs (the reset and
+test-mode runs of release 1.1 and ``cfg_reset`` with three more seeds,
+which draw other ``cfg_clk`` phases), and compares every printed line. A
+line that differs fails unless ``power_1200/waits_accepted.toml`` names it
+with its row of the Design Review (finding 49). Sixty lines are accepted:
+acknowledge counts one ``cfg_clk`` cycle longer in the ``cfg_reset`` runs,
+and the bench figures that follow from register accesses ending later
+(window times, beats, bursts outstanding and the update spacing of
+``scan_progress``, 6 to 9 cycles, within its bound). The 5.0 RTL fails
+``cfg_reset`` with seed 1 at 0.833 ns in this simulator, on the row that
+the patch mends, and that difference is accepted only because 6.0 passes.
+``make low-power-1200-waits-delayed`` applies ``delayed_request.patch`` to
+the 6.0 copy, and the comparison must fail on lines that differ; it did, in
+ten runs.
+
+13.2 Lockstep report
+--------------------
+
+``make low-power-1200-lockstep`` runs the 6.0 sources beside a renamed copy
+of the 5.0 sources (``release50_``) under the 12 runs at 0.833 ns and at
+1.0 ns and the eight RTL-only runs at 0.833 ns. Each run goes on to its end
+and counts the cycles in which each output differs. It passes only with
+BENCH PASS and differences on ``rp_ack`` and ``rp_rdata`` alone; a missing
+count, a hang or any other port fails it. Every core port matched in every
+cycle of the 32 runs. ``make low-power-1200-lockstep-fault`` runs two
+faulty copies, a bitmap port that holds ``bu_ready`` low one cycle more
+after each update (which the bench passes) and the lane fault of section
+12.1, and each failed the report, on ``bu_ready`` and on ``rc_tdata``.
+
+13.3 Layout checks
+------------------
+
+The own checks of release 5.0 run on the 6.0 layout with the grade's
+constraints, the workload and both-resets runs at 0.833 ns and the SLVT
+share printed beside the planned 15%. ``make low-power-1200-spare-check``
+reads the level's margin list (section 8), and its fault ``list_dropped``
+must fail. The power figure runs in its one-layout form. All passed on the
+layout of run lp1200_4.
+
+13.4 Not run
+------------
+
+The reset X and armed-flag benches keep a core period of 1.0 ns, so the
+layout's four-state checks of them do not run at 0.833 ns; copies at
+0.833 ns passed on the RTL and the routed netlist of run lp1200_3 in the
+review of the patch (Design Review, finding 51), outside the make targets.
+The comparison and the report run on the RTL only, at clock edges, with an
+unknown value matching an unknown value.
