@@ -443,6 +443,64 @@ modes, the 16 scan chains (529 to 541 flops), the register port rule of
 release 3.1 and the orientation rules. The top level takes a new GDS,
 netlist, SPEF, Liberty models, SDC views, chain table and spare table.
 
+1.7 Release 6.0: the 1.2 GHz grade of release 5.0
+-------------------------------------------------
+
+Release 6.0 drops into the place of releases 4.0 and 5.0 (Block
+Specification, section 17). Its LEF equals that of 5.0 in outline and in
+every pin name, direction, layer and shape (465 pins, 544 shapes, ``make
+views-compare``), and its view check passed 19 of 19. It is the grade for
+new designs that need 1.2 GHz; release 2.0 stays the grade of the large
+outline, without the armed-flag fix and the power recovery. The figures
+below come from the layout of run ``lp1200_4`` (final DEF 54f53a71) and the
+views written from it.
+
+The top level sees three differences from release 5.0.
+
+- ``core_clk`` runs at 833 ps in ``func``. The top-level share of each port
+  keeps its value in ps, as for release 2.0 (section 1.2.1), and the bound
+  on the reset pins and the crossings is 833 ps.
+- The register port acknowledges an access four ``cfg_clk`` edges after it
+  takes it at every phase of the two clocks, as release 5.0 does at
+  1.0 GHz, where 5.0 run at 1.2 GHz would take three edges on about three
+  accesses in four. The handshake, the 24-cycle bound and the rules of the
+  Interface Specification, section 8.2, are unchanged.
+- The timing models and the power are those of the table below, from the
+  release's own views and power figure (TT, sign-off parasitics, the locked
+  bench's windows at 834 ps, since the bench rounds each half period to
+  1 ps).
+
+=================================== ====== ================= =================
+Figure                              Corner Release 5.0       Release 6.0
+=================================== ====== ================= =================
+``core_clk`` insertion at the       SS     195.6 to 261.0 ps 200.5 to 252.9 ps
+register clock pins                 TT     144.5 to 193.6 ps 148.4 to 186.9 ps
+..                                  FF     116.3 to 156.2 ps 119.0 to 150.8 ps
+``cfg_clk`` insertion               SS     235.7 to 250.4 ps 204.6 to 250.7 ps
+internal minimum period of          SS     834.7 ps          781.0 ps
+``core_clk``                        TT     626.1 ps          606.4 ps
+..                                  FF     548.7 ps          540.1 ps
+sustained, standard cells           TT     10.065 mW         12.290 mW
+idle, standard cells                TT     0.389 mW          0.571 mW
+SRAMs, sustained and idle           TT     11.664, 0.902 mW  13.806, 0.902 mW
+sign-off power                      TT     42.1 mW           50.3 mW
+static drop, worst rail             ..     0.89%             1.15%
+=================================== ====== ================= =================
+
+Per ``core_clk`` cycle the sustained standard-cell energy rises from 10.07
+to 10.24 pJ and the idle energy from 0.39 to 0.48 pJ. The static drop
+leaves the top level 1.85% of the 3% per rail. The SRAM and sign-off power
+rest on the SRAMs' typical and abstract views, with the macro power scaled
+to 1.2 GHz (2.4, 2.16 and 1.44 mW), so they are estimates. The 6.0 spare
+table marks 116 endpoints as ``limited``: they keep less than the 100 ps
+ECO margin and can be changed by a full-layer release only.
+
+Unchanged: the outline, pins and LEF, the supply pins on M9 and the grid
+pitches, ``cfg_clk``, the test modes and their constraints, the 16 scan
+chains (530 to 536 flops) and the orientation rules. The top level takes a
+new GDS, netlist, SPEF, Liberty models, SDC views (``func`` at 833 ps),
+chain table and spare table.
+
 2. Pins
 =======
 
