@@ -445,6 +445,42 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,089 (74%)
+   * - ``lp1200_1``
+     - release 6.0 at 0.833 ns, spares with SLVT swaps; own clock-tree check FAIL (core skew 82.6 ps), sign-off stopped
+     - 47,852
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not counted
+   * - ``lp1200_2``
+     - core reset stage behind its own buffer; every own check PASS, sign-off FAIL on the bench's ``cfg_reset`` run
+     - 47,868
+     - +31.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - not counted
+   * - ``lp1200_3``
+     - register-port acknowledge one core cycle late, whole sign-off with ``--record``, PASS; spare check FAIL on reach
+     - 48,413
+     - +29.0
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10,213 (74%)
+   * - ``lp1200_4``
+     - second spare box by the register port, whole sign-off with ``--record``, PASS; every own check PASS
+     - 47,602
+     - +17.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 10,174 (74%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -558,6 +594,16 @@ layouts, those of releases 1.0 to 4.0 byte-identical to run
 ``release_4_0`` and release 5.0 to run ``low_power_4``, gave SIGNOFF PASS on
 all seven under the release bars with every own check passing, and is the
 release of 5.0. Its row gives release 5.0 (runs/release_5_0.rst).
+
+The runs named ``lp1200`` are release 6.0, release 5.0 closed at 0.833 ns
+on the outline and pins of the 5.0 layout (runs/low_power_1200.rst). Run
+``lp1200_probe`` timed the final 5.0 layout with the grade's constraints
+and is no layout of its own. Run ``lp1200_1`` failed the own clock-tree
+check when the core reset stage became the tree's earliest sink, run
+``lp1200_2`` the bench's ``cfg_reset`` run on the RTL, which the register
+port's late acknowledge of ``lp1200_3`` mended, and run ``lp1200_3`` the
+spare check on reach by the register port. Run ``lp1200_4`` passed every
+check. The slacks are sign-off's; that of ``lp1200_1`` was not read.
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
