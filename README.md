@@ -10,47 +10,48 @@ and returns the lost chunks on East. The block is closed flat on ASAP7 at
 1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
 macro that the controller places twice.
 
-<img src="doc/layout_low_power.png" width="720" alt="Releases 4.0 and 5.0 side by side (run release_5_0)">
+<img src="doc/layout_low_power_1200.png" width="720" alt="Releases 5.0 and 6.0 side by side">
 
-Release 4.0, the compact derivative (left, final DEF 4386dc60), and
-release 5.0, its power recovery on the same outline and pins (right, final
-DEF 38db3635), as built by run `release_5_0`: cells coloured by unit, spare
-cells in black.
+Release 5.0, the power recovery of the compact derivative at 1.0 GHz
+(left, final DEF 38db3635, run `release_5_0`), and release 6.0, its 1.2 GHz
+grade on the same outline and pins (right, final DEF 54f53a71, run
+`lp1200_4`): cells coloured by unit, spare cells in black.
 
 ## Targets and results
 
-The table gives the targets of release 4.0 (level `kava_rbe_compact`), the
-release 3.1 function on an outline 17.7% smaller, and of release 5.0 (level
-`kava_rbe_low_power`), release 4.0 with clock gates on the registers that
-load rarely. Both columns come from run `release_5_0`, a fresh clone of commit 6ffcfc7
-that built releases 1.0 to 5.0 and signed all seven levels off under the
-release bars. Its 4.0 layout is byte-identical to that of run `release_4_0`
-and its 5.0 layout to that of run `low_power_4`, and the figures are
-theirs. Figures that rest on the SRAMs are estimates, because the macros
-have a typical timing view and an abstract power view only.
+The table gives the targets of release 5.0 (level `kava_rbe_low_power`),
+release 4.0 with clock gates on the registers that load rarely, at 1.0 GHz,
+and of release 6.0 (level `kava_rbe_low_power_1200`), release 5.0 closed at
+1.2 GHz on the same outline and pins. The 5.0 column comes from run
+`release_5_0`, a fresh clone of commit 6ffcfc7 that built releases 1.0 to
+5.0 and signed all seven levels off under the release bars. The 6.0 column
+comes from run `lp1200_4` (final DEF 54f53a71, commit 738aa0f), signed off
+at its own level. Figures that rest on the SRAMs are estimates, because the
+macros have a typical timing view and an abstract power view only.
 
-| Target | Limit | Release 4.0 (`release_5_0`) | Release 5.0 (`release_5_0`) | Check |
+| Target | Limit | Release 5.0 (`release_5_0`) | Release 6.0 (`lp1200_4`) | Check |
 |---|---|---|---|---|
-| Core clock | 1.0 GHz, setup at SS with 5% OCV and 30 ps | +137.0 ps (`rq_ready`) | +148.1 ps (`rq_ready`) | sign-off slack, all modes |
-| Hold | SS and FF, 8 ps uncertainty | +5.4 ps at FF (`sv0_tuser[2]`) | +7.7 ps at FF (`rp_wdata[23]`) | sign-off slack, all modes |
-| Port budgets | 400, 500, 450, 550 ps in func; register port 45% | met; port registers within 10.4 ps (core) and 0.9 ps (cfg) of the mean arrival | met; within 20.7 ps and 0.9 ps | sign-off sdc, slack and clocks |
-| Clock insertion delay | at most 350 ps | 282.8 ps core, 253.9 ps cfg at SS | 290.3 ps, 260.1 ps | own clock-tree check, every mode and corner |
-| Clock skew | at most 80 ps | 45.5 ps core, 16.5 ps cfg at SS | 66.5 ps, 15.0 ps | own clock-tree check |
-| SLVT share | at most 28% of cells | 3.0% | 3.0% | own SLVT check |
-| Idle power | at most 15% of sustained | 8.8% | 3.8% | own power-ratio check |
-| Idle standard-cell power, 5.0 | at least 20% under 4.0, without the SRAM clock-pin nets | 1.106 mW | 0.389 mW, 64.9% under | power figure, both layouts in one run |
-| Sustained standard-cell power, 5.0 | at least 5% under 4.0, the same | 13.677 mW | 9.963 mW, 27.2% under | power figure |
-| SRAM energy and SRAM clock-pin nets, 5.0 | not higher than 4.0 in either window | 11.664 and 0.902 mW; nets 0.136 and 0.111 mW | equal; nets 0.102 and 0 mW | power figure (nets an estimate) |
-| Starting utilization | 65% within one point (4.0); the 4.0 outline (5.0) | 65.0%, spares 1.01 points beside it | 62.9% on the 4.0 core (63% target), spares 1.01 points | own floorplan check |
-| Die area | 15,600 um2 (4.0); 14,630 um2 (5.0) | 14,626 um2 | 14,626 um2 | sign-off goals |
-| Static IR drop | at most 3% per rail, within the block's 2.03% share | 1.10% | 0.89% | sign-off ir |
-| Scan | 16 chains within 10% | 531 to 536 flops, shift at 100 MHz | 529 to 541 flops | own scan check |
+| Core clock | 1.0 GHz (5.0), 1.2 GHz (6.0); setup at SS with 5% OCV and 30 ps | +148.1 ps (`rq_ready`) | +17.8 ps (`core_rst_n` to its first stage); `rq_ready` +22.3 ps by the flow's timer | sign-off slack, all modes |
+| Hold | SS and FF, 8 ps uncertainty | +7.7 ps at FF (`rp_wdata[23]`) | +9.0 ps at FF (`cfg_rst_n`, test modes) | sign-off slack, all modes |
+| Port budgets | 400, 500, 450, 550 ps in func; register port 45%; clock, reset and test ports 400 ps | met; port registers within 20.7 ps (core) and 0.9 ps (cfg) of the mean arrival | met; within 14.5 ps and 3.0 ps, the two reset first stages clocked apart as listed offsets | sign-off sdc, slack and clocks |
+| Clock insertion delay | at most 350 ps | 290.3 ps core, 260.1 ps cfg at SS | 280.1 ps, 261.4 ps | own clock-tree check, every mode and corner |
+| Clock skew | at most 80 ps | 66.5 ps core, 15.0 ps cfg at SS | 54.2 ps, 46.5 ps | own clock-tree check |
+| SLVT share | at most 28% of cells; 6.0 planned at 15% | 3.0% | 5.6% | own SLVT check |
+| Idle power | at most 15% of sustained | 3.8% | 4.6% | own power-ratio check |
+| Standard-cell power, 5.0 | idle at least 20% and sustained at least 5% under 4.0, without the SRAM clock-pin nets | 0.389 mW (64.9% under), 9.963 mW (27.2% under) | | power figure, 4.0 and 5.0 in one run |
+| Standard-cell power, 6.0 | no target; per cycle beside 5.0 | 0.39 pJ idle, 10.07 pJ sustained per cycle | 0.571 and 12.290 mW, 0.48 pJ and 10.24 pJ per cycle | power figure, one layout |
+| SRAM energy and clock-pin nets | 5.0: not higher than 4.0 in either window | 11.664 and 0.902 mW; nets 0.102 and 0 mW | 13.806 and 0.902 mW; nets 0.123 and 0 mW | power figure (nets an estimate) |
+| Starting utilization | the 4.0 outline, 63% target within one point | 62.9%, spares 1.01 points beside it | 63.2%, spares 1.03 points | own floorplan check |
+| Die area | 14,630 um2 | 14,626 um2 | 14,626 um2 | sign-off goals |
+| Static IR drop | 5.0: 3% per rail, within the block's 2.03% share; 6.0: 2.03% | 0.89% | 1.15% | sign-off ir |
+| Throughput | 4,200 (5.0) or 4,192 (6.0) cycles per stripe, 2.0 beats per cycle | 4,154 cycles, 2.0 | 4,154 cycles, 2.0 | sign-off goals |
+| Scan | 16 chains within 10% | 529 to 541 flops, shift at 100 MHz | 530 to 536 flops | own scan check |
 | Reset X, both resets, power-up | no control output unknown after reset | pass, pass, pass | pass, pass, pass | own reset checks, armed-flag run on the netlist |
-| Spares | release 3.0 groups, reach 16 um, 100 ps margin | 72 groups; check and 3 faults pass | 72 groups; check and 3 faults pass | own spare check |
-| Ports against 4.0 | 5.0: the ports of 4.0 in every cycle | | 12 bench runs alike in every cycle; 2 of 2 faults caught | lockstep run |
-| Frozen, pins | 4.0: ports and pin order of 3.1; 5.0: those of 4.0 | kept; pins alike to 1.1 by name, edge, order and layer | kept; LEF equal to that of 4.0 | sign-off frozen, `make views-compare` |
+| Spares | release 3.0 groups, reach 16 um, 100 ps margin | 72 groups; check and 3 faults pass | 78 groups; check with the level's list of 116 endpoints, the list fault and 3 faults pass | own spare check |
+| Ports against the release before | 5.0: those of 4.0 in every cycle; 6.0: the core ports of 5.0 | 12 bench runs alike in every cycle; 2 of 2 faults caught | core ports alike in every cycle of 32 runs; `rp_ack` and `rp_rdata` later by up to one `cfg_clk` cycle; 60 printed lines accepted; 2 of 2 faults caught | lockstep run or report, printed-line comparison |
+| Frozen, pins | 5.0: the ports and pin order of 4.0; 6.0: those of 5.0 | kept; LEF equal to that of 4.0 | kept | sign-off frozen, `make views-compare` |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
-| Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 27 of 30 and 17 of 20 | 100% and 100%; 27 of 30 and 16 of 20 | sign-off coverage, mutants |
+| Coverage, mutants | 90%; 85% and 70% | 100% and 100%; 27 of 30 and 16 of 20 | 100% and 100%; 27 of 30 and 16 of 20 | sign-off coverage, mutants |
 
 ## Releases
 
@@ -68,6 +69,7 @@ figures, pictures, records and known weaknesses are described in
 | 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
 | 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `release_4_0` | signed off |
 | 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 6ffcfc7, `release_5_0` | signed off |
+| 6.0 | 1.2 GHz grade of 5.0, full layers on its outline and pins | `kava_rbe_low_power_1200` | 738aa0f, `lp1200_4` | signed off at its level; release run open |
 
 ## Status
 
@@ -92,6 +94,10 @@ Closed:
 
 Open:
 
+- Release 6.0 gave SIGNOFF PASS at its own level (run `lp1200_4`), and every
+  own check, its spare check with the margin list, its comparisons with 5.0
+  and its view check passed, but the release run of all eight levels from a
+  fresh clone has not finished.
 - No hand-off is accepted until the controller's top-level team accepts it.
   The views are checked by the project's own view check, and no more.
 - Releases 1.0 to 3.0 and the grade leave `armed` undefined at power-up
@@ -168,8 +174,8 @@ leave at least 35 GB free. The other targets are listed below.
 | `make compact-groute COMPACT_DIR=... CORE_UTILIZATION=... CORE_WIDTH= CORE_HEIGHT=` | outline trial of release 4.0 to global route in a folder of its own |
 | `make metal-src`, `make metal-synth` | patched sources of release 3.1 and their synthesis |
 | `make picture`, `make grade-picture`, `make spare-picture`, `make metal-picture`, `make compact-picture` | layout pictures (the last, releases 3.1 and 4.0 at one scale) |
-| `make views` | hand-off views of release 1.1, the grade, the base and releases 3.1, 4.0 and 5.0, with the view check |
-| `make views-compare` | LEF views of the grade, the base and release 3.1 against that of release 1.1, the pins of the 4.0 LEF against it, and the 5.0 LEF against that of 4.0 |
+| `make views` | hand-off views of release 1.1, the grade, the base and releases 3.1, 4.0, 5.0 and 6.0, with the view check |
+| `make views-compare` | LEF views of the grade, the base and release 3.1 against that of release 1.1, the pins of the 4.0 LEF against it, the 5.0 LEF against that of 4.0 and the 6.0 LEF against that of 5.0 |
 | `make spare-armed-map` | armed-flag fix mapped and timed on the base's spares |
 | `make paths`, `make grade-paths` | worst paths of the 1.0 and grade layouts after a sign-off run |
 | `make bench-rtl` | RTL-only testbench runs |
@@ -184,6 +190,12 @@ leave at least 35 GB free. The other targets are listed below.
 | `make power-figure`, `make power-figure-compact`, `make power-figure-case` | power figure of 5.0 against 4.0, of 4.0 alone, and on a workload log without its idle end |
 | `make lockstep`, `make lockstep-short`, `make lockstep-faults` | lockstep run of 5.0 against 4.0 on every bench run, on two, and on its two deliberate faults |
 | `make low-power-picture` | releases 4.0 and 5.0 side by side |
+| `make low-power-1200`, `make low-power-1200-src` | layout of release 6.0, and its patched sources |
+| `make signoff-own-low-power-1200`, `make low-power-1200-spare-check`, `make low-power-1200-tests-netlist`, `make power-figure-low-power-1200` | own checks, spare check with its margin list and faults, armed-flag power-up run and one-layout power figure of release 6.0 |
+| `make low-power-1200-waits`, `make low-power-1200-waits-delayed` | printed lines of 6.0 against 5.0 at 0.833 ns, and the delayed copy that must fail |
+| `make low-power-1200-lockstep`, `make low-power-1200-lockstep-fault` | lockstep report of 6.0 against 5.0, and its two faults |
+| `make low-power-1200-paths`, `make low-power-1200-paths-start` | worst paths of 6.0 after its sign-off run, and of the 5.0 layout at 0.833 ns |
+| `make low-power-1200-picture` | releases 5.0 and 6.0 side by side |
 
 ## Tools
 
