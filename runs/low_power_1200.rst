@@ -192,6 +192,29 @@ its own ``BUFx2`` put it at the mean (256.4 ps against 254.2 ps), and repair
 delayed the pin by three hold buffers again. The path keeps +17.5 ps (+17.8
 ps at sign-off), against +20.3 ps in release 2.0.
 
+The core tree's skew is 54.2 ps at SS by the own check. Read from the same
+path report as the capture clock's latency less the launch's, with the
+derates, it takes slack from the paths below. On a port path the launch is
+the reference arrival.
+
+=================================================== ============ ==========
+Path                                                Capture less Slack (ps)
+                                                    launch (ps)
+=================================================== ============ ==========
+``rq_ready`` to ``u_issue_queue.busy_q``            -33.4        +22.3
+``rq_ready`` to ``u_issue_queue.out_data[14]``      -52.3        +26.0
+``rq_ready`` to ``u_issue_queue.spare_data[47]``    -39.5        +26.4
+``rc_tready`` to ``u_recon.u_out_gate`` enable      -126.0       +56.5
+``sv0_tvalid`` to the stream 0 input gate's enable  -125.2       +153.7
+staging bank 1 of stream 1 to ``g_lane[1]``         -71.3        +355.8
+=================================================== ============ ==========
+
+The output stage behind ``rq_ready`` clocks up to 52 ps ahead of the
+reference, of which about 25 ps is the gap between the late launch and the
+early capture, so its leaves sit about 8 to 27 ps ahead of the mean. The
+pin-fed gate enables are timed to the gate's own clock, which leads its
+flops by the tree below it, as planned.
+
 4. Own checks of run lp1200_4
 =============================
 
