@@ -909,7 +909,8 @@ sign-off parasitics and the grade's constraints (specification, section
        110 ps everywhere would make a 1.38 GHz design.
      - The spare check at 100 ps on the 6.0 layout, and its three
        deliberate faults (a removed group, a connected spare output and a
-       spare flop behind an entry gate), each of which must fail.
+       spare flop behind an entry gate), each of which must fail. All
+       passed in run lp1200_4.
    * - 41, port-fed control endpoints cannot keep the margin
      - The spare check counts the ``rq_ready`` output stage of the issue
        queue (``spare_valid``, ``out_data``, ``spare_data``, ``busy_q``)
@@ -930,7 +931,9 @@ sign-off parasitics and the grade's constraints (specification, section
        within the SLVT plan were tried on it.
      - The spare check with the level's margin list on the 6.0 layout, and
        a deliberate fault that drops one listed endpoint from the list,
-       which must fail.
+       which must fail. Both passed in run lp1200_4, with 116 endpoints
+       listed, three of them internal scan-move registers after SLVT
+       swaps.
    * - 42, the reset budget was misstated and its remedy lengthened the
        path
      - The plan gave the reset inputs 433 ps, the period less their 400 ps.
@@ -953,7 +956,10 @@ sign-off parasitics and the grade's constraints (specification, section
        ``[[timing.offset]]`` as registers clocked apart for pin timing.
        ``scan_en`` is dropped from the class.
      - Sign-off's port checks on the 6.0 layout, and the worst-path record
-       of both reset inputs on that layout.
+       of both reset inputs on that layout. In run lp1200_4 ``cfg_rst_n``
+       keeps +85.1 ps with one hold buffer, but the core stage landed at
+       the mean and ``core_rst_n`` keeps three hold buffers and +17.8 ps
+       at sign-off.
    * - 43, a change that moves a port cannot pass the lockstep run
      - The plan let a change move a port by one cycle if it passed the
        locked bench and the lockstep run against release 5.0. The lockstep
@@ -968,10 +974,11 @@ sign-off parasitics and the grade's constraints (specification, section
        first and accepted by the locked bench and a comparison of the
        printed waits against release 5.0 at 0.833 ns with every difference
        listed, and the lockstep run then reports it rather than gating it.
-     - The 6.0 sources are the 5.0 sources with no patch so far, so every
-       port is cycle-exact by construction and the lockstep run does not
-       apply. A patch, once added, gets the lockstep run against release
-       5.0, or the waits comparison if it moves a port.
+     - The 6.0 sources carry one patch, the register port's late
+       acknowledge, which moves ``rp_ack`` and ``rp_rdata`` (section 11).
+       It is accepted by the locked bench, the printed-line comparison
+       against 5.0 at 0.833 ns with its 60 listed differences, and the
+       lockstep report, which found every core port alike in every cycle.
    * - 44, the 5.0 power targets fail on a faster clock
      - The bench's windows keep their cycle counts at 1.2 GHz. Compared
        with release 5.0 by the power figure's two-layout form, the grade
@@ -983,7 +990,7 @@ sign-off parasitics and the grade's constraints (specification, section
        beside release 5.0 with no target. The idle ratio within 15% is its
        power check.
      - The one-layout power figure and the own idle-ratio check on the 6.0
-       layout.
+       layout. Both passed in run lp1200_4, the ratio at 4.6%.
    * - 45, the locked drop limit was the whole rail's
      - The draft limits held ``ir_drop_pct`` at 3.0, while the block's
        share of the rail is 2.03%. Sign-off's drop analysis has passed
@@ -992,7 +999,8 @@ sign-off parasitics and the grade's constraints (specification, section
        mended later.
      - low
      - The grade's locked limits hold the static drop at 2.03%.
-     - Sign-off's ir check on the 6.0 layout, at 2.03%.
+     - Sign-off's ir check on the 6.0 layout, at 2.03%. It read 1.15%
+       in run lp1200_4.
 
 11. Review of the release 6.0 register-port change
 ==================================================
