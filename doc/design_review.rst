@@ -1220,7 +1220,17 @@ and its D input changes only with an acknowledge.
 Sign-off's crossing and equivalence checks on the patched netlist, the timing
 of the new flop in shift and capture on a layout, metastable resolution in the
 synchronizers and the phases that sign-off's simulator draws for other seeds
-were not checked.
+were not checked by the review. Sign-off of run lp1200_4 later passed its
+crossing check (9 of 9, with the entry of finding 52), equivalence (8,519 of
+8,519 next states) and timing in every mode.
+
+Of the fixes, those of findings 50 and 52 and the specification row of
+finding 51 are made: the lockstep report lets only ``rp_ack`` and
+``rp_rdata`` differ, and the crossing entry names the late flop. The
+delayed-interrupt copy of finding 50 is not yet a deliberate fault of the
+report, the reset X check of the level still runs at 1.0 ns (finding 51),
+and findings 46, 47 and 53 stand as weaknesses of the table and of the
+read data in the release notes.
 
 11.1 Runs of the review
 -----------------------
