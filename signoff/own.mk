@@ -76,6 +76,8 @@ own-scan: $(OWN_CELLS)
 	$(call own_verdict,SCAN SHIFT,$(OWN_DIR)/scan/scan.log)
 
 # ------------------------------------------------------------------ outputs after reset
+# The core runs at the period of the layout's constraints, as in the
+# workload run.
 own-reset: $(OWN_CELLS)
 	@$(OWN_TOOLS_CHECK)
 	@mkdir -p $(OWN_DIR)/reset
@@ -84,11 +86,11 @@ own-reset: $(OWN_CELLS)
 		> $(OWN_DIR)/reset/rtl.f
 	@printf '%s\n' $(OWN_CELLS) $(OWN_MACROS) $(OWN_NETLIST) $(CURDIR)/signoff/reset_x_tb.sv \
 		> $(OWN_DIR)/reset/netlist.f
-	@$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/reset/rtl.f $(OWN_SIM_TOP) reset_x_tb +design=RTL \
+	@$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/reset/rtl.f $(OWN_SIM_TOP) reset_x_tb +design=RTL $(OWN_WORKLOAD_ARGS) \
 		> $(OWN_DIR)/reset/rtl.log 2>&1; \
 	$(call own_verdict,RESET X,$(OWN_DIR)/reset/rtl.log); rtl=$$?; \
 	$(OWN_SIM) $(OWN_SIM_FILES) $(OWN_DIR)/reset/netlist.f $(OWN_SIM_TOP) reset_x_tb \
-		+design=$(notdir $(OWN_NETLIST)) > $(OWN_DIR)/reset/netlist.log 2>&1; \
+		+design=$(notdir $(OWN_NETLIST)) $(OWN_WORKLOAD_ARGS) > $(OWN_DIR)/reset/netlist.log 2>&1; \
 	$(call own_verdict,RESET X,$(OWN_DIR)/reset/netlist.log); netlist=$$?; \
 	test $$rtl -eq 0 -a $$netlist -eq 0
 

@@ -7,7 +7,6 @@
 
 module reset_x_tb;
 
-  localparam real CORE_PERIOD  = 1.0;
   localparam real CFG_PERIOD   = 4.0;
   localparam real RESET_LENGTH = 16.0;
   localparam int  CORE_CYCLES  = 600;
@@ -67,16 +66,23 @@ module reset_x_tb;
   );
 
   // ------------------------------------------------------------------ clocks
-  // The configuration clock starts a third of a core period late, so that
-  // the two clocks have no common edge.
+  // The core period comes from +period_ns, 1.0 ns unless given. The
+  // configuration clock starts a third of a core period late, so that the
+  // two clocks have no common edge.
+  function automatic real core_period();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+    return period;
+  endfunction
+
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    forever #(core_period() / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
     cfg_clk = 1'b0;
-    #(CORE_PERIOD / 3.0);
+    #(core_period() / 3.0);
     forever #(CFG_PERIOD / 2.0) cfg_clk = ~cfg_clk;
   end
 
@@ -139,8 +145,8 @@ module reset_x_tb;
     if (!$value$plusargs("design=%s", design_name)) design_name = "kava_rbe";
     repeat (CORE_CYCLES) @(posedge core_clk);
     if (first_unknown.size() == 0) begin
-      $display("RESET X PASS %s: %0d checks of 9 control outputs, resets of %0.0f ns", design_name,
-               checks, RESET_LENGTH);
+      $display("RESET X PASS %s: %0d checks of 9 control outputs, resets of %0.0f ns, core period %0.3f ns",
+               design_name, checks, RESET_LENGTH, core_period());
       $finish;
     end
     found = "";
