@@ -224,9 +224,10 @@ low-power-1200-lockstep: power-src low-power-1200-src
 # Faults on copies of the 6.0 sources, each reported with one run at the
 # grade's period. The update gap is legal on the bitmap port and passes the
 # bench, so only the comparison can catch it, and the lane fault of
-# lockstep-faults is caught by both. The target passes only when the report
-# fails each run on a port of the core domain.
-LOCKSTEP_1200_FAULTS    = update_gap:+test=core_reset:+seed=5 lane_hold:+test=core_reset:+seed=5
+# lockstep-faults is caught by both. The late interrupt passes the bench
+# too and must fail on rp_irq. The target passes only when the report
+# fails each run on a port outside the reported ones.
+LOCKSTEP_1200_FAULTS    = update_gap:+test=core_reset:+seed=5 lane_hold:+test=core_reset:+seed=5 irq_delay:+test=errors:+seed=4
 LOCKSTEP_1200_FAULT_DIR = $(LOCKSTEP_1200_DIR)/faults
 
 low-power-1200-lockstep-fault: power-src low-power-1200-src
