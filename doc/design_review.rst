@@ -1224,13 +1224,15 @@ were not checked by the review. Sign-off of run lp1200_4 later passed its
 crossing check (9 of 9, with the entry of finding 52), equivalence (8,519 of
 8,519 next states) and timing in every mode.
 
-Of the fixes, those of findings 50 and 52 and the specification row of
-finding 51 are made: the lockstep report lets only ``rp_ack`` and
-``rp_rdata`` differ, and the crossing entry names the late flop. The
-delayed-interrupt copy of finding 50 is not yet a deliberate fault of the
-report, the reset X check of the level still runs at 1.0 ns (finding 51),
-and findings 46, 47 and 53 stand as weaknesses of the table and of the
-read data in the release notes.
+The fixes of findings 50 to 52 are made. The lockstep report lets only
+``rp_ack`` and ``rp_rdata`` differ, and a copy with the interrupt one core
+cycle late is its third deliberate fault, which failed it on ``rp_irq``.
+The reset X check takes the core period of the layout's constraints, and
+passed at 0.833 ns on the RTL and the routed netlists of releases 6.0 and
+2.0. The crossing entry names the late flop. The armed-flag power-up run
+stays at 1.0 ns, since its bench is locked, and findings 46, 47 and 53
+stand as weaknesses of the table and of the read data in the release
+notes.
 
 11.1 Runs of the review
 -----------------------

@@ -995,9 +995,9 @@ check.
   section 8.2, rests on the ratio of the clocks, and with a core reset near
   the accept it fails in every release (KAVA-RBE Design Review, findings 46
   and 47).
-- The reset X and armed-flag benches run the core at 1.0 ns. Copies at
-  0.833 ns passed on the RTL and the routed netlist in the review, outside
-  the make targets (finding 51).
+- The armed-flag bench runs the core at 1.0 ns. A copy at 0.833 ns passed
+  on the routed netlist in the review, outside the make targets (finding
+  51).
 - The printed-line comparison and the lockstep report are RTL-only, at
   clock edges, and an unknown value matches an unknown value.
 - The ``cfg_clk`` skew is 46.5 ps at SS, against 15.0 ps in 5.0, because its

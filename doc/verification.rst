@@ -1192,10 +1192,11 @@ of the 5.0 sources (``release50_``) under the 12 runs at 0.833 ns and at
 and counts the cycles in which each output differs. It passes only with
 BENCH PASS and differences on ``rp_ack`` and ``rp_rdata`` alone; a missing
 count, a hang or any other port fails it. Every core port matched in every
-cycle of the 32 runs. ``make low-power-1200-lockstep-fault`` runs two
+cycle of the 32 runs. ``make low-power-1200-lockstep-fault`` runs three
 faulty copies, a bitmap port that holds ``bu_ready`` low one cycle more
-after each update (which the bench passes) and the lane fault of section
-12.1, and each failed the report, on ``bu_ready`` and on ``rc_tdata``.
+after each update and an interrupt taken one core cycle late (both of
+which the bench passes), and the lane fault of section 12.1, and each
+failed the report, on ``bu_ready``, ``rp_irq`` and ``rc_tdata``.
 
 13.3 Layout checks
 ------------------
@@ -1210,9 +1211,11 @@ layout of run lp1200_4.
 13.4 Not run
 ------------
 
-The reset X and armed-flag benches keep a core period of 1.0 ns, so the
-layout's four-state checks of them do not run at 0.833 ns; copies at
-0.833 ns passed on the RTL and the routed netlist of run lp1200_3 in the
-review of the patch (Design Review, finding 51), outside the make targets.
+The armed-flag bench is locked at a core period of 1.0 ns, so its
+four-state power-up run on the 6.0 netlist does not run at 0.833 ns; a copy
+at 0.833 ns passed on the routed netlist of run lp1200_3 in the review of
+the patch (Design Review, finding 51), outside the make targets. The reset
+X check takes the period of the layout's constraints and runs at 0.833 ns
+on releases 2.0 and 6.0.
 The comparison and the report run on the RTL only, at clock edges, with an
 unknown value matching an unknown value.

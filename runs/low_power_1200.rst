@@ -247,6 +247,8 @@ margin list act only where a level sets them. After ``flow/cts.tcl``,
 low-power`` rebuilt release 5.0 from its clock tree on and wrote the same
 final DEF (38db3635). The release run checks releases 1.0 to 4.0.
 
-Not run: the own four-state checks at 0.833 ns keep the 1.0 ns core period
-of their benches (reset X and the armed-flag power-up run), as the review
-notes in finding 51.
+Not run in these layouts: the own four-state checks at 0.833 ns kept the
+1.0 ns core period of their benches (reset X and the armed-flag power-up
+run), as the review notes in finding 51. The reset X check now takes the
+period of the layout's constraints and passed at 0.833 ns on the RTL and
+the routed netlist of lp1200_4; the armed-flag bench is locked at 1.0 ns.
