@@ -481,6 +481,15 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,174 (74%)
+   * - ``release_6_0``
+     - eight layouts, whole sign-off under the release bars; all eight PASS
+     - 47,602
+     - +17.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 10,174 (74%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -604,6 +613,12 @@ check when the core reset stage became the tree's earliest sink, run
 port's late acknowledge of ``lp1200_3`` mended, and run ``lp1200_3`` the
 spare check on reach by the register port. Run ``lp1200_4`` passed every
 check. The slacks are sign-off's; that of ``lp1200_1`` was not read.
+
+Run ``release_6_0`` is a fresh clone of commit 78ab015 that built all
+eight layouts, those of releases 1.0 to 5.0 byte-identical to run
+``release_5_0`` and release 6.0 to run ``lp1200_4``, gave SIGNOFF PASS on
+all eight under the release bars with every own check passing, and is the
+release of 6.0. Its row gives release 6.0 (runs/release_6_0.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.

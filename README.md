@@ -7,8 +7,8 @@ that lost one or two chunks, rebuilds double-loss stripes first, requests the
 surviving chunks from the drive fabric on North, takes them on two 64-bit
 survivor streams on South, folds them into the P and Q syndromes in GF(2^8)
 and returns the lost chunks on East. The block is closed flat on ASAP7 at
-1.0 GHz with about 50,000 standard cells and seven SRAM macros, as one hard
-macro that the controller places twice.
+1.0 GHz, and in release 6.0 at 1.2 GHz, with about 50,000 standard cells and
+seven SRAM macros, as one hard macro that the controller places twice.
 
 <img src="doc/layout_low_power_1200.png" width="720" alt="Releases 5.0 and 6.0 side by side">
 
@@ -26,7 +26,8 @@ and of release 6.0 (level `kava_rbe_low_power_1200`), release 5.0 closed at
 `release_5_0`, a fresh clone of commit 6ffcfc7 that built releases 1.0 to
 5.0 and signed all seven levels off under the release bars. The 6.0 column
 comes from run `lp1200_4` (final DEF 54f53a71, commit 738aa0f), signed off
-at its own level. Figures that rest on the SRAMs are estimates, because the
+at its own level, and run `release_6_0`, a fresh clone of commit 78ab015,
+rebuilt the same DEF and signed all eight levels off. Figures that rest on the SRAMs are estimates, because the
 macros have a typical timing view and an abstract power view only.
 
 | Target | Limit | Release 5.0 (`release_5_0`) | Release 6.0 (`lp1200_4`) | Check |
@@ -69,64 +70,65 @@ figures, pictures, records and known weaknesses are described in
 | 3.1 | metal-only fix of the register port's armed flag on the 3.0 base | `kava_rbe_metal` | 1522171, `release_3_1` | signed off |
 | 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `release_4_0` | signed off |
 | 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 6ffcfc7, `release_5_0` | signed off |
-| 6.0 | 1.2 GHz grade of 5.0, full layers on its outline and pins | `kava_rbe_low_power_1200` | 738aa0f, `lp1200_4` | signed off at its level; release run open |
+| 6.0 | 1.2 GHz grade of 5.0, full layers on its outline and pins | `kava_rbe_low_power_1200` | 78ab015, `release_6_0` | signed off |
 
 ## Status
 
 Closed:
 
-- All seven levels, releases 1.0, 1.1, 2.0, 3.0, 3.1, 4.0 and 5.0, gave
-  SIGNOFF PASS under the release bars in run `release_5_0`, one `make
+- All eight levels, releases 1.0, 1.1, 2.0, 3.0, 3.1, 4.0, 5.0 and 6.0,
+  gave SIGNOFF PASS under the release bars in run `release_6_0`, one `make
   signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2` from a fresh clone of
-  commit 6ffcfc7 with an empty build folder, and every own check passed on
-  each layout. The final DEFs of releases 1.0 to 4.0 are byte-identical to
-  those of run `release_4_0`.
-- In the same run, the power figure of 5.0 against 4.0, computed for both
-  layouts in one run on sign-off's TT parasitics, met both targets: idle
-  standard-cell power 64.9% and sustained 27.2% under 4.0, SRAM energy
-  equal and the SRAM clock-pin nets lower in both windows. The lockstep run
-  found the ports of 5.0 and 4.0 alike in every cycle of the 12 bench runs
-  and stopped on both deliberate faults. The spare check and its three
-  faults passed on the base, 4.0 and 5.0, and the armed flag's power-up
-  run on 3.0 (failing as expected), 3.1, 4.0 and 5.0.
-- The views of releases 1.1, 2.0, 3.0, 3.1, 4.0 and 5.0 pass the view
-  check, and the 5.0 LEF equals that of 4.0 (runs/release_5_0.rst).
+  commit 78ab015 with an empty build folder, and every own check passed
+  on each layout. The final DEFs of releases 1.0 to 5.0 are byte-identical
+  to those of run `release_5_0`, and that of 6.0 to run `lp1200_4`.
+- Release 6.0 closes release 5.0 at 0.833 ns on its outline and pins. Its
+  register port takes the acknowledge across one core cycle late, so that
+  the configuration-reset table of the Interface Specification, section 8.2,
+  holds at 1.2 GHz as it does for 5.0 at 1.0 GHz. Its core ports match 5.0
+  in every cycle of 32 lockstep runs, and its 60 changed testbench lines
+  are listed and accepted. Its spare check passes with a margin list of the
+  116 endpoints that cannot keep the 100 ps ECO margin, and fails on a copy
+  of the list with one endpoint dropped.
+- The views of releases 1.1, 2.0, 3.0, 3.1, 4.0, 5.0 and 6.0 pass the view
+  check, and the 6.0 LEF equals that of 5.0 (runs/release_6_0.rst).
+- The commits after 78ab015 change documents and two own checks of 6.0:
+  the reset X check runs at the period of the layout's constraints, and the
+  lockstep report has a third deliberate fault. Both were run in the
+  project's build folder on the same final DEFs and passed
+  (runs/release_6_0.rst, section 5).
 
 Open:
 
-- Release 6.0 gave SIGNOFF PASS at its own level (run `lp1200_4`), and every
-  own check, its spare check with the margin list, its comparisons with 5.0
-  and its view check passed, but the release run of all eight levels from a
-  fresh clone has not finished.
 - No hand-off is accepted until the controller's top-level team accepts it.
   The views are checked by the project's own view check, and no more.
-- Releases 1.0 to 3.0 and the grade leave `armed` undefined at power-up
-  with `rp_req` held high. Only releases 3.1, 4.0 and 5.0 have the fix.
-- Releases 4.0 and 5.0 need a new site and abstract at the top level, and
+- Releases 1.0 to 3.0 and the grade of release 2.0 leave `armed` undefined
+  at power-up with `rp_req` held high. Only releases 3.1 to 6.0 have the
+  fix.
+- Releases 4.0 to 6.0 need a new site and abstract at the top level, and
   their M9 straps stand at 10.8 um (integration notes, section 1.5).
 
 ## Known weaknesses
 
-None of these fails a check. Those of releases 4.0 and 5.0 and those that
+None of these fails a check. Those of releases 5.0 and 6.0 and those that
 touch the hand-off are listed here; every release's full list, with
 figures and runs, is in [doc/releases.rst](doc/releases.rst).
 
-- Release 5.0's lockstep run compares the ports at clock edges on RTL only. Unknown values match, and out of reset the data buses stay unknown in both releases until their first load; the 12 runs hold `scan_en` and `test_mode` low. No formal proof of 5.0 against 4.0 is made.
-- Release 5.0's core clock skew is 66.5 ps at SS (limit 80 ps), against 45.5 ps in 4.0, and its port-register skew 20.7 ps against 10.4 ps, since 151 more clock gates stand in the tree.
-- Release 5.0 has 2,854 hold buffers against 2,386, most of them on paths into flops that now clock behind a gate, and keeps a box of six rows among the stream 0 input flops free of cells until the fill stage so that its spare groups find room there.
-- Release 5.0's floorplan target is 63%, the figure of the fixed 4.0 outline with its smaller netlist, not the 65% of 4.0.
-- The power figure leaves out the SRAMs' signal-pin energy and the nets that the SRAMs drive, and its SRAM clock-pin row rests on the abstract views' pin capacitance. Downsizing after repair was not tried; leakage is 0.041 mW of the 0.389 mW idle figure (run `release_5_0`), so a threshold swap has little left to save.
-- In 5.0, three mutants over all and four in control survive the sign-off bench. Six lie where the mutants of earlier releases survived (KAVA-RBE Verification, section 7); the seventh holds the scanner's quiet term at 0, which changes only the power. The bound check `quiet_gate_shut` fails on it in the project's own runs, but sign-off's mutant runs leave bound assertions out, so it survives there.
-- On the denser rows of 4.0 and 5.0 a spare tile may grow by 2 um a side up to seven times instead of three, and the bitmap pair sits at 0.22 of the core width rather than the trial's 0.19.
-- Releases 4.0 and 5.0 repair to 110 ps above zero to give the ECO margin, and bound placed utilization at 0.76 from their density budget, where the 53% outline has 0.70.
-- Release 4.0's hold at FF keeps +5.4 ps.
+- Release 6.0's core reset stage clocks at the tree's mean, not ahead of it as planned, so `core_rst_n` keeps three hold buffers and is its worst setup path at +17.8 ps. The configuration stage clocks 37 ps ahead, which puts the `cfg_clk` skew at 46.5 ps against 15.0 ps in 5.0.
+- Release 6.0's margin list holds 116 endpoints, 99 of them the issue queue's output stage behind `rq_ready`, which can be changed by a full-layer release only. The list is exact for one layout, so a new layout needs a new list.
+- Release 6.0's `rp_ack` comes one `cfg_clk` cycle later than release 5.0 run at 1.2 GHz on about three accesses in four. The section 8.2 row for a request raised six cycles before the reset ends rests on the ratio of the clocks, and with a core reset near the accept it fails in every release (KAVA-RBE Design Review, findings 46 and 47).
+- Release 6.0's armed-flag power-up run keeps the core at 1.0 ns, since its bench is locked; a copy at 0.833 ns passed only outside the make targets.
+- The lockstep runs of 5.0 against 4.0 and the report of 6.0 against 5.0 compare the ports at clock edges on RTL only, and unknown values match. No formal proof of 5.0 against 4.0 or of 6.0 against 5.0 is made.
+- Release 5.0's core clock skew is 66.5 ps at SS (limit 80 ps) and its port-register skew 20.7 ps, since 151 more clock gates stand in the tree. It has 2,854 hold buffers against 2,386 in 4.0, and 5.0 and 6.0 keep boxes of rows free of cells until fill so that their spare groups find room.
+- The floorplan target of 5.0 and 6.0 is 63%, the figure of the fixed 4.0 outline with their smaller netlists.
+- The power figure leaves out the SRAMs' signal-pin energy and the nets that the SRAMs drive, and its SRAM clock-pin row rests on the abstract views' pin capacitance. Downsizing after repair was not tried.
+- In 5.0 and 6.0, three mutants over all and four in control survive the sign-off bench. One holds the scanner's quiet term at 0, which changes only the power; the bound check `quiet_gate_shut` fails on it in the project's own runs, but sign-off's mutant runs leave bound assertions out.
+- On the denser rows of 4.0 to 6.0 a spare tile may grow by 2 um a side up to seven times instead of three, and 4.0 and 5.0 repair to 110 ps above zero to give the ECO margin.
 - The timing models carry the derates in setup and hold only, and a mirrored instance needs a chosen origin to keep pins on grid.
 - The sign-off DRC samples the die in windows, and every SRAM figure is an estimate.
 - The spare tables use the flow's own extraction, and constant-input flops are untimed.
-- A register read just before a core reset may return its value.
-- Releases 3.1, 4.0 and 5.0 no longer take a request raised more than two cycles before a configuration reset ends, which 1.1 and 3.0 took.
-- Releases 3.0 and 3.1 read a static drop of 2.04%, 0.01 point over the 2.03% share that release 1.1 states for the block.
-- The 1.2 GHz grade is not rebuilt on the compact outline.
+- A register read just before a core reset may return its value, and a core reset can clear the read data while the acknowledge is still crossing (finding 53).
+- Releases 3.1 to 6.0 no longer take a request raised more than two cycles before a configuration reset ends, which 1.1 and 3.0 took.
 
 ## Build and test
 
@@ -136,19 +138,17 @@ The test command, which continuous integration calls through `.ci/run`, is
 
 It runs the lock, design, bench, coverage and mutant checks of `kava_rbe`,
 the RTL-only testbench runs of releases 1.0 and 1.1, the lock, design and
-bench checks of the 1.1, grade, 3.1 and 5.0 levels, the lock and design
+bench checks of the 1.1, grade, 3.1, 5.0 and 6.0 levels, the lock and design
 checks of the base and of 4.0, the armed-flag runs on the 3.1 and 3.0
 sources, a short lockstep run of 5.0 against 4.0, the checks in the table
 below that need no layout, and, for release 1.0 and for 5.0 on the 4.0
 outline, the flow through placement with its stage checks, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
-placed DEF and the placement rules. The seven sign-off configurations run
-side by side in the first step. It took 14 min 21 s on a fresh clone of
-commit 13c90d5 with an empty home folder. Run one step at a time, the same
-checks had taken 29 min 23 s on a clone of aa9fb83, since each
-configuration's bench build runs on one thread; the base's bench, a repeat
-of that of 1.1, left CI, and the 4.0 flow through placement moved to `make
-signoff`.
+placed DEF and the placement rules. The eight sign-off configurations run
+side by side in the first step. It took 14 min 41 s on a fresh clone of
+commit 78ab015 with an empty home folder, while the layout stages of run
+`release_6_0` ran beside it. The 6.0 layout, its flow and its comparisons
+with 5.0 run in `make signoff`.
 
     make signoff SIGNOFF_FLAGS=--release
 
@@ -156,16 +156,18 @@ builds release 1.0 from a clean checkout to GDS, then the release 1.1 ECO on
 its routed layout, the grade and the spare-cell base on the release 1.1
 layout, release 3.1 on the base, release 4.0 anew on its compact outline
 after its flow through placement has passed the checks that CI ran on it,
-and release 5.0 on the outline and pins of the 4.0 layout. It runs the
-whole sign-off on all seven levels, `SIGNOFF_JOBS` at a time (1 unless
-set), and then the project's own checks on each layout, the spare check and
-its deliberate faults on the base, 4.0 and 5.0, the armed-flag power-up run
-on the netlists of 3.0, 3.1, 4.0 and 5.0, and the power figure, lockstep
-run and lockstep faults of 5.0 against 4.0. `SIGNOFF_FLAGS=--release`
-applies the release bars. With `SIGNOFF_JOBS=2` it took 150.5 minutes on
-a fresh clone of commit 6ffcfc7 (run `release_5_0`, two sign-off runs of 8
-threads side by side on 15 cores), and the build folder grew to 31.2 GB, so
-leave at least 35 GB free. The other targets are listed below.
+release 5.0 on the outline and pins of the 4.0 layout, and release 6.0 on
+those of the 5.0 layout. It runs the whole sign-off on all eight levels,
+`SIGNOFF_JOBS` at a time (1 unless set), and then the project's own checks
+on each layout, the spare check and its deliberate faults on the base, 4.0,
+5.0 and 6.0, the armed-flag power-up run on the netlists of 3.0 to 6.0, the
+power figure, lockstep run and lockstep faults of 5.0 against 4.0, and the
+one-layout power figure, printed-line comparison and lockstep report of 6.0
+against 5.0 with their faults. `SIGNOFF_FLAGS=--release` applies the
+release bars. With `SIGNOFF_JOBS=2` it took 151.7 minutes on a fresh clone
+of commit 78ab015 (run `release_6_0`, two sign-off runs of 8 threads side
+by side on 15 cores), and the build folder grew to 35.1 GB, so leave at
+least 40 GB free. The other targets are listed below.
 
 | Command | Purpose |
 |---|---|
