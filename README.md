@@ -145,10 +145,11 @@ below that need no layout, and, for release 1.0 and for 5.0 on the 4.0
 outline, the flow through placement with its stage checks, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
 placed DEF and the placement rules. The eight sign-off configurations run
-side by side in the first step. It took 14 min 41 s on a fresh clone of
-commit 78ab015 with an empty home folder, while the layout stages of run
-`release_6_0` ran beside it. The 6.0 layout, its flow and its comparisons
-with 5.0 run in `make signoff`.
+side by side in the first step. It took 10 min 53 s on a fresh clone of
+commit 066529a with an empty home folder on an idle machine, and 14 min
+41 s on a clone of 78ab015 while the layout stages of run `release_6_0`
+ran beside it. The 6.0 layout, its flow and its comparisons with 5.0 run
+in `make signoff`.
 
     make signoff SIGNOFF_FLAGS=--release
 
