@@ -1051,14 +1051,14 @@ was.
        draws.
      - medium
      - Release 6.0 changes the source 4.165 to 4.998 ns after the accept at
-       0.833 ns, so the row holds at every phase by at least
-       5 x 0.833 - 4.0 = 165 ps, and for any core period of 0.800 ns or
-       more. The Interface Specification, section 8.2, gives that condition
-       with the table, an acknowledge that needs more than one ``cfg_clk``
-       period to return, and names release 2.0 at 1.2 GHz as acknowledging
-       the access of the row at E-1 at most phases. The comment of the new
-       flop gives the same figures and places the accept one cycle before the
-       pin falls, not two.
+       0.833 ns, so without a core reset the access of the row gets no
+       acknowledge at any phase, by at least 5 x 0.833 - 4.0 = 165 ps, and
+       for any core period of 0.800 ns or more. The row holds at any ratio
+       of the clocks, since the acknowledge of an access taken at E-5 is set
+       at E-2 at the earliest and seen at E-1, before the third ``cfg_clk``
+       edge after the pin falls, where ``rp_ack`` is undefined (Interface
+       Specification, section 8). Section 8.2 of that specification gives
+       this reason with the table.
      - review_seeds, review_phases and review_both without a core reset.
        Release 6.0 gave no acknowledge before the reset in any of them.
    * - 47, the row of cycle -6 fails with a core reset near the accept
@@ -1069,16 +1069,19 @@ was.
        at each of 40 phases, 864 of 2,600 cases. Release 6.0 at 0.833 ns did
        the same with the pin falling up to 1.25 ns after E-5, 792 of 2,600
        cases (run review_both). The core reset acknowledges the access
-       without effect (section 8.1) by copying the request toggle at its
-       first edge, ahead of the access's own completion, and that copy is
-       back in the port well inside one ``cfg_clk`` period.
+       (section 8.1) by copying the request toggle at its first edge, ahead
+       of the access's own completion, and that copy is back in the port
+       well inside one ``cfg_clk`` period.
      - medium
-     - No change of the RTL, since the window of release 6.0 is no wider than
-       that of release 5.0. The Interface Specification, section 8.2, states
-       that an access taken before a configuration reset is acknowledged
-       without effect when a core reset begins within about one ``cfg_clk``
-       cycle of its accept, in every release. The row of cycle -6 is given
-       for a core that is out of reset around E-5.
+     - No change of the RTL, since the row holds. The acknowledge of the
+       case is set at E-2 and seen at E-1, before the third ``cfg_clk`` edge
+       after the pin falls, where section 8 leaves ``rp_ack`` undefined and
+       the host ignores it. The synchronized reset clears the waiting access
+       at E-1, and the held request is never taken, so no acknowledge can
+       follow at E0 or later. The Interface Specification, section 8.2,
+       states that the row holds with the core reset asserted and gives this
+       reason. The release notes (KAVA-RBE Releases, section 8) give no
+       weakness of the row.
      - review_both with the core reset at 65 offsets 0.25 ns apart, at 40
        phases, on releases 5.0 and 6.0.
    * - 48, ``rp_ack`` and ``rp_rdata`` keep the timing of release 5.0 at
@@ -1188,15 +1191,15 @@ was.
        data was cleared 5.838 ns after the crossing source changed in release
        6.0 at 0.833 ns (6.000 ns in release 5.0 at 1.0 ns), before
        ``rp_rdata`` was loaded (run review_rdata). The host then reads zero,
-       as section 8.1 gives. Where the clearing edge meets the load edge,
+       as section 8.1 allows. Where the clearing edge meets the load edge,
        ``rp_rdata`` can take a mixture of the two words. Release 5.0 has the
        same window.
      - low
      - No change in release 6.0. The Interface Specification, section 8.1,
-       says that a read acknowledged across a core reset returns zero or its
-       value and is discarded by firmware. A later release can keep
-       ``core_rdata`` through the core reset until the acknowledge has
-       crossed.
+       states that an access in flight at a core reset is acknowledged, that
+       a write may or may not have taken effect and that a read returns zero
+       or the value it read. A later release can keep ``core_rdata`` through
+       the core reset until the acknowledge has crossed.
      - review_rdata, and the bench's ``core_reset`` run, which accepts zero
        or the ID.
 
@@ -1230,9 +1233,9 @@ cycle late is its third deliberate fault, which failed it on ``rp_irq``.
 The reset X check takes the core period of the layout's constraints, and
 passed at 0.833 ns on the RTL and the routed netlists of releases 6.0 and
 2.0. The crossing entry names the late flop. The armed-flag power-up run
-stays at 1.0 ns, since its bench is locked, and findings 46, 47 and 53
-stand as weaknesses of the table and of the read data in the release
-notes.
+stays at 1.0 ns, since its bench is locked. Findings 46 and 47 leave the
+table as it stands, since the row of cycle -6 holds, and finding 53 stands as
+a weakness of the read data in the KAVA-RBE Releases, section 8.
 
 11.1 Runs of the review
 -----------------------

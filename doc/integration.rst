@@ -848,7 +848,8 @@ Reset           Effect
                 beats are taken from the first cycle after the reset and
                 dropped as stale until ``CTRL.RUN`` is set. A register access
                 waits until the core has left reset, and one that was in
-                flight is acknowledged without effect (a read returns zero).
+                flight is acknowledged. A write may or may not have taken
+                effect, and a read returns zero or the value it read.
 ``cfg_rst_n``   Abandons the register access in flight. The host sees no
                 acknowledge, and the access may or may not have taken effect.
                 The port takes a new access only after it has seen ``rp_req``

@@ -258,11 +258,11 @@ stripe from the double-loss bitmap must have two lost positions and one from
 the single-loss bitmap must have one. On a mismatch the stripe is not queued,
 its bit stays set, ``MISMATCH`` records it, ``MISMATCH_COUNT`` counts it,
 ``ERROR.MISMATCH`` is set and admission stops. Admission resumes when firmware
-clears ``ERROR.MISMATCH`` or sets ``CTRL.RUN`` again. Descriptors already
-queued go on. Firmware must clear or correct the recorded stripe's bit before
-it clears ``ERROR.MISMATCH``. A double-loss bit left set would be waiting,
-would be found again and would stop admission again, so no single-loss stripe
-is admitted until it is cleared.
+clears ``ERROR.MISMATCH`` or clears and sets ``CTRL.RUN`` again. Descriptors
+already queued go on. Firmware must clear or correct the recorded stripe's bit
+before it clears ``ERROR.MISMATCH``. A double-loss bit left set would be
+waiting, would be found again and would stop admission again, so no single-loss
+stripe is admitted until it is cleared.
 
 5.2 Requests
 ------------
@@ -303,7 +303,8 @@ eighth                                          set
 =============================================== =============================
 
 Beats are counted into their slot in arrival order, so a burst is always eight
-beats whatever ``tlast`` says.
+beats whatever ``tlast`` says. The ``tlast`` check applies to kept beats only,
+so a dropped beat never sets ``ERROR.TLAST``.
 
 5.4 Reconstruction and completion
 ---------------------------------
@@ -386,6 +387,8 @@ bitmap                                           leaves it set, stripe is
                                                  rebuilt again
 clear of a stripe held by a descriptor           bit cleared, the rebuild
                                                  goes on and completes
+set and then clear of a stripe held by a         bit cleared, stripe rebuilt
+descriptor of that bitmap                        once
 set or clear of a stripe of the other bitmap     applied, no effect on the
                                                  rebuild
 update and completion clear in one cycle         completion clear first, then
@@ -400,9 +403,16 @@ A stripe is never held by two descriptors at once.
 Clearing ``CTRL.RUN`` abandons all work. Descriptors, staging slots and
 accumulator entries are dropped, and the bitmaps keep their bits. A request or
 East beat already presented stays valid until accepted, and nothing follows
-it. Later beats are dropped as stale. ``STATUS.BUSY`` falls when the block
-holds no work. Firmware changes the layout or the failed drives with the run
-bit clear and sets it again only when the fabric holds no read of the block.
+it. Later beats are dropped as stale. A stripe whose last East beat is
+accepted after the run bit is cleared does not complete. Its bit stays set,
+``DONE_COUNT`` does not count it, and it is rebuilt once ``CTRL.RUN`` is set
+again. Firmware changes the layout or the failed drives with the run bit clear
+and sets it again only when the fabric holds no read of the block.
+
+``STATUS.BUSY`` is set while a descriptor, a request, a staging slot, an
+accumulator entry or an East beat is held, and for up to four cycles after
+each accepted survivor beat, kept or dropped. A set bitmap bit that no
+descriptor holds is not work.
 
 6. Registers
 ============
@@ -419,17 +429,20 @@ Address      Name             Access Fields
 0x008        LAYOUT           RW     4:0 N (reset 16), 10:8 GROUP_LOG2 (reset 5)
 0x00C        FAILED0          RW     5:0 DRIVE, 31 VALID
 0x010        FAILED1          RW     5:0 DRIVE, 31 VALID
-0x014        STATUS           RO     0 CLEARING, 1 BUSY, 2 HALTED
+0x014        STATUS           RO     0 CLEARING, 1 BUSY, 2 HALTED (set while a
+                                     mismatch stops admission)
 0x018        ERROR            W1C    0 MISMATCH, 1 REFUSED, 2 TAG, 3 TLAST
 0x01C        IRQ_ENABLE       RW     3:0 as ERROR (reset 0xF)
-0x020        MISMATCH         RO     13:0 STRIPE, 14 MAP, 31 VALID
+0x020        MISMATCH         RO     13:0 STRIPE, 14 MAP, 31 VALID of the
+                                     latest mismatch (VALID clears only in a
+                                     core reset)
 0x024        MISMATCH_COUNT   RO     15:0
 0x028        TAG_ERROR_COUNT  RO     15:0
 0x02C        STALE_COUNT      RO     15:0
 0x030        DOUBLE_COUNT     RO     14:0 set bits of the double-loss bitmap
 0x034        SINGLE_COUNT     RO     14:0 set bits of the single-loss bitmap
 0x038        DONE_COUNT       RO     15:0 completed stripes
-0x03C        BITMAP_CMD       WO     as the bitmap update word
+0x03C        BITMAP_CMD       WO     as the bitmap update word, reads zero
 0x400-0x7FC  COEFFICIENT      RW     word (address - 0x400) / 4 of the
                                      coefficient SRAM
 ============ ================ ====== ===========================================
@@ -439,9 +452,19 @@ Counters hold at their maximum. A write to ``LAYOUT``, ``FAILED0``,
 ``LAYOUT`` write is also refused when N is below 2 or above 16, GROUP_LOG2 is
 not 4, 5 or 6, or N + 2 exceeds G. A ``FAILEDn`` write with VALID set is
 refused when DRIVE is not below G. A refused write changes nothing and sets
-``ERROR.REFUSED``. ``rp_irq`` is high while any bit of ``ERROR`` that
-``IRQ_ENABLE`` selects is set, after up to three ``cfg_clk`` cycles. Setting
-``CTRL.RUN`` toggles the epoch and clears ``STATUS.HALTED``.
+``ERROR.REFUSED`` before it is acknowledged.
+
+The other ``ERROR`` bits, ``MISMATCH``, ``STATUS.HALTED``, ``MISMATCH_COUNT``,
+``TAG_ERROR_COUNT``, ``STALE_COUNT`` and ``DONE_COUNT`` change within four
+``core_clk`` cycles of the event that causes them. The cycles count from the
+edge that accepts the survivor beat or the last East beat of a stripe, or from
+the scan read that finds a mismatch. ``rp_irq`` is high while any bit of
+``ERROR`` that ``IRQ_ENABLE`` selects is set, after up to three ``cfg_clk``
+cycles.
+
+Setting ``CTRL.RUN`` means writing 1 to it while it is clear. It toggles the
+epoch and clears ``STATUS.HALTED``. A write that leaves ``CTRL.RUN`` as it is
+changes nothing.
 
 7. Register port
 ================
@@ -450,19 +473,21 @@ The register port is a four-phase handshake on ``cfg_clk``. The host raises
 ``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` stable, the block
 raises ``rp_ack`` with ``rp_rdata`` valid, the host drops ``rp_req``, and the
 block drops ``rp_ack``. The host holds the request fields until it sees
-``rp_ack``. An access is acknowledged within 24 ``cfg_clk`` cycles, except a
+``rp_ack``. ``rp_ack`` falls at the first ``cfg_clk`` edge at which ``rp_req``
+is low. An access is acknowledged within 24 ``cfg_clk`` cycles, except a
 ``BITMAP_CMD`` write, which also waits for the bitmap port (up to 300
 ``core_clk`` cycles after a core reset).
 
-The bound covers every request that the port takes: one raised while the
-port is out of reset, counted from its raise, and one that section 8.2 has
-taken after a configuration reset, counted from the later of its raise and
-the rise of ``cfg_rst_n``. It does not cover a request that a reset left
-unacknowledged: an access in flight when a configuration reset began, or a
-request that section 8.2 does not take after the reset. The port never takes
-such a request while ``rp_req`` stays high. The host drops ``rp_req`` for at
-least one ``cfg_clk`` cycle and raises it again, and the bound then counts
-from the new raise.
+The bound covers every request that the port takes: one raised while the port
+is out of reset, counted from its raise, and one that section 8.2 has taken
+after a configuration reset, counted from the later of its raise and the rise
+of ``cfg_rst_n``. An access taken after a configuration reset that abandoned a
+``BITMAP_CMD`` write also waits for that write. The bound does not cover a
+request that a reset left unacknowledged: an access in flight when a
+configuration reset began, or a request that section 8.2 does not take after
+the reset. The port never takes such a request while ``rp_req`` stays high. The
+host drops ``rp_req`` for at least one ``cfg_clk`` cycle and raises it again,
+and the bound then counts from the new raise.
 
 8. Resets
 =========
@@ -483,14 +508,16 @@ to operation within four cycles of their clock after the reset pin rises.
 A core reset clears every register and all work, and keeps the SRAM contents.
 Since the set-bit counters restart at zero, the block then clears both bitmaps
 itself, which takes 256 cycles with ``STATUS.CLEARING`` set and ``bu_ready``
-low. Survivor beats are accepted from the first cycle after the reset and
+low. ``CTRL.RUN`` may be set during the clear, and no stripe is admitted before
+it ends. Survivor beats are accepted from the first cycle after the reset and
 dropped as stale until firmware sets ``CTRL.RUN``. No request is issued until
 then.
 
 A register access waits until the core has left reset. An access that was in
-flight when the core reset began is acknowledged without effect, and a read
-then returns zero. A request still held from before the reset is never
-executed again.
+flight when the core reset began is acknowledged. A write may or may not have
+taken effect, and a read returns zero or the value it read. An access raised
+less than 12 ns after ``core_rst_n`` falls may count as in flight. A request
+still held from before the reset is never executed again.
 
 8.2 Configuration reset
 -----------------------
@@ -515,8 +542,12 @@ cycle from six before ``cfg_rst_n`` rises to two after and then held
 (cycle c starts at E(c) and the request is first high at E(c+1); cycle 0 is
 the one in which the pin rises), a request held through the whole reset,
 and a request that drops for one cycle in the last cycles of a longer reset
-and rises again. It holds with the core reset asserted too, at power-up as
-in mid-traffic. Rows marked * differ from releases 1.1 and 3.0.
+and rises again. It holds with the core reset asserted too, at power-up as in
+mid-traffic. The access taken at E-5 in cycle -6 can set ``rp_ack`` at E-2 at
+the earliest, so the host samples that acknowledge at E-1, before the third
+rising edge after the pin falls, where section 8 leaves ``rp_ack`` undefined.
+The host ignores it, and no acknowledge follows at E0 or later. Rows
+marked * differ from releases 1.1 and 3.0.
 
 ============================== =========== ========================= =========================
 Request                        First high  Release 3.1               Releases 1.1 and 3.0

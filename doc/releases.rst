@@ -950,12 +950,12 @@ of the flow and one of the RTL came from the runs.
 - A second box of six rows by the register-port flops is kept free until
   fill, so that they have a spare flop within 16 um.
 - At 1.2 GHz the register port acknowledged a request taken just before a
-  configuration reset before the synchronized reset held, against the table
-  of the Interface Specification, section 8.2, in the locked bench's
-  ``cfg_reset`` run. The acknowledge now crosses one core cycle late, which
-  restores the round trip of release 5.0 at 1.0 GHz and moves ``rp_ack`` and
-  ``rp_rdata`` by up to one ``cfg_clk`` cycle against 5.0 at the same clock.
-  Every core port is cycle-exact to 5.0 in the lockstep report.
+  configuration reset before the synchronized reset held, and the locked
+  bench's ``cfg_reset`` run failed on it. Release 6.0 takes the acknowledge
+  across one core cycle late, which restores the round trip of release 5.0
+  at 1.0 GHz and moves ``rp_ack`` and ``rp_rdata`` by up to one ``cfg_clk``
+  cycle against 5.0 at the same clock. Every core port is cycle-exact to 5.0 in
+  the lockstep report.
 
 Sign-off of run lp1200_4 gave SIGNOFF PASS with 29 checks: setup +17.8 ps,
 hold +9.0 ps, a static drop of 1.15%, 50.3 mW, 4,154 cycles a stripe and
@@ -990,11 +990,11 @@ check.
   can be changed by a full-layer release only. The list is exact for the
   layout of run lp1200_4, and a new layout needs a new list.
 - The register port's acknowledge is one ``cfg_clk`` cycle later than that
-  of release 5.0 at 1.2 GHz on about three accesses in four. The row for a
-  request raised in cycle -6 of the table of the Interface Specification,
-  section 8.2, rests on the ratio of the clocks, and with a core reset near
-  the accept it fails in every release (KAVA-RBE Design Review, findings 46
-  and 47).
+  of release 5.0 at 1.2 GHz on about three accesses in four (KAVA-RBE Design
+  Review, finding 48).
+- A read in flight at a core reset returns zero or the value it read, and a
+  core reset can clear the read data while the acknowledge is still
+  crossing (KAVA-RBE Design Review, finding 53).
 - The armed-flag bench runs the core at 1.0 ns. A copy at 0.833 ns passed
   on the routed netlist in the review, outside the make targets (finding
   51).

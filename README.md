@@ -116,7 +116,7 @@ figures and runs, is in [doc/releases.rst](doc/releases.rst).
 
 - Release 6.0's core reset stage clocks at the tree's mean, not ahead of it as planned, so `core_rst_n` keeps three hold buffers and is its worst setup path at +17.8 ps. The configuration stage clocks 37 ps ahead, which puts the `cfg_clk` skew at 46.5 ps against 15.0 ps in 5.0.
 - Release 6.0's margin list holds 116 endpoints, 99 of them the issue queue's output stage behind `rq_ready`, which can be changed by a full-layer release only. The list is exact for one layout, so a new layout needs a new list.
-- Release 6.0's `rp_ack` comes one `cfg_clk` cycle later than release 5.0 run at 1.2 GHz on about three accesses in four. The section 8.2 row for a request raised six cycles before the reset ends rests on the ratio of the clocks, and with a core reset near the accept it fails in every release (KAVA-RBE Design Review, findings 46 and 47).
+- Release 6.0's `rp_ack` comes one `cfg_clk` cycle later than release 5.0 run at 1.2 GHz on about three accesses in four (KAVA-RBE Design Review, finding 48).
 - Release 6.0's armed-flag power-up run keeps the core at 1.0 ns, since its bench is locked; a copy at 0.833 ns passed only outside the make targets.
 - The lockstep runs of 5.0 against 4.0 and the report of 6.0 against 5.0 compare the ports at clock edges on RTL only, and unknown values match. No formal proof of 5.0 against 4.0 or of 6.0 against 5.0 is made.
 - Release 5.0's core clock skew is 66.5 ps at SS (limit 80 ps) and its port-register skew 20.7 ps, since 151 more clock gates stand in the tree. It has 2,854 hold buffers against 2,386 in 4.0, and 5.0 and 6.0 keep boxes of rows free of cells until fill so that their spare groups find room.
