@@ -11,6 +11,7 @@ include flow/metal_settings.mk
 include flow/compact_settings.mk
 include flow/power_settings.mk
 include flow/power_1200_settings.mk
+include flow/fix_settings.mk
 
 # The source list and entry count are kept in a file, so that a change of
 # either starts synthesis again.
@@ -214,8 +215,8 @@ views: $(VIEW_CHAINS) $(VIEW_CHECK)
 VIEWS_GRADE_LAYOUT = $(addprefix $(GRADE_BLOCK_DIR)/final/,final.def final.gds final.odb)
 
 ifeq ($(GRADE)$(COMPACT)$(SPARE_VIEWS),)
-.PHONY: views-grade views-spare views-metal views-compact views-low-power views-low-power-1200 views-compare
-views: views-grade views-spare views-metal views-compact views-low-power views-low-power-1200
+.PHONY: views-grade views-spare views-metal views-compact views-low-power views-low-power-1200 views-fix views-compare
+views: views-grade views-spare views-metal views-compact views-low-power views-low-power-1200 views-fix
 
 views-grade:
 	@for file in $(VIEWS_GRADE_LAYOUT); do \
@@ -276,13 +277,24 @@ views-low-power:
 views-low-power-1200:
 	@$(POWER_1200_MAKE) views-low-power
 
+# Release 6.1's views, by the target of release 6.0 in its own make. Its
+# LEF view must match that of 6.0 in full, whose views are made by make
+# views-low-power-1200.
+views-fix:
+	@$(FIX_MAKE) views-low-power-1200
+	@test -s $(POWER_1200_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		|| { echo "$(POWER_1200_BLOCK_DIR)/views/$(DESIGN_TOP).lef is missing: make views-low-power-1200 first"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(POWER_1200_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(FIX_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+
 # The grade, the base and release 3.1 take the site of release 1.1, so
 # their LEF views must match that of release 1.1 in outline and in the
 # name, order and shapes of its pins. Release 4.0 has an outline of its
 # own, so its pins alone are compared: names, directions, edges, order
 # along each edge and layers. Release 5.0 keeps the outline and pins of
-# release 4.0, so its LEF view must match that of 4.0 in full, and release
-# 6.0 must match that of 5.0 in full.
+# release 4.0, so its LEF view must match that of 4.0 in full, release 6.0
+# must match that of 5.0 in full, and release 6.1 that of 6.0.
 views-compare:
 	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(ECO_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
@@ -297,6 +309,8 @@ views-compare:
 		$(POWER_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(POWER_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
 		$(POWER_1200_BLOCK_DIR)/views/$(DESIGN_TOP).lef
+	@$(PYTHON_EXE) $(CURDIR)/signoff/views_compare.py $(POWER_1200_BLOCK_DIR)/views/$(DESIGN_TOP).lef \
+		$(FIX_BLOCK_DIR)/views/$(DESIGN_TOP).lef
 endif
 
 # The base and release 3.1 hand off their spare table beside the other views.
@@ -361,6 +375,17 @@ include signoff/metal_tests.mk
 include signoff/power_figure.mk
 include signoff/lockstep.mk
 
+# The fix tests compare the 6.0 and 6.1 source copies. Until their file is
+# written, the target fails.
+ifneq ($(wildcard $(CURDIR)/signoff/fix_tests.mk),)
+include signoff/fix_tests.mk
+else
+.PHONY: fix-tests-rtl
+fix-tests-rtl:
+	@echo "FIX TESTS FAIL signoff/fix_tests.mk not found"; exit 1
+endif
+fix-tests-rtl: low-power-1200-src fix-src
+
 # ------------------------------------------------------------------ continuous integration
 include .ci/ci.mk
 
@@ -375,14 +400,16 @@ include .ci/ci.mk
 # release 3.1 on the base. The compact derivative of release 4.0 is built
 # once its flow through placement has passed the checks that continuous
 # integration ran on it up to release 4.0 (ci-compact-flow), then release
-# 5.0, because it takes the outline and pins of the final 4.0 layout, and
-# release 6.0 last on those of 5.0. Each configuration runs the whole
-# sign-off and the own checks run on each layout, the spare check and its
-# deliberate faults on the base, on 4.0, 5.0 and 6.0, the armed flag's
-# power-up run on the netlists of 3.0, 3.1, 4.0, 5.0 and 6.0, the power
-# figure and lockstep runs of 5.0 against 4.0, the one-layout power figure
-# of 6.0, and the printed-line comparison and lockstep report of 6.0
-# against 5.0 with their faults.
+# 5.0, because it takes the outline and pins of the final 4.0 layout,
+# release 6.0 on those of 5.0, and release 6.1 last on those of 6.0. Each
+# configuration runs the whole sign-off and the own checks run on each
+# layout, the spare check and its deliberate faults on the base, on 4.0,
+# 5.0, 6.0 and 6.1, the armed flag's power-up run on the netlists of 3.0,
+# 3.1, 4.0, 5.0, 6.0 and 6.1, the power figure and lockstep runs of 5.0
+# against 4.0, the one-layout power figures of 6.0 and 6.1, the printed-line
+# comparison and lockstep report of 6.0 against 5.0 with their faults, the
+# fix tests on the 6.0 and 6.1 sources, and the printed-line comparison with
+# its delayed copy and the lockstep report of 6.1 against 6.0.
 signoff: final gds
 	@$(MAKE) --no-print-directory eco
 	@$(MAKE) --no-print-directory grade
@@ -392,6 +419,7 @@ signoff: final gds
 	@$(MAKE) --no-print-directory compact
 	@$(MAKE) --no-print-directory low-power
 	@$(MAKE) --no-print-directory low-power-1200
+	@$(MAKE) --no-print-directory fix
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_COMMANDS) || status=1; \
 	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_CHECKS) \
@@ -404,12 +432,14 @@ signoff: final gds
 # parasitics that the sign-off runs wrote.
 SIGNOFF_JOBS    ?= 1
 SIGNOFF_COMMANDS = signoff-command signoff-command-eco signoff-command-grade signoff-command-spare \
-	signoff-command-metal signoff-command-compact signoff-command-low-power signoff-command-low-power-1200
+	signoff-command-metal signoff-command-compact signoff-command-low-power signoff-command-low-power-1200 \
+	signoff-command-fix
 SIGNOFF_CHECKS   = signoff-own signoff-own-eco signoff-own-grade signoff-own-spare spare-check spare-faults \
 	signoff-own-metal metal-tests-netlist signoff-own-compact compact-spare-check compact-tests-netlist \
 	signoff-own-low-power low-power-spare-check low-power-tests-netlist power-figure lockstep lockstep-faults \
 	signoff-own-low-power-1200 low-power-1200-spare-check low-power-1200-tests-netlist power-figure-low-power-1200 \
-	low-power-1200-waits low-power-1200-waits-delayed low-power-1200-lockstep low-power-1200-lockstep-fault
+	low-power-1200-waits low-power-1200-waits-delayed low-power-1200-lockstep low-power-1200-lockstep-fault \
+	signoff-own-fix fix-spare-check fix-tests-netlist fix-tests-rtl power-figure-fix fix-waits fix-waits-delayed fix-lockstep
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
@@ -1076,3 +1106,103 @@ low-power-1200-paths:
 low-power-1200-paths-start:
 	@$(POWER_1200_PATHS) BLOCK_DIR=$(POWER_BLOCK_DIR) PATHS_SPEF_DIR=$(CURDIR)/build/signoff/$(POWER_NAME)/parasitics \
 		PATHS_DIR=$(POWER_1200_DIR)/paths_start $(addprefix -o ,$(addprefix $(POWER_BLOCK_DIR)/final/,final.def final.odb))
+
+# ------------------------------------------------------------------ release 6.1, fixes on release 6.0
+# Release 6.1 is built by the targets of release 6.0 in a make of its own with
+# FIX=1 and the level's name, folder and start layout in the variables of 6.0,
+# so that every result lands under build/fix and build/kava_rbe_fix
+# (flow/fix_settings.mk). The final release 6.0 layout is read as it stands,
+# never rebuilt from here.
+FIX_MAKE = $(MAKE) --no-print-directory FIX=1 POWER_1200_NAME=$(FIX_NAME) POWER_1200_DIR=$(FIX_DIR) \
+	POWER_1200_START_DEF=$(FIX_START_DEF)
+FIX_SIGNOFF_CONFIG = signoff/kava_rbe_fix.toml
+FIX_START_TEST = test -s $(FIX_START_DEF) || { echo "$(FIX_START_DEF) is missing: build release 6.0 first (make low-power-1200)"; exit 1; }
+
+.PHONY: fix fix-src fix-place fix-groute fix-route fix-flow fix-patches signoff-command-fix
+fix-src:
+	@$(FIX_MAKE) low-power-1200-src
+
+fix-place:
+	@$(FIX_START_TEST)
+	@$(FIX_MAKE) low-power-1200-place
+
+fix-groute:
+	@$(FIX_START_TEST)
+	@$(FIX_MAKE) low-power-1200-groute
+
+fix-route:
+	@$(FIX_START_TEST)
+	@$(FIX_MAKE) low-power-1200-route
+
+fix-flow:
+	@$(FIX_START_TEST)
+	@$(FIX_MAKE) low-power-1200-flow
+
+fix:
+	@$(FIX_START_TEST)
+	@$(FIX_MAKE) low-power-1200
+
+signoff-command-fix:
+	$(SIGNOFF) run $(FIX_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Without a patch in fix/ the copy would be that of release 6.0, so the copy
+# is not made.
+ifeq ($(FIX)/$(POWER_GRADE),1/1200)
+$(POWER_MANIFEST): | fix-patches
+endif
+
+fix-patches:
+	@test -n "$(strip $(FIX_OWN_PATCHES))" || { echo "no patch in fix/"; exit 1; }
+
+# ------------------------------------------------------------------ release 6.1 checks
+# The own checks, spare check and armed-flag run of release 6.0 on the 6.1
+# layout, in its own make, and its power figure in the one-layout form, with
+# the workload at 0.833 ns. Each run that sets CTRL.RUN starts the flops of
+# the registers without a reset in two states.
+.PHONY: signoff-own-fix fix-spare-check fix-tests-netlist power-figure-fix
+signoff-own-fix:
+	@$(FIX_MAKE) signoff-own-low-power-1200
+
+fix-spare-check:
+	@test -s $(FIX_MARGIN_LIST) \
+		|| { echo "SPARE CHECK FAIL $(FIX_MARGIN_LIST) not found: it is written from the spare stages of the 6.1 layout"; exit 1; }
+	@$(FIX_MAKE) low-power-1200-spare-check
+
+fix-tests-netlist:
+	@$(FIX_MAKE) low-power-1200-tests-netlist
+
+power-figure-fix:
+	@$(MAKE) --no-print-directory power-figure-compact POWER_FIGURE_SDC=$(CONSTRAINTS_DIR)/kava_rbe_1200_func.sdc \
+		POWER_FIGURE_FIRST_NAME=$(FIX_NAME) \
+		POWER_FIGURE_FIRST_NETLIST=$(FIX_BLOCK_DIR)/final/final.v \
+		POWER_FIGURE_FIRST_DEF=$(FIX_BLOCK_DIR)/final/final.def \
+		POWER_FIGURE_FIRST_SPEF=$(CURDIR)/build/signoff/$(FIX_NAME)/parasitics/TT.spef \
+		POWER_FIGURE_FIRST_BENCH="$(call power_figure_bench,$(FIX_DIR)/design.json)" \
+		POWER_FIGURE_FIRST_RUN="+test=workload +period_ns=$(POWER_1200_PERIOD_NS)" \
+		POWER_FIGURE_FIRST_UNRESET="$(FIX_UNRESET_REGISTERS)"
+
+# Release 6.1 beside release 6.0 at one scale, for the README. Both layouts
+# are summed under build/fix and read as they stand.
+FIX_SUMS_DIR = $(FIX_DIR)/sums
+fix_sums     = $(patsubst $(CURDIR)/%,$(FIX_SUMS_DIR)/%.md5,$(abspath $(1)))
+
+$(FIX_SUMS_DIR)/%.md5: $(CURDIR)/% FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: fix-picture
+fix-picture: $(CURDIR)/doc/layout_fix.png
+
+$(CURDIR)/doc/layout_fix.png: $(call fix_sums,$(FIX_BLOCK_DIR)/final/final.def $(POWER_1200_BLOCK_DIR)/final/final.def \
+		$(FLOW_DIR)/picture.py $(FLOW_DIR)/picture_pair.py)
+	test -n "$(PYTHON_EXE)" || { echo "PYTHON_EXE names no Python with KLayout"; exit 1; }
+	mkdir -p $(FIX_DIR)/spare/logs
+	$(PYTHON_EXE) $(FLOW_DIR)/picture_pair.py $@ 3.0 $(POWER_1200_BLOCK_DIR)/final/final.def "release 6.0" \
+		$(FIX_BLOCK_DIR)/final/final.def "release 6.1, placed and routed anew on the outline and pins of 6.0" \
+		> $(FIX_DIR)/spare/logs/fix_picture.log 2>&1 || { tail -30 $(FIX_DIR)/spare/logs/fix_picture.log; exit 1; }
+	test -s $@
+
+# Worst paths of release 6.1 after its sign-off run, read as it stands (-o)
+.PHONY: fix-paths
+fix-paths:
+	@$(FIX_MAKE) low-power-1200-paths

@@ -14,7 +14,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 include tools/equivalence.mk
 
 .PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal ci-compact ci-compact-flow \
-	ci-low-power ci-low-power-flow ci-low-power-1200
+	ci-low-power ci-low-power-flow ci-low-power-1200 ci-fix
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -41,11 +41,11 @@ ci:
 	$(call CI_STEP,check)
 	@echo "ci: 16 steps passed, 0 failed"
 
-# The sign-off checks of the eight configurations read their own source
+# The sign-off checks of the nine configurations read their own source
 # copies and write their own folders, and spend most of their time in
 # one-thread bench builds, so they run side by side in one step. Each keeps
 # its output together, and the first failure stops the step.
-CI_LEVELS = ci-function ci-eco ci-grade ci-spare ci-metal ci-compact ci-low-power ci-low-power-1200
+CI_LEVELS = ci-function ci-eco ci-grade ci-spare ci-metal ci-compact ci-low-power ci-low-power-1200 ci-fix
 
 .PHONY: ci-levels
 ci-levels:
@@ -185,3 +185,14 @@ POWER_1200_CI_DIR = $(CURDIR)/build/low_power_1200_ci
 
 ci-low-power-1200: low-power-1200-src
 	$(SIGNOFF) run $(POWER_1200_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(POWER_1200_CI_DIR)/function
+
+# ------------------------------------------------------------------ release 6.1
+# Release 6.1 has the 6.0 sources with the fixes and a bench whose scoreboard
+# follows them, so its configuration gets the lock and design checks and the
+# bench, and the fix tests run on the 6.0 and 6.1 copies. Its layout is built
+# by make signoff from the final 6.0 DEF.
+FIX_CI_DIR = $(CURDIR)/build/fix_ci
+
+ci-fix: fix-src
+	$(SIGNOFF) run $(FIX_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(FIX_CI_DIR)/function
+	@$(MAKE) --no-print-directory fix-tests-rtl

@@ -54,8 +54,12 @@ def list_runs(options):
 
 
 # ------------------------------------------------------------------ one log
-def read_log(path, args):
-    """Return the header, body and last line of a bench log, or a fault."""
+def read_log(path, args, notes=()):
+    """Return the header, body and last line of a bench log, or a fault.
+
+    A line that matches one of the patterns in notes may stand outside the
+    bench's lines, as a simulator banner does.
+    """
     if not path.is_file():
         return None, f"log missing: {path}"
     status = path.with_suffix(".status")
@@ -77,7 +81,8 @@ def read_log(path, args):
     # Only simulator banners may stand outside the bench's lines.
     for i, line in enumerate(lines):
         outside = i < start or i > end
-        if outside and line.strip() and (MESSAGE.search(line) or not BANNER.search(line)):
+        noted = any(note.search(line) for note in notes)
+        if outside and line.strip() and not noted and (MESSAGE.search(line) or not BANNER.search(line)):
             return None, f"unparsed line {i + 1}: {line}"
         inside = start < i < end
         if inside and (MESSAGE.search(line) or line.startswith("BENCH ")):
@@ -143,13 +148,14 @@ def compare(options):
         print("WAITS FAIL")
         return 1
 
+    notes = [re.compile(pattern) for pattern in options.note]
     failed = 0
     used = set()
     for name, *args in runs:
         faults = []
         logs = []
         for side in (options.reference, options.candidate):
-            log, fault = read_log(Path(side) / f"{name}.log", args)
+            log, fault = read_log(Path(side) / f"{name}.log", args, notes)
             logs.append(log)
             if fault:
                 faults.append(fault)
@@ -228,6 +234,8 @@ compare_parser.add_argument("candidate")
 compare_parser.add_argument("--runs", required=True)
 compare_parser.add_argument("--accepted", required=True)
 compare_parser.add_argument("--review", required=True)
+compare_parser.add_argument("--note", action="append", default=[],
+                            help="pattern of a simulator line that may stand outside the bench's lines")
 
 options = parser.parse_args()
 if options.command == "runs":

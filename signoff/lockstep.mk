@@ -21,6 +21,11 @@ LOCKSTEP_NEW_RELEASE ?= release 5.0
 LOCKSTEP_OLD_RELEASE ?= release 4.0
 LOCKSTEP_NEW_MAKE    ?= power-src
 
+# Bench files that may differ between the two copies, and simulator options
+# of the new copy, written into its file lists
+LOCKSTEP_BENCH_CHANGED ?=
+LOCKSTEP_START         ?=
+
 # ------------------------------------------------------------------ mode
 # A gated run stops at its first mismatch. A reported run goes on to its end
 # and counts the differing cycles of each port, and it fails only where a
@@ -73,7 +78,7 @@ test -n "$$(ls $(2)/*.sv 2> /dev/null)" || { echo "LOCKSTEP FAIL no RTL in $(2)"
 mkdir -p $(dir $(1)); \
 { printf '%s\n' $(OWN_CELLS) $(OWN_MACROS); ls $(2)/*.sv $(LOCKSTEP_REFERENCE)/rtl/*.sv; \
   python3 -c "import json, sys; print('\n'.join('$(CURDIR)/' + name for name in json.load(open(sys.argv[1]))['bench']['files']))" \
-	$(LOCKSTEP_DESIGN); printf '%s\n' $(LOCKSTEP_NAMES) $(LOCKSTEP_CHECK); echo $(POWER_CHECKS); } > $(1)
+	$(LOCKSTEP_DESIGN); printf '%s\n' $(LOCKSTEP_NAMES) $(LOCKSTEP_CHECK)$(if $(LOCKSTEP_START), $(LOCKSTEP_START)); echo $(POWER_CHECKS); } > $(1)
 endef
 
 # The ports of the two tops must be declared alike, since the comparator
@@ -123,8 +128,8 @@ endef
 lockstep lockstep-short: $(LOCKSTEP_NEW_SRC)/manifest.md5 $(LOCKSTEP_REFERENCE)/manifest.md5 $(LOCKSTEP_DESIGN) $(OWN_CELLS)
 	@$(OWN_TOOLS_CHECK)
 	@$(call lockstep_ports,$(LOCKSTEP_NEW_SRC)/rtl)
-	@diff -rq $(LOCKSTEP_OLD_SRC)/tb $(LOCKSTEP_NEW_SRC)/tb > /dev/null \
-		|| { echo "LOCKSTEP FAIL the bench of $(LOCKSTEP_NEW_SRC) is not that of $(LOCKSTEP_OLD_RELEASE)"; exit 1; }
+	@$(strip diff -rq $(addprefix --exclude=,$(LOCKSTEP_BENCH_CHANGED)) $(LOCKSTEP_OLD_SRC)/tb $(LOCKSTEP_NEW_SRC)/tb) > /dev/null \
+		|| { echo "LOCKSTEP FAIL the bench of $(LOCKSTEP_NEW_SRC) is not that of $(LOCKSTEP_OLD_RELEASE)$(if $(LOCKSTEP_BENCH_CHANGED), outside $(LOCKSTEP_BENCH_CHANGED))"; exit 1; }
 	@rm -rf $(LOCKSTEP_DIR)/$@ && mkdir -p $(LOCKSTEP_DIR)/$@
 	@$(call lockstep_list,$(LOCKSTEP_DIR)/$@/files.f,$(LOCKSTEP_NEW_SRC)/rtl)
 	@if [ $@ = lockstep ]; then \
@@ -247,3 +252,40 @@ low-power-1200-lockstep-fault: power-src low-power-1200-src
 	done; \
 	if [ $$missed -eq 0 ]; then echo "LOCKSTEP FAULTS PASS $(words $(LOCKSTEP_1200_FAULTS)) faults, each failed the report"; \
 	else echo "LOCKSTEP FAULTS FAIL $$missed of $(words $(LOCKSTEP_1200_FAULTS)) faults missed"; exit 1; fi
+
+# ------------------------------------------------------------------ release 6.1 against 6.0
+# Release 6.1 against 6.0 in the runs of low-power-1200-lockstep, reported,
+# not gated, with the 6.0 copy renamed with the prefix release60_. The bench
+# is that of the 6.1 copy, whose scoreboard alone differs from 6.0 and follows
+# the epoch that 6.1 keeps through a core reset. The 6.1 register file starts
+# in two states, since its epoch and read data take no reset.
+#
+# The single-loss select of 6.1 changes the order of requests in most runs
+# with traffic, and its epoch changes their tags after a core reset. The
+# bench answers the requests of 6.1, so from the first differing request the
+# 6.0 copy sees other beats, and its East, bitmap and register ports and its
+# interrupt follow. Only the survivor ports' ready and scan_out must match,
+# and the report gives the first differing cycle of every other port. The
+# deliberate faults of low-power-1200-lockstep-fault show on the bitmap
+# port, the East port and the interrupt, all listed here, so none of them
+# runs against 6.1.
+LOCKSTEP_FIX_DIR   = $(CURDIR)/build/lockstep/fix
+LOCKSTEP_FIX_PORTS = rq_valid rq_data rc_tvalid rc_tdata rc_tuser rc_tlast bu_ready rp_ack rp_rdata rp_irq
+LOCKSTEP_FIX = $(MAKE) --no-print-directory LOCKSTEP_MODE=report \
+	LOCKSTEP_NEW_SRC=$(FIX_DIR)/src LOCKSTEP_OLD_SRC=$(POWER_1200_DIR)/src \
+	LOCKSTEP_PREFIX=release60_ LOCKSTEP_REFERENCE=$(LOCKSTEP_FIX_DIR)/release60 \
+	LOCKSTEP_NAMES=$(CURDIR)/signoff/lockstep_release61.sv LOCKSTEP_DESIGN=$(FIX_DIR)/design.json \
+	LOCKSTEP_NEW_RELEASE="release 6.1" LOCKSTEP_OLD_RELEASE="release 6.0" LOCKSTEP_NEW_MAKE=fix-src \
+	LOCKSTEP_REPORT_PORTS="$(LOCKSTEP_FIX_PORTS)" LOCKSTEP_BENCH_CHANGED=kava_rbe_tb_scoreboard.sv \
+	LOCKSTEP_START="$(call OWN_SIM_TWO_STATE,kava_rbe_tb.dut.$(FIX_UNRESET_SCOPE))"
+
+.PHONY: fix-lockstep
+fix-lockstep: low-power-1200-src fix-src
+	@status=0; for period in $(LOCKSTEP_1200_PERIODS); do mkdir -p $(LOCKSTEP_FIX_DIR)/$$period; \
+		$(LOCKSTEP_FIX) lockstep LOCKSTEP_DIR=$(LOCKSTEP_FIX_DIR)/$$period LOCKSTEP_PERIOD_NS=$$period \
+			|| status=1; done; \
+	mkdir -p $(LOCKSTEP_FIX_DIR)/rtl_runs; \
+	$(LOCKSTEP_FIX) lockstep-short LOCKSTEP_DIR=$(LOCKSTEP_FIX_DIR)/rtl_runs \
+		LOCKSTEP_PERIOD_NS=$(POWER_1200_PERIOD_NS) LOCKSTEP_SHORT_RUNS="$(LOCKSTEP_1200_RTL_RUNS)" || status=1; \
+	if [ $$status -eq 0 ]; then echo "LOCKSTEP PASS release 6.1 against release 6.0, only $(LOCKSTEP_FIX_PORTS) may differ"; \
+	else echo "LOCKSTEP FAIL release 6.1 against release 6.0"; fi; exit $$status

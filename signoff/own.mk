@@ -40,6 +40,14 @@ OWN_CORNERS        = SS TT FF
 # SLVT share planned for the layout, printed beside the limit when set
 OWN_SLVT_PLAN ?=
 
+# Registers without a reset, named in the netlist, whose flops the runs that
+# set CTRL.RUN start in two states. The reset X check and the scan shift
+# never set RUN and keep their four-state start from X.
+OWN_TWO_STATE_REGISTERS ?=
+ifneq ($(strip $(OWN_TWO_STATE_REGISTERS)),)
+own-resets own-power: OWN_SIM += $(call OWN_SIM_TWO_STATE,$(call OWN_SIM_NETLIST_FLOPS,$(OWN_NETLIST),$(OWN_TWO_STATE_REGISTERS),kava_rbe_tb.dut))
+endif
+
 OWN_TIMER_ENV  = OWN_SIGNOFF_DIR=$(CURDIR)/signoff OWN_THREADS=$(OWN_THREADS) OWN_DEF=$(OWN_DEF) \
                  OWN_SPEF=$(OWN_SPEF) OWN_SDC=$(OWN_SDC)
 
@@ -255,8 +263,12 @@ signoff-own-compact: $(METAL_DIR)/design.json
 # The same checks on release 5.0, with its patched sources and bench, its own
 # layout, chain table and parasitics, and the spares of release 4.0. It keeps
 # the 4.0 outline, on which its smaller netlist starts at 63%.
-# Release 6.0 runs them in its own make, with POWER_OWN_FLAGS.
+# Release 6.0 runs them in its own make, with POWER_OWN_FLAGS, and release
+# 6.1 in its own as well, with the flops of its registers without a reset.
 POWER_OWN_UTILIZATION = 63
+ifeq ($(FIX),1)
+POWER_OWN_FLAGS += OWN_TWO_STATE_REGISTERS="$(FIX_UNRESET_REGISTERS)"
+endif
 .PHONY: signoff-own-low-power
 signoff-own-low-power: $(POWER_DIR)/design.json
 	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) \

@@ -28,10 +28,17 @@ POWER_FIGURE_SECOND_SPEF    ?= $(CURDIR)/build/signoff/$(POWER_NAME)/parasitics/
 POWER_FIGURE_SECOND_BENCH   ?= $(call power_figure_bench,$(POWER_DIR)/design.json)
 POWER_FIGURE_SECOND_RUN     ?= +test=workload
 
+# Registers of a layout that take no reset, whose flops its workload run
+# starts in two states
+POWER_FIGURE_FIRST_UNRESET  ?=
+POWER_FIGURE_SECOND_UNRESET ?=
+
 # ------------------------------------------------------------------ steps
 # Each takes the layout's variable prefix, FIRST or SECOND.
 power_figure_name = $(POWER_FIGURE_$(1)_NAME)
 power_figure_work = $(POWER_FIGURE_DIR)/$(POWER_FIGURE_$(1)_NAME)
+power_figure_sim  = $(OWN_SIM)$(if $(POWER_FIGURE_$(1)_UNRESET), $(call OWN_SIM_TWO_STATE,$(call \
+	OWN_SIM_NETLIST_FLOPS,$(POWER_FIGURE_$(1)_NETLIST),$(POWER_FIGURE_$(1)_UNRESET),kava_rbe_tb.dut)))
 
 define power_figure_inputs
 for file in "$(POWER_FIGURE_$(1)_NETLIST)" "$(POWER_FIGURE_$(1)_DEF)" "$(POWER_FIGURE_$(1)_SPEF)" $(POWER_FIGURE_$(1)_BENCH); do \
@@ -45,7 +52,7 @@ mkdir -p $(call power_figure_work,$(1)); \
 rm -f $(call power_figure_work,$(1))/workload.vcd $(call power_figure_work,$(1))/summary.txt; \
 printf '%s\n' $(POWER_FIGURE_CELLS) $(OWN_MACROS) $(POWER_FIGURE_$(1)_NETLIST) $(POWER_FIGURE_$(1)_BENCH) \
 	$(CURDIR)/signoff/power_dump.sv > $(call power_figure_work,$(1))/files.f; \
-$(OWN_SIM) $(OWN_SIM_FILES) $(call power_figure_work,$(1))/files.f \
+$(call power_figure_sim,$(1)) $(OWN_SIM_FILES) $(call power_figure_work,$(1))/files.f \
 	$(OWN_SIM_TOP) kava_rbe_tb $(OWN_SIM_TOP) power_dump $(POWER_FIGURE_$(1)_RUN) \
 	+dump=$(call power_figure_work,$(1))/workload.vcd > $(call power_figure_work,$(1))/workload.log 2>&1 \
 	|| { echo "POWER FIGURE FAIL $(call power_figure_name,$(1)): the workload run stopped, see $(call power_figure_work,$(1))/workload.log"; exit 1; }

@@ -24,9 +24,19 @@ WAITS_JOBS          ?= 4
 WAITS_SCRIPT         = $(CURDIR)/signoff/compare_waits.py
 WAITS_CELLS          = $(CURDIR)/build/waits/cells.v
 WAITS_BENCH_DESIGN  ?= $(ECO_DIR)/design.json
-WAITS_BENCH          = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; \
-	print(' '.join(json.load(open('$(WAITS_BENCH_DESIGN)'))['bench']['files']))"))
+waits_bench          = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; \
+	print(' '.join(json.load(open('$(1)'))['bench']['files']))"))
+WAITS_BENCH          = $(call waits_bench,$(WAITS_BENCH_DESIGN))
 WAITS_CHECKS        ?=
+
+# A candidate can run a bench of its own, whose files may differ from the
+# reference's only in WAITS_TB_CHANGED, and take simulator options in its
+# file list. A line that those options print is named in WAITS_NOTE.
+WAITS_CANDIDATE_BENCH = $(WAITS_BENCH)
+WAITS_CANDIDATE_START =
+WAITS_NOTE            =
+WAITS_TB_CHANGED      =
+WAITS_TB_DIFF         = $(strip diff -rq $(addprefix --exclude=,$(WAITS_TB_CHANGED)) $(WAITS_REFERENCE_TB) $(WAITS_CANDIDATE_TB))
 
 # One run, given its side, name and plusargs. Its exit status and time in ms
 # are kept beside the log.
@@ -35,7 +45,7 @@ WAITS_RUN = side=$$0 name=$$1; shift; start=$$(date +%s%3N); \
 		> $(WAITS_DIR)/$$side/$$name.log 2>&1; \
 	echo $$? $$(($$(date +%s%3N) - start)) > $(WAITS_DIR)/$$side/$$name.status
 
-.PHONY: grade-waits grade-waits-delayed low-power-1200-waits low-power-1200-waits-delayed
+.PHONY: grade-waits grade-waits-delayed low-power-1200-waits low-power-1200-waits-delayed fix-waits fix-waits-delayed
 
 # The cell models are written as for the own checks, into a file of their own.
 $(WAITS_CELLS): $(CURDIR)/signoff/cell_models.py
@@ -43,12 +53,13 @@ $(WAITS_CELLS): $(CURDIR)/signoff/cell_models.py
 	python3 $< $(PLATFORM_DIR)/verilog/stdcell $@
 
 # Four runs share the four cores of OWN_CPUS, so each simulates on one thread.
-grade-waits low-power-1200-waits: OWN_THREADS = 1
+grade-waits low-power-1200-waits fix-waits: OWN_THREADS = 1
 grade-waits: $(WAITS_CELLS) eco-src grade-src
 low-power-1200-waits: $(WAITS_CELLS) power-src low-power-1200-src
-grade-waits low-power-1200-waits:
+fix-waits: $(WAITS_CELLS) low-power-1200-src fix-src
+grade-waits low-power-1200-waits fix-waits:
 	@$(OWN_TOOLS_CHECK)
-	@diff -rq $(WAITS_REFERENCE_TB) $(WAITS_CANDIDATE_TB) > /dev/null \
+	@$(WAITS_TB_DIFF) > /dev/null \
 		|| { echo "WAITS FAIL $(WAITS_TB_MESSAGE)"; exit 1; }
 	@test -n "$(wildcard $(WAITS_REFERENCE_RTL)/*.sv)" -a -n "$(wildcard $(WAITS_CANDIDATE_RTL)/*.sv)" \
 		|| { echo "WAITS FAIL no RTL in $(WAITS_REFERENCE_RTL) or $(WAITS_CANDIDATE_RTL)"; exit 1; }
@@ -58,15 +69,15 @@ grade-waits low-power-1200-waits:
 		--extra "$(WAITS_RTL_RUNS)" > $(WAITS_DIR)/runs.txt
 	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(WAITS_REFERENCE_RTL)/*.sv)) $(WAITS_BENCH) \
 		$(WAITS_CHECKS) > $(WAITS_DIR)/reference.f
-	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(WAITS_CANDIDATE_RTL)/*.sv)) $(WAITS_BENCH) \
-		$(WAITS_CHECKS) > $(WAITS_DIR)/candidate.f
+	@printf '%s\n' $(WAITS_CELLS) $(OWN_MACROS) $(sort $(wildcard $(WAITS_CANDIDATE_RTL)/*.sv)) $(WAITS_CANDIDATE_BENCH) \
+		$(WAITS_CHECKS)$(if $(WAITS_CANDIDATE_START), $(WAITS_CANDIDATE_START)) > $(WAITS_DIR)/candidate.f
 	@sed 's/^/reference /' $(WAITS_DIR)/runs.txt > $(WAITS_DIR)/jobs.txt
 	@sed 's/^/candidate /' $(WAITS_DIR)/runs.txt >> $(WAITS_DIR)/jobs.txt
 	@start=$$(date +%s); \
 	xargs -P $(WAITS_JOBS) -L 1 $(SHELL) -c '$(WAITS_RUN)' < $(WAITS_DIR)/jobs.txt; \
 	echo "$@: $$(wc -l < $(WAITS_DIR)/jobs.txt) runs, $(WAITS_JOBS) at a time, in $$(($$(date +%s) - start)) s"
 	@python3 $(WAITS_SCRIPT) compare $(WAITS_DIR)/reference $(WAITS_DIR)/candidate \
-		--runs $(WAITS_DIR)/runs.txt --accepted $(WAITS_ACCEPTED) --review $(WAITS_REVIEW) \
+		--runs $(WAITS_DIR)/runs.txt --accepted $(WAITS_ACCEPTED) --review $(WAITS_REVIEW)$(if $(WAITS_NOTE), --note '$(WAITS_NOTE)') \
 		> $(WAITS_DIR)/compare.log; status=$$?; cat $(WAITS_DIR)/compare.log; exit $$status
 
 # ------------------------------------------------------------------ release 6.0
@@ -98,6 +109,31 @@ low-power-1200-waits: WAITS_RTL_RUNS      = $(POWER_1200_RTL_RUNS)
 low-power-1200-waits: WAITS_ACCEPTED      = $(CURDIR)/power_1200/waits_accepted.toml
 low-power-1200-waits: WAITS_CHECKS        = $(POWER_CHECKS)
 
+# ------------------------------------------------------------------ release 6.1
+# Release 6.1 keeps the epoch through a core reset and changes the register
+# port's reset handling and the single-loss select, so its lines at 0.833 ns
+# must each match release 6.0 or be accepted in fix/waits_accepted.toml. Each
+# copy runs its own bench, because the 6.1 scoreboard expects the epoch that
+# the design keeps, and the two benches may differ in that file alone. The
+# 6.1 register file starts in two states, since its epoch and read data take
+# no reset. The runs are those of low-power-1200-waits.
+fix-waits: WAITS_REFERENCE_RTL   = $(POWER_1200_DIR)/src/rtl
+fix-waits: WAITS_CANDIDATE_RTL   = $(FIX_DIR)/src/rtl
+fix-waits: WAITS_REFERENCE_TB    = $(POWER_1200_DIR)/src/tb
+fix-waits: WAITS_CANDIDATE_TB    = $(FIX_DIR)/src/tb
+fix-waits: WAITS_TB_CHANGED      = kava_rbe_tb_scoreboard.sv
+fix-waits: WAITS_TB_MESSAGE      = the testbench of release 6.1 differs from that of release 6.0 outside the scoreboard
+fix-waits: WAITS_DIR             = $(CURDIR)/build/waits/fix
+fix-waits: WAITS_DESIGN          = $(FIX_DIR)/design.json
+fix-waits: WAITS_BENCH_DESIGN    = $(POWER_1200_DIR)/design.json
+fix-waits: WAITS_CANDIDATE_BENCH = $(call waits_bench,$(FIX_DIR)/design.json)
+fix-waits: WAITS_CANDIDATE_START = $(call OWN_SIM_TWO_STATE,kava_rbe_tb.dut.$(FIX_UNRESET_SCOPE))
+fix-waits: WAITS_NOTE            = $(OWN_SIM_TWO_STATE_NOTE)
+fix-waits: WAITS_PERIOD_NS       = $(POWER_1200_PERIOD_NS)
+fix-waits: WAITS_RTL_RUNS        = $(POWER_1200_RTL_RUNS)
+fix-waits: WAITS_ACCEPTED        = $(CURDIR)/fix/waits_accepted.toml
+fix-waits: WAITS_CHECKS          = $(POWER_CHECKS)
+
 # ------------------------------------------------------------------ delayed copy
 # The candidate copy with one more register cycle before the first request.
 # The target passes only when the comparison fails on lines that differ.
@@ -112,9 +148,15 @@ low-power-1200-waits-delayed: WAITS_DELAYED_DIR    = $(CURDIR)/build/waits/low_p
 low-power-1200-waits-delayed: WAITS_DELAYED_SOURCE = $(POWER_1200_DIR)/src
 low-power-1200-waits-delayed: WAITS_DELAYED_CHECK  = low-power-1200-waits
 
+fix-waits-delayed: WAITS_DELAYED_DIR    = $(CURDIR)/build/waits/fix_delayed
+fix-waits-delayed: WAITS_DELAYED_SOURCE = $(FIX_DIR)/src
+fix-waits-delayed: WAITS_DELAYED_CHECK  = fix-waits
+fix-waits-delayed: WAITS_DELAYED_PATCH  = $(CURDIR)/tests/cases/delayed_request_6_1.patch
+
 grade-waits-delayed: grade-src
 low-power-1200-waits-delayed: low-power-1200-src
-grade-waits-delayed low-power-1200-waits-delayed:
+fix-waits-delayed: fix-src
+grade-waits-delayed low-power-1200-waits-delayed fix-waits-delayed:
 	@rm -rf $(WAITS_DELAYED_DIR) && mkdir -p $(WAITS_DELAYED_DIR)
 	@cp -r $(WAITS_DELAYED_SOURCE) $(WAITS_DELAYED_DIR)/src
 	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(WAITS_DELAYED_DIR)/src \
