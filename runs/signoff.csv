@@ -88,6 +88,29 @@ kava_rbe_eco,setup_slack_ns,0.059756
 kava_rbe_eco,synth_cells,42549
 kava_rbe_eco,timed_endpoints,52598
 kava_rbe_eco,wire_length_um,302690
+kava_rbe_fix,bench_beats_per_cycle,2
+kava_rbe_fix,bench_double_wait_cycles,36
+kava_rbe_fix,bench_idle_end_ns,19890.5
+kava_rbe_fix,bench_idle_start_ns,18222.5
+kava_rbe_fix,bench_scan_flood_wait_cycles,9
+kava_rbe_fix,bench_scan_sets_wait_cycles,9
+kava_rbe_fix,bench_scan_sweep_wait_cycles,775
+kava_rbe_fix,bench_stripe_cycles,4154
+kava_rbe_fix,bench_sustained_end_ns,14428.6
+kava_rbe_fix,bench_sustained_start_ns,4180.4
+kava_rbe_fix,cell_area_um2,7325.66
+kava_rbe_fix,core_area_um2,13785
+kava_rbe_fix,die_area_um2,14626.2
+kava_rbe_fix,excepted_endpoints,170
+kava_rbe_fix,exceptions,12
+kava_rbe_fix,hold_slack_ns,0.00678
+kava_rbe_fix,max_delays_ns,0.833
+kava_rbe_fix,period_ns,0.833
+kava_rbe_fix,power_mw,50.3641
+kava_rbe_fix,setup_slack_ns,0.026918
+kava_rbe_fix,synth_cells,39309
+kava_rbe_fix,timed_endpoints,53513
+kava_rbe_fix,wire_length_um,288400
 kava_rbe_low_power,bench_beats_per_cycle,2
 kava_rbe_low_power,bench_double_wait_cycles,35
 kava_rbe_low_power,bench_idle_end_ns,23687.5
