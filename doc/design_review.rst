@@ -1235,7 +1235,8 @@ passed at 0.833 ns on the RTL and the routed netlists of releases 6.0 and
 2.0. The crossing entry names the late flop. The armed-flag power-up run
 stays at 1.0 ns, since its bench is locked. Findings 46 and 47 leave the
 table as it stands, since the row of cycle -6 holds, and finding 53 stands as
-a weakness of the read data in the KAVA-RBE Releases, section 8.
+a weakness of the read data of release 6.0 in the KAVA-RBE Releases,
+section 8. Release 6.1 mends it (finding 57).
 
 11.1 Runs of the review
 -----------------------
@@ -1299,3 +1300,204 @@ simulation with the core at the period given, unless it says otherwise.
      - Test ``core_reset``, seeds 5 and 10, with the monitor, on release 5.0
        at 1.0 and 0.833 ns and release 6.0 at 0.833 ns.
      - One completed read cleared in the crossing in each run.
+
+12. Review of the release 6.1 fixes
+===================================
+
+Four faults of release 6.0 were found at its ports, against the
+requirements and the Interface Specification, each with a legal input. They
+stand in every release from 1.0 on. Release 6.1 mends them (KAVA-RBE Block
+Specification, section 18), and findings 54 to 57 give each fault with its
+fix. The fixes were then reviewed against the register port, reset and queue
+rules of the Interface Specification, sections 5, 7 and 8, the crossing and
+queue rules of the Block Specification and the level's sign-off
+configuration, at 0.833 ns and 1.0 ns and in the test modes. Cases were
+worked through the RTL of releases 6.0 and 6.1 and run in short simulations
+of the review, which section 12.1 lists. No flow or sign-off check was run
+for the review. Findings 58 to 60 are the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 28 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 54, reads made before a core reset are taken by the next run
+     - N = 4, G = 16, drives 1 and 2 failed, six double-loss stripes, the
+       fabric answering every read 700 cycles after it takes it. A 16 ns
+       core reset with 62 reads outstanding, then the firmware start of the
+       Integration Notes, section 7.3, with the same stripes. The core reset
+       cleared the epoch, so the new run had epoch 1 again. Of 352 late
+       beats 244 were taken as beats of new requests with the same slot,
+       descriptor and position, and East delivered 128 beats of one stripe
+       with wrong data.
+     - high
+     - The epoch flop takes no reset, so the run after a core reset has the
+       other epoch and every late beat is stale. Its value after power-up is
+       undefined. The bench's scoreboard keeps its epoch through a core
+       reset and takes the first run's epoch from its first request
+       (``fix/tb.patch``).
+     - Fault bench run ``epoch``, which fails on 6.0 and passes on 6.1;
+       review_epoch.
+   * - 55, a configuration reset at the end of a core reset executes the last
+       access again
+     - CTRL written with 1, a 16 ns core reset, and a 16 ns configuration
+       reset whose pin falls from about 9 ns before to 3.5 ns after the core
+       reset pin rises. The request toggle was cleared while the
+       synchronized ready flag was low, which lags the core by two
+       ``cfg_clk`` flops, so the ready core saw the toggle change and
+       executed the held fields of the last access. CTRL read 1 in 15 to 24
+       of 106 offsets.
+     - high
+     - The toggle is cleared only once ``cfg_up`` has been low at two edges,
+       8 ns after it fell, by when the core is out of ready and copies the
+       change. The crossing reason of the held fields says so.
+     - Fault bench run ``reset_order``, 848 cases; review_order,
+       review_bitmap, review_fuzz.
+   * - 56, a single-loss group chosen behind a stalled request overtakes a
+       waiting double-loss stripe
+     - N = 2, ``rq_ready`` low with the first request of single-loss stripe
+       S presented, double-loss stripe D set six cycles later, ``rq_ready``
+       high 40 cycles after that. The builder went idle with S's group 0 in
+       the output stage, chose S's group 1, and presented it ahead of D's
+       group 0, 42 cycles after D's update.
+     - medium
+     - A single-loss group is chosen only while the output register and the
+       spare entry are empty, so its first request is presented two cycles
+       after the choice. Both are registers, so ``rq_ready`` stays out of the
+       select.
+     - Fault bench run ``single_stall``, 27 cases; review_stall,
+       review_bounds, review_single_rate.
+   * - 57, a core reset changes the read data while its acknowledge crosses
+     - A read whose core half has completed when ``core_rst_n`` falls. The
+       reset cleared ``access_rdata`` while the configuration side was about
+       to load it under the acknowledge, so ``rp_rdata`` could take bits of
+       both words (finding 53).
+     - low
+     - The read data takes no reset. It is loaded one core cycle before the
+       acknowledge toggle changes, or cleared in the cycle in which the core
+       acknowledges a request without effect, and is held until the next
+       access.
+     - Fault bench run ``rdata_hold``, 386 reset points, with a check that
+       the data does not change between the acknowledge and its load;
+       review_rdata61.
+   * - 58, the epoch stays unknown in a four-state run from power-up
+     - The locked bench, workload at 0.833 ns, four-state from power-up. The
+       epoch without a reset toggles from X to X, so from the first survivor
+       beat the stale and tag checks were X, ``rp_irq`` was X from 764 ns,
+       and all 15 runs of the review failed. They pass from a two-state
+       start with either epoch.
+     - medium
+     - Every four-state run of release 6.1 that sets ``CTRL.RUN`` starts the
+       register file's flops in two states. That start hides an unknown
+       value anywhere in the register file, so the reset X check, which sets
+       no run bit, keeps its four-state start from X.
+     - The own checks of 6.1 with the scoped start; review_x61.
+   * - 59, two core resets within the fabric's latency meet the old epoch
+       again
+     - N = 4, 2,000 cycles of fabric latency, 64 reads outstanding at a core
+       reset, the firmware start, a second core reset 50 cycles later and the
+       start again. The epoch went 1, 0, 1, so the old reads matched. Of 512
+       late beats 31 were stale and 481 tag errors, and 32 East beats were
+       wrong.
+     - medium
+     - No change of the RTL, since an epoch of any width wraps. The Interface
+       Specification, section 8.1, and the Integration Notes, section 7.3,
+       state that firmware sets ``CTRL.RUN`` only when the fabric holds no
+       read made before the previous setting, and wait for the fabric after
+       a second core reset or a clear within the fabric's latency. The
+       release notes list it as a weakness of 6.1.
+     - review_two_resets.
+   * - 60, the read data's crossing reason misstated its timing
+     - A completed access loads the data one core cycle before the
+       acknowledge toggle, in 2,101 of 2,143 toggles, and a core reset does
+       change it, where it acknowledges a pending request without effect.
+       The reason said the same cycle and no reset.
+     - low
+     - The reason in ``signoff/kava_rbe_fix.toml`` gives both cases.
+     - review_rdata61.
+
+12.1 Runs of the review
+-----------------------
+
+The runs of the review are listed in the table below. Each is an RTL
+simulation at 0.833 ns from a random two-state start of the design, unless it
+says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Run
+     - Content
+     - Result
+   * - review_epoch
+     - The case of finding 54, and the same with both resets, with the
+       configuration reset first, with a clear and set of ``CTRL.RUN`` and
+       with a clear followed by a core reset, each with the epoch starting
+       at 0 and at 1.
+     - Release 6.1 drops every late beat as stale (481 of 481 in one case)
+       and East is bit-exact. Release 6.0 gives 128 to 144 wrong beats.
+   * - review_order
+     - ``cfg_rst_n`` falling from 10 ns before to 16 ns after the rise of
+       ``core_rst_n`` in 0.25 ns steps at 0.833 and 1.0 ns, and from 30 ns
+       before to 30 ns after in 0.5 ns steps at three seeds and phases.
+     - Release 6.1 executes no access without a request and CTRL reads 0.
+       Release 6.0 fails 42 and 40 of 105 offsets.
+   * - review_bitmap
+     - A ``BITMAP_CMD`` write raised just after a core reset, with a
+       configuration reset at 77 points from 8 ns before to 280 ns after it
+       (123 at 1.0 ns).
+     - The command runs at most once, and the next access is acknowledged
+       within the bound and reads true.
+   * - review_table
+     - The rows of the Interface Specification, section 8.2, at 16 and
+       16.7 ns, the held row and the drop rows, each with and without a core
+       reset, at three phases and at 1.0 ns.
+     - Release 6.1 matches the table.
+   * - review_rdata61
+     - Reads of ID, a coefficient word and ``IRQ_ENABLE`` with a core reset
+       in 0.13 ns steps over 44 ns, at 0.833 and 1.0 ns, with a monitor of
+       the read data between the acknowledge and its load.
+     - Release 6.1 keeps the data stable and returns zero or the value.
+       Release 6.0 changes it in 248 cases.
+   * - review_fuzz
+     - Eight runs of 3,000 to 4,000 random accesses against random core,
+       configuration and overlapping resets.
+     - No fault in release 6.1, 25 to 27 a run in release 6.0.
+   * - review_x61
+     - Four-state runs from power-up: the reset X check at 0.833 and
+       1.0 ns, register-port runs, and the locked bench.
+     - The reset X check and the register-port runs pass. The locked bench
+       fails every run (finding 58) and passes with the scoped two-state
+       start of the register file.
+   * - review_test_mode
+     - ``test_mode`` high, both clocks at 10 ns in phase, both resets at 13
+       offsets, then ``scan_en`` high for 20 cycles.
+     - Release 6.1 reads CTRL as 0 and executes no access. Release 6.0
+       fails 12 times.
+   * - review_stall
+     - The case of finding 56 at N = 2, 3, 4, 5, 8, 12 and 16, with
+       ``rq_ready`` falling one to three requests before the end of S's
+       group.
+     - D's group 0 follows S's started group at once in release 6.1.
+       Release 6.0 fails 10 of 14.
+   * - review_bounds
+     - D set at every cycle offset around single-loss group boundaries, N =
+       2 to 16, with ``rq_ready`` at 100% and 70%.
+     - D's first request follows within 13 cycles of its update or within 2
+       cycles of S's last request, and every single-loss group that went
+       ahead started within 8 cycles of the update. At N = 16 with the slots
+       full D waits 8 cycles past S's last request, as in release 6.0, where
+       the bound's condition of free slots is not met.
+   * - review_single_rate
+     - Single-loss stripes at N = 2, 3, 4 and 16, with ``rq_ready`` at 100%
+       and 50 to 60%, and the workload.
+     - Completion cycles equal those of release 6.0. The workload gives
+       4,154 cycles a stripe and 2.0 beats per cycle.
+   * - review_two_resets
+     - The case of finding 59.
+     - Finding 59.

@@ -501,6 +501,57 @@ chains (530 to 536 flops) and the orientation rules. The top level takes a
 new GDS, netlist, SPEF, Liberty models, SDC views (``func`` at 833 ps),
 chain table and spare table.
 
+1.8 Release 6.1: fixes of release 6.0
+-------------------------------------
+
+Release 6.1 drops into the place of releases 4.0 to 6.0 (Block
+Specification, section 18). Its LEF equals that of 6.0 in outline and in
+every pin name, direction, layer and shape (465 pins, 544 shapes, ``make
+views-compare``), and its view check passed 19 of 19. It replaces release
+6.0 as the grade for new designs that need 1.2 GHz. The figures below come
+from the layout of run ``fix_3`` (final DEF 3317cca1) and the views written
+from it.
+
+The top level and its firmware see four differences from release 6.0, each
+the fix of a fault that releases 1.0 to 6.0 keep.
+
+- A core reset keeps the epoch, so the firmware start of section 7.3 may
+  follow a core reset without waiting for the fabric, once in the fabric's
+  latency.
+- A configuration reset near the end of a core reset executes no access.
+- A single-loss group is chosen only while no request is on ``rq_valid``,
+  so ``rq_valid`` is low for at least one cycle before its first request.
+- A read in flight at a core reset returns zero or the value it read, never
+  a mixture of the two.
+
+The timing models and the power are those of the table below, from the
+release's own views and power figure (TT, sign-off parasitics, the locked
+bench's windows at 834 ps).
+
+=================================== ====== ================= =================
+Figure                              Corner Release 6.0       Release 6.1
+=================================== ====== ================= =================
+``core_clk`` insertion at the       SS     200.5 to 252.9 ps 198.4 to 257.6 ps
+register clock pins                 TT     148.4 to 186.9 ps 146.9 to 191.5 ps
+..                                  FF     119.0 to 150.8 ps 117.4 to 155.4 ps
+``cfg_clk`` insertion               SS     204.6 to 250.7 ps 215.5 to 252.0 ps
+sustained, standard cells           TT     12.290 mW         12.372 mW
+idle, standard cells                TT     0.571 mW          0.488 mW
+SRAMs, sustained and idle           TT     13.806, 0.902 mW  13.806, 0.902 mW
+sign-off power                      TT     50.3 mW           50.4 mW
+static drop, worst rail             ..     1.15%             0.97%
+=================================== ====== ================= =================
+
+The static drop leaves the top level 2.03% of the 3% per rail. The SRAM and
+sign-off power rest on the SRAMs' typical and abstract views, so they are
+estimates. The 6.1 spare table marks 105 endpoints as ``limited``.
+
+Unchanged: the outline, pins and LEF, the supply pins on M9 and the grid
+pitches, ``core_clk`` at 833 ps, ``cfg_clk``, the port budgets, the test
+modes and their constraints, the 16 scan chains (530 to 538 flops) and the
+orientation rules. The top level takes a new GDS, netlist, SPEF, Liberty
+models, SDC views, chain table and spare table.
+
 2. Pins
 =======
 
@@ -905,6 +956,18 @@ Stripes are marked in the bitmaps on the ``bu_*`` port or through
 ``BITMAP_CMD``. To change the layout or the failed drives, firmware clears
 ``CTRL.RUN``, waits until ``STATUS.BUSY`` is clear and the fabric holds no
 read of the block, writes the registers and sets ``CTRL.RUN`` again.
+
+The same start follows a core reset in mid-traffic. In release 6.1 the
+epoch survives the core reset, so firmware sets ``CTRL.RUN`` without waiting
+for the fabric, and the late beats of the run before the reset are dropped
+as stale. The epoch is one bit, so firmware never sets ``CTRL.RUN`` while
+the fabric may still hold a read made before the previous setting of
+``CTRL.RUN``. After a second core reset, or a clear of ``CTRL.RUN``, within
+the fabric's latency of the first, firmware waits until the fabric holds no
+read of the block before step 5, from the fabric's own count of outstanding
+reads or its longest latency, since the block keeps no count of reads across
+a core reset. In releases 1.0 to 6.0 a core reset clears the epoch, so
+firmware waits for the fabric after every core reset.
 
 8. Views and checks
 ===================

@@ -273,7 +273,11 @@ another stripe. At each group boundary the queue picks the descriptor with a
 group left that has the highest class (double before single) and, within a
 class, the oldest. Single-loss descriptors start a group only when no
 double-loss descriptor has a group left and no double-loss stripe is waiting
-(section 5.1). Groups of one stripe go in order 0 to 63, and a
+(section 5.1). A single-loss group is chosen only while no request is on
+``rq_valid``, so ``rq_valid`` is low for at least one cycle before its first
+request. Releases 1.0 to 6.0 can choose a single-loss group while a request
+waits on ``rq_valid``, and then present it ahead of a double-loss stripe that
+became waiting meanwhile. Groups of one stripe go in order 0 to 63, and a
 stripe may be interleaved with others at group boundaries.
 
 The stream of each request alternates with a count of all requests since
@@ -505,13 +509,23 @@ to operation within four cycles of their clock after the reset pin rises.
 8.1 Core reset
 --------------
 
-A core reset clears every register and all work, and keeps the SRAM contents.
+A core reset clears every register and all work, and keeps the SRAM contents
+and the epoch.
 Since the set-bit counters restart at zero, the block then clears both bitmaps
 itself, which takes 256 cycles with ``STATUS.CLEARING`` set and ``bu_ready``
 low. ``CTRL.RUN`` may be set during the clear, and no stripe is admitted before
 it ends. Survivor beats are accepted from the first cycle after the reset and
 dropped as stale until firmware sets ``CTRL.RUN``. No request is issued until
-then.
+then. Setting ``CTRL.RUN`` toggles the epoch, so every beat of a read made
+before the reset is dropped as stale after it too, whatever the fabric's
+latency, and firmware may set ``CTRL.RUN`` without waiting for the fabric.
+The epoch is one bit, so a run is told apart only from the run before it.
+Firmware sets ``CTRL.RUN`` only when the fabric holds no read made before
+``CTRL.RUN`` was last set, across core resets as across clears of the run
+bit (section 5.6). The epoch has no defined value after power-up. In
+releases 1.0 to 6.0 a core reset clears the epoch, so there firmware sets
+``CTRL.RUN`` after a core reset only when the fabric holds no read of the
+block.
 
 A register access waits until the core has left reset. An access that was in
 flight when the core reset began is acknowledged. A write may or may not have
@@ -589,4 +603,7 @@ reset's last two cycles or as the pin rises.
 ---------------
 
 The two resets may be asserted together or in any order. The block starts as
-after a core reset.
+after a core reset, and no register access is executed without a request. In
+releases 1.0 to 6.0 a configuration reset whose synchronized reset begins in
+the first cycles after the core leaves reset can execute the last access
+before the resets again.

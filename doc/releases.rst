@@ -48,6 +48,13 @@ keep them, and none of them fails a check.
   mainly the phase of the configuration clock.
 - The sign-off DRC samples the die in windows, as it does for a block of
   this size, and every SRAM figure is an estimate.
+- Four faults of the RTL stand in every release from 1.0 to 6.0, and
+  release 6.1 mends them (section 9.1): a run after a core reset can take
+  late beats of the run before it, a configuration reset in the first
+  cycles after a core reset can execute the last access again, a
+  single-loss group chosen behind a stalled request can go out ahead of a
+  waiting double-loss stripe, and a core reset can change the read data
+  while its acknowledge crosses.
 
 2. Release 1.1
 ==============
@@ -1004,3 +1011,116 @@ check.
   reset stage clocks 37 ps ahead of the mean.
 - The release keeps the weaknesses of release 5.0 (section 7) that concern
   its outline, spares, mutants and power figure.
+
+9. Release 6.1, fixes of release 6.0
+====================================
+
+Release 6.1 is release 6.0 with four fixes of the RTL, placed and routed
+anew at 0.833 ns on the die, rows and pins of the final 6.0 layout with
+every setting of release 6.0 (KAVA-RBE Block Specification, section 18). It
+is signed off as level ``kava_rbe_fix`` under the locked limits of release
+6.0, unchanged. Its sources are those of release 6.0 with ``fix/rtl.patch``,
+and its bench that of 6.0 with the scoreboard's epoch rule of
+``fix/tb.patch``. ``make fix`` builds it from the final 6.0 DEF. The layouts
+are runs fix_1 to fix_3 (runs/fix.rst), and the review of the fixes is
+section 12 of the KAVA-RBE Design Review. It is the release for new designs
+at 1.2 GHz, and it fits the site of releases 4.0 to 6.0.
+
+.. figure:: layout_fix.png
+   :width: 720px
+
+   Releases 6.0 and 6.1 side by side (final DEFs 54f53a71 and 3317cca1,
+   runs release_6_0 and fix_3).
+
+9.1 Fixes
+---------
+
+The faults that releases 1.0 to 6.0 keep and their fixes in release 6.1 are
+listed below.
+
+- A core reset clears the epoch, so the first run after it carries epoch 1
+  again, and late beats of reads made before the reset are taken as beats of
+  new requests with the same slot. East then delivers wrong data. Firmware
+  of these releases sets ``CTRL.RUN`` after a core reset only when the
+  fabric holds no read of the block. In release 6.1 the epoch takes no
+  reset (finding 54).
+- A configuration reset whose synchronized reset begins in the first cycles
+  after the core leaves reset clears the request toggle while the core is
+  ready, and the core executes the last access before the resets again. In
+  release 6.1 the toggle is cleared only once ``cfg_up`` has been low at two
+  edges (finding 55).
+- A single-loss group chosen while ``rq_ready`` holds the last request of
+  the group before goes out ahead of a double-loss stripe that became
+  waiting meanwhile. In release 6.1 a single-loss group is chosen only while
+  the request output stage is empty (finding 56).
+- A core reset can clear the read data while its acknowledge crosses, so
+  that ``rp_rdata`` takes bits of two words. In release 6.1 the read data
+  takes no reset and changes only with the acknowledge toggle (finding 57).
+
+Each fix has a run of the fault bench, which fails on 6.0 and passes on 6.1
+(``make fix-tests-rtl``, 8 of 8 outcomes as expected). The locked bench
+passes on 6.1 with the scoreboard of ``fix/tb.patch``. Against 6.0 at
+0.833 ns the printed lines of the bench differ in 22 lines of four runs,
+all from the single-loss select, which ``fix/waits_accepted.toml`` lists,
+and a copy with a delayed first request fails the comparison. The lockstep
+report against 6.0 gates only the survivor ready outputs and ``scan_out``,
+because the select change reorders the requests of 10 of the 12 bench runs
+and the bench answers each release's requests, so the other ports part from
+the first differing request.
+
+9.2 Results
+-----------
+
+The layout of run fix_2 kept every setting of 6.0. The 6.0 margin list did
+not fit a new layout, so the first spare stage stopped on 105 endpoints
+below the 100 ps ECO margin (run fix_1), which are named in the level's own
+list, ``spare/kava_rbe_fix_margin.txt``. Sign-off of run fix_3 (final DEF
+3317cca1) gave SIGNOFF PASS with 29 checks: setup +26.9 ps (``rq_ready`` to
+the issue queue's ``busy_q``), hold +6.8 ps at FF (``rp_wdata[1]``), a
+static drop of 0.97%, 50.4 mW, 4,154 cycles a stripe and 2.0 beats a cycle.
+The core reset's first stage keeps +45.6 ps by the flow's timer with one
+hold buffer. Every own check passed, with a core insertion of 286.8 ps and
+skew of 60.4 ps at SS, a ``cfg_clk`` skew of 36.9 ps, 6.1% SLVT, an idle
+ratio of 3.9% and a starting utilization of 63.3%, and so did the spare
+check with its list, its list fault and its three faults (72 groups), the
+armed-flag power-up run, the fault runs, the printed-line comparison with
+its delayed copy and the lockstep report. The hand-off views pass the view
+check, 19 of 19, and the LEF equals that of release 6.0 (465 pins, 544
+shapes).
+
+The power figure in its one-layout form gave, at TT with the sign-off
+parasitics, the figures below beside those of release 6.0 (run
+release_6_0), in mW and per ``core_clk`` cycle. No target applies.
+
+=========================================== ========== ========== ========== ==========
+Figure                                      6.0, mW    6.1, mW    6.0, pJ    6.1, pJ
+                                                                  per cycle  per cycle
+=========================================== ========== ========== ========== ==========
+sustained standard cells                    12.290     12.372     10.24      10.31
+idle standard cells                         0.571      0.488      0.48       0.41
+sustained SRAMs, on enabled edges           13.806     13.806     11.50      11.50
+idle SRAMs                                  0.902      0.902      0.75       0.75
+=========================================== ========== ========== ========== ==========
+
+The known weaknesses of release 6.1 are listed below. None of them fails a
+check.
+
+- The epoch is one bit. After a second core reset, or a clear of
+  ``CTRL.RUN``, within the fabric's latency of the first, firmware must wait
+  until the fabric holds no read of the block before it sets ``CTRL.RUN``,
+  since the block keeps no count of reads across a core reset (finding 59).
+- The epoch and the read data take no reset, so a four-state simulation that
+  sets ``CTRL.RUN`` starts the register file in two states, which hides any
+  unknown value there (finding 58). The reset X check keeps its four-state
+  start.
+- The margin list holds 105 endpoints, 99 of them the issue queue's output
+  stage behind ``rq_ready``, which can be changed by a full-layer release
+  only. The list is exact for the layout of run fix_2.
+- The lockstep report against 6.0 gates two outputs and ``scan_out`` only,
+  and the printed-line comparison and the report are RTL-only, at clock
+  edges, with an unknown value matching an unknown value.
+- The fault bench's runs cover one core reset for the epoch, read accesses
+  for the read data, and a repeated CTRL write for the reset order.
+- The release keeps the other weaknesses of release 6.0 (section 8) that do
+  not concern the four fixes: the acknowledge one ``cfg_clk`` cycle later
+  than 5.0 at 1.2 GHz and the armed-flag bench at 1.0 ns.

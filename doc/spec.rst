@@ -70,7 +70,9 @@ The core and configuration resets clear every valid bit, state machine,
 counter, pointer and handshake flop, and the busy flags that open the unit
 clock gates take the reset as a set. The registers in the table below take no
 reset. Each is written before it is read, or is read only under a valid bit
-that the reset clears, so no value from before the reset is ever used.
+that the reset clears, so no value from before the reset is ever used. The
+epoch of release 6.1 is the one register kept through a reset on purpose
+(section 18.1).
 
 =================== ============================== ============================
 Group               Registers                      Reason
@@ -141,6 +143,15 @@ late acknowledge    ``acknowledge_toggle_late`` of copies the acknowledge toggle
                     release 6.0, one core cycle    every core cycle, and the
                     ahead of the acknowledge       configuration side reads it
                     synchronizer                   only through the synchronizer
+epoch               ``cfg_epoch`` of release 6.1   kept through both resets, so
+                                                   that the run after a core
+                                                   reset has the other epoch
+read data           ``access_rdata`` of release    changes only with the
+                    6.1                            acknowledge toggle, and is
+                                                   read only through it
+port-up copy        ``up_last`` of release 6.1     copies ``cfg_up`` every
+                                                   cycle, and is read only in a
+                                                   configuration reset
 =================== ============================== ============================
 
 A reset of a synchronizer stage would show a false value for two cycles
@@ -214,7 +225,10 @@ While a stripe waits, the scanner reads the double-loss bitmap, a single-loss
 stripe found in stage 2 is not admitted and keeps its bit, and the queue starts
 no single-loss group. The queue chooses a group only while a slot is free for
 its first request, so that a chosen group presents that request at once and
-no chosen single-loss group waits for a slot while a stripe becomes waiting. The hold acts from the cycle after the bitmap write.
+no chosen single-loss group waits for a slot while a stripe becomes waiting.
+Release 6.1 chooses a single-loss group only while the request output stage
+is empty too, so that its first request is presented whatever ``rq_ready``
+does (section 18.3). The hold acts from the cycle after the bitmap write.
 That is the third cycle after the update is accepted, the seventh when a scan
 read, a completion clear and a second scan read take the port first, and the
 tenth at most under any traffic (section 3.4). It is lifted while admission is stopped
@@ -1768,8 +1782,8 @@ The core side of the register port answers an access in a fixed number of
 of the two clocks. On the 5.0 sources at 0.833 ns the testbench's
 ``cfg_reset`` run (seed 6, ``cfg_clk`` phase 0.222 ns) saw a request raised
 six cycles before the configuration reset pin rises acknowledged at E-1,
-before the synchronized reset held, where the table of the Interface
-Specification, section 8.2, gives no acknowledge (run lp1200_2). Release
+before the synchronized reset held, which the ``cfg_reset`` run fails
+(run lp1200_2). Release
 6.0 therefore delays the acknowledge toggle by one ``core_clk`` cycle
 before it crosses to ``cfg_clk`` (``acknowledge_toggle_late``,
 ``power_1200/rtl.patch``). The round trip is then about as long in ns as in
@@ -1803,3 +1817,114 @@ the LEF view is compared with that of release 5.0. The protocol, the
 registers, the waits and the bounds are the same. Release 6.0 differs in
 its functional ``core_clk`` of 0.833 ns, in its timing models, with their
 port timing and insertion delay, and in its power.
+
+18. Release 6.1, fixes of release 6.0
+=====================================
+
+Release 6.1 is release 6.0 with four fixes of the RTL, placed and routed
+anew at 0.833 ns on the die, rows and pins of the final 6.0 layout with
+every stage, setting and rule of release 6.0. Its level is
+``kava_rbe_fix``, signed off by ``signoff/kava_rbe_fix.toml`` under the
+locked limits of release 6.0, ``signoff/kava_rbe_low_power_1200.limits.toml``,
+unchanged. Its sources are those of release 6.0 with ``fix/rtl.patch``, and
+its bench is that of release 6.0 with ``fix/tb.patch``, which changes the
+scoreboard's rule for the epoch in a core reset and nothing else. ``make
+fix`` builds it by the release 6.0 targets with the settings of
+``flow/fix_settings.mk``. Releases 1.0 to 6.0 keep the four faults, which
+the release notes list for each of them.
+
+The fixes are given in the table below.
+
+========================= ================================= =================================
+Fault                     Release 6.0                       Release 6.1
+========================= ================================= =================================
+reads made before a core  a core reset clears the epoch, so take no reset on the epoch, so the
+reset                     the first run after it carries    run after a core reset has the
+                          epoch 1 again and takes late      other epoch and drops every late
+                          beats of the run before           beat as stale
+configuration reset at    the request toggle is cleared     the toggle is cleared only once
+the end of a core reset   while the synchronized ready      ``cfg_up`` has been low at two
+                          flag is low, which lags the core, edges, when the core is out of
+                          so the core executes the last     ready and copies it
+                          access again
+single-loss choice under  a single-loss group is chosen     a single-loss group is chosen
+``rq_ready`` low          behind a stalled request and goes only while the request output
+                          out ahead of a double-loss stripe stage is empty
+                          that became waiting meanwhile
+read data across a core   a core reset clears the read data the read data takes no reset and
+reset                     while its acknowledge crosses     changes only with the acknowledge
+                                                            toggle
+========================= ================================= =================================
+
+18.1 Epoch
+----------
+
+The epoch flop of the register file takes no reset. Setting ``CTRL.RUN``
+toggles it, and neither reset changes it, so the first run after a core
+reset carries the other epoch than the run before the reset, and every beat
+of a read made before the reset is dropped as stale whatever the fabric's
+latency. Its value after power-up is undefined. It is one bit, so a run is
+told apart only from the run before it, and firmware sets ``CTRL.RUN`` only
+when the fabric holds no read made before the previous setting (Interface
+Specification, section 8.1). A four-state simulation that sets ``CTRL.RUN``
+starts the register file in two states, since the flop stays unknown from
+power-up, and the bench's scoreboard takes the epoch of the first run from
+its first request.
+
+18.2 Configuration reset and the request toggle
+-----------------------------------------------
+
+A configuration reset clears the request toggle so that the port starts from
+a known toggle after power-up, and the core must copy that change into its
+acknowledge without executing an access. The core does so only while it is
+out of ready. Release 6.1 clears the toggle only in reset cycles in which
+``cfg_up`` and its copy of one cycle before are both low. ``cfg_up`` falls at
+the first edge of the synchronized reset. The core sees it through its
+two-flop synchronizer and leaves ready one cycle later. Counting the
+crossing bound of one core period and one cycle of metastability, that is
+within 4.2 ns of the edge at 0.833 ns and 5.0 ns at 1.0 ns. The toggle
+changes two ``cfg_clk`` cycles, 8 ns, after ``cfg_up`` fell, and can start
+an access no earlier than 8.8 ns after that edge, so at least 3.8 ns are
+left. ``cfg_up`` rises again two cycles after the first clear. A reset of
+the minimum 16 ns holds the synchronized reset for four edges, so the clear
+falls on the third and fourth. The core has therefore left ready before the
+changed toggle reaches it, and has copied it before it sees the port up
+again.
+
+18.3 Single-loss choice
+-----------------------
+
+A group is chosen once the request builder is idle, which it is once the
+last request of a group is in the output register or the spare entry. A
+single-loss group is chosen in release 6.1 only while both are empty, so
+its first request is on ``rq_valid`` two cycles after the choice whatever
+``rq_ready`` does, and no double-loss stripe can become waiting behind a
+chosen single-loss group that has presented nothing. The two flags are
+registers, so ``rq_ready`` stays out of the select logic, whose path from
+``rq_ready`` is the level's tightest port path. ``rq_valid`` is low for at
+least one cycle before the first request of a single-loss group. Double-loss
+groups are chosen as in release 6.0, so the stripe and beat figures of the
+workload are unchanged.
+
+18.4 Read data
+--------------
+
+The read data crosses to ``cfg_clk`` qualified by the acknowledge, so it must
+not change from the acknowledge until the configuration side loads it. It
+takes no reset in release 6.1. It is loaded where an access completes, one
+cycle before the acknowledge toggle changes, and cleared where an access is
+acknowledged without effect (``abandon``, in a core reset or while the core
+is not ready), in the cycle in which the toggle is copied. The late
+acknowledge of release 6.0 leaves the core one cycle after that, so the data
+is stable whenever the acknowledge crosses, and a read in flight at a core
+reset returns zero or the value it read, never a mixture.
+
+18.5 Tests
+----------
+
+Each fix has a run of the project's fault bench, ``fix/fault_tb.sv``, which
+fails on release 6.0 and passes on release 6.1 (``make fix-tests-rtl``).
+The locked bench passes on release 6.1 with the scoreboard of
+``fix/tb.patch``, the bench's printed lines are compared against release
+6.0 at 0.833 ns with every difference listed in ``fix/waits_accepted.toml``,
+and a lockstep report compares every port with release 6.0.

@@ -1219,3 +1219,90 @@ X check takes the period of the layout's constraints and runs at 0.833 ns
 on releases 2.0 and 6.0.
 The comparison and the report run on the RTL only, at clock edges, with an
 unknown value matching an unknown value.
+
+14. Release 6.1 runs
+====================
+
+Release 6.1 has its own sources, the release 6.0 copy with the patches of
+``fix/``, and the release 6.0 bench with the scoreboard rule of
+``fix/tb.patch``: the scoreboard keeps its epoch through a core reset and
+takes the first run's epoch from its first request, since the epoch has no
+value after power-up. Its sign-off runs that bench, coverage and mutants at
+0.833 ns (``signoff/kava_rbe_fix.toml``).
+
+14.1 Fault runs
+---------------
+
+``make fix-tests-rtl`` runs the four runs of ``fix/fault_tb.sv`` on the 6.0
+and the 6.1 RTL from a random two-state start, and passes only when each
+fails on 6.0 and passes on 6.1. The runs drive the ports from the Interface
+Specification and are listed in the table below.
+
+================== ============================================ =====================
+Run                Stimulus and check                           Result on 6.0
+================== ============================================ =====================
+``epoch``          a 16 ns core reset with 62 reads outstanding wrong East data after
+                   at 700 cycles of fabric latency, then the    the core reset
+                   firmware start; East checked bit-exact and
+                   ``STALE_COUNT`` equal to the late beats
+``reset_order``    ``cfg_rst_n`` falling from 10 ns before to   CTRL or ERROR not 0
+                   16 ns after the rise of ``core_rst_n`` in    in 155 of 848 cases
+                   0.5 ns steps at 8 phases and both access
+                   parities; CTRL and ERROR must read 0
+``single_stall``   ``rq_ready`` low, a double-loss set behind a 27 of 27 cases
+                   presented single-loss request, N = 2, 3, 4,
+                   8 and 16; no single-loss group may start
+                   ahead of the waiting stripe
+``rdata_hold``     a core reset at 386 points of ID and         data changed in 179
+                   ``IRQ_ENABLE`` reads; the read data must not of 386 points
+                   change between the acknowledge and its load
+                   into ``rp_rdata``
+================== ============================================ =====================
+
+The ``rdata_hold`` run reads ``core_rdata``, ``acknowledge_toggle_late``,
+``waiting`` and ``outstanding`` inside the register port, because a mixture
+of two words cannot be seen at the ports in a two-state simulation. Every
+other check is made at the ports.
+
+14.2 Printed lines and lockstep report
+--------------------------------------
+
+``make fix-waits`` compares the printed lines of the 6.0 and 6.1 RTL at
+0.833 ns under the runs of section 13.1, each release on its own bench,
+the two benches differing in the scoreboard only. Twenty-two lines of four
+runs differ, all from the single-loss select: in ``double_first`` a
+single-loss group that 6.0 chose behind a waiting request no longer starts
+after the double-loss set, later single-loss groups start up to one cycle
+later, and double-loss waits grow by up to one cycle within the bench's
+limits; in ``drive_failure``, ``drop_rounds`` and ``coef_access`` the totals
+of traffic that ends at fixed points move. ``fix/waits_accepted.toml`` names
+each with finding 56. ``make fix-waits-delayed`` applies
+``delayed_request_6_1.patch`` to the 6.1 copy, and the comparison failed
+on it in ten runs. ``make fix-lockstep`` runs 6.1 beside a renamed copy of
+6.0 and reports the first differing cycle of each port. The bench answers
+the requests of 6.1, so once the select or the epoch changes a request, the
+6.0 copy sees other beats, and its East, bitmap and register ports part
+from 6.1. Only the survivor ready outputs and ``scan_out`` must match.
+
+14.3 Layout checks
+------------------
+
+The own checks of release 6.0 run on the 6.1 layout (runs/fix.rst). The
+runs that set ``CTRL.RUN`` start the register file in two states, because
+its epoch and read data take no reset and stay unknown from power-up in a
+four-state run: in RTL the register file instance, in the netlist the 33
+flop cells of the two registers. These are the both-resets run and the
+power windows of the own checks, the power figure, the printed-line
+comparison and the lockstep report. The reset X check and the scan shift
+set no run bit and keep their four-state start from X.
+
+14.4 Not run
+------------
+
+The fault runs cover one core reset for the epoch. Two core resets within
+the fabric's latency meet the old epoch again, which the Interface
+Specification leaves to firmware (Design Review, finding 59), and no run
+checks it. The ``reset_order`` run sees a repeated CTRL write only, not a
+repeated ``BITMAP_CMD``, ``IRQ_ENABLE`` or ``FAILEDn`` write, and
+``rdata_hold`` reads without writes and without a configuration reset. The
+lockstep report gates two outputs and ``scan_out`` only.

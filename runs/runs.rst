@@ -490,6 +490,33 @@ SRAM area with its share of the core.
      - 0
      - 0
      - 10,174 (74%)
+   * - ``fix_1``
+     - release 6.1, spare swap stage, stopped on 105 endpoints below the ECO margin without a margin list
+     - 47,171
+     - +22.7
+     - 0
+     - +5.4
+     - 2 (M6, adjusted capacity; tracks free)
+     - 0
+     - 10,148 (74%)
+   * - ``fix_2``
+     - margin list, GDS, whole sign-off, 29 PASS and the record missing; every own check PASS
+     - 48,251
+     - +26.9
+     - 0
+     - +6.8
+     - 2 (M6, adjusted capacity; tracks free)
+     - 0
+     - 10,148 (74%)
+   * - ``fix_3``
+     - whole sign-off with ``--record``, PASS
+     - 48,251
+     - +26.9
+     - 0
+     - +6.8
+     - 2 (M6, adjusted capacity; tracks free)
+     - 0
+     - 10,148 (74%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -619,6 +646,13 @@ eight layouts, those of releases 1.0 to 5.0 byte-identical to run
 ``release_5_0`` and release 6.0 to run ``lp1200_4``, gave SIGNOFF PASS on
 all eight under the release bars with every own check passing, and is the
 release of 6.0. Its row gives release 6.0 (runs/release_6_0.rst).
+
+The runs named ``fix`` are release 6.1, release 6.0 with four fixes of the
+RTL, placed and routed anew on the outline and pins of the 6.0 layout
+(runs/fix.rst). Run ``fix_1`` stopped in the spare swap stage for want of a
+margin list, run ``fix_2`` passed every check but the sign-off record, and
+run ``fix_3`` recorded the same DEF. The slack of ``fix_1`` is the flow's,
+those of ``fix_2`` and ``fix_3`` are sign-off's.
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.
