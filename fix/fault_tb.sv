@@ -864,10 +864,10 @@ module fault_tb;
     return -1;
   endfunction
 
-  // from_end = 0 is the case as reported: rq_ready is low from the start and
-  // the double-loss update follows the single-loss group's first request. A
-  // positive from_end drops rq_ready as the request that many from the end
-  // of group 1 of the single-loss stripe is presented.
+  // from_end = 0 is the case of Design Review finding 56: rq_ready is low
+  // from the start and the double-loss update follows the single-loss
+  // group's first request. A positive from_end drops rq_ready as the request
+  // that many from the end of group 1 of the single-loss stripe is presented.
   task automatic stall_case(input int n, input int group_log2, input int from_end, input int delay);
     int          single_stripe;
     int          double_stripe;
