@@ -14,7 +14,7 @@ CI_FUNCTION    ?= lock,design,bench,coverage,mutants
 include tools/equivalence.mk
 
 .PHONY: ci ci-function ci-flow ci-early bench-rtl ci-eco bench-rtl-eco ci-grade ci-spare ci-metal ci-compact ci-compact-flow \
-	ci-low-power ci-low-power-flow ci-low-power-1200 ci-fix
+	ci-low-power ci-low-power-flow ci-low-power-1200 ci-fix ci-fix-flow
 
 # ------------------------------------------------------------------ sequence
 # Each step runs in its own make call, so that the first failure stops the
@@ -29,6 +29,7 @@ ci:
 	$(call CI_STEP,spare-check-cases)
 	$(call CI_STEP,metal-tests-rtl)
 	$(call CI_STEP,ci-low-power-flow)
+	$(call CI_STEP,ci-fix-flow)
 	$(call CI_STEP,lockstep-short)
 	$(call CI_STEP,grade-waits)
 	$(call CI_STEP,grade-port-trace)
@@ -39,7 +40,7 @@ ci:
 	$(call CI_STEP,equivalence)
 	$(call CI_STEP,ci-early)
 	$(call CI_STEP,check)
-	@echo "ci: 16 steps passed, 0 failed"
+	@echo "ci: 17 steps passed, 0 failed"
 
 # The sign-off checks of the nine configurations read their own source
 # copies and write their own folders, and spend most of their time in
@@ -196,3 +197,22 @@ FIX_CI_DIR = $(CURDIR)/build/fix_ci
 ci-fix: fix-src
 	$(SIGNOFF) run $(FIX_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(FIX_CI_DIR)/function
 	@$(MAKE) --no-print-directory fix-tests-rtl
+
+# Its flow through placement runs with the same checks as that of release
+# 5.0, under build/fix_ci, on the pin-stage DEF that ci-low-power-flow
+# builds in place of a final 4.0 DEF. Releases 5.0 to 6.1 keep the 4.0 die,
+# rows and pins, so that DEF stands in for the final 6.0 DEF.
+FIX_CI_LAYOUT = $(FIX_CI_DIR)/layout
+
+ci-fix-flow: metal-src power-src low-power-1200-src fix-src
+	@$(MAKE) --no-print-directory COMPACT=1 COMPACT_DIR=$(POWER_CI_COMPACT) SUMS_DIR=$(POWER_CI_COMPACT)/sums \
+		$(POWER_CI_COMPACT)/flow/results/2_3_pins.odb
+	@mkdir -p $(FIX_CI_DIR)/equivalence
+	@$(MAKE) --no-print-directory COMPACT=1 POWER=1 POWER_GRADE=1200 FIX=1 \
+		POWER_1200_NAME=$(FIX_NAME) POWER_1200_DIR=$(FIX_DIR) POWER_NAME=$(FIX_NAME) \
+		POWER_DIR=$(FIX_CI_LAYOUT) POWER_SRC=$(FIX_DIR)/src SUMS_DIR=$(FIX_CI_LAYOUT)/sums \
+		POWER_START_DEF=$(POWER_CI_COMPACT)/flow/results/2_3_pins.def \
+		ci-flow equivalence ci-early check CI_DIR=$(FIX_CI_DIR) \
+		SIGNOFF_CONFIG=$(FIX_SIGNOFF_CONFIG) EQUIV_DIR=$$(cd $(FIX_CI_DIR)/equivalence && pwd -P) \
+		CHECK_FLOORPLAN_DEF=$(FIX_CI_LAYOUT)/flow/results/2_1_floorplan.def \
+		CHECK_PLACED_DEF=$(FIX_CI_LAYOUT)/flow/results/3_3_place.def
