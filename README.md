@@ -150,13 +150,13 @@ bench checks of the 1.1, grade, 3.1, 5.0, 6.0 and 6.1 levels, the fault
 runs on the 6.0 and 6.1 sources, the lock and design checks of the base and
 of 4.0, the armed-flag runs on the 3.1 and 3.0
 sources, a short lockstep run of 5.0 against 4.0, the checks in the table
-below that need no layout, and, for release 1.0 and for 5.0 on the 4.0
-outline, the flow through placement with its stage checks, the equivalence
+below that need no layout, and, for release 1.0, and for 5.0 and 6.1 on the
+4.0 outline, the flow through placement with its stage checks, the equivalence
 proof of the placed netlist against the RTL, the early sign-off on the
 placed DEF and the placement rules. The nine sign-off configurations run
-side by side in the first step. It took 10 min 57 s on a fresh clone of
-commit 6acc0ba with an empty home folder, while the layout stages of the
-release run ran beside it. The 6.0 and 6.1 layouts, their flows and their
+side by side in the first step. It took 17 min 15 s on a fresh clone of
+commit 515896c with an empty home folder, while the layouts and sign-off
+runs of the release run ran beside it. The 6.0 and 6.1 layouts, their flows and their
 comparisons with the release before run in `make signoff`.
 
     make signoff SIGNOFF_FLAGS=--release
