@@ -1022,7 +1022,9 @@ is signed off as level ``kava_rbe_fix`` under the locked limits of release
 6.0, unchanged. Its sources are those of release 6.0 with ``fix/rtl.patch``,
 and its bench that of 6.0 with the scoreboard's epoch rule of
 ``fix/tb.patch``. ``make fix`` builds it from the final 6.0 DEF. The layouts
-are runs fix_1 to fix_3 (runs/fix.rst), and the review of the fixes is
+are runs fix_1 to fix_3 (runs/fix.rst), run release_6_1 rebuilt every
+release from a fresh clone and signed off all nine levels under the release
+bars (runs/release_6_1.rst), and the review of the fixes is
 section 12 of the KAVA-RBE Design Review. It is the release for new designs
 at 1.2 GHz, and it fits the site of releases 4.0 to 6.0.
 
@@ -1090,7 +1092,9 @@ shapes).
 
 The power figure in its one-layout form gave, at TT with the sign-off
 parasitics, the figures below beside those of release 6.0 (run
-release_6_0), in mW and per ``core_clk`` cycle. No target applies.
+release_6_0), in mW and per ``core_clk`` cycle. No target applies. The
+idle figure is lower because the clock tree above the leaf buffers of the
+new layout draws 0.174 mW in idle against 0.256 mW in 6.0.
 
 =========================================== ========== ========== ========== ==========
 Figure                                      6.0, mW    6.1, mW    6.0, pJ    6.1, pJ

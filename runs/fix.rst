@@ -123,5 +123,10 @@ The runs that set ``CTRL.RUN`` start the register file in two states, since
 its epoch and read data take no reset. On the netlist this takes the
 simulator off its fast path, so the both-resets run took about 2 minutes and
 the workload about 4.5 minutes, against seconds in release 6.0. The idle
-standard-cell power of the power figure fell from 0.571 to 0.488 mW; the
-groups of the two layouts were not compared in this run.
+standard-cell power of the power figure fell from 0.571 to 0.488 mW. The
+groups of the power figures of both layouts, from run release_6_1, put the
+whole step in the clock tree above the leaf buffers, which runs in every
+idle cycle: 0.174 mW in 6.1 against 0.256 mW in 6.0. The leaf buffers,
+flops and combinational cells differ by less than 0.01 mW. The tree of a
+new layout is built anew, and the tree above the leaves was not examined
+further.

@@ -517,6 +517,15 @@ SRAM area with its share of the core.
      - 2 (M6, adjusted capacity; tracks free)
      - 0
      - 10,148 (74%)
+   * - ``release_6_1``
+     - nine layouts, whole sign-off under the release bars; all nine PASS, the 6.1 printed-line comparison failing on missing review rows at that commit
+     - 48,251
+     - +26.9
+     - 0
+     - +6.8
+     - 2 (M6, adjusted capacity; tracks free)
+     - 0
+     - 10,148 (74%)
 
 The RTL changed between runs, so the cell counts move with it as well as with
 the flow. Run ``final_no_bypass`` is the first on RTL whose reset
@@ -653,6 +662,15 @@ RTL, placed and routed anew on the outline and pins of the 6.0 layout
 margin list, run ``fix_2`` passed every check but the sign-off record, and
 run ``fix_3`` recorded the same DEF. The slack of ``fix_1`` is the flow's,
 those of ``fix_2`` and ``fix_3`` are sign-off's.
+
+Run ``release_6_1`` is a fresh clone of commit 6acc0ba that built all nine
+layouts, those of releases 1.0 to 6.0 byte-identical to run
+``release_6_0`` and release 6.1 to run ``fix_2``, and gave SIGNOFF PASS on
+all nine under the release bars. Every own check passed but the
+printed-line comparison of 6.1 and its delayed copy, whose accepted list
+names review rows that the commit did not yet hold; both passed on the
+same clone at commit 7f8e03f. Its row gives release 6.1
+(runs/release_6_1.rst).
 
 The placement run used ``ACC_ENTRIES`` of 16. Trial synthesis gave the
 cell counts below for the entry counts that the specification allows.

@@ -26,7 +26,8 @@ and of release 6.1 (level `kava_rbe_fix`), which share the locked limits of
 6.0. The 6.0 column comes from run `release_6_0`, a fresh clone of commit
 78ab015. The 6.1 column comes from run `fix_3` (final DEF 3317cca1), whose
 sources and flow are those of commit 4225f7e and whose record is commit
-6acc0ba. Figures that rest on the SRAMs are estimates, because the macros
+6acc0ba, and run `release_6_1`, a fresh clone of 6acc0ba, rebuilt the same
+DEF and gave the same sign-off figures. Figures that rest on the SRAMs are estimates, because the macros
 have a typical timing view and an abstract power view only. The targets and
 figures of every earlier release are in [doc/releases.rst](doc/releases.rst).
 
@@ -71,7 +72,7 @@ figures, pictures, records and known weaknesses are described in
 | 4.0 | compact derivative of 3.1, full layers on a 17.7% smaller outline | `kava_rbe_compact` | 971ce12, `release_4_0` | signed off |
 | 5.0 | power recovery of 4.0, full layers on its outline and pins | `kava_rbe_low_power` | 6ffcfc7, `release_5_0` | signed off |
 | 6.0 | 1.2 GHz grade of 5.0, full layers on its outline and pins | `kava_rbe_low_power_1200` | 78ab015, `release_6_0` | signed off |
-| 6.1 | four RTL fixes of 6.0, full layers on its outline and pins | `kava_rbe_fix` | 6acc0ba, `fix_3` | signed off |
+| 6.1 | four RTL fixes of 6.0, full layers on its outline and pins | `kava_rbe_fix` | 6acc0ba, `fix_3` and `release_6_1` | signed off |
 
 Releases 1.0 to 6.0 keep four faults of the RTL that release 6.1 mends: a
 run after a core reset can take late beats of the run before it, a
@@ -86,6 +87,16 @@ signoff`, so no script or patch of an earlier release has left the flow.
 
 Closed:
 
+- All nine levels, releases 1.0 to 6.1, gave SIGNOFF PASS under the
+  release bars in run `release_6_1`, one `make signoff
+  SIGNOFF_FLAGS=--release SIGNOFF_JOBS=2` from a fresh clone of commit
+  6acc0ba with an empty build folder (194.2 minutes). The final DEFs of
+  releases 1.0 to 6.0 are byte-identical to those of run `release_6_0`,
+  and that of 6.1 to run `fix_2` (3317cca1). Every own check passed on
+  each layout but two of 6.1, the printed-line comparison against 6.0 and
+  its delayed copy, which failed because that commit lacked the review
+  rows that their accepted list names. On the same clone moved to commit
+  7f8e03f both passed, with the fault runs (runs/release_6_1.rst).
 - Release 6.1 gave SIGNOFF PASS with 29 checks at its own level in run
   `fix_3`, recorded in `runs/signoff.csv`, and every own check of release
   6.0 passed on its layout: scan shift, reset X on RTL and netlist, both
@@ -97,11 +108,6 @@ Closed:
 - Each of the four fixes has a run of the fault bench, `fix/fault_tb.sv`,
   that fails on 6.0 and passes on 6.1, and a row of the design review
   (KAVA-RBE Design Review, section 12, findings 54 to 60).
-- All eight earlier levels gave SIGNOFF PASS under the release bars in run
-  `release_6_0`, a fresh clone of commit 78ab015, and every own check
-  passed on each layout. In this build folder the layouts of releases 4.0,
-  5.0 and 6.0 were rebuilt byte-identical to that run (4386dc60, 38db3635,
-  54f53a71).
 
 Open:
 
@@ -176,11 +182,10 @@ one-layout power figure, printed-line comparison and lockstep report of 6.0
 against 5.0 with their faults, and for 6.1 the fault runs on the 6.0 and
 6.1 sources, its one-layout power figure, and its printed-line comparison
 with its delayed copy and lockstep report against 6.0.
-`SIGNOFF_FLAGS=--release` applies the
-release bars. With `SIGNOFF_JOBS=2` it took 151.7 minutes on a fresh clone
-of commit 78ab015 (run `release_6_0`, two sign-off runs of 8 threads side
-by side on 15 cores), and the build folder grew to 35.1 GB, so leave at
-least 40 GB free. The other targets are listed below.
+`SIGNOFF_FLAGS=--release` applies the release bars. With `SIGNOFF_JOBS=2`
+it took 194.2 minutes on a fresh clone of commit 6acc0ba (run
+`release_6_1`, two sign-off runs of 8 threads side by side on 15 cores),
+and the build folder grew to 38 GB, so leave at least 45 GB free. The other targets are listed below.
 
 | Command | Purpose |
 |---|---|
